@@ -1,0 +1,577 @@
+PIPIRIMA-IQC specification
+==========================
+
+PIPIRIMA-IQC compensates receiver IQ imbalance and carrier frequency offset in one
+receive chain of the E-band backhaul modem. Every cycle of the 1.1 GHz compute clock
+it takes a vector of eight 8-bit I/Q samples from the timing-recovery resampler,
+derotates each sample with a numerically controlled oscillator (NCO), filters the
+result with a widely linear FIR whose taps adapt by sign-error LMS, and hands eight
+10-bit I/Q samples to the equalizer. Eight lanes at 1.1 GHz carry 8.8 GBd at one
+sample per symbol, and the block takes a new vector in every cycle.
+
+The block is built as a top level (``iqc_top``) that holds eight copies of one
+hardened lane tile (``iqc_tile``, instances ``u_tile_0`` to ``u_tile_7``, lane index
+equal to the suffix) and three SRAMs. The tap count is the package parameter
+``TAPS`` of ``iqc_pkg`` (3 to 5). Everything in this document is written for the
+chosen value, ``TAPS = 4``, and every width that depends on it is given as a
+formula as well.
+
+This specification is the reference for the RTL, the Python model in ``model/``
+and the testbench. Where it and the architecture plan differ, this document wins.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``>>`` is an arithmetic
+shift right. "Round half up" of ``v`` by ``n`` bits is ``(v + 2^(n-1)) >> n``.
+``sat(v, n)`` clamps ``v`` to ``[-2^(n-1), 2^(n-1)-1]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - scale and meaning
+   * - input sample ``r = rI + j rQ``
+     - 8 + 8
+     - integers -128 to 127, from ``adc_data``
+   * - lane phase ``p``
+     - 10, unsigned
+     - ``p[9:8]`` quadrant, ``p[7:0]`` table index, angle ``2 pi (p + 0.5) / 1024``
+   * - table entry ``T[i]``
+     - 10, unsigned
+     - ``T[i] = min(1023, floor(1023 sin(pi/2 (i + 0.5)/256) + 0.5))``, i = 0 to 255
+   * - cosine ``c``, sine ``s``
+     - 11
+     - quadrant-folded table entries, -1023 to 1023 (1.0 = 1024)
+   * - derotator products
+     - 18
+     - ``rI c``, ``rQ s``, ``rQ c``, ``rI s``
+   * - derotated samples ``y``, ``z``
+     - 10 + 10 each
+     - half an input LSB per unit; ``|yI|, |yQ|, |zI|, |zQ| <= 362``
+   * - coefficient
+     - 12
+     - Q1.10, -2.0 to 2047/1024; pass-through tap is 1024 (0x400)
+   * - FIR product
+     - 22
+     - coefficient times a derotated component
+   * - FIR full-precision sum
+     - 26
+     - sum of ``4 TAPS`` products for each of I and Q
+   * - output sample ``o``
+     - 10 + 10
+     - ``sat(round half up(sum by 10 bits), 10)``, same scale as ``y``
+   * - slicer error ``e``
+     - 11 + 11
+     - ``o - d``
+   * - gradient term
+     - 11
+     - four a tap, sums of two signed derotated components
+   * - phase error ``perr``
+     - 12
+     - ``qI eQ - qQ eI``
+   * - reduced gradient ``G``, reduced phase error ``E``
+     - 14, 15
+     - sums over the eight lanes
+   * - tap accumulator
+     - 24
+     - coefficient is bits ``[23:12]``; saturating
+   * - NCO phase ``P``, frequency ``F``, proportional term ``Pr``, step ``S``
+     - 24 each
+     - ``2^-24`` turn per unit a sample; ``P``, ``F`` and ``S`` wrap modulo ``2^24``
+
+Lane tile
+---------
+
+Lane ``j`` processes sample ``j`` of each vector. Tap ``k`` of lane ``j`` needs the
+derotated samples of lane ``j - k`` of the same vector, or, for ``j - k < 0``, lane
+``8 + j - k`` of the previous valid vector. Neighbour samples come from the upstream
+tiles through the ``nbr_in`` and ``nbr_out`` feedthroughs, and the ring register in
+the top closes the ring with a one-vector delay.
+
+Derotator
+~~~~~~~~~
+
+The sine and cosine come from the registered lane phase ``p`` (quadrant
+``q = p[9:8]``, index ``i = p[7:0]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - s
+     - c
+   * - 0
+     - ``T[i]``
+     - ``T[255-i]``
+   * - 1
+     - ``T[255-i]``
+     - ``-T[i]``
+   * - 2
+     - ``-T[i]``
+     - ``-T[255-i]``
+   * - 3
+     - ``-T[255-i]``
+     - ``T[i]``
+
+From the four products we form two samples. ``y = r e^(-j theta)`` is the derotated
+sample. ``z = conj(r) e^(-j theta)`` is the derotated image, which the image taps
+need because receiver imbalance acts before derotation: with
+``r = K1 s e^(j theta) + K2 conj(s) e^(-j theta)``, ``z`` contains
+``K1* conj(s) e^(-j 2 theta)``, the same rotating term as ``y``, so a fixed image
+tap cancels it whatever the carrier offset.
+
+::
+
+   yI = (rI c + rQ s + 256) >> 9        zI = (rI c - rQ s + 256) >> 9
+   yQ = (rQ c - rI s + 256) >> 9        zQ = (-rQ c - rI s + 256) >> 9
+
+No saturation is needed because ``T[i] + T[255-i] <= 1447``.
+
+Widely linear FIR
+~~~~~~~~~~~~~~~~~
+
+Tap ``k`` holds a linear coefficient ``a_k + j b_k`` and an image coefficient
+``c_k + j d_k``, each part 12-bit Q1.10. With ``(y_k, z_k)`` the derotated pair of
+lane ``j - k``::
+
+   sumI = sum over k of ( a_k yI_k - b_k yQ_k + c_k zI_k - d_k zQ_k )
+   sumQ = sum over k of ( a_k yQ_k + b_k yI_k + c_k zQ_k + d_k zI_k )
+   oI = sat((sumI + 512) >> 10, 10)      oQ = sat((sumQ + 512) >> 10, 10)
+
+There are ``8 TAPS`` multipliers a lane (32 at four taps). The sum is exact; the
+rounding and the saturation happen once, at the output register.
+
+Slicer
+~~~~~~
+
+The slicer mode comes from ``cfg_qam16``. Decision levels are fixed in the output
+scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - decision ``dI`` (``dQ`` alike)
+   * - QPSK
+     - ``oI >= 0 ? 128 : -128``
+   * - 16-QAM
+     - ``oI >= 128 ? 192 : oI >= 0 ? 64 : oI >= -128 ? -64 : -192``
+
+The error is ``e = o - d``. The quadrant signs are ``qI = (oI >= 0) ? 1 : -1`` and
+``qQ`` alike, and the phase error is ``perr = qI eQ - qQ eI``. A positive ``perr``
+means the output leads the decision, and the loop then raises the NCO phase.
+
+Gradient
+~~~~~~~~
+
+Sign-error LMS needs ``csgn(e) conj(x)`` for every tap sample ``x``, where
+``csgn(e) = sI + j sQ`` with ``sI = (eI < 0) ? -1 : 1`` and ``sQ`` alike. For tap
+``k``, the four 11-bit terms are::
+
+   lin_re = sI yI_k + sQ yQ_k          img_re = sI zI_k + sQ zQ_k
+   lin_im = sQ yI_k - sI yQ_k          img_im = sQ zI_k - sI zQ_k
+
+The samples are those that formed the output, delayed to meet its error.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Cycle 0 is the edge at which the sample enters the tile's input register. Each
+stage has its own valid bit, which follows ``smp_valid`` down the pipeline; every
+data register below loads in every cycle unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers loaded
+   * - -1
+     - ``phs_lane`` into the phase register; ``tap_coef`` into the coefficient register
+       and ``cfg_`` into the configuration register load every cycle, so they are
+       one edge behind the ports
+   * - 0
+     - sample input register and its valid; sine and cosine register, from the phase
+       register
+   * - 1
+     - the four derotator products (the RTL may keep them in carry-save form)
+   * - 2
+     - ``y`` and ``z``, rounded; driven on ``nbr_out`` slot 0
+   * - 3
+     - FIR sample registers: own pair and the ``TAPS-1`` pairs from ``nbr_in``
+   * - 4, 5
+     - FIR products, two stages; the products of edge 4 use the coefficient register
+       as it stands after edge 3
+   * - 6
+     - full-precision sums
+   * - 7
+     - round and saturate: output register, ``out_valid`` and ``out_data``
+   * - 8
+     - error ``e``, signs ``qI``, ``qQ``; tap samples delayed from edge 3
+   * - 9
+     - ``grd_perr`` and ``grd_valid`` (every cycle); ``grd_terms`` and ``grd_adapt``
+       (see below)
+
+``grd_terms`` load only when the edge-8 valid is set and the configuration
+register's adaptation bit is set, through the tile's clock gate. ``grd_adapt`` is
+the AND of those two bits, registered with the terms, so the top adapts only on
+terms that were computed with adaptation on. ``grd_valid`` and ``grd_perr`` are never
+gated, since the carrier loop runs with adaptation off.
+
+Tile ports and widths
+~~~~~~~~~~~~~~~~~~~~~
+
+The full port list is in the interface description. Every tile port except
+``nbr_in``, ``nbr_out`` slots 1 and up, and ``scan_en`` comes from or goes to a
+register next to its pin, so each crossing between tile and top has a full cycle.
+Neighbour slot ``m`` of ``nbr_in`` carries lane ``j-1-m``; ``nbr_out`` slot 0 is the
+tile's own edge-2 register and slot ``m+1`` is ``nbr_in`` slot ``m`` passed through
+with buffers only. At ``TAPS = 4`` the neighbour buses are 120 bits each way and a
+pair takes 40 bits.
+
+Top level
+---------
+
+Vector timing
+~~~~~~~~~~~~~
+
+We number the top's edges from the edge ``a`` at which a vector enters the ADC
+input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - a
+     - ADC input register, ``adc_valid`` AND the settings-loaded flag
+     - west column
+   * - a+1
+     - feeder stage 1; capture RAM write data
+     - west column
+   * - a+2
+     - feeder stage 2, one group beside each tile
+     - strip
+   * - a+3
+     - tile cycle 0
+     - tile
+   * - a+6
+     - ring register (tile cycle 3 of the same vector)
+     - west column
+   * - a+10
+     - tile output register (tile cycle 7)
+     - tile
+   * - a+11
+     - east collector register, drives ``eq_valid`` and ``eq_data``
+     - east edge
+   * - a+12
+     - tile gradient register (tile cycle 9)
+     - tile
+
+The forward latency from ``adc_`` to ``eq_`` is 11 edges. The collector of lane
+``j`` loads only when that lane's ``out_valid`` is set, so ``eq_data`` holds its last
+valid value through bubbles; ``eq_valid`` is lane 0's collector valid.
+
+Ring register
+~~~~~~~~~~~~~
+
+The ring register holds lanes ``9-TAPS`` to 7 (5, 6 and 7 at four taps) of the last
+valid vector, in the layout of tile 7's ``nbr_out``, and drives tile 0's ``nbr_in``.
+It loads at edge a+6 from tile 7's ``nbr_out`` when the derotated sample is valid
+(the top keeps its own copy of the valid for edges a+3 to a+5). A flag, cleared by
+reset and set by the first load, forces its output to zero until then.
+
+Reduction
+~~~~~~~~~
+
+At edge a+13 (tile cycle 10) the lanes are summed in pairs (0+7, 1+6, 2+5, 3+4)
+beside each pair, and at a+14 (cycle 11) the four pair sums are added at the strip
+centre. Every term and the phase error are reduced; the reduced valid and the
+reduced adaptation bit are the AND over the lanes.
+
+Tap accumulators, loop filter and NCO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All of these update at edge a+15 (cycle 12) in a single cycle, with no multicycle
+exception.
+
+Each tap has four 24-bit accumulators (``a``, ``b``, ``c``, ``d``). With the reduced
+term ``G`` of the same part and the step shift ``mu`` (0 to 7)::
+
+   on a tap load command:         acc = init << 12
+   else if reduced adapt is set:  acc = sat(acc - (G << mu), 24)
+   else:                          acc holds
+
+The loop filter, with the reduced phase error ``E`` and the gain shifts ``kp`` and
+``ki`` (0 to 7)::
+
+   on a frequency load command:          F = init, Pr = 0
+   else if reduced valid and loop on:    F = F + (E << ki), Pr = E << kp
+   else if reduced valid and loop off:   Pr = 0, F holds
+   else:                                 F and Pr hold
+   S = F + Pr, always (a register loaded from the next values of F and Pr)
+
+The NCO phase ``P`` steps by ``8 S`` at every edge that follows a valid vector in the
+ADC input register. The lane phase register of lane ``j`` loads
+``(P + j S)[23:14]`` every cycle. A vector in the ADC input register after edge
+``a`` therefore meets ``P(a) + j S(a)`` at the derotator, which counts every valid
+vector before it and no other.
+
+At edge a+16 (cycle 13) the coefficient register (``acc[23:12]`` of every
+accumulator) and the lane phase registers load at the strip centre. They drive the
+tiles' ``tap_coef`` and ``phs_lane``.
+
+Loop latency
+~~~~~~~~~~~~
+
+A sample in the tile input register at cycle 0 reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+   * - tile gradient and phase-error register
+     - 9
+   * - pair reduction
+     - 10
+   * - final reduction
+     - 11
+   * - tap accumulators, ``F``, ``Pr``, ``S``
+     - 12
+   * - coefficient and lane phase registers
+     - 13
+   * - tile phase and coefficient registers
+     - 14
+   * - tile sine and cosine register
+     - 15
+
+The loop latency is therefore 15 cycles against the bound of 18. The vector that
+enters the tile input register at cycle 15 is the first derotated with a phase that
+the sample affected. New coefficients reach the tile's coefficient register at
+cycle 14, and are first used by the vector that entered at cycle 11.
+
+TX pipeline
+~~~~~~~~~~~
+
+``tx_out`` is ``tx_in`` delayed by exactly two ``clk`` edges, through a register at
+the east edge and one at the west edge. These registers have no reset.
+
+Settings and commands
+~~~~~~~~~~~~~~~~~~~~~
+
+Every field that the compute logic reads has a ``clk``-domain copy in
+``iqc_settings``, loaded together from the APB registers by one four-phase
+handshake transfer and applied at one ``clk`` edge. The fields are the ``CTRL``
+register, ``HIST_INTERVAL``, ``FREQ_INIT`` and every ``TAP_INIT``, plus the command
+bits of a ``COMMAND`` write. The APB registers stay stable while a transfer is in
+flight, because writes to them wait (see the interface description).
+
+The ``clk`` side of the transfer, with ``req_s`` the synchronized request:
+
+1. At the edge ``e`` at which ``req_s`` is set and the acknowledge and the apply
+   state are clear, the copies load, the settings-loaded flag is set and the command
+   bits load into a one-cycle command register.
+2. At ``e+1`` the commands act: tap load, frequency load, capture start.
+3. At ``e+2`` the acknowledge is set.
+4. At the first edge with ``req_s`` clear and the acknowledge set, the acknowledge
+   clears.
+
+The tiles' ``cfg_qam16`` and ``cfg_adapt`` are driven from the copies, so every
+tile's configuration register loads the change at ``e+1``, and the top's loop
+filter uses the new gains from ``e+1`` as well.
+
+Capture
+~~~~~~~
+
+A capture start command clears the capture-done flag, sets the busy flag and clears
+the word counter at ``e+1``. While busy, each valid vector in the ADC input register
+is written into the capture RAMs: words 0 to 255 into RAM 0, 256 to 511 into RAM 1,
+at the RAM edge after feeder stage 1 loads it. After the 512th write command the busy
+flag clears and the done flag sets. A start command while busy restarts the capture.
+
+History
+~~~~~~~
+
+With ``HIST_INTERVAL = N`` not zero and the freeze bit clear, a counter counts valid
+vectors in the ADC input register and triggers a snapshot at every ``N``-th. At the
+trigger edge the snapshot register loads the coefficients, ``F``, ``P`` and the
+sequence number as they stand before that edge, the sequence number and the write
+pointer increment, and at the next edge the RAM writes the word at the old pointer.
+The 64 words form a ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits (TAPS = 4)
+     - field
+   * - ``[48k+47:48k]``
+     - tap ``k``, in the layout of ``tap_coef``
+   * - ``[215:192]``
+     - ``F``
+   * - ``[239:216]``
+     - ``P``
+   * - ``[255:240]``
+     - sequence number
+
+At ``TAPS = 3`` bits 144 to 191 are zero and the other fields keep their places. At
+``TAPS = 5`` a snapshot needs 304 bits and takes two consecutive words, so the ring
+holds 32 snapshots.
+
+With the freeze bit set no snapshot is triggered. The frozen status bit sets one
+edge after the freeze bit is applied and no RAM write is pending, so a set status
+bit means that writing has stopped. It clears when the freeze bit clears.
+
+Clocks, crossings and resets
+----------------------------
+
+Clock domains
+~~~~~~~~~~~~~
+
+``clk`` (909 ps) clocks the tiles and all of the top except the APB register file.
+``apb_pclk`` (10 ns) is asynchronous to it. Signals cross only through these paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - path
+   * - APB registers
+     - settings copies
+     - settings handshake (request synchronized into ``clk``, data held)
+   * - APB window request and address
+     - memory read logic
+     - memory handshake (request synchronized, address held)
+   * - memory read data
+     - ``prdata``
+     - held in a ``clk`` register while the memory acknowledge is set
+   * - loaded, capture busy, capture done, history frozen
+     - ``STATUS``
+     - two-flop synchronizers, one each
+
+Every synchronizer is ``iqc_sync``: two flip-flops in the destination domain, reset
+to zero by the destination domain's reset.
+
+Resets
+~~~~~~
+
+Every flip-flop has a synchronous reset or none, because ASAP7's scan flip-flop has
+no asynchronous one. ``rst_n`` and ``apb_presetn`` each pass through a two-stage
+``iqc_reset_sync`` in their own domain. The compute reset then passes through one
+register beside each tile and the tile's own register at its ``rst_n`` pin, so
+tiles enter and leave reset two edges after the top's logic.
+
+Reset reaches the control state, the valid bits and the loop state, and no other
+data register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - reset value
+   * - every valid bit, the ring flag, command register, acknowledges, requests
+     - 0
+   * - ``P``, ``F``, ``Pr``, ``S``
+     - 0
+   * - tap accumulators
+     - pass-through: tap 0's ``a`` is ``0x400 << 12``, every other is 0
+   * - settings copies
+     - the APB registers' reset values, with the settings-loaded flag clear
+   * - capture busy and done, history counter, pointer, sequence number, frozen flag
+     - 0
+   * - APB registers
+     - as listed in the interface description
+
+Every clock gate whose registers have a reset is open while its domain's reset is
+asserted, so gated registers see the reset edge however their enable stands.
+
+A compute reset alone (``rst_n`` with ``apb_presetn`` high) clears the settings
+copies to their defaults with the loaded flag clear. While the flag is clear,
+``adc_valid`` is ignored, memory windows and ``COMMAND`` answer with an error, and
+the APB side repeats a transfer of its current registers, with no command bits,
+until the flag is set. The compute side thus returns to the settings that the APB
+registers show. A transfer that was in flight when the reset came is applied again
+once the reset ends, commands included.
+
+An APB reset alone (``apb_presetn`` with ``rst_n`` high) returns the APB registers
+to their defaults and leaves the settings copies and all compute state as they are.
+No transfer starts, because the loaded flag is still set. ``STATUS`` is valid two
+``apb_pclk`` edges after the reset ends; until then ``loaded`` reads 0, so window and
+command accesses answer with an error.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is asynchronous. A low level of two ``clk`` periods covers at least one
+edge of the first synchronizer stage with full setup and hold, and from there the
+pulse travels unchanged in length through the synchronizer, the distribution
+register and the tile's pin register. One edge of internal reset is enough for
+every register, including gated ones, whose gates open on the asserted reset.
+Nothing in the compute domain needs more: valid bits clear at once, handshakes
+resume from the level of the request, and the settings return by the repeated
+transfer. The minimum length of ``rst_n`` is therefore two ``clk`` periods (1.82 ns),
+and the minimum length of ``apb_presetn`` is two ``apb_pclk`` periods (20 ns) by the
+same argument. Both resets together need each its own minimum.
+
+After the compute reset ends, ``adc_valid`` is ignored until the repeated transfer
+has set the loaded flag. In the testbench's timing this takes 4 to 5 ``apb_pclk``
+periods.
+
+Clock gating, scan and Vt
+-------------------------
+
+Clock gates are explicit ``iqc_clock_gate`` instances, a wrapper of the kit's ICG
+with its test enable on ``scan_en``. Each gate's enable is its function's enable OR
+the domain's reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - enable
+   * - tile gradient terms and ``grd_adapt``
+     - edge-8 valid AND configuration adaptation bit
+   * - tap accumulators
+     - reduced adaptation bit OR tap load command
+   * - history snapshot register
+     - snapshot trigger
+   * - APB register banks (control and tap initial values)
+     - a write to that bank
+
+Every flip-flop is scanned after synthesis. The tile has two chains and the top
+eight; chain ``k`` of the top runs through tile ``k``'s two chains and a segment of
+the top's own registers, and the APB-domain segment sits behind a lockup latch.
+``scan_en`` is a buffered net with no register. The scan ports are declared in the
+RTL with outputs tied low, and the flow rewires them.
+
+LVT cells give the flip-flops and the clock buffers. SLVT is used where slack needs
+it, on at most 35% of the cells.
+
+Floorplan and outline budget
+----------------------------
+
+The floorplan follows the architecture plan: two rows of four tiles with the top's
+logic in a central strip, the south row placed R180 so that every tile's loop edge
+faces the strip, a west column for the memories, the APB domain, the ADC input
+register and the ring register, and routing-only channels of at most 12 um between
+tiles. The outline is fixed at RTL freeze from the measured areas; until then the
+sizes below are budgets.
+
+The tile outline follows from 60% starting utilization of its synthesized cell area
+with scan. The top's utilization is its own cell area over its placeable area, which
+is the core less the tiles, the macros and their halos. With tile width ``Wt``, tile
+height ``Ht``, channel width ``w`` (3 um planned), strip height ``h``, west column
+width ``Wc`` and an east margin ``We`` for the turn of the neighbour ring and the
+east pins, the core is ``(Wc + 4 Wt + 3 w + We)`` wide and ``(2 Ht + h)`` high. The
+strip, the west column less the macros and halos, and the east margin must hold the
+top's cells at 54%, and the width over the height must be about 2.
+
+Verification
+------------
+
+The bench and model conventions are in the verification description. The model in
+``model/`` implements this document cycle by cycle, and its cases in ``tests/cases/``
+are the bench's expected values.
