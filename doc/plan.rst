@@ -540,6 +540,8 @@ the domain's reset:
      - snapshot trigger
    * - APB register banks (control and tap initial values)
      - a write to that bank
+   * - settings copies
+     - the apply edge of a transfer
 
 Every flip-flop is scanned after synthesis. The tile has two chains and the top
 eight; chain ``k`` of the top runs through tile ``k``'s two chains and a segment of

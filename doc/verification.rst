@@ -37,32 +37,42 @@ every flip-flop samples the values from before both edges.
 Case files
 ----------
 
-Each run has a folder ``tests/cases/RUN/``.
+Each run has a folder ``tests/cases/RUN/``, named as the run's ``+test=RUN``
+plusarg. Every file holds one hexadecimal word a line, for ``$readmemh``; the
+fields of a word are listed from the most significant end, and unused high bits
+are zero.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - content
+     - word
+     - meaning
    * - ``clk.hex``
-     - one line for each ``clk`` edge: ``R V DATA TX`` in hex (``rst_n``,
-       ``adc_valid``, 32 digits of ``adc_data``, 33 digits of ``tx_in``)
+     - ``count[15:0]``, ``rst_n``, ``adc_valid``, ``adc_data[127:0]``,
+       ``tx_in[128:0]`` (275 bits, 69 digits)
+     - the inputs for the next ``count`` ``clk`` edges (``count`` at least 1); the
+       first line starts at edge 0
    * - ``expect.hex``
-     - one line for each ``clk`` edge: ``V DATA TX`` (``eq_valid``, 40 digits of
-       ``eq_data``, 33 digits of ``tx_out``) as they stand just before the edge; a
-       field of ``x`` characters is not compared
-   * - ``apb.txt``
-     - the APB master's operations, in order (see below)
-   * - ``apb_expect.txt``
-     - one line for each ``read`` or ``write``: ``M DATA ERR``, the ``apb_pclk``
-       edge at which the master saw ``apb_pready``, the read data (0 for a write) and
-       ``apb_pslverr``
-   * - ``meta.txt``
-     - ``key value`` lines: ``cycles`` (number of ``clk`` edges), and for the
-       workload ``window_start`` and ``window_end`` (edges of the steady window),
-       ``perturb_phase`` and ``perturb_taps`` (the ``clk`` line of each perturbed
-       vector)
+     - ``count[15:0]``, ``care_valid``, ``care_data``, ``care_tx``, ``eq_valid``,
+       ``eq_data[159:0]``, ``tx_out[128:0]`` (309 bits, 78 digits)
+     - the outputs just before each of the next ``count`` ``clk`` edges; a field is
+       compared only where its care bit is set
+   * - ``apb.hex``
+     - ``op[3:0]``, ``arg[31:0]``, ``data[31:0]`` (17 digits)
+     - the APB master's operations, in order (see below); op 0 ends the list
+   * - ``apb_expect.hex``
+     - ``edge[31:0]``, ``data[31:0]``, ``err[3:0]`` (17 digits)
+     - one word for each read or write: the ``apb_pclk`` edge at which the master saw
+       ``apb_pready``, the read data (0 for a write) and ``apb_pslverr``
+   * - ``meta.hex``
+     - 32 bits each
+     - word 0 the number of ``clk`` edges in the run; for the workload, words 1 and 2
+       the first and last edge of the steady window, words 3 and 4 the ``clk`` edge
+       at which the phase-path and the coefficient-path perturbed vectors are applied
+       (0 elsewhere)
    * - ``expect_ref.hex``
+     - as ``expect.hex``
      - workload only: the expected outputs without the perturbations
 
 The APB operations are:
@@ -70,20 +80,37 @@ The APB operations are:
 .. list-table::
    :header-rows: 1
 
-   * - operation
+   * - op
+     - arg, data
      - meaning
-   * - ``reset N``
-     - ``apb_presetn`` low from the next edge for ``N`` edges
-   * - ``idle N``
+   * - 1
+     - address, data
+     - write transfer
+   * - 2
+     - address
+     - read transfer
+   * - 3
+     - ``N``
      - ``apb_psel`` low for ``N`` edges
-   * - ``until K``
+   * - 4
+     - ``K``
      - ``apb_psel`` low until the first ``apb_pclk`` edge after ``clk`` edge ``K``
-   * - ``write ADDR DATA``, ``read ADDR``
-     - one transfer, in hex
+   * - 5
+     - ``N``
+     - ``apb_presetn`` low for ``N`` edges, then high, with ``apb_psel`` low
 
-A transfer drives ``apb_psel`` (setup) after an edge and ``apb_penable`` after the
-next, then waits for an edge with ``apb_pready`` high, which ends it. The next
-operation starts right after that edge. The run ends when both files are used up.
+Every operation starts right after an ``apb_pclk`` edge, its start edge, and ends at
+a later edge, after which the next operation starts; the first starts after edge 0.
+A transfer drives ``apb_psel``, ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata``
+after its start edge ``m0`` and ``apb_penable`` after ``m0+1``, and ends at the first
+edge from ``m0+2`` on at which ``apb_pready`` is high; ``apb_pready``, ``apb_prdata``
+and ``apb_pslverr`` are sampled at that edge. Between transfers ``apb_psel`` and
+``apb_penable`` are low. Op 3 ends at edge ``m0+N``. Op 4 ends at the first edge later
+than ``clk`` edge ``K`` (or at ``m0+1`` if that edge is already past). Op 5 drives
+``apb_presetn`` low after ``m0`` and high after ``m0+N``, where it ends, so the reset
+is sampled low at ``N`` edges. ``apb_presetn`` is high unless op 5 holds it low. The
+run ends after the last ``clk`` edge of ``clk.hex``; the APB list must be used up by
+then, and after op 0 the bus stays idle.
 
 Runs
 ----
