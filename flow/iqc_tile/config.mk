@@ -1,0 +1,23 @@
+# Lane tile, hardened once and placed eight times in the top
+
+PROJECT_ROOT ?= $(CURDIR)
+include $(PROJECT_ROOT)/flow/common.mk
+
+export DESIGN_NAME = iqc_tile
+export DESIGN_NICKNAME = iqc_tile
+export VERILOG_FILES = $(IQC_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/iqc_tile_func.sdc
+
+# outline: 60% of the scan netlist's cell area (doc/plan.rst, Floorplan and outline budget)
+export DIE_AREA = 0 0 75.168 81.000
+export CORE_AREA = 1.080 1.080 74.088 79.920
+
+# pins by edge, grid on M1, M2 and M5
+export FOOTPRINT_TCL = $(IQC_FLOW)/tile_pins.tcl
+export PDN_TCL = $(IQC_FLOW)/tile_pdn.tcl
+
+# signals up to M5, leaving M6 and M7 to the top
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+export PLACE_DENSITY = 0.66
