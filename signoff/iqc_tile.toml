@@ -1,0 +1,24 @@
+# Lane tile, hardened once and placed eight times in the top
+include = "signoff/iqc_tile.limits.toml"
+design = "designs/iqc_tile.json"
+patience = 3
+
+[files]
+synth = "build/flow/iqc_tile/results/asap7/iqc_tile/base/1_2_yosys.v"
+odb = "build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.odb"
+gds = "build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_tile_shift.sdc"]
+
+# scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops and chains are put in after synthesis; the RTL declares the ports with outputs tied low"

@@ -1,0 +1,54 @@
+# Top level: eight lane tiles, three SRAMs and the top's own logic
+include = "signoff/iqc_top.limits.toml"
+design = "designs/iqc_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/iqc_top/results/asap7/iqc_top/base/1_2_yosys.v"
+odb = "build/flow/iqc_top/results/asap7/iqc_top/base/6_final.odb"
+gds = "build/flow/iqc_top/results/asap7/iqc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iqc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iqc_top_shift.sdc"]
+
+# capture RAMs, the kit's model
+[[macro]]
+name = "fakeram_256x128"
+
+# history RAM; the kit ships only an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]
+
+# hardened lane tile
+[[macro]]
+name = "iqc_tile"
+lef = "build/flow/iqc_tile/results/asap7/iqc_tile/base/iqc_tile.lef"
+gds = "build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds"
+lib = { slow = "build/flow/iqc_tile/results/asap7/iqc_tile/base/iqc_tile_slow.lib", fast = "build/flow/iqc_tile/results/asap7/iqc_tile/base/iqc_tile_fast.lib" }
+
+# scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops and chains are put in after synthesis; the RTL declares the ports with outputs tied low"
+
+# compute reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous input, synchronized by iqc_reset_sync in the clk domain"
+
+# APB reset
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "asynchronous input, synchronized by iqc_reset_sync in the apb_pclk domain"
