@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Hand-worked checks of the model against the specification."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from iqc_model import (ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT, ADDR_ID, ADDR_STATUS,
+                       ADDR_TAP_INIT, ID_VALUE, SINE_TABLE, Simulation, derotate,
+                       fir_sums, output_round, pack_adc, sat, sine_cosine, slicer,
+                       phase_error, gradient_terms)
+
+
+FIRST = 300
+
+
+def run_top(ops, vectors, first_valid=FIRST, edges=FIRST + 100):
+    """Both resets, then the given vectors on consecutive edges from first_valid."""
+    lines = []
+    for k in range(edges):
+        index = k - first_valid
+        if 0 <= index < len(vectors):
+            lines.append((1, 1, pack_adc(vectors[index]), vectors[index], 0))
+        else:
+            lines.append((0 if k < 40 else 1, 0, 0, [(0, 0)] * 8, 0))
+    sim = Simulation(lambda k: lines[k], [(5, 3, 0)] + ops + [(0, 0, 0)])
+    assert sim.run(edges)
+    return sim
+
+
+def eq_lanes(expect_line):
+    data = expect_line[4]
+    lanes = []
+    for j in range(8):
+        word = (data >> (20 * j)) & 0xFFFFF
+        lanes.append((sat_signed(word >> 10), sat_signed(word & 0x3FF)))
+    return lanes
+
+
+def sat_signed(value):
+    return value - 1024 if value & 0x200 else value
+
+
+def test_table():
+    # floor(1023 sin(pi/2 * 0.5/256) + 0.5) = floor(3.64) = 3
+    assert SINE_TABLE[0] == 3
+    assert SINE_TABLE[255] == 1023
+    assert SINE_TABLE[128] == 726
+    assert sine_cosine(0) == (3, 1023)
+    assert sine_cosine(256) == (1023, -3)
+    assert sine_cosine(512) == (-3, -1023)
+    assert sine_cosine(768) == (-1023, 3)
+
+
+def test_derotation():
+    # r = 100 - 50j at p = 0: yI = (102300 - 150 + 256) >> 9 = 200,
+    # yQ = (-51150 - 300 + 256) >> 9 = -100
+    assert derotate(100, -50, 0)[:2] == (200, -100)
+
+    # r = 100 at p = 256 (90.18 degrees): y = (-44 >> 9, -102044 >> 9) = (-1, -200)
+    assert derotate(100, 0, 256) == (-1, -200, -1, -200)
+
+    # the image, z = conj(r) e^(-j theta), for r = 127 + 127j at p = 0:
+    # yI = 130558 >> 9 = 254, zQ = -130046 >> 9 = -254
+    assert derotate(127, 127, 0) == (254, 253, 253, -254)
+
+
+def test_saturating_output():
+    # a0 = c0 = 2047 on the pair above: sumI = 2047 * (254 + 253) = 1037829,
+    # (1037829 + 512) >> 10 = 1014 saturates to 511; sumQ = 2047 * (253 - 254)
+    pairs = [derotate(127, 127, 0)] + [(0, 0, 0, 0)] * 3
+    coef = [2047, 0, 2047, 0] + [0] * 12
+    sum_i, sum_q = fir_sums(pairs, coef)
+    assert (sum_i, sum_q) == (1037829, -2047)
+    assert (output_round(sum_i), output_round(sum_q)) == (511, -2)
+    assert output_round(-1037829) == -512
+    assert sat(600, 10) == 511
+
+
+def test_slicer_and_gradient():
+    # 16-QAM: o = (150, -20) decides (192, -64), e = (-42, 44)
+    error = slicer(150, -20, 1)
+    assert error == (-42, 44, 1, -1)
+    # perr = qI eQ - qQ eI = 44 - 42 = 2
+    assert phase_error(error) == 2
+    # QPSK: o = (-5, 130) decides (-128, 128)
+    assert slicer(-5, 130, 0) == (123, 2, -1, 1)
+    # csgn(e) = -1 + j: lin_re = -yI + yQ, lin_im = yI + yQ
+    terms = gradient_terms(error, [(10, 3, -4, 7)])
+    assert terms == [-7, 13, 11, 3]
+
+
+def test_pass_through_top():
+    # reset taps pass-through, F = 0, so lane j of the first vector leaves as its
+    # own derotated sample at p = 0, 11 edges after it enters the ADC register
+    vector = [(100, -50), (-128, 127), (5, 0), (0, 0), (127, 127), (-1, -1), (64, -64), (3, 9)]
+    sim = run_top([], [vector])
+    expect = sim.expect
+    out = FIRST + 12
+    assert expect[out - 1][3] == 0
+    assert expect[out][3] == 1 and expect[out + 1][3] == 0
+    assert eq_lanes(expect[out]) == [derotate(i, q, 0)[:2] for i, q in vector]
+    assert eq_lanes(expect[out + 1]) == eq_lanes(expect[out])
+
+
+def test_known_phase_top():
+    # F = 2^22 is a quarter turn a sample, so lane j meets p = 256 j mod 1024.
+    # COMMAND waits for the loaded flag, which the repeated transfer sets.
+    ops = [(1, ADDR_FREQ_INIT, 1 << 22), (3, 10, 0), (1, ADDR_COMMAND, 0x5)]
+    vector = [(100, 0)] * 8
+    sim = run_top(ops, [vector])
+    lanes = eq_lanes(sim.expect[FIRST + 12])
+    assert lanes == [(200, -1), (-1, -200), (-200, 1), (1, 200)] * 2
+
+
+def test_saturation_top():
+    ops = [(1, ADDR_TAP_INIT, 0x7FF), (1, ADDR_TAP_INIT + 8, 0x7FF), (3, 10, 0),
+           (1, ADDR_COMMAND, 0x3)]
+    vector = [(127, 127)] + [(0, 0)] * 7
+    sim = run_top(ops, [vector])
+    assert eq_lanes(sim.expect[FIRST + 12])[0] == (511, -2)
+
+
+def test_power_on_handshake():
+    # op 5 holds apb_presetn low at edges 1 to 3, so the APB logic is in reset at
+    # edges 3 to 5 and the repeated transfer starts at edge 8 (83.75 ns). The clk
+    # synchronizer sees it at edges 92 and 93, the copies load at 94, the
+    # acknowledge sets at 96 and reaches the APB side at edges 9 and 10, so the
+    # request drops at 11. The clk side sees that at 125 and 126 and clears the
+    # acknowledge at 127.
+    sim = run_top([(2, ADDR_STATUS, 0), (2, ADDR_STATUS, 0), (2, ADDR_ID, 0),
+                   (1, ADDR_CTRL, 0x1), (1, ADDR_COMMAND, 0x1)], [], edges=600)
+    compute = [event for event in sim.compute.events
+               if event[0] in ('apply', 'ack', 'ack_clear')]
+    assert compute[:3] == [('apply', 94), ('ack', 96), ('ack_clear', 127)]
+    assert sim.apb.events[:2] == [('auto_req', 8), ('req_clear', 11)]
+
+    # STATUS at edge 6 still reads 0, at edge 9 the transfer is busy (bit 4) and
+    # loaded is not yet through its synchronizer. A plain access takes 3 edges.
+    records = sim.master.records
+    assert records[0] == (7, 0, 0)
+    assert records[1] == (10, 0x10, 0)
+    assert records[2] == (13, ID_VALUE, 0)
+    assert records[3] == (16, 0, 0)
+
+    # COMMAND decided at edge 18 sets the request. The clk side copies at edge 204
+    # and acknowledges at 206, the slave sees the acknowledge at edge 21 and sets
+    # apb_pready, and the master samples it at 22.
+    assert sim.apb.events[2] == ('req', 18)
+    assert ('apply', 204) in sim.compute.events and ('ack', 206) in sim.compute.events
+    assert records[4] == (22, 0, 0)
+
+
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith('test_') and callable(value)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print('FAIL %s %s' % (name, error))
+        else:
+            print('ok   %s' % name)
+    print('%d passed, %d failed' % (len(tests) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
