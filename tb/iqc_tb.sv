@@ -459,28 +459,22 @@ module iqc_tb;
 
   // Vectors from a perturbed input to the first later output that differs
   // from the unperturbed reference, counted at the input
-  function automatic longint perturbation_reach(input longint perturbed, input longint delay,
-                                                input longint region_start, input bit own_must_differ,
-                                                output longint found);
+  task automatic measure_reach(input string path, input longint perturbed, input longint delay,
+                               input longint region_start, input bit own_must_differ,
+                               output longint count, output longint found);
     longint own = perturbed + delay;
-    found = -1;
-    if (own >= edge_total) return -1;
+    if (own >= edge_total) finish_fail($sformatf("the %s-path vector of edge %0d has no output in the run", path, perturbed));
     for (longint s = region_start; s < own; s++)
-      if (differs_at[s]) begin
-        $display("NOTE %s: clk edge %0d differs from expect_ref.hex before the perturbed vector of edge %0d", test_name, s, perturbed);
-        return -1;
-      end
-    if (own_must_differ && !differs_at[own]) begin
-      $display("NOTE %s: the output of the perturbed vector of edge %0d, at clk edge %0d, equals expect_ref.hex", test_name, perturbed, own);
-      return -1;
-    end
-    for (longint s = own + 1; s < edge_total; s++)
-      if (differs_at[s]) begin
-        found = s;
-        return s - delay - perturbed;
-      end
-    return -1;
-  endfunction
+      if (differs_at[s])
+        finish_fail($sformatf("the output at clk edge %0d differs from expect_ref.hex before the %s-path vector of edge %0d",
+                              s, path, perturbed));
+    if (own_must_differ && !differs_at[own])
+      finish_fail($sformatf("the %s-path vector of edge %0d leaves its own output at clk edge %0d as in expect_ref.hex",
+                            path, perturbed, own));
+    found = first_difference(own + 1);
+    if (found < 0) finish_fail($sformatf("no output after the %s-path vector of edge %0d differs from expect_ref.hex", path, perturbed));
+    count = found - delay - perturbed;
+  endtask
 
   task automatic report_loop_latency();
     longint phase_vector = longint'(meta[3]);
@@ -509,16 +503,17 @@ module iqc_tb;
     end
     $display("NOTE %s: forward latency %0d edges", test_name, delay - 1);
 
-    phase_count = perturbation_reach(phase_vector, delay, 0, 1, phase_found);
-    if (phase_count < 0) finish_fail("no phase-path reach found");
+    measure_reach("phase", phase_vector, delay, 0, 1, phase_count, phase_found);
+    $display("NOTE %s: phase path %0d cycles", test_name, phase_count);
 
+    // The phase-path change stays in F and P, so the outputs can agree with the
+    // reference again only after a compute reset.
     region_start = last_reset_before(coefficient_vector + delay) + 15;
     if (region_start <= phase_found) region_start = phase_found + 1;
-    coefficient_count = perturbation_reach(coefficient_vector, delay, region_start, 0, coefficient_found);
-    if (coefficient_count < 0) finish_fail("no coefficient-path reach found");
+    measure_reach("coefficient", coefficient_vector, delay, region_start, 0, coefficient_count, coefficient_found);
     coefficient_count += 3;
 
-    $display("NOTE %s: phase path %0d, coefficient path %0d cycles", test_name, phase_count, coefficient_count);
+    $display("NOTE %s: coefficient path %0d cycles", test_name, coefficient_count);
     $display("FIGURE loop_latency_cycles %0d", phase_count > coefficient_count ? phase_count : coefficient_count);
   endtask
 
