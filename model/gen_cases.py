@@ -1,0 +1,798 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files, tests/cases/RUN/, from the model."""
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT,
+                       ADDR_HIST_INTERVAL, ADDR_HIST_PTR, ADDR_HISTORY, ADDR_ID,
+                       ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, MASK24,
+                       apb_time, signed)
+from stimulus import Builder, RandomBus, Receiver, Stream, Traffic
+
+CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                      '..', 'tests', 'cases'))
+LATENCY = 11
+TRACKING_TAPS = {(0, 0): 0x0C0, (0, 2): 7, (0, 3): 9}
+
+
+def ctrl(qam16=0, adapt=0, loop=0, freeze=0, mu=0, kp=0, ki=0):
+    return (qam16 | (adapt << 1) | (loop << 2) | (freeze << 3) | (mu << 4)
+            | (kp << 8) | (ki << 12))
+
+
+def command(tap=0, freq=0, capture=0):
+    return 1 | (tap << 1) | (freq << 2) | (capture << 3)
+
+
+def tap_addr(tap, part):
+    return ADDR_TAP_INIT + 4 * (4 * tap + part)
+
+
+def capture_addr(word, slot):
+    return ADDR_CAPTURE + 16 * word + 4 * slot
+
+
+def history_addr(word, slot):
+    return ADDR_HISTORY + 32 * word + 4 * slot
+
+
+def clk_edge_after(apb_edge):
+    """First clk edge later than an apb_pclk edge."""
+    return (apb_time(apb_edge) - CLK_FIRST_PS) // CLK_PERIOD_PS + 1
+
+
+def start(b, reset_lines=40, apb_reset=3):
+    """Both resets asserted from the first edge, long enough for the synchronizers."""
+    b.reset_clk(0, reset_lines)
+    b.apb_reset(apb_reset)
+
+
+def configure(b, control, freq_init=None, taps=None, interval=None, **commands):
+    b.write(ADDR_CTRL, control)
+    if freq_init is not None:
+        b.write(ADDR_FREQ_INIT, freq_init & MASK24)
+    for (tap, part), value in (taps or {}).items():
+        b.write(tap_addr(tap, part), value & 0xFFF)
+    if interval is not None:
+        b.write(ADDR_HIST_INTERVAL, interval)
+    b.write(ADDR_COMMAND, command(**commands))
+
+
+def align_apb(b, edge):
+    """Idles the bus so that the next operation starts at apb_pclk edge edge."""
+    now = b.flush()
+    assert edge > now, 'APB alignment in the past'
+    b.idle_apb(edge - now)
+
+
+def first_event(events, kind, after):
+    for name, edge in events:
+        if name == kind and edge >= after:
+            return edge
+    raise RuntimeError('no %s event after edge %d' % (kind, after))
+
+
+def sample_at(angle_turns, radius=127):
+    value = radius * np.exp(2j * np.pi * angle_turns)
+    return (int(np.clip(np.rint(value.real), -128, 127)),
+            int(np.clip(np.rint(value.imag), -128, 127)))
+
+
+def pattern_lines(first, valid_bits):
+    """A valid pattern that starts at line first; lines past it are valid."""
+    bits = list(valid_bits)
+
+    def pattern(n):
+        offset = n - first
+        return bits[offset] if 0 <= offset < len(bits) else 1
+    return pattern
+
+
+def qam_stream(seed, **kwargs):
+    settings = dict(qam16=True, amplitude=0.8, gain=1.08, skew_deg=5.0, step=1906,
+                    phase=0.01, noise=1.5)
+    settings.update(kwargs)
+    return Stream(Receiver(seed, **settings))
+
+
+def qpsk_stream(seed, **kwargs):
+    settings = dict(qam16=False, amplitude=1.0, gain=1.08, skew_deg=5.0, step=1906,
+                    phase=0.03, noise=1.5)
+    settings.update(kwargs)
+    return Stream(Receiver(seed, **settings))
+
+
+# Case files
+def run_length(keys):
+    groups = []
+    for key in keys:
+        if groups and groups[-1][0] == key and groups[-1][1] < 0xFFFF:
+            groups[-1][1] += 1
+        else:
+            groups.append([key, 1])
+    return groups
+
+
+def write_words(path, words, digits):
+    with open(path, 'w') as handle:
+        for word in words:
+            handle.write('%0*x\n' % (digits, word))
+
+
+def clk_words(lines):
+    keys = [(line[0], line[1], line[2], line[4]) for line in lines]
+    words = []
+    for (rst_n, valid, data, tx), count in run_length(keys):
+        words.append((count << 259) | (rst_n << 258) | (valid << 257) | (data << 129) | tx)
+    return words
+
+
+def expect_words(expect):
+    words = []
+    for (care_valid, care_data, care_tx, eq_valid, eq_data, tx_out), count in run_length(expect):
+        words.append((count << 293) | (care_valid << 292) | (care_data << 291)
+                     | (care_tx << 290) | (eq_valid << 289) | (eq_data << 129) | tx_out)
+    return words
+
+
+def save(name, b, meta_words=(0, 0, 0, 0), expect_ref=None):
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    edges = len(b.lines)
+    expect = b.sim.expect[:edges]
+    assert len(expect) == edges
+    assert b.ops[-1][0] == 0 and b.sim.master.index == len(b.ops) - 1, 'APB list not used up'
+    records = b.sim.master.records
+    assert all(data is not None for _, data, _ in records), 'read of an unwritten word'
+
+    write_words(os.path.join(folder, 'clk.hex'), clk_words(b.lines), 69)
+    write_words(os.path.join(folder, 'expect.hex'), expect_words(expect), 78)
+    write_words(os.path.join(folder, 'apb.hex'),
+                [(op << 64) | ((arg & 0xFFFFFFFF) << 32) | (data & 0xFFFFFFFF)
+                 for op, arg, data in b.ops], 17)
+    write_words(os.path.join(folder, 'apb_expect.hex'),
+                [(edge << 36) | (data << 4) | err for edge, data, err in records], 17)
+    write_words(os.path.join(folder, 'meta.hex'), [edges] + list(meta_words), 8)
+    if expect_ref is not None:
+        write_words(os.path.join(folder, 'expect_ref.hex'), expect_words(expect_ref[:edges]), 78)
+    return edges
+
+
+def valid_outputs(expect, first, last):
+    return sum(1 for k in range(first, last + 1) if expect[k][0] and expect[k][3])
+
+
+def first_difference(expect, reference, after):
+    for k in range(after, min(len(expect), len(reference))):
+        if expect[k][3] and expect[k][4] != reference[k][4]:
+            return k
+    return None
+
+
+# Runs
+def run_workload():
+    """16-QAM at full rate, loop and adaptation on, two perturbed vectors."""
+    b = Builder()
+    stream = Stream(Receiver(101, qam16=True, amplitude=0.8, gain=1.08, skew_deg=5.0,
+                             step=1906, phase=0.01, noise=1.5))
+    b.tx_source = RandomBus(102)
+    start(b)
+    configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=3, ki=0), freq_init=1800,
+              taps={(0, 0): 0x480, (0, 2): 0x030, (0, 3): 0x030}, tap=1, freq=1)
+    b.flush()
+    first = b.edge
+    b.traffic = Traffic(stream)
+    b.flush_to(first + 2400)
+
+    # phase path: adaptation off, loop on
+    configure(b, ctrl(qam16=1, adapt=0, loop=1, mu=2, kp=3, ki=0))
+    b.flush()
+    phase_edge = b.edge + 30
+    place_perturbation(b, phase_edge, 15)
+    b.flush_to(phase_edge + 60)
+
+    # coefficient path: loop off, adaptation on
+    configure(b, ctrl(qam16=1, adapt=1, loop=0, mu=2, kp=3, ki=0))
+    b.flush()
+    coef_edge = b.edge + 30
+    place_perturbation(b, coef_edge, 11)
+    b.flush_to(coef_edge + 60)
+
+    configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=3, ki=0))
+    b.flush_to(first + 5650)
+    end = b.finish()
+    window = (first + 16, end - 16)
+
+    # reference: each perturbation measured against a replay without it
+    without_both = b.replay([phase_edge, coef_edge])
+    without_coef = b.replay([coef_edge])
+    reference = without_both[:coef_edge] + without_coef[coef_edge:]
+    edges = save('workload', b, (window[0], window[1], phase_edge, coef_edge), reference)
+
+    expect = b.sim.expect
+    phase_count = first_difference(expect, reference, phase_edge + LATENCY + 2) - LATENCY - 1 - phase_edge
+    coef_count = first_difference(expect, reference, coef_edge + LATENCY + 2) - LATENCY - 1 - coef_edge
+    symbols = 8 * valid_outputs(expect, window[0], window[1]) / (window[1] - window[0] + 1)
+    return edges, {
+        'symbols_per_cycle': symbols,
+        'phase_path_vectors': phase_count,
+        'coefficient_path_vectors': coef_count,
+        'loop_latency_cycles': max(phase_count, coef_count + 3),
+    }
+
+
+def place_perturbation(b, edge, expected):
+    """Replaces lanes 0 to 4 of the vector at edge with one strong sample, choosing
+    its angle so that the first later output that changes is expected vectors on.
+    Lanes 5 to 7 are kept, so the ring passes nothing on to the next vector."""
+    base = b.probe()
+    base.flush_to(edge + 40)
+    for step in range(32):
+        sample = sample_at(step / 32)
+
+        def perturb(valid, lanes, sample=sample):
+            return valid, [sample] * 5 + list(lanes[5:])
+        trial = b.probe()
+        trial.override(edge, perturb)
+        trial.flush_to(edge + 40)
+        line = first_difference(trial.sim.expect, base.sim.expect, edge + LATENCY + 2)
+        if line is not None and line - LATENCY - 1 - edge == expected:
+            b.override(edge, perturb)
+            return sample
+    raise RuntimeError('no perturbation at edge %d shows latency %d' % (edge, expected))
+
+
+def run_qpsk():
+    """QPSK slicing with adaptation on and off, and firmware tap and frequency loads
+    in mid-traffic. The loop stays off and the linear tap takes out the static phase."""
+    b = Builder()
+    stream = qpsk_stream(301)
+    start(b)
+    configure(b, ctrl(adapt=1, mu=3), freq_init=1906, taps={(0, 0): 0x3C0}, tap=1, freq=1)
+    b.flush()
+    first = b.edge
+    b.traffic = Traffic(stream)
+    b.flush_to(first + 900)
+
+    # adaptation off, taps frozen
+    configure(b, ctrl(adapt=0, mu=3))
+    b.flush_to(b.edge + 300)
+
+    # firmware tap load in mid-traffic, adaptation still off
+    taps = {(0, 0): 0x4E0, (0, 1): 0x050, (0, 2): 0x02D, (0, 3): 0x038,
+            (1, 0): 0xFF0, (2, 1): 0x008, (3, 2): 0xFFC}
+    configure(b, ctrl(adapt=0, mu=3), taps=taps, tap=1)
+    b.flush_to(b.edge + 300)
+
+    # frequency load a little off, adaptation on at a new step size
+    b.write(ADDR_FREQ_INIT, 1930)
+    configure(b, ctrl(adapt=1, mu=1), freq=1)
+    b.flush_to(b.edge + 600)
+
+    # tap load while adapting, then both loads at once
+    configure(b, ctrl(adapt=1, mu=1), tap=1)
+    b.flush_to(b.edge + 200)
+    b.write(ADDR_FREQ_INIT, 1906)
+    b.write(tap_addr(0, 0), 0x400)
+    configure(b, ctrl(adapt=1, mu=4), tap=1, freq=1)
+    b.flush_to(b.edge + 300)
+    b.finish()
+    return save('qpsk', b), {}
+
+
+def run_bubbles():
+    """Single bubbles, bursts and gaps longer than the loop, with junk data on every
+    bubble. First 16-QAM with adaptation on and the loop off, then the tracking
+    setup with the loop on."""
+    b = Builder()
+    stream = qam_stream(401)
+    rng = np.random.default_rng(402)
+    start(b)
+    configure(b, ctrl(qam16=1, adapt=1, mu=2), freq_init=1906, freq=1)
+    b.flush()
+
+    bits = [1] * 120
+    for period in (2, 3, 5, 7, 4):
+        bits += [0 if i % period == period - 1 else 1 for i in range(period * 24)]
+    while len(bits) < 1100:
+        bits += [1] * int(rng.integers(1, 9)) + [0] * int(rng.integers(1, 9))
+    first = b.edge
+    b.traffic = Traffic(stream, pattern_lines(first, bits), rng)
+    b.flush_to(first + len(bits))
+
+    # long gaps, isolated vectors, gaps around the loop latency
+    bits = []
+    for gap in (14, 15, 16, 17, 18, 20, 40, 100):
+        bits += [0] * gap + [1] + [0] * gap + [1] * 3
+    for gap in range(10, 20):
+        bits += [1] + [0] * gap
+    bits += [1] * 30 + [0] * 60 + [1] * 30
+    bits += list(rng.random(300) < 0.5)
+    first = b.edge
+    b.traffic = Traffic(stream, pattern_lines(first, bits), rng)
+    b.flush_to(first + len(bits))
+
+    # loop on, adaptation off
+    stream = qpsk_stream(403)
+    configure(b, ctrl(loop=1, kp=5), freq_init=1700, taps=TRACKING_TAPS, tap=1, freq=1)
+    b.flush()
+    bits = []
+    while len(bits) < 700:
+        bits += [1] * int(rng.integers(1, 6)) + [0] * int(rng.integers(1, 4))
+    bits += ([0] * 16 + [1] * 4) * 10
+    first = b.edge
+    b.traffic = Traffic(stream, pattern_lines(first, bits), rng)
+    b.flush_to(first + len(bits))
+    b.finish()
+    return save('bubbles', b), {}
+
+
+def run_resets():
+    """Each reset alone in mid-traffic, both together at their minimum length,
+    a compute reset in each cycle of a settings transfer and of a window read,
+    and an APB reset in each cycle of a repeated transfer."""
+    b = Builder()
+    stream = qam_stream(901)
+    rng = np.random.default_rng(902)
+    start(b)
+    control = ctrl(qam16=1, adapt=1, mu=2)
+    configure(b, control, freq_init=1906, taps={(0, 0): 0x460, (0, 2): 0x02C, (0, 3): 0x038},
+              interval=2, tap=1, freq=1)
+    b.flush()
+    b.traffic = Traffic(stream, lambda n: (n * 2654435761) % 16 != 0, rng)
+    b.flush_to(b.edge + 150)
+
+    # compute reset alone, minimum and longer
+    b.reset_clk(b.edge + 10, 2)
+    b.flush_to(b.edge + 200)
+    b.reset_clk(b.edge + 10, 25)
+    b.flush_to(b.edge + 200)
+
+    # APB reset alone, then the registers read back as defaults
+    b.apb_reset(2)
+    b.read(ADDR_CTRL)
+    b.read(ADDR_STATUS)
+    b.flush_to(b.edge + 100)
+    configure(b, control, freq_init=1906, taps={(0, 0): 0x460, (0, 2): 0x02C, (0, 3): 0x038},
+              interval=2)
+    b.flush_to(b.edge + 100)
+
+    # both at their minimum, overlapping, then the compute reset just after
+    for lag in (1, 3):
+        now = b.flush()
+        b.apb_reset(2)
+        b.reset_clk(clk_edge_after(now + lag) - 1, 2)
+        b.flush_to(b.edge + 150)
+        configure(b, control, freq_init=1906,
+                  taps={(0, 0): 0x460, (0, 2): 0x02C, (0, 3): 0x038}, interval=2)
+        b.flush_to(b.edge + 60)
+
+    # a compute reset in each cycle of a settings transfer with commands
+    taps_value = 0x460
+    for offset in range(-4, 4):
+        taps_value ^= 0x0A0
+        b.write(tap_addr(0, 0), taps_value)
+        transfer_reset(b, command(tap=1, freq=1), offset)
+    for offset in (-12, -2, -1, 0, 1):
+        taps_value ^= 0x0A0
+        b.write(tap_addr(0, 0), taps_value)
+        transfer_reset(b, command(tap=1), offset, 'ack_clear')
+
+    # a compute reset in each cycle of a window read
+    configure(b, control | ctrl(freeze=1), freq_init=1906, interval=2)
+    b.flush_to(b.edge + 20)
+    for offset in (-3, -2, -1, 0, 1, 2, 3, 5, 12, 30):
+        addr = ADDR_HIST_PTR if offset % 2 else history_addr(1, 7)
+        read_reset(b, addr, offset)
+    b.read(ADDR_STATUS)
+
+    # an APB reset in each cycle of the repeated transfer
+    configure(b, control, freq_init=1906, interval=0)
+    for offset in range(0, 8):
+        auto_transfer_apb_reset(b, offset)
+    b.read(ADDR_STATUS)
+    b.read(ADDR_CTRL)
+    b.flush_to(b.edge + 60)
+    b.finish()
+    return save('resets', b), {}
+
+
+def transfer_reset(b, data, offset, anchor='apply'):
+    """Issues a COMMAND write and places a two-edge compute reset so that the
+    top's logic is in reset from the anchor event plus offset."""
+    probe = b.probe()
+    now = probe.edge
+    probe.write(ADDR_COMMAND, data)
+    probe.flush()
+    edge = first_event(probe.sim.compute.events, anchor, now) + offset
+    b.reset_clk(edge - 2, 2)
+    b.write(ADDR_COMMAND, data)
+    b.flush_to(edge + 160)
+    return edge
+
+
+def read_reset(b, addr, offset):
+    """A window read with a two-edge compute reset placed from the clk side's
+    first RAM input edge plus offset."""
+    probe = b.probe()
+    now = probe.edge
+    probe.read(addr)
+    probe.flush()
+    edge = first_event(probe.sim.compute.events, 'mem_start', now) + offset
+    b.reset_clk(edge - 2, 2)
+    b.read(addr)
+    b.flush_to(edge + 160)
+    return edge
+
+
+def auto_transfer_apb_reset(b, offset):
+    """A two-edge compute reset starts the repeated transfer, and an APB reset of
+    two edges is placed so that the APB logic is in reset from the transfer's
+    request edge plus offset."""
+    now = b.flush()
+    reset_line = b.edge + 40
+    probe = b.probe()
+    probe.reset_clk(reset_line, 2)
+    probe.wait_clk(reset_line + 400)
+    probe.flush()
+    request = first_event(probe.sim.apb.events, 'auto_req', now)
+    b.reset_clk(reset_line, 2)
+    target = request + offset
+    align_apb(b, target - 3)
+    b.apb_reset(2)
+    b.flush_to(b.edge + 120)
+    return target
+
+
+def run_first_access():
+    """Accesses in the first cycle after each reset ends, and accesses refused or
+    held while the logic behind them is in reset."""
+    b = Builder()
+    stream = qam_stream(1001)
+    start(b)
+
+    # first accesses after the power-on resets
+    b.read(ADDR_STATUS)
+    b.read(capture_addr(0, 0))
+    b.write(ADDR_COMMAND, command())
+    b.write(ADDR_CTRL, ctrl(qam16=1, adapt=1, mu=2))
+    b.read(ADDR_STATUS)
+    b.write(ADDR_FREQ_INIT, 1906)
+    b.write(ADDR_COMMAND, command(freq=1))
+    b.flush()
+    b.traffic = Traffic(stream)
+    b.flush_to(b.edge + 60)
+
+    # a long compute reset with accesses during it
+    now = b.flush()
+    b.reset_clk(clk_edge_after(now) + 2, 250)
+    b.read(ADDR_STATUS)
+    b.read(ADDR_STATUS)
+    b.read(ADDR_STATUS)
+    b.write(ADDR_COMMAND, command(tap=1))
+    b.read(capture_addr(3, 0))
+    b.read(ADDR_HIST_PTR)
+    b.write(tap_addr(0, 1), 0x020)
+    b.write(ADDR_CTRL, ctrl(qam16=1, adapt=1, mu=1))
+    b.read(ADDR_STATUS)
+    b.flush_to(b.edge + 100)
+
+    # the first cycle after a short compute reset ends
+    for gap in (0, 1, 2):
+        now = b.flush()
+        first_after = now + 6
+        line = clk_edge_after(first_after) - 4
+        b.reset_clk(line, 2)
+        b.idle_apb(first_after + gap - 2 - now)
+        b.write(ADDR_COMMAND, command(tap=1))
+        b.write(ADDR_COMMAND, command(tap=1))
+        b.read(ADDR_STATUS)
+        b.flush_to(b.edge + 120)
+
+    # the first cycle after an APB reset ends
+    for first in (ADDR_COMMAND, ADDR_CAPTURE, ADDR_CTRL):
+        b.apb_reset(2)
+        if first == ADDR_COMMAND:
+            b.write(ADDR_COMMAND, command())
+            b.write(ADDR_COMMAND, command())
+        elif first == ADDR_CAPTURE:
+            b.read(capture_addr(0, 0))
+            b.read(ADDR_STATUS)
+            b.read(ADDR_STATUS)
+        else:
+            b.read(ADDR_CTRL)
+            b.write(ADDR_CTRL, ctrl(qam16=1, adapt=1, mu=3))
+            b.write(ADDR_COMMAND, command())
+        b.flush_to(b.edge + 60)
+
+    # both resets, then the first accesses
+    now = b.flush()
+    b.apb_reset(2)
+    b.reset_clk(clk_edge_after(now + 1), 2)
+    b.read(ADDR_STATUS)
+    b.write(ADDR_COMMAND, command())
+    b.write(ADDR_CTRL, ctrl(qam16=1, adapt=1, mu=2))
+    b.read(ADDR_STATUS)
+    b.write(ADDR_COMMAND, command())
+    b.flush_to(b.edge + 100)
+    b.finish()
+    return save('first_access', b), {}
+
+
+def run_apb():
+    """Every register and its mask, the error answers, writes that wait on a
+    transfer, and settings changed in mid-traffic."""
+    b = Builder()
+    stream = qam_stream(801)
+    start(b)
+
+    # reset values, and address bits 1:0 ignored
+    for addr in (ADDR_ID, ADDR_CTRL, ADDR_HIST_INTERVAL, ADDR_FREQ_INIT, ADDR_COMMAND,
+                 ADDR_STATUS, tap_addr(0, 0), tap_addr(0, 1), tap_addr(3, 3), 0x0003, 0x0007):
+        b.read(addr)
+
+    # errors
+    for addr in (ADDR_ID, ADDR_STATUS, ADDR_HIST_PTR, capture_addr(0, 0), history_addr(0, 0),
+                 0x0018):
+        b.write(addr, 0x12345678)
+    for addr in (0x0018, 0x00FC, 0x0140, 0x2000, 0x6000, 0x8804, 0xFFFC,
+                 history_addr(0, 0), ADDR_HIST_PTR):
+        b.read(addr)
+
+    # every bit of every register
+    registers = [ADDR_CTRL, ADDR_HIST_INTERVAL, ADDR_FREQ_INIT]
+    registers += [tap_addr(k, p) for k in range(4) for p in range(4)]
+    for addr in registers:
+        b.write(addr, 0xFFFFFFFF)
+    for addr in registers:
+        b.read(addr)
+
+    # distinct taps through a tap load into the datapath
+    taps = {(0, 0): 0x400}
+    for i in range(1, 16):
+        taps[(i // 4, i % 4)] = (1 << (i - 1)) if i <= 12 else (0xFFF, 0x801, 0x555)[i - 13]
+    b.write(ADDR_HIST_INTERVAL, 0)
+    configure(b, ctrl(qam16=1, mu=2), freq_init=0xABCDEF, taps=taps, tap=1, freq=1)
+    b.read(ADDR_STATUS)
+    b.flush()
+    b.traffic = Traffic(stream)
+    b.flush_to(b.edge + 60)
+
+    # writes behind a transfer: back to back with COMMAND, and behind the
+    # repeated transfer that follows a compute reset
+    b.write(ADDR_COMMAND, command(freq=1))
+    b.write(ADDR_FREQ_INIT, 1906)
+    b.write(ADDR_COMMAND, command(freq=1))
+    b.read(ADDR_STATUS)
+    now = b.flush()
+    b.reset_clk(clk_edge_after(now) + 1, 2)
+    b.write(ADDR_CTRL, ctrl(qam16=1, mu=2))
+    b.write(ADDR_HIST_INTERVAL, 7)
+    b.read(ADDR_STATUS)
+    b.write(tap_addr(3, 3), 0x001)
+    b.write(ADDR_COMMAND, command(freq=1))
+    b.read(ADDR_STATUS)
+    b.write(tap_addr(0, 0), 0x400)
+    for i in range(1, 16):
+        b.write(tap_addr(i // 4, i % 4), 0)
+    b.write(ADDR_COMMAND, command(tap=1))
+    b.write(ADDR_CTRL, ctrl(qam16=1, adapt=1, mu=2))
+    b.write(ADDR_COMMAND, command())
+    b.write(ADDR_HIST_INTERVAL, 5)
+    b.read(ADDR_HIST_INTERVAL)
+    b.flush_to(b.edge + 300)
+
+    # settings changed in mid-traffic
+    for control in (ctrl(qam16=0, adapt=1, mu=2), ctrl(qam16=1, adapt=0, mu=2),
+                    ctrl(qam16=1, adapt=1, mu=5), ctrl(qam16=1, adapt=1, mu=1, loop=1, kp=1)):
+        configure(b, control)
+        b.flush_to(b.edge + 60)
+
+    # every command bit in one write
+    b.write(ADDR_CTRL, ctrl(qam16=1, adapt=1, mu=2))
+    b.write(ADDR_COMMAND, 0xF)
+    b.read(ADDR_STATUS)
+    b.read(capture_addr(5, 1))
+    b.read(ADDR_COMMAND)
+    b.flush_to(b.edge + 100)
+    b.finish()
+    return save('apb', b), {}
+
+
+def run_capture():
+    """A full capture with a restart, reads refused while busy, and window reads
+    on both RAMs, across their boundary and over every slice."""
+    b = Builder()
+    stream = qam_stream(601)
+    rng = np.random.default_rng(602)
+    start(b)
+    configure(b, ctrl(qam16=1), freq_init=1906, freq=1)
+    b.flush()
+    b.traffic = Traffic(stream, lambda n: (n * 2654435761) % 10 < 8, rng)
+
+    b.write(ADDR_COMMAND, command(capture=1))
+    b.read(ADDR_STATUS)
+    b.read(capture_addr(0, 0))
+    b.flush_to(b.edge + 80)
+
+    # restart while busy
+    b.write(ADDR_COMMAND, command(capture=1))
+    b.read(ADDR_STATUS)
+    b.read(capture_addr(511, 3))
+    b.flush()
+    events = b.sim.compute.events
+    restart = [edge for name, edge in events if name == 'capture_start'][-1]
+    b.flush_to(restart + 700)
+    assert any(name == 'capture_last' and edge > restart for name, edge in events)
+    b.traffic = None
+    b.read(ADDR_STATUS)
+
+    reads = [(0, s) for s in range(4)] + [(1, 0)]
+    reads += [(255, s) for s in range(4)] + [(256, s) for s in range(4)] + [(257, 3)]
+    reads += [(511, s) for s in range(4)]
+    reads += [(37, 1), (128, 2), (300, 1), (400, 3), (480, 0)]
+    for word, slot in reads:
+        b.read(capture_addr(word, slot))
+
+    # a new capture clears done, and reads are refused again
+    b.traffic = Traffic(stream)
+    b.write(ADDR_COMMAND, command(capture=1))
+    b.read(ADDR_STATUS)
+    b.read(capture_addr(256, 0))
+    b.flush_to(b.edge + 60)
+    b.traffic = None
+    b.read(ADDR_STATUS)
+    b.finish()
+    return save('capture', b), {}
+
+
+def run_history():
+    """Snapshots with the ring wrapping, reads refused while not frozen, freeze,
+    window and pointer reads, then new intervals and a second freeze."""
+    b = Builder()
+    stream = qpsk_stream(701)
+    rng = np.random.default_rng(702)
+    start(b)
+    configure(b, ctrl(loop=1, kp=5), freq_init=1700, taps=TRACKING_TAPS, interval=3,
+              tap=1, freq=1)
+    b.flush()
+    b.traffic = Traffic(stream, lambda n: (n * 40503) % 7 != 0, rng)
+
+    b.read(ADDR_HIST_PTR)
+    b.read(history_addr(0, 0))
+    b.flush_to(b.edge + 260)
+
+    # freeze and read back
+    configure(b, ctrl(loop=1, kp=5, freeze=1))
+    b.read(ADDR_STATUS)
+    b.read(ADDR_HIST_PTR)
+    b.flush()
+    ptr = b.sim.compute.hist_ptr
+    assert b.sim.compute.hist_seq > 64, 'the ring has not wrapped'
+    newest = (ptr - 1) % 64
+    reads = [(newest, s) for s in range(8)] + [(ptr, s) for s in range(8)]
+    reads += [(0, 0), (63, 7), (1, 4), ((ptr + 1) % 64, 5)]
+    for word, slot in reads:
+        b.read(history_addr(word, slot))
+
+    # unfreeze with adaptation on and a longer interval
+    b.write(ADDR_HIST_INTERVAL, 40)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5))
+    b.read(ADDR_STATUS)
+    b.read(ADDR_HIST_PTR)
+    b.flush_to(b.edge + 300)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5, freeze=1))
+    b.read(ADDR_HIST_PTR)
+    b.flush()
+    ptr = b.sim.compute.hist_ptr
+    for slot in range(8):
+        b.read(history_addr((ptr - 1) % 64, slot))
+    b.read(history_addr((ptr - 2) % 64, 6))
+
+    # interval 0 stops snapshots without the freeze bit
+    b.write(ADDR_HIST_INTERVAL, 0)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5))
+    b.flush_to(b.edge + 200)
+    b.read(ADDR_HIST_PTR)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5, freeze=1))
+    b.read(ADDR_HIST_PTR)
+    b.read(ADDR_STATUS)
+    b.finish()
+    return save('history', b), {'snapshots': b.sim.compute.hist_seq}
+
+
+def run_tracking():
+    """QPSK carrier tracking with adaptation off. The taps scale the output down to
+    a fifth of the decision level, where the loop is stable at kp = 5, ki = 0."""
+    b = Builder()
+    stream = qpsk_stream(501)
+    start(b)
+    configure(b, ctrl(loop=1, kp=5, ki=0), freq_init=1500, taps=TRACKING_TAPS, tap=1, freq=1)
+    b.flush()
+    first = b.edge
+    b.traffic = Traffic(stream)
+    b.flush_to(first + 1500)
+
+    # wrong frequency loaded in mid-traffic, then re-acquired
+    b.write(ADDR_FREQ_INIT, 2300)
+    b.write(ADDR_COMMAND, command(freq=1))
+    b.flush_to(b.edge + 800)
+
+    # tracking through bubbles
+    rng = np.random.default_rng(502)
+    b.traffic = Traffic(stream, pattern_lines(b.edge, rng.random(800) < 0.75), rng)
+    b.flush_to(b.edge + 800)
+
+    # loop off holds F, then on again
+    b.traffic = Traffic(stream)
+    configure(b, ctrl(loop=0, kp=5, ki=0))
+    b.flush_to(b.edge + 200)
+    configure(b, ctrl(loop=1, kp=5, ki=0))
+    b.flush_to(b.edge + 300)
+    b.finish()
+    freq = signed(b.sim.compute.freq, 24)
+    return save('tracking', b), {'final_freq': freq}
+
+
+def run_tx():
+    """tx_in patterns through a compute reset and an APB reset."""
+    words = []
+    rng = np.random.default_rng(201)
+    for _ in range(60):
+        words.append(int(rng.integers(0, 1 << 63)) | (int(rng.integers(0, 1 << 63)) << 63)
+                     | (int(rng.integers(0, 8)) << 126))
+    full = (1 << 129) - 1
+    words += [1 << bit for bit in range(129)]
+    words += [full ^ (1 << bit) for bit in range(129)]
+    words += [full, 0, full, 0, 0x5 * (full // 0xF), 0xA * (full // 0xF)]
+    for _ in range(120):
+        words.append(int(rng.integers(0, 1 << 63)) | (int(rng.integers(0, 1 << 63)) << 63)
+                     | (int(rng.integers(0, 8)) << 126))
+
+    b = Builder()
+    b.tx_source = lambda n: words[n % len(words)]
+    start(b, reset_lines=8)
+    b.wait_clk(150)
+    b.apb_reset(2)
+    b.flush()
+    b.reset_clk(b.edge + 40, 2)
+    b.flush_to(len(words) + 20)
+    b.finish()
+    return save('tx', b), {}
+
+
+RUNS = {
+    'workload': run_workload,
+    'qpsk': run_qpsk,
+    'bubbles': run_bubbles,
+    'resets': run_resets,
+    'first_access': run_first_access,
+    'apb': run_apb,
+    'capture': run_capture,
+    'history': run_history,
+    'tracking': run_tracking,
+    'tx': run_tx,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
+    args = parser.parse_args()
+    total = 0
+    for name in args.runs or list(RUNS):
+        began = time.time()
+        edges, figures = RUNS[name]()
+        total += edges
+        text = ' '.join('%s=%s' % item for item in figures.items())
+        print('%-12s %6d clk edges  %5.1f s  %s' % (name, edges, time.time() - began, text))
+    print('total %d clk edges' % total)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
