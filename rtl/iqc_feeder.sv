@@ -56,8 +56,10 @@ module iqc_feeder
     stage1_data <= input_data;
   end
 
-  // stage 2, one group for each tile
+  // Stage 2, one group beside each tile. The valid copies are kept apart in
+  // synthesis, since a merged flip-flop would drive all eight tiles.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_stage2
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         smp_valid[lane] <= 1'b0;

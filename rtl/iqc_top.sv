@@ -122,7 +122,8 @@ module iqc_top
 
   // Both resets are synchronized in their own domain. The compute reset takes
   // one more register beside each tile, and the tile registers it again at its
-  // pin, so the tiles leave reset two edges after the top.
+  // pin, so the tiles leave reset two edges after the top. The eight copies are
+  // kept apart in synthesis.
   iqc_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
@@ -136,6 +137,7 @@ module iqc_top
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_tile_reset
+    (* keep *)
     always_ff @(posedge clk) begin
       tile_rst_n[lane] <= rst_sync_n;
     end
