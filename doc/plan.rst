@@ -210,14 +210,15 @@ data register below loads in every cycle unless the table says otherwise.
    * - 8
      - error ``e``, signs ``qI``, ``qQ``; tap samples delayed from edge 3
    * - 9
-     - ``grd_perr`` and ``grd_valid`` (every cycle); ``grd_terms`` and ``grd_adapt``
+     - ``grd_perr``, ``grd_valid`` and ``grd_adapt`` (every cycle); ``grd_terms``
        (see below)
 
 ``grd_terms`` load only when the edge-8 valid is set and the configuration
-register's adaptation bit is set, through the tile's clock gate. ``grd_adapt`` is
-the AND of those two bits, registered with the terms, so the top adapts only on
-terms that were computed with adaptation on. ``grd_valid`` and ``grd_perr`` are never
-gated, since the carrier loop runs with adaptation off.
+register's adaptation bit is set, through the tile's clock gate. ``grd_adapt`` loads
+in every cycle as the AND of those two bits, so it is set exactly at the edges at
+which fresh terms were loaded, and the top adapts only on terms that were computed
+with adaptation on. ``grd_valid``, ``grd_adapt`` and ``grd_perr`` are never gated,
+since the carrier loop runs with adaptation off.
 
 Tile ports and widths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -308,10 +309,22 @@ The loop filter, with the reduced phase error ``E`` and the gain shifts ``kp`` a
 ``ki`` (0 to 7)::
 
    on a frequency load command:          F = init, Pr = 0
-   else if reduced valid and loop on:    F = F + (E << ki), Pr = E << kp
+   else if reduced valid and loop on:    F = F + (((E << ki) + 128) >> 8)
+                                         Pr = ((E << kp) + 4) >> 3
    else if reduced valid and loop off:   Pr = 0, F holds
    else:                                 F and Pr hold
    S = F + Pr, always (a register loaded from the next values of F and Pr)
+
+The gains are scaled for the loop delay. At full QPSK level the reduced phase error
+is about 2048 for each radian of phase error, and one unit of ``Pr`` or ``F`` turns
+the phase by 8 units of ``2^-24`` turn a vector, so the proportional path corrects
+about ``0.0061 x 2^(kp-3)`` of the phase error a vector and the integral path adds
+``0.0061 x 2^(ki-8)`` a vector squared. With the 15-cycle loop delay, a first-order
+loop is stable below about 0.1 a vector, which is ``kp = 7`` at full level, and a
+well-damped second-order loop wants the integral gain near a quarter of the square
+of the proportional gain (``kp = 5`` with ``ki = 3``, for example). An unscaled
+integrator (``ki = 0`` adding ``E`` itself) would be 30 times too strong for any
+stable setting of ``kp``.
 
 The NCO phase ``P`` steps by ``8 S`` at every edge that follows a valid vector in the
 ADC input register. The lane phase register of lane ``j`` loads
@@ -396,9 +409,12 @@ History
 ~~~~~~~
 
 With ``HIST_INTERVAL = N`` not zero and the freeze bit clear, a counter counts valid
-vectors in the ADC input register and triggers a snapshot at every ``N``-th. At the
-trigger edge the snapshot register loads the coefficients, ``F``, ``P`` and the
-sequence number as they stand before that edge, the sequence number and the write
+vectors in the ADC input register and triggers a snapshot at every ``N``-th: at a
+valid vector with the count plus one at least ``N``, the count returns to zero and a
+snapshot is taken, otherwise it counts up. At the
+trigger edge the snapshot register loads the coefficient register (the value
+driving ``tap_coef``), ``F``, ``P`` and the sequence number as they stand before
+that edge, the sequence number and the write
 pointer increment, and at the next edge the RAM writes the word at the old pointer.
 The 64 words form a ring.
 
@@ -461,8 +477,11 @@ Resets
 Every flip-flop has a synchronous reset or none, because ASAP7's scan flip-flop has
 no asynchronous one. ``rst_n`` and ``apb_presetn`` each pass through a two-stage
 ``iqc_reset_sync`` in their own domain. The compute reset then passes through one
-register beside each tile and the tile's own register at its ``rst_n`` pin, so
-tiles enter and leave reset two edges after the top's logic.
+register beside each tile and the tile's own register at its ``rst_n`` pin. The
+top's own logic takes the synchronized reset through two registers as well, so the
+top and every tile enter and leave reset at the same edge. A vector or a gradient in
+flight when the reset comes is then dropped everywhere at once, and none leaves the
+pipeline after the reset has ended.
 
 Reset reaches the control state, the valid bits and the loop state, and no other
 data register.
@@ -517,8 +536,8 @@ and the minimum length of ``apb_presetn`` is two ``apb_pclk`` periods (20 ns) by
 same argument. Both resets together need each its own minimum.
 
 After the compute reset ends, ``adc_valid`` is ignored until the repeated transfer
-has set the loaded flag. In the testbench's timing this takes 4 to 5 ``apb_pclk``
-periods.
+has set the loaded flag. In the testbench's timing this takes about three
+``apb_pclk`` periods.
 
 Clock gating, scan and Vt
 -------------------------
@@ -532,7 +551,7 @@ the domain's reset:
 
    * - registers
      - enable
-   * - tile gradient terms and ``grd_adapt``
+   * - tile gradient terms
      - edge-8 valid AND configuration adaptation bit
    * - tap accumulators
      - reduced adaptation bit OR tap load command

@@ -17,7 +17,16 @@ from stimulus import Builder, RandomBus, Receiver, Stream, Traffic
 CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                       '..', 'tests', 'cases'))
 LATENCY = 11
-TRACKING_TAPS = {(0, 0): 0x0C0, (0, 2): 7, (0, 3): 9}
+TRACKING_TAPS = {(0, 0): 0x400, (0, 2): 7, (0, 3): 9}
+
+
+# rst_n line to the first edge with the top's logic in reset: two synchronizer
+# stages and the two stages that keep the top in step with the tiles
+TOP_RESET_DELAY = 4
+
+# loop gains of the runs with the carrier loop on at full level
+KP = 5
+KI = 3
 
 
 def ctrl(qam16=0, adapt=0, loop=0, freeze=0, mu=0, kp=0, ki=0):
@@ -44,6 +53,11 @@ def history_addr(word, slot):
 def clk_edge_after(apb_edge):
     """First clk edge later than an apb_pclk edge."""
     return (apb_time(apb_edge) - CLK_FIRST_PS) // CLK_PERIOD_PS + 1
+
+
+def apb_edge_after(time_ps):
+    """First apb_pclk edge later than a time."""
+    return max(0, (time_ps - apb_time(0)) // (apb_time(1) - apb_time(0)) + 1)
 
 
 def start(b, reset_lines=40, apb_reset=3):
@@ -176,42 +190,45 @@ def first_difference(expect, reference, after):
 
 # Runs
 def run_workload():
-    """16-QAM at full rate, loop and adaptation on, two perturbed vectors."""
+    """16-QAM at full rate with loop and adaptation on, then two perturbed vectors,
+    one for each path, with a compute reset between them."""
     b = Builder()
     stream = Stream(Receiver(101, qam16=True, amplitude=0.8, gain=1.08, skew_deg=5.0,
                              step=1906, phase=0.01, noise=1.5))
     b.tx_source = RandomBus(102)
     start(b)
-    configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=3, ki=0), freq_init=1800,
-              taps={(0, 0): 0x480, (0, 2): 0x030, (0, 3): 0x030}, tap=1, freq=1)
+    taps = {(0, 0): 0x480, (0, 2): 0x030, (0, 3): 0x030}
+    configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=KP, ki=KI), freq_init=1800,
+              taps=taps, tap=1, freq=1)
     b.flush()
     first = b.edge
     b.traffic = Traffic(stream)
-    b.flush_to(first + 2400)
+    b.flush_to(first + 3200)
+    window = (first + 16, b.edge)
 
     # phase path: adaptation off, loop on
-    configure(b, ctrl(qam16=1, adapt=0, loop=1, mu=2, kp=3, ki=0))
+    configure(b, ctrl(qam16=1, adapt=0, loop=1, mu=2, kp=KP, ki=KI))
     b.flush()
     phase_edge = b.edge + 30
     place_perturbation(b, phase_edge, 15)
     b.flush_to(phase_edge + 60)
 
-    # coefficient path: loop off, adaptation on
-    configure(b, ctrl(qam16=1, adapt=1, loop=0, mu=2, kp=3, ki=0))
-    b.flush()
+    # The phase path changes F and P for good, so a compute reset clears the state
+    # before the coefficient path is measured against the same reference.
+    b.reset_clk(b.edge + 10, 2)
+    b.flush_to(b.edge + 60)
+    configure(b, ctrl(qam16=1, adapt=1, loop=0, mu=2, kp=KP, ki=KI), freq_init=1906,
+              taps=taps, tap=1, freq=1)
+    b.flush_to(b.edge + 400)
     coef_edge = b.edge + 30
     place_perturbation(b, coef_edge, 11)
     b.flush_to(coef_edge + 60)
 
-    configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=3, ki=0))
+    configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=KP, ki=KI))
     b.flush_to(first + 5650)
-    end = b.finish()
-    window = (first + 16, end - 16)
+    b.finish()
 
-    # reference: each perturbation measured against a replay without it
-    without_both = b.replay([phase_edge, coef_edge])
-    without_coef = b.replay([coef_edge])
-    reference = without_both[:coef_edge] + without_coef[coef_edge:]
+    reference = b.replay([phase_edge, coef_edge])
     edges = save('workload', b, (window[0], window[1], phase_edge, coef_edge), reference)
 
     expect = b.sim.expect
@@ -319,7 +336,7 @@ def run_bubbles():
 
     # loop on, adaptation off
     stream = qpsk_stream(403)
-    configure(b, ctrl(loop=1, kp=5), freq_init=1700, taps=TRACKING_TAPS, tap=1, freq=1)
+    configure(b, ctrl(loop=1, kp=KP, ki=KI), freq_init=1700, taps=TRACKING_TAPS, tap=1, freq=1)
     b.flush()
     bits = []
     while len(bits) < 700:
@@ -410,7 +427,7 @@ def transfer_reset(b, data, offset, anchor='apply'):
     probe.write(ADDR_COMMAND, data)
     probe.flush()
     edge = first_event(probe.sim.compute.events, anchor, now) + offset
-    b.reset_clk(edge - 2, 2)
+    b.reset_clk(edge - TOP_RESET_DELAY, 2)
     b.write(ADDR_COMMAND, data)
     b.flush_to(edge + 160)
     return edge
@@ -424,7 +441,7 @@ def read_reset(b, addr, offset):
     probe.read(addr)
     probe.flush()
     edge = first_event(probe.sim.compute.events, 'mem_start', now) + offset
-    b.reset_clk(edge - 2, 2)
+    b.reset_clk(edge - TOP_RESET_DELAY, 2)
     b.read(addr)
     b.flush_to(edge + 160)
     return edge
@@ -440,7 +457,8 @@ def auto_transfer_apb_reset(b, offset):
     probe.reset_clk(reset_line, 2)
     probe.wait_clk(reset_line + 400)
     probe.flush()
-    request = first_event(probe.sim.apb.events, 'auto_req', now)
+    reset_time = CLK_FIRST_PS + reset_line * CLK_PERIOD_PS
+    request = first_event(probe.sim.apb.events, 'auto_req', max(now, apb_edge_after(reset_time)))
     b.reset_clk(reset_line, 2)
     target = request + offset
     align_apb(b, target - 3)
@@ -658,7 +676,7 @@ def run_history():
     stream = qpsk_stream(701)
     rng = np.random.default_rng(702)
     start(b)
-    configure(b, ctrl(loop=1, kp=5), freq_init=1700, taps=TRACKING_TAPS, interval=3,
+    configure(b, ctrl(loop=1, kp=KP, ki=KI), freq_init=1700, taps=TRACKING_TAPS, interval=3,
               tap=1, freq=1)
     b.flush()
     b.traffic = Traffic(stream, lambda n: (n * 40503) % 7 != 0, rng)
@@ -668,7 +686,7 @@ def run_history():
     b.flush_to(b.edge + 260)
 
     # freeze and read back
-    configure(b, ctrl(loop=1, kp=5, freeze=1))
+    configure(b, ctrl(loop=1, kp=KP, ki=KI, freeze=1))
     b.read(ADDR_STATUS)
     b.read(ADDR_HIST_PTR)
     b.flush()
@@ -682,11 +700,11 @@ def run_history():
 
     # unfreeze with adaptation on and a longer interval
     b.write(ADDR_HIST_INTERVAL, 40)
-    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5))
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI))
     b.read(ADDR_STATUS)
     b.read(ADDR_HIST_PTR)
     b.flush_to(b.edge + 300)
-    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5, freeze=1))
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI, freeze=1))
     b.read(ADDR_HIST_PTR)
     b.flush()
     ptr = b.sim.compute.hist_ptr
@@ -696,10 +714,10 @@ def run_history():
 
     # interval 0 stops snapshots without the freeze bit
     b.write(ADDR_HIST_INTERVAL, 0)
-    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5))
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI))
     b.flush_to(b.edge + 200)
     b.read(ADDR_HIST_PTR)
-    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=5, freeze=1))
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI, freeze=1))
     b.read(ADDR_HIST_PTR)
     b.read(ADDR_STATUS)
     b.finish()
@@ -707,12 +725,11 @@ def run_history():
 
 
 def run_tracking():
-    """QPSK carrier tracking with adaptation off. The taps scale the output down to
-    a fifth of the decision level, where the loop is stable at kp = 5, ki = 0."""
+    """QPSK carrier tracking with adaptation off."""
     b = Builder()
     stream = qpsk_stream(501)
     start(b)
-    configure(b, ctrl(loop=1, kp=5, ki=0), freq_init=1500, taps=TRACKING_TAPS, tap=1, freq=1)
+    configure(b, ctrl(loop=1, kp=KP, ki=KI), freq_init=1500, taps=TRACKING_TAPS, tap=1, freq=1)
     b.flush()
     first = b.edge
     b.traffic = Traffic(stream)
@@ -730,9 +747,9 @@ def run_tracking():
 
     # loop off holds F, then on again
     b.traffic = Traffic(stream)
-    configure(b, ctrl(loop=0, kp=5, ki=0))
+    configure(b, ctrl(loop=0, kp=KP, ki=KI))
     b.flush_to(b.edge + 200)
-    configure(b, ctrl(loop=1, kp=5, ki=0))
+    configure(b, ctrl(loop=1, kp=KP, ki=KI))
     b.flush_to(b.edge + 300)
     b.finish()
     freq = signed(b.sim.compute.freq, 24)

@@ -440,7 +440,8 @@ class ComputeDomain:
         apb holds the APB domain's crossing signals from before the edge."""
         rst_n, adc_valid, adc_data, adc_lanes, tx_in = line
         apb_req, apb_command, apb_settings, apb_mreq, apb_maddr = apb
-        top_reset = self.reset_sync[1] == 0
+        # the top's logic takes the same two stages as the tiles
+        top_reset = self.reset_pin == 0
         tile_reset = self.reset_pin == 0
         fields = self.fields
         command = self.command
@@ -582,8 +583,9 @@ class ComputeDomain:
             self.prop = 0
         elif self.red_valid:
             if fields['loop']:
-                self.freq = (self.freq + (self.red_perr << fields['ki'])) & MASK24
-                self.prop = (self.red_perr << fields['kp']) & MASK24
+                integral = ((self.red_perr << fields['ki']) + 128) >> 8
+                self.freq = (self.freq + integral) & MASK24
+                self.prop = (((self.red_perr << fields['kp']) + 4) >> 3) & MASK24
             else:
                 self.prop = 0
         if self.adc_valid:

@@ -20,11 +20,17 @@ module iqc_loop_filter
 );
 
   logic [NCO_W-1:0] error;
+  logic [NCO_W-1:0] integral;
+  logic [NCO_W-1:0] proportional;
   logic [NCO_W-1:0] prop;
   logic [NCO_W-1:0] freq_next;
   logic [NCO_W-1:0] prop_next;
 
   assign error = NCO_W'($signed(perr));
+
+  // gains, rounded half up
+  assign integral = NCO_W'(($signed(error << ki) + 24'sd128) >>> 8);
+  assign proportional = NCO_W'(($signed(error << kp) + 24'sd4) >>> 3);
 
   always_comb begin
     freq_next = freq;
@@ -34,8 +40,8 @@ module iqc_loop_filter
       prop_next = '0;
     end else if (valid) begin
       if (loop_on) begin
-        freq_next = freq + (error << ki);
-        prop_next = error << kp;
+        freq_next = freq + integral;
+        prop_next = proportional;
       end else begin
         prop_next = '0;
       end

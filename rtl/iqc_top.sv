@@ -41,6 +41,8 @@ module iqc_top
 
   // resets
   logic                                rst_sync_n;
+  logic                                top_rst_stage;
+  logic                                top_rst_n;
   logic                                apb_rst_n;
   logic [LANES-1:0]                    tile_rst_n;
 
@@ -122,8 +124,9 @@ module iqc_top
 
   // Both resets are synchronized in their own domain. The compute reset takes
   // one more register beside each tile, and the tile registers it again at its
-  // pin, so the tiles leave reset two edges after the top. The eight copies are
-  // kept apart in synthesis.
+  // pin. The top's own logic takes the same two stages, so that the top and all
+  // tiles enter and leave reset at one edge and nothing in flight survives it.
+  // The eight tile copies are kept apart in synthesis.
   iqc_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
@@ -143,10 +146,15 @@ module iqc_top
     end
   end
 
+  always_ff @(posedge clk) begin
+    top_rst_stage <= rst_sync_n;
+    top_rst_n <= top_rst_stage;
+  end
+
   // feeders and collectors
   iqc_feeder u_feeder (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (top_rst_n),
     .loaded       (loaded),
     .adc_valid    (adc_valid),
     .adc_data     (adc_data),
@@ -340,7 +348,7 @@ module iqc_top
   // ring from tile 7 back to tile 0
   iqc_ring u_ring (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (top_rst_n),
     .sample_valid (smp_valid[LANES-1]),
     .nbr_last     (nbr[LANES-1]),
     .nbr_first    (ring_out)
@@ -349,7 +357,7 @@ module iqc_top
   // carrier and adaptation loops
   iqc_reduce u_reduce (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (top_rst_n),
     .grd_valid (grd_valid),
     .grd_adapt (grd_adapt),
     .grd_terms (grd_terms),
@@ -362,7 +370,7 @@ module iqc_top
 
   iqc_tap_acc u_tap_acc (
     .clk      (clk),
-    .rst_n    (rst_sync_n),
+    .rst_n    (top_rst_n),
     .scan_en  (scan_en),
     .adapt    (red_adapt),
     .terms    (red_terms),
@@ -374,7 +382,7 @@ module iqc_top
 
   iqc_loop_filter u_loop_filter (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (top_rst_n),
     .valid     (red_valid),
     .perr      (red_perr),
     .loop_on   (loop_on),
@@ -388,7 +396,7 @@ module iqc_top
 
   iqc_nco u_nco (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (top_rst_n),
     .sample_valid (sample_valid),
     .step         (step),
     .phase        (phase),
@@ -430,7 +438,7 @@ module iqc_top
 
   iqc_settings u_settings (
     .clk               (clk),
-    .rst_n             (rst_sync_n),
+    .rst_n             (top_rst_n),
     .scan_en           (scan_en),
     .req               (req),
     .ack               (ack),
@@ -458,7 +466,7 @@ module iqc_top
   // capture and history
   iqc_capture u_capture (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (top_rst_n),
     .start        (capture_start),
     .sample_valid (sample_valid),
     .stage1_data  (stage1_data),
@@ -471,7 +479,7 @@ module iqc_top
 
   iqc_history u_history (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (top_rst_n),
     .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .interval     (hist_interval),
@@ -492,7 +500,7 @@ module iqc_top
   // acknowledge is set, which is when the APB side samples it.
   iqc_handshake u_mem_handshake (
     .clk       (clk),
-    .rst_n     (rst_sync_n),
+    .rst_n     (top_rst_n),
     .req_async (mem_req),
     .accept    (mem_accept),
     .finish    (mem_finish),

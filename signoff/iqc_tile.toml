@@ -22,3 +22,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops and chains are put in after synthesis; the RTL declares the ports with outputs tied low"
+
+# SRAMs of the top, which the bench around the tile simulates
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]

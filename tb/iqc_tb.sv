@@ -307,15 +307,13 @@ module iqc_tb;
     if (expected.care_tx && tx_out !== expected.tx_out)
       mismatch($sformatf("clk edge %0d, tx_out expected %h, got %h", k, expected.tx_out, tx_out));
 
-    // A low rst_n line j resets the collector at edge j+2 and the tiles at j+4,
-    // and no new vector reaches eq_valid before sample j+15. Samples j+4 and
-    // j+5 are left out, because after a two-cycle reset the collector leaves
-    // reset before the tiles enter it and can take one vector still in flight.
-    if ((reset_history[3] || |reset_history[14:6]) && eq_valid !== 1'b0)
+    // A low rst_n line j puts the top and the tiles in reset at edge j+4, and no
+    // new vector reaches eq_valid before sample j+15.
+    if (|reset_history[14:5] && eq_valid !== 1'b0)
       mismatch($sformatf("clk edge %0d, eq_valid is %b during or just after a compute reset", k, eq_valid));
 
-    // The collectors may still load stale tile outputs while the top's valid is
-    // already in reset, so the hold check skips the edges around a reset.
+    // At the first reset edge the collectors still load what the tiles held,
+    // while eq_valid clears, so the hold check skips the edges around a reset.
     if (reset_history[8]) reset_seen = 1;
     if (reset_seen && !(|reset_history[7:1]) && eq_valid === 1'b0 && eq_data !== eq_data_previous)
       mismatch($sformatf("clk edge %0d, eq_data changed in a bubble from %h to %h", k, eq_data_previous, eq_data));
