@@ -2,7 +2,7 @@ PIPIRIMA-IQC interface
 ======================
 
 This page gives what is seen at the ports and registers of ``iqc_top`` and
-``iqc_tile``. Widths are for ``TAPS = 4``; a formula follows where a width depends
+``iqc_tile``. Widths are for ``TAPS = 3``; a formula follows where a width depends
 on ``TAPS``.
 
 Top ports
@@ -153,7 +153,7 @@ faces the central strip.
      - lane phase
    * - ``tap_coef``
      - in
-     - ``48 TAPS`` = 192
+     - ``48 TAPS`` = 144
      - tap ``k`` in bits ``48k+47:48k``: ``a`` in ``[11:0]``, ``b`` in ``[23:12]``,
        ``c`` in ``[35:24]``, ``d`` in ``[47:36]`` of that slice
    * - ``cfg_qam16``, ``cfg_adapt``
@@ -166,7 +166,7 @@ faces the central strip.
      - gradient valid, and valid with adaptation on
    * - ``grd_terms``
      - out
-     - ``44 TAPS`` = 176
+     - ``44 TAPS`` = 132
      - tap ``k`` in bits ``44k+43:44k``: ``lin_re`` ``[10:0]``, ``lin_im``
        ``[21:11]``, ``img_re`` ``[32:22]``, ``img_im`` ``[43:33]``
    * - ``grd_perr``
@@ -179,12 +179,12 @@ faces the central strip.
      - output sample, ``oI`` in bits 19:10
    * - ``nbr_in``
      - in
-     - ``40 (TAPS-1)`` = 120
+     - ``40 (TAPS-1)`` = 80
      - slot ``m`` in bits ``40m+39:40m`` is lane ``j-1-m``: ``y`` in ``[19:0]``
        (``yI`` high), ``z`` in ``[39:20]`` (``zI`` high)
    * - ``nbr_out``
      - out
-     - ``40 (TAPS-1)`` = 120
+     - ``40 (TAPS-1)`` = 80
      - slot 0 is this lane's derotated pair (registered), slot ``m+1`` is ``nbr_in``
        slot ``m`` (combinational feedthrough)
    * - ``scan_en``

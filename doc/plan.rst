@@ -13,7 +13,7 @@ The block is built as a top level (``iqc_top``) that holds eight copies of one
 hardened lane tile (``iqc_tile``, instances ``u_tile_0`` to ``u_tile_7``, lane index
 equal to the suffix) and three SRAMs. The tap count is the package parameter
 ``TAPS`` of ``iqc_pkg`` (3 to 5). Everything in this document is written for the
-chosen value, ``TAPS = 4``, and every width that depends on it is given as a
+chosen value, ``TAPS = 3``, and every width that depends on it is given as a
 formula as well.
 
 This specification is the reference for the RTL, the Python model in ``model/``
@@ -140,7 +140,7 @@ lane ``j - k``::
    sumQ = sum over k of ( a_k yQ_k + b_k yI_k + c_k zQ_k + d_k zI_k )
    oI = sat((sumI + 512) >> 10, 10)      oQ = sat((sumQ + 512) >> 10, 10)
 
-There are ``8 TAPS`` multipliers a lane (32 at four taps). The sum is exact; the
+There are ``8 TAPS`` multipliers a lane (24 at three taps). The sum is exact; the
 rounding and the saturation happen once, at the output register.
 
 Slicer
@@ -228,7 +228,7 @@ The full port list is in the interface description. Every tile port except
 register next to its pin, so each crossing between tile and top has a full cycle.
 Neighbour slot ``m`` of ``nbr_in`` carries lane ``j-1-m``; ``nbr_out`` slot 0 is the
 tile's own edge-2 register and slot ``m+1`` is ``nbr_in`` slot ``m`` passed through
-with buffers only. At ``TAPS = 4`` the neighbour buses are 120 bits each way and a
+with buffers only. At ``TAPS = 3`` the neighbour buses are 80 bits each way and a
 pair takes 40 bits.
 
 Top level
@@ -278,7 +278,7 @@ valid value through bubbles; ``eq_valid`` is lane 0's collector valid.
 Ring register
 ~~~~~~~~~~~~~
 
-The ring register holds lanes ``9-TAPS`` to 7 (5, 6 and 7 at four taps) of the last
+The ring register holds lanes ``9-TAPS`` to 7 (6 and 7 at three taps) of the last
 valid vector, in the layout of tile 7's ``nbr_out``, and drives tile 0's ``nbr_in``.
 It loads at edge a+6 from tile 7's ``nbr_out`` when the derotated sample is valid
 (the top keeps its own copy of the valid for edges a+3 to a+5). A flag, cleared by
@@ -421,7 +421,7 @@ The 64 words form a ring.
 .. list-table::
    :header-rows: 1
 
-   * - bits (TAPS = 4)
+   * - bits
      - field
    * - ``[48k+47:48k]``
      - tap ``k``, in the layout of ``tap_coef``
@@ -570,6 +570,40 @@ RTL with outputs tied low, and the flow rewires them.
 
 LVT cells give the flip-flops and the clock buffers. SLVT is used where slack needs
 it, on at most 35% of the cells.
+
+Sizing parameter
+----------------
+
+The tap count was set at the first synthesis of the tile, to the value that comes
+nearest the estimate of 27,000 cells a tile and 234,000 in all. We synthesized the
+tile at each allowed value with the flow's settings (logic cells, buffers and tie
+cells aside, as the sign-off size check counts them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - tile logic cells
+     - flip-flops
+     - eight tiles
+   * - 3
+     - 27,981
+     - 1,929
+     - 223,848
+   * - 4
+     - 35,492
+     - 2,429
+     - 283,936
+   * - 5
+     - 46,786
+     - 2,939
+     - 374,288
+
+``TAPS = 3`` is 3.6% over the tile estimate; four taps would be 31% over. The top's
+own logic adds about 20,000 cells, so the whole block comes to about 244,000 cells
+against the estimate of 234,000. Everything that depends on ``TAPS`` follows from
+the package: neighbour width, feedthroughs, ring lanes, tap and gradient buses,
+register map and snapshot layout.
 
 Floorplan and outline budget
 ----------------------------

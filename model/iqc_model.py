@@ -1,4 +1,4 @@
-"""Cycle-accurate, bit-exact model of iqc_top at TAPS = 4.
+"""Cycle-accurate, bit-exact model of iqc_top at the TAPS of iqc_pkg (3).
 
 Both clock domains are stepped in time order at the bench's edge times. Each
 domain computes its next state from its own registers and from a snapshot of
@@ -8,7 +8,7 @@ on the same time sample the values from before both.
 
 import math
 
-TAPS = 4
+TAPS = 3
 LANES = 8
 PARTS = 4 * TAPS
 RING = TAPS - 1

@@ -1,7 +1,7 @@
 // Sizing parameter and the widths that follow from it
 package iqc_pkg;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int LANES = 8;
 
   // samples and coefficients
