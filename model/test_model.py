@@ -152,6 +152,50 @@ def test_power_on_handshake():
     assert records[4] == (22, 0, 0)
 
 
+def slicer_error_rms(expect, first, last):
+    levels = (-192, -64, 64, 192)
+    total, count = 0, 0
+    for line in expect[first:last]:
+        if not (line[0] and line[3]):
+            continue
+        for in_phase, quadrature in eq_lanes(line):
+            decision_i = min(levels, key=lambda level: abs(level - in_phase))
+            decision_q = min(levels, key=lambda level: abs(level - quadrature))
+            total += (in_phase - decision_i) ** 2 + (quadrature - decision_q) ** 2
+            count += 1
+    return (total / count) ** 0.5
+
+
+def adapted_error(gain, skew_deg, step):
+    """16-QAM with the carrier loop and adaptation on, from pass-through taps."""
+    from gen_cases import KI, KP, configure, ctrl, start
+    from stimulus import Builder, Receiver, Stream, Traffic
+    builder = Builder()
+    builder.tx_source = lambda n: 0
+    start(builder)
+    configure(builder, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=KP, ki=KI), freq_init=step,
+              tap=1, freq=1)
+    builder.flush()
+    first = builder.edge
+    receiver = Receiver(7, qam16=True, amplitude=0.8, gain=gain, skew_deg=skew_deg,
+                        step=step, noise=1.5)
+    builder.traffic = Traffic(Stream(receiver))
+    builder.flush_to(first + 4000)
+    builder.finish()
+    return slicer_error_rms(builder.sim.expect, first + 3000, first + 4000)
+
+
+def test_joint_compensation():
+    # Receiver imbalance of 8% gain and 5 degrees with a carrier offset of 1 MHz
+    # (1906 units a sample) or 5 MHz must adapt away to the floor of a clean
+    # receiver. With the image taps on conj(y) the image turns at twice the
+    # offset, and the taps lag it: 6.4 against 5.5 at 1 MHz, 14.7 at 5 MHz.
+    for step in (1906, 9530):
+        clean = adapted_error(1.0, 0.0, step)
+        joint = adapted_error(1.08, 5.0, step)
+        assert joint < 1.1 * clean, (step, joint, clean)
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith('test_') and callable(value)]
