@@ -543,8 +543,9 @@ Clock gating, scan and Vt
 -------------------------
 
 Clock gates are explicit ``iqc_clock_gate`` instances, a wrapper of the kit's ICG
-with its test enable on ``scan_en``. Each gate's enable is its function's enable OR
-the domain's reset:
+with its test enable on ``scan_en``. The enable of a gate whose registers have a
+reset is its function's enable OR the domain's reset; the gradient terms and the
+snapshot register have no reset, so their gates follow the function alone:
 
 .. list-table::
    :header-rows: 1

@@ -154,3 +154,28 @@ the forward latency that it measures itself. The phase path gives that count
 directly. The coefficient path first changes the vector that reaches the FIR sample
 register (tile cycle 3) when the new coefficients arrive, so three cycles are added.
 The figure is the larger of the two.
+
+Mutants
+-------
+
+Sign-off draws mutants over the RTL at both levels and runs every case with each.
+At the tile three survivors are left, and no better test can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run can show it
+   * - a Booth digit of a tap-2 product decoded as 0 where the sample window is
+       ``100`` (``iqc_wl_fir``)
+     - the window needs a derotated sample below -384, and derotated samples lie
+       within +-362, so the digit never occurs in the block
+   * - the same digit's ``two`` select stuck at 0
+     - ``two`` at that digit needs a sample of magnitude 384 or more
+   * - the gradient-term clock gate's enable stuck at 1 (``iqc_lms_grad``)
+     - the terms then load in every cycle, but the top adds them only when
+       ``grd_adapt`` is set, which marks the cycles at which they would have loaded
+       anyway; the gate saves power and nothing else
+
+The tile is tested where it stands, so its neighbour inputs carry only the values
+that another tile's derotator can produce.

@@ -10,7 +10,7 @@ import numpy as np
 
 from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT,
                        ADDR_HIST_INTERVAL, ADDR_HIST_PTR, ADDR_HISTORY, ADDR_ID,
-                       ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, MASK24,
+                       ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, LANES, MASK24, TAPS,
                        apb_time, signed)
 from stimulus import Builder, RandomBus, Receiver, Stream, Traffic
 
@@ -542,6 +542,16 @@ def run_first_access():
     return save('first_access', b), {}
 
 
+class FullScale:
+    """Vectors of uniform random full-scale samples."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+
+    def next(self):
+        return [(int(i), int(q)) for i, q in self.rng.integers(-128, 128, (LANES, 2))]
+
+
 def run_apb():
     """Every register and its mask, the error answers, writes that wait on a
     transfer, and settings changed in mid-traffic."""
@@ -580,6 +590,17 @@ def run_apb():
     b.flush()
     b.traffic = Traffic(stream)
     b.flush_to(b.edge + 60)
+
+    # Full-scale samples reach every partial product of every tap. The taps are
+    # moderate and of both signs, so that the sums do not saturate.
+    rng = np.random.default_rng(804)
+    moderate = {(k, p): int(rng.integers(40, 160)) * (1 if rng.integers(0, 2) else -1)
+                for k in range(TAPS) for p in range(4)}
+    configure(b, ctrl(qam16=1, mu=2), taps=moderate, tap=1)
+    b.flush()
+    b.traffic = Traffic(FullScale(803))
+    b.flush_to(b.edge + 200)
+    b.traffic = Traffic(stream)
 
     # writes behind a transfer: back to back with COMMAND, and behind the
     # repeated transfer that follows a compute reset

@@ -70,12 +70,12 @@ module iqc_lms_grad
     assign terms[4*TERM_W*tap+3*TERM_W +: TERM_W] = negate_if(error_same_sign ? difference_z : sum_z, sign_q);
   end
 
-  // Terms load only with adaptation on, through the gate. The gate is also
-  // open during reset, as every gate in the design is.
+  // Terms load only with adaptation on, through the gate. The terms have no
+  // reset, so the gate need not open during reset.
   logic term_enable;
   logic term_clk;
 
-  assign term_enable = (error_valid && adapt) || !rst_n;
+  assign term_enable = error_valid && adapt;
 
   iqc_clock_gate u_term_gate (
     .clk         (clk),
