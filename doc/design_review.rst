@@ -201,3 +201,27 @@ specification before the RTL was written.
        are answered only while frozen, otherwise with ``apb_pslverr``.
      - bench run ``history``
      - not run yet
+
+Found in runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - F1
+     - serious
+     - At power-up with both resets at their minimum length, the compute side left
+       reset before the APB logic had seen its own, sampled an undefined request,
+       and could accept a transfer of undefined settings with the loaded flag set.
+     - The specification requires ``rst_n`` to stay low at power-up until three
+       ``apb_pclk`` edges after ``apb_presetn`` falls; later resets of one domain need
+       no order.
+     - four-state reset simulation (``scripts/check_reset_x.sh``)
+     - passes with the power-up order; ``runs/reset_x.rst``

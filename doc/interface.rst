@@ -28,7 +28,8 @@ Top ports
      - 1
      - north
      - async
-     - compute reset, active low, at least 2 ``clk`` periods
+     - compute reset, active low, at least 2 ``clk`` periods; at power-up low until
+       three ``apb_pclk`` edges after ``apb_presetn`` falls
    * - ``adc_valid``
      - in
      - 1

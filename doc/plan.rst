@@ -535,6 +535,14 @@ transfer. The minimum length of ``rst_n`` is therefore two ``clk`` periods (1.82
 and the minimum length of ``apb_presetn`` is two ``apb_pclk`` periods (20 ns) by the
 same argument. Both resets together need each its own minimum.
 
+At power-up the APB side's request is undefined until the APB logic has seen its
+reset, which is three ``apb_pclk`` edges after ``apb_presetn`` falls. If the compute
+side left reset before that, it could accept a transfer of undefined settings and set
+the loaded flag. So at power-up ``rst_n`` must stay low until at least three
+``apb_pclk`` edges after ``apb_presetn`` fell. Later resets of either domain alone
+need no order, because the other domain's side of each handshake is then defined.
+The four-state reset simulation found this case.
+
 After the compute reset ends, ``adc_valid`` is ignored until the repeated transfer
 has set the loaded flag. In the testbench's timing this takes about three
 ``apb_pclk`` periods.

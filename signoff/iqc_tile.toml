@@ -3,9 +3,13 @@ include = "signoff/iqc_tile.limits.toml"
 design = "designs/iqc_tile.json"
 patience = 3
 
+# the stage whose database is judged; 3_place for a trial of the placed design
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/iqc_tile/results/asap7/iqc_tile/base/1_2_yosys.v"
-odb = "build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.odb"
+odb = "build/flow/iqc_tile/results/asap7/iqc_tile/base/$stage.odb"
 gds = "build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds"
 
 [[mode]]

@@ -3,9 +3,13 @@ include = "signoff/iqc_top.limits.toml"
 design = "designs/iqc_top.json"
 patience = 4
 
+# the stage whose database is judged; 3_place for a trial of the placed design
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/iqc_top/results/asap7/iqc_top/base/1_2_yosys.v"
-odb = "build/flow/iqc_top/results/asap7/iqc_top/base/6_final.odb"
+odb = "build/flow/iqc_top/results/asap7/iqc_top/base/$stage.odb"
 gds = "build/flow/iqc_top/results/asap7/iqc_top/base/6_final.gds"
 
 [[mode]]
