@@ -1,5 +1,7 @@
 # PIPIRIMA-IQC build: the tile first, then the top that places it eight times
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 BUILD := build/flow
@@ -23,24 +25,50 @@ TILE_VIEWS := $(BUILD)/iqc_tile/views
 .PHONY: top-synth top-floorplan top-place top-check
 .PHONY: check-floorplan check-floorplan-fails ci-flow clean-tile clean-top
 
+# ORFS tracks files, not settings: a change to a level's settings, hooks or
+# constraints clears that level's floorplan and placement so they run again
+FLOW_HOOKS := $(filter-out %/check_placed.tcl %/save_layout.tcl %/tile_views.tcl,$(wildcard flow/scripts/*.tcl))
+TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(FLOW_HOOKS) constraints/tile constraints/common
+TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(FLOW_HOOKS) constraints/top constraints/common
+
+define clear_stale
+	@if [ -f $(1)/2_1_floorplan.odb ] && [ -n "$$(find $(2) -newer $(1)/2_1_floorplan.odb)" ]; then \
+	  echo "settings changed: clearing $(1)/2_* and 3_*"; rm -f $(1)/2_* $(1)/3_*; fi
+endef
+
+define clear_stale_synth
+	@if [ -f $(1)/1_2_yosys.v ] && [ -n "$$(find $(2) -newer $(1)/1_2_yosys.v)" ]; then \
+	  echo "synthesis settings changed: clearing $(1)"; rm -f $(1)/1_* $(1)/2_* $(1)/3_*; fi
+endef
+
+SYNTH_INPUTS := flow/common.mk flow/scripts/synth_scan.tcl
+
 # Tile
 
 tile-synth:
+	$(call clear_stale_synth,$(TILE_RESULTS),$(SYNTH_INPUTS) flow/iqc_tile/config.mk)
 	$(TILE) synth
 	python3 scripts/count_cells.py $(TILE_RESULTS)/1_2_yosys.v
 
-tile-floorplan: tile-synth
+tile-floorplan:
+	$(call clear_stale,$(TILE_RESULTS),$(TILE_INPUTS))
 	$(TILE) floorplan
 
-tile-gpl: tile-floorplan
+tile-gpl:
+	$(call clear_stale,$(TILE_RESULTS),$(TILE_INPUTS))
 	$(TILE) $(CURDIR)/$(TILE_RESULTS)/3_3_place_gp.odb
 
-tile-place: tile-floorplan
+tile-place:
+	$(call clear_stale,$(TILE_RESULTS),$(TILE_INPUTS))
 	$(TILE) place
 
+# SS libraries for the checks that read a database outside the flow
+SLOW_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+
 tile-check: tile-gpl
-	openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/check_placed.tcl \
-	  -metrics $(BUILD)/iqc_tile/check_placed.json 2>&1 | tee $(BUILD)/iqc_tile/check_placed.log
+	CHECK_GRID_ONLY=1 CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/iqc_tile_func.sdc CHECK_LIBS="$(SLOW_LIBS)" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/check_placed.tcl 2>&1 | tee $(BUILD)/iqc_tile/check_placed.log
 
 # timing views and abstract of the placed tile, one session a corner
 tile-views: tile-place
@@ -53,27 +81,34 @@ tile-views: tile-place
 
 # Top
 
-top-synth: tile-views
+top-synth:
+	$(call clear_stale_synth,$(TOP_RESULTS),$(SYNTH_INPUTS) flow/iqc_top/config.mk)
 	$(TOP) synth
 	python3 scripts/count_cells.py $(TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: top-synth
+top-floorplan:
+	$(call clear_stale,$(TOP_RESULTS),$(TOP_INPUTS))
 	$(TOP) floorplan
 
-top-place: top-floorplan
+top-place:
+	$(call clear_stale,$(TOP_RESULTS),$(TOP_INPUTS))
 	$(TOP) place
 
 # Checks
 
+CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl
+
 check-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --level iqc_tile --odb $(TILE_RESULTS)/3_3_place_gp.odb
+	LEVEL=iqc_tile ODB=$(TILE_RESULTS)/3_3_place_gp.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN)
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  $(PYTHON_EXE) scripts/check_floorplan.py --level iqc_top --odb $(TOP_RESULTS)/3_place.odb; fi
+	  LEVEL=iqc_top ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN); fi
 
 # The same check on a tile whose pins and outline have been damaged on purpose
 check-floorplan-fails:
-	openroad -exit -no_init flow/scripts/break_floorplan.tcl
-	! $(PYTHON_EXE) scripts/check_floorplan.py --level iqc_tile --odb $(BUILD)/broken/iqc_tile.odb
+	mkdir -p $(BUILD)/broken
+	BROKEN_FROM=$(TILE_RESULTS)/3_3_place_gp.odb BROKEN_TO=$(BUILD)/broken/iqc_tile.odb \
+	  openroad -exit -no_init scripts/break_floorplan.tcl
+	! LEVEL=iqc_tile ODB=$(BUILD)/broken/iqc_tile.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN)
 
 ci-flow: tile-check check-floorplan
 
@@ -82,3 +117,11 @@ clean-tile:
 
 clean-top:
 	rm -rf $(BUILD)/iqc_top
+
+# worst placed paths of a level, at SS
+report-tile report-top: report-%:
+	REPORT_ODB=$(BUILD)/$(subst tile,iqc_tile,$(subst top,iqc_top,$*))/results/asap7/$(subst tile,iqc_tile,$(subst top,iqc_top,$*))/base/3_place.odb \
+	REPORT_SDC=constraints/$(subst tile,iqc_tile,$(subst top,iqc_top,$*))_func.sdc \
+	REPORT_LIBS="$(SLOW_LIBS) $(if $(filter top,$*),$(TILE_VIEWS)/iqc_tile_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/report_placed.tcl 2>&1 \
+	  | grep -v STA-1212 | tee $(BUILD)/report_$*.log

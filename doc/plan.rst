@@ -617,21 +617,204 @@ register map and snapshot layout.
 Floorplan and outline budget
 ----------------------------
 
-The floorplan follows the architecture plan: two rows of four tiles with the top's
-logic in a central strip, the south row placed R180 so that every tile's loop edge
-faces the strip, a west column for the memories, the APB domain, the ADC input
-register and the ring register, and routing-only channels of at most 12 um between
-tiles. The outline is fixed at RTL freeze from the measured areas; until then the
-sizes below are budgets.
+The floorplan follows the architecture plan. Two rows of four tiles face each other
+across a central strip that holds the top's logic, the south row is placed R180 so
+that every loop edge faces the strip, a west column holds the memories, the APB
+domain, the ADC input register and the ring register, and an east margin holds the
+output collectors, the first TX register and the turn of the neighbour ring. The
+channels between tiles carry wires only. The sizes below are for ``TAPS = 3`` and are
+fixed at RTL freeze from the measured areas.
 
-The tile outline follows from 60% starting utilization of its synthesized cell area
-with scan. The top's utilization is its own cell area over its placeable area, which
-is the core less the tiles, the macros and their halos. With tile width ``Wt``, tile
-height ``Ht``, channel width ``w`` (3 um planned), strip height ``h``, west column
-width ``Wc`` and an east margin ``We`` for the turn of the neighbour ring and the
-east pins, the core is ``(Wc + 4 Wt + 3 w + We)`` wide and ``(2 Ht + h)`` high. The
-strip, the west column less the macros and halos, and the east margin must hold the
-top's cells at 54%, and the width over the height must be about 2.
+Every coordinate is kept on the M4 and M5 track grid (0.048 um) as well as on the
+site (0.054 um) and the row (0.27 um). A tile is placed R0 in the north row and R180
+in the south row, and its pins land on tracks in both orientations only if its width
+is 0.024 um off the track pitch and its height is a whole number of track pitches.
+The tile width, the channel and the west column width are therefore multiples of
+0.054 um that are 0.024 um off a multiple of 0.048 um, and the strip height is 5.4 um
+plus a multiple of 2.16 um.
+
+Tile outline
+~~~~~~~~~~~~
+
+Synthesis gives 3,471 um2 of cells with 1,929 flip-flops. The swap to scan flip-flops
+adds 0.073 um2 each, so the scan netlist holds 3,612 um2. At 60% the core needs
+6,020 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 75.384 x 84.24 um (1,396 sites by 312 rows)
+   * - core
+     - inset 1.08 um on every side, 73.224 x 82.08 um = 6,010 um2
+   * - starting utilization
+     - 60.1%
+   * - supply
+     - M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch, which are the
+       tile's supply pins
+
+The tile's pins sit on its edges as follows (tile frame).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+   * - south (loop edge)
+     - M5, two tracks apart, clear of the supply straps
+     - ``clk`` at the middle; west of it ``scan_in``, ``smp_``, ``phs_lane``,
+       ``cfg_``, ``rst_n`` and the lower half of ``tap_coef``; east of it the upper
+       half of ``tap_coef``, ``out_``, ``grd_``, ``scan_en`` and ``scan_out``
+   * - west
+     - M4
+     - ``nbr_in``, bit ``i`` at 3.036 + 0.144 ``i`` um
+   * - east
+     - M4
+     - ``nbr_out``, bit ``i`` at the height of ``nbr_in`` bit ``i``
+   * - north
+     -
+     - none
+
+The 347 loop-edge pins take 347 of the 650 slots. Because ``nbr_out`` slot ``s``
+stands at the height of ``nbr_in`` slot ``s``, the neighbour buses cross each channel
+straight. The buses start 3 um above the loop edge, which keeps the turn from tile 3
+to tile 4 and the wires to and from the ring register about 30 um long.
+
+Top outline
+~~~~~~~~~~~
+
+The top's own logic synthesizes to 2,750 um2 with scan (3,124 flip-flops). Its
+utilization is that area over the placeable area, which is the core less the tiles,
+the SRAMs and their halos. The halo is 1.6 um beside every macro and none above or
+below, so the rows of a 3.24 um channel are cut away entirely while the strip keeps
+all of its rows. The placeable area is the sum of the rows that are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width
+     - height
+     - placeable
+   * - west column ``Wc``
+     - 43.848
+     - 173.88
+     - 2,512 um2 (middle 43.8 x 43.1, both RAM channels, the gap before tile 0)
+   * - four tiles ``4 Wt`` and three channels ``3 w``
+     - 4 x 75.384 + 3 x 3.24
+     -
+     - 1,681 um2 in the strip
+   * - strip ``h``
+     -
+     - 5.4
+     -
+   * - east margin ``We``
+     - 6.48
+     - 173.88
+     - 849 um2
+   * - core
+     - 361.584
+     - 2 x 84.24 + 5.4 = 173.88
+     - about 5,040 um2
+   * - die (1.08 um margin)
+     - 363.744
+     - 176.04
+     - ratio 2.07
+
+The top thus starts at 54.9%. The west column width follows from the capture RAM
+pair (2 x 16.72 um), their shared channel and the gap to tile 0. Each capture RAM has
+138 inputs and each needs about five hold buffers, so the shared channel must take
+1,380 BUFx2 cells (100 um2). At 7.02 um it leaves 3.8 um of rows over the RAMs'
+84 um height (321 um2), which puts the hold buffers at 31% and leaves the rest for
+the write-data and address registers. The history RAM (33.25 um wide, MY) leaves a
+10.6 um channel to tile 7 with 346 um2 of rows for its 264 inputs (96 um2 of hold
+buffers).
+
+With the west column fixed by the RAMs and the tiles fixed by their outline, the
+54% start and the 2:1 ratio leave only 5.4 um for the strip. That is less than the
+strip logic needs (the pair and final reductions, the tap accumulators, the loop
+filter, the NCO and the feeders add up to about 1,600 um2 against 1,681 um2 of
+rows), so the placer moves the loop core into the west column. The run records
+give the timing that results.
+
+Pins of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports and place
+   * - west
+     - M4
+     - ``adc_`` centred on the strip, ``tx_out`` just below
+   * - east
+     - M4, M6
+     - ``eq_`` centred on the strip (M4), ``tx_in`` on M6 just above the strip,
+       where the bus starts west over the north row
+   * - north
+     - M7
+     - ``apb_`` over the west column, ``clk`` and ``rst_n`` over the channel between
+       tiles 1 and 2
+   * - south
+     - M7
+     - ``scan_`` under the same channel
+
+Signals route up to M7. The grid adds M8 and M9 straps (0.8 um at 5.4 um on M8,
+1.6 um at 10.8 um on M9) over the whole block, with vias from M8 down to the tiles'
+M5 straps and the strip's own M5 straps, and from M5 to the SRAMs' M4 pins.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile port but the neighbour feedthrough meets a register next to its pin, so
+the budget of a port is the top's share of the cycle, and the tile keeps the rest.
+The top's share covers the clock-to-output of the far register, the wire from the
+strip and the setup time. We count 0.5 ps per um for a repeated M5 or M6 wire at the
+slow corner and about 100 ps for clock-to-output, pin buffers and setup, and round
+up generously, since the tile needs well under 200 ps for a register at its pin.
+All budgets hold in ``func`` against the mean clock arrival, and every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay (ps)
+     - far end and longest wire
+   * - ``smp_valid``, ``smp_data``, ``rst_n`` (in)
+     - 250
+     - feeder and reset registers beside the tile, up to ``h + Wt/2``, 43 um
+   * - ``phs_lane``, ``tap_coef``, ``cfg_`` (in)
+     - 350
+     - strip centre to the far corner of tile 0 or 7, about 160 um
+   * - ``grd_`` (out)
+     - 400
+     - pair adder and register beside the tile pair, 43 um, plus the adder
+   * - ``out_`` (out)
+     - 450
+     - east collector, up to ``4 Wt + 3 w + We``, 318 um from tile 7
+   * - ``nbr_in`` slot ``s`` (in)
+     - 240 + 190 ``s``
+     - upstream register
+   * - ``nbr_out`` slot ``s`` (out)
+     - 709 - 190 ``s``
+     - downstream register
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 364
+     - quiet in ``func``; 4,000 in ``shift`` like every port
+
+The neighbour budgets follow one pair from its register through the feedthroughs.
+The source tile gets 200 ps from its clock to its ``nbr_out`` pin, each channel
+crossing gets 40 ps (the turn at the east end is the longest, about 35 um), and each
+feedthrough 150 ps. Slot ``s`` of ``nbr_in`` has therefore spent 200 + 40 + 190 ``s``
+ps, and slot ``s`` of ``nbr_out`` must leave 909 - 200 - 190 ``s`` ps for the rest of
+the way. Inside a tile the feedthrough from ``nbr_in`` slot ``s`` to ``nbr_out`` slot
+``s + 1`` is left 909 - 27 - 240 - 190 ``s`` - (519 - 190 ``s``) = 123 ps, which a
+75 um wire with a buffer at each pin meets. Flat timing of the whole block is the
+final judge of this chain.
 
 Verification
 ------------

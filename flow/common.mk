@@ -29,4 +29,7 @@ export TNS_END_PERCENT = 100
 
 # project hooks
 export IQC_FLOW = $(PROJECT_ROOT)/flow/scripts
-export POST_FLOORPLAN_TCL = $(IQC_FLOW)/scan_swap.tcl
+export SYNTH_SCRIPT = $(IQC_FLOW)/synth_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(IQC_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(IQC_FLOW)/connect_supplies.tcl
+export PRE_FLOORPLAN_TCL = $(IQC_FLOW)/free_scan_enable.tcl

@@ -9,8 +9,8 @@ export VERILOG_FILES = $(IQC_RTL)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/iqc_tile_func.sdc
 
 # outline: 60% of the scan netlist's cell area (doc/plan.rst, Floorplan and outline budget)
-export DIE_AREA = 0 0 75.168 81.000
-export CORE_AREA = 1.080 1.080 74.088 79.920
+export DIE_AREA = 0 0 75.384 84.240
+export CORE_AREA = 1.080 1.080 74.304 83.160
 
 # pins by edge, grid on M1, M2 and M5
 export FOOTPRINT_TCL = $(IQC_FLOW)/tile_pins.tcl

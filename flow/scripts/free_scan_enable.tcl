@@ -1,0 +1,8 @@
+# The flow times scan_en as a plain input
+#
+# Under the mode's case analysis repair_design leaves a constant net alone, so
+# scan_en would reach every SE pin unbuffered and shift paths would get no hold
+# repair. The flow lifts the case analysis here, right after the SDC is read;
+# sign-off's modes still hold scan_en at 0 or 1.
+
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,29 @@
+# Timing view and abstract of the placed tile, for one corner
+#
+# Each corner gets a session of its own: with several corners loaded,
+# write_timing_model gives every view the slow clock-to-output.
+
+set corner $::env(CORNER_NAME)
+set results $::env(RESULTS)
+set views $::env(VIEWS)
+set libs [expr {$corner eq "slow" ? "SS" : "FF"}]
+
+foreach vt {LVT SLVT} {
+  foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_${libs}_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_db $results/3_place.odb
+
+set ::iqc_timing_view 1
+read_sdc constraints/iqc_tile_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# the model must not carry the source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name iqc_tile_$corner -cell_name iqc_tile $views/iqc_tile_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/iqc_tile.lef
+}

@@ -1,0 +1,34 @@
+# Top grid: rails and M5 straps over the top's own rows, an M8 and M9 mesh over
+# the whole block, and drops from it to the tiles' M5 pins and the SRAMs' M4 pins
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell rows
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+
+# M8 at the pitch of the M5 straps puts a pair of each net across every strip
+# of rows, however thin. M9 carries the bumps' current down to it.
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 0.6
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# the default via array on M8 to M9 breaks the wire rules of the GDS check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tiles: M8 down to their M5 straps
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells iqc_tile
+add_pdn_connect -grid tiles -layers {M5 M8}
+
+# SRAMs: the M5 straps run over them and drop to their M4 pins
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid rams -layers {M4 M5}
