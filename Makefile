@@ -22,12 +22,12 @@ TOP_RESULTS := $(BUILD)/iqc_top/results/asap7/iqc_top/base
 TILE_VIEWS := $(BUILD)/iqc_tile/views
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-views tile-check
-.PHONY: top-synth top-floorplan top-place top-check
-.PHONY: check-floorplan check-floorplan-fails ci-flow clean-tile clean-top
+.PHONY: top-synth top-floorplan top-place
+.PHONY: check-floorplan check-floorplan-fails ci-flow clean-tile clean-top images report-tile report-top
 
 # ORFS tracks files, not settings: a change to a level's settings, hooks or
 # constraints clears that level's floorplan and placement so they run again
-FLOW_HOOKS := $(filter-out %/check_placed.tcl %/save_layout.tcl %/tile_views.tcl,$(wildcard flow/scripts/*.tcl))
+FLOW_HOOKS := $(filter-out %/check_placed.tcl %/tile_views.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
 TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(FLOW_HOOKS) constraints/tile constraints/common
 TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(FLOW_HOOKS) constraints/top constraints/common
 
@@ -110,7 +110,7 @@ check-floorplan-fails:
 	  openroad -exit -no_init scripts/break_floorplan.tcl
 	! LEVEL=iqc_tile ODB=$(BUILD)/broken/iqc_tile.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN)
 
-ci-flow: tile-check check-floorplan
+ci-flow: tile-check check-floorplan check-floorplan-fails
 
 clean-tile:
 	rm -rf $(BUILD)/iqc_tile
@@ -125,3 +125,11 @@ report-tile report-top: report-%:
 	REPORT_LIBS="$(SLOW_LIBS) $(if $(filter top,$*),$(TILE_VIEWS)/iqc_tile_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib)" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/report_placed.tcl 2>&1 \
 	  | grep -v STA-1212 | tee $(BUILD)/report_$*.log
+
+# placement pictures for the run records
+images:
+	for level in iqc_tile iqc_top; do \
+	  IMAGE_ODB=$(BUILD)/$$level/results/asap7/$$level/base/3_place.odb IMAGE_BOXES=$(BUILD)/$$level/placement.boxes \
+	    openroad -exit -no_init flow/scripts/dump_placement.tcl > /dev/null && \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/$$level/placement.boxes runs/$${level}_placed.png || exit 1; \
+	done
