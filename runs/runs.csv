@@ -1,0 +1,10 @@
+run,commit,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,core area um2,cells
+flow_first_synthesis_tile,0214423,iqc_tile,synthesis,not run,not run,not run,not run,not run,,36769
+flow_first_synthesis_top,0214423,iqc_top,synthesis,not run,not run,not run,not run,not run,,23257
+flow_tile_placed,08d2db7,iqc_tile,detailed placement,5.9,0,not run,not run,not run,6010,29185
+flow_top_exceptions,0214423,iqc_top,detailed placement,-3548.8,-1041209,not run,not run,not run,62778,
+flow_top_scan_enable,08d2db7,iqc_top,detailed placement,-718.6,-61488,not run,not run,not run,62778,
+flow_top_strip,08d2db7,iqc_top,detailed placement,-744.7,-16313,not run,not run,not run,62778,
+flow_top_region,08d2db7,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,62778,
+flow_top_wide_strip,08d2db7,iqc_top,detailed placement,-110.0,-10730,not run,not run,not run,64338,
+flow_top_placed,58b3f20,iqc_top,detailed placement,-407.8,-34593,not run,not run,not run,62872,22986
