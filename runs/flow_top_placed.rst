@@ -52,7 +52,7 @@ A trial with a 9.72 um strip (core 178.2 um high, 44% starting utilization) brou
 the worst slack to -110 ps. Its worst path is the tap accumulator update: the step
 shift ``mu`` leaves ``u_settings.mu[0]`` in the west column, fans out to the 12
 accumulators' shifters, and the shifted gradient returns to the accumulator through
-a 24-bit subtract and the saturation, about 25 gates at SS in one cycle.
+a 24-bit subtract and the saturation, about 20 gates at SS in one cycle.
 
 The plan's outline (54% and 2:1) was kept. The final run, with the east margin
 widened from 5.94 to 6.48 um to bring the start from 56.0% to 54.9%, gives:
@@ -105,9 +105,9 @@ leaves the strip too thin for the loop core, which then lands in the west column
 The RTL path ``u_settings.mu`` to ``u_tap_acc.gen_acc[*].acc`` (edge a+15, cycle 12)
 puts a barrel shift, a 24-bit subtract and a saturation in one cycle behind a
 12-way fan-out of ``mu``; it misses by 110 ps even on the wider strip. Shifting the
-reduced gradient by ``mu`` before the final reduction register (edge a+14, where
-the adder tree has slack) would take the shift out of the accumulator cycle
-without adding a loop stage.
+reduced gradient by ``mu`` ahead of the final reduction register (edge a+14) would
+take the shift out of the accumulator cycle without adding a loop stage, if that
+cycle has room for it.
 
 Not run: clock tree, hold, global route, DRC. The SRAM timing rests on the typical
 fakeram views (10% derate), so its figures are estimates; the fast corner reads the
