@@ -296,7 +296,10 @@ Tap accumulators, loop filter and NCO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All of these update at edge a+15 (cycle 12) in a single cycle, with no multicycle
-exception.
+exception. The shift of each reduced term by ``mu`` and the two loop gains on ``E``
+are applied one edge earlier, where the final reduction registers its sums, with
+``mu``, ``kp`` and ``ki`` as they stand at that edge. The single-cycle loops then hold
+only an add and, for the taps, the saturation.
 
 Each tap has four 24-bit accumulators (``a``, ``b``, ``c``, ``d``). With the reduced
 term ``G`` of the same part and the step shift ``mu`` (0 to 7)::

@@ -300,8 +300,9 @@ class ComputeDomain:
         self.pair_perr = [0] * 4
         self.red_valid = 0
         self.red_adapt = 0
-        self.red_terms = [0] * PARTS
-        self.red_perr = 0
+        self.red_steps = [0] * PARTS
+        self.red_integral = 0
+        self.red_proportional = 0
 
         # accumulators, loop filter, NCO, broadcast registers
         self.acc = [value << 12 for value in TAP_INIT_RESET]
@@ -574,8 +575,7 @@ class ComputeDomain:
         if command & CMD_TAP_LOAD:
             self.acc = [signed(value, 12) << 12 for value in self.settings.tap_init]
         elif self.red_adapt:
-            mu = fields['mu']
-            self.acc = [sat(acc - (term << mu), 24) for acc, term in zip(self.acc, self.red_terms)]
+            self.acc = [sat(acc - step, 24) for acc, step in zip(self.acc, self.red_steps)]
 
         # loop filter and NCO
         if command & CMD_FREQ_LOAD:
@@ -583,9 +583,8 @@ class ComputeDomain:
             self.prop = 0
         elif self.red_valid:
             if fields['loop']:
-                integral = ((self.red_perr << fields['ki']) + 128) >> 8
-                self.freq = (self.freq + integral) & MASK24
-                self.prop = (((self.red_perr << fields['kp']) + 4) >> 3) & MASK24
+                self.freq = (self.freq + self.red_integral) & MASK24
+                self.prop = self.red_proportional & MASK24
             else:
                 self.prop = 0
         if self.adc_valid:
@@ -595,9 +594,13 @@ class ComputeDomain:
         # final and pair reduction
         self.red_valid = self.pair_valid
         self.red_adapt = self.pair_adapt
+        # the final sums take the step shift and the loop gains as they register
         if self.pair_valid:
-            self.red_terms = [sum(column) for column in zip(*self.pair_terms)]
-            self.red_perr = sum(self.pair_perr)
+            mu = fields['mu']
+            self.red_steps = [sum(column) << mu for column in zip(*self.pair_terms)]
+            error = sum(self.pair_perr)
+            self.red_integral = ((error << fields['ki']) + 128) >> 8
+            self.red_proportional = ((error << fields['kp']) + 4) >> 3
         self.pair_valid = grd_valid
         self.pair_adapt = grd_adapt
         if grd_valid:

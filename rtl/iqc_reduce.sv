@@ -2,6 +2,8 @@
 // Lanes are first added in the pairs that face each other across the strip
 // (0+7, 1+6, 2+5, 3+4), beside each pair, and the four pair sums are added at
 // the strip centre one edge later. The valid and adapt bits are ANDed alike.
+// The final stage also applies the step shift mu and the loop gains, so that
+// the single-cycle accumulators after it hold only an add and a saturation.
 module iqc_reduce
   import iqc_pkg::*;
 (
@@ -12,11 +14,15 @@ module iqc_reduce
   input  logic [LANES-1:0]                    grd_adapt,
   input  logic [LANES-1:0][GRD_W-1:0]         grd_terms,
   input  logic [LANES-1:0][PERR_W-1:0]        grd_perr,
+  input  logic [2:0]                          mu,
+  input  logic [2:0]                          kp,
+  input  logic [2:0]                          ki,
 
   output logic                                valid,
   output logic                                adapt,
-  output logic [4*TAPS*(TERM_W+3)-1:0]        terms,
-  output logic [PERR_W+2:0]                   perr
+  output logic [4*TAPS*ACC_W-1:0]             steps,
+  output logic [NCO_W-1:0]                    integral,
+  output logic [NCO_W-1:0]                    proportional
 );
 
   localparam int PAIRS = LANES / 2;
@@ -68,21 +74,31 @@ module iqc_reduce
     end
   end
 
+  // G << mu for each accumulator
   for (genvar term = 0; term < TERMS; term++) begin : gen_sum
     logic [PAIRS-1:0][SUM_TERM_W-1:0] part;
+    logic [SUM_TERM_W-1:0]            sum;
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_part
       assign part[pair] = SUM_TERM_W'($signed(pair_terms[pair][term*PAIR_TERM_W +: PAIR_TERM_W]));
     end
 
+    assign sum = (part[0] + part[1]) + (part[2] + part[3]);
+
     always_ff @(posedge clk) begin
-      terms[term*SUM_TERM_W +: SUM_TERM_W] <= (part[0] + part[1]) + (part[2] + part[3]);
+      steps[term*ACC_W +: ACC_W] <= ACC_W'($signed(sum)) << mu;
     end
   end
 
+  // loop gains on E, rounded half up
+  logic [NCO_W-1:0] error;
+
+  assign error = NCO_W'($signed(((PERR_W+3)'($signed(pair_perr[0])) + (PERR_W+3)'($signed(pair_perr[1]))) +
+                                ((PERR_W+3)'($signed(pair_perr[2])) + (PERR_W+3)'($signed(pair_perr[3])))));
+
   always_ff @(posedge clk) begin
-    perr <= ((PERR_W+3)'($signed(pair_perr[0])) + (PERR_W+3)'($signed(pair_perr[1]))) +
-            ((PERR_W+3)'($signed(pair_perr[2])) + (PERR_W+3)'($signed(pair_perr[3])));
+    integral <= NCO_W'(($signed(error << ki) + 24'sd128) >>> 8);
+    proportional <= NCO_W'(($signed(error << kp) + 24'sd4) >>> 3);
   end
 
 endmodule

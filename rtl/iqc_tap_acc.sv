@@ -1,6 +1,6 @@
 // Tap accumulators and the coefficient register.
 // Every part of every tap has a 24-bit accumulator that takes the reduced
-// gradient term, shifted by mu, with saturation, in a single cycle. A tap load
+// gradient term, already shifted by mu, with saturation, in a single cycle. A tap load
 // command overwrites all of them with the initial coefficients. The coefficient
 // register takes the top 12 bits of each accumulator one edge later.
 module iqc_tap_acc
@@ -11,8 +11,7 @@ module iqc_tap_acc
   input  logic                          scan_en,
 
   input  logic                          adapt,
-  input  logic [4*TAPS*(TERM_W+3)-1:0]  terms,
-  input  logic [2:0]                    mu,
+  input  logic [4*TAPS*ACC_W-1:0]       steps,
   input  logic                          tap_load,
   input  logic [4*TAPS*COEF_W-1:0]      tap_init,
 
@@ -20,7 +19,6 @@ module iqc_tap_acc
 );
 
   localparam int COUNT = 4 * TAPS;
-  localparam int GRAD_W = TERM_W + 3;
   localparam logic [ACC_W-1:0] PASS = {COEF_W'(1 << (COEF_W - 2)), {(ACC_W-COEF_W){1'b0}}};
   localparam logic [ACC_W-1:0] MAX = {1'b0, {(ACC_W-1){1'b1}}};
   localparam logic [ACC_W-1:0] MIN = {1'b1, {(ACC_W-1){1'b0}}};
@@ -36,13 +34,11 @@ module iqc_tap_acc
 
   for (genvar i = 0; i < COUNT; i++) begin : gen_acc
     logic [ACC_W-1:0] acc;
-    logic [ACC_W:0]   step;
     logic [ACC_W:0]   diff;
     logic [ACC_W-1:0] next;
 
     // acc - (G << mu), one bit wider to see the overflow
-    assign step = (ACC_W+1)'($signed(terms[i*GRAD_W +: GRAD_W])) << mu;
-    assign diff = {acc[ACC_W-1], acc} - step;
+    assign diff = {acc[ACC_W-1], acc} - {steps[i*ACC_W+ACC_W-1], steps[i*ACC_W +: ACC_W]};
 
     always_comb begin
       if (diff[ACC_W] != diff[ACC_W-1]) begin

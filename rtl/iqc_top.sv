@@ -37,7 +37,6 @@ module iqc_top
   output logic [7:0]                   scan_out
 );
 
-  localparam int GRAD_W = TERM_W + 3;
 
   // resets
   logic                                rst_sync_n;
@@ -65,8 +64,9 @@ module iqc_top
   logic [LANES-1:0][PERR_W-1:0]        grd_perr;
   logic                                red_valid;
   logic                                red_adapt;
-  logic [4*TAPS*GRAD_W-1:0]            red_terms;
-  logic [PERR_W+2:0]                   red_perr;
+  logic [4*TAPS*ACC_W-1:0]             red_steps;
+  logic [NCO_W-1:0]                    red_integral;
+  logic [NCO_W-1:0]                    red_proportional;
   logic [TAP_W-1:0]                    tap_coef;
   logic [NCO_W-1:0]                    freq;
   logic [NCO_W-1:0]                    step;
@@ -356,42 +356,44 @@ module iqc_top
 
   // carrier and adaptation loops
   iqc_reduce u_reduce (
-    .clk       (clk),
-    .rst_n     (top_rst_n),
-    .grd_valid (grd_valid),
-    .grd_adapt (grd_adapt),
-    .grd_terms (grd_terms),
-    .grd_perr  (grd_perr),
-    .valid     (red_valid),
-    .adapt     (red_adapt),
-    .terms     (red_terms),
-    .perr      (red_perr)
+    .clk          (clk),
+    .rst_n        (top_rst_n),
+    .grd_valid    (grd_valid),
+    .grd_adapt    (grd_adapt),
+    .grd_terms    (grd_terms),
+    .grd_perr     (grd_perr),
+    .mu           (mu),
+    .kp           (kp),
+    .ki           (ki),
+    .valid        (red_valid),
+    .adapt        (red_adapt),
+    .steps        (red_steps),
+    .integral     (red_integral),
+    .proportional (red_proportional)
   );
 
   iqc_tap_acc u_tap_acc (
-    .clk      (clk),
-    .rst_n    (top_rst_n),
-    .scan_en  (scan_en),
-    .adapt    (red_adapt),
-    .terms    (red_terms),
-    .mu       (mu),
-    .tap_load (tap_load),
-    .tap_init (tap_init),
-    .tap_coef (tap_coef)
+    .clk          (clk),
+    .rst_n        (top_rst_n),
+    .scan_en      (scan_en),
+    .adapt        (red_adapt),
+    .steps        (red_steps),
+    .tap_load     (tap_load),
+    .tap_init     (tap_init),
+    .tap_coef     (tap_coef)
   );
 
   iqc_loop_filter u_loop_filter (
-    .clk       (clk),
-    .rst_n     (top_rst_n),
-    .valid     (red_valid),
-    .perr      (red_perr),
-    .loop_on   (loop_on),
-    .kp        (kp),
-    .ki        (ki),
-    .freq_load (freq_load),
-    .freq_init (freq_init),
-    .freq      (freq),
-    .step      (step)
+    .clk          (clk),
+    .rst_n        (top_rst_n),
+    .valid        (red_valid),
+    .integral     (red_integral),
+    .proportional (red_proportional),
+    .loop_on      (loop_on),
+    .freq_load    (freq_load),
+    .freq_init    (freq_init),
+    .freq         (freq),
+    .step         (step)
   );
 
   iqc_nco u_nco (
