@@ -101,7 +101,8 @@ CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl
 check-floorplan:
 	LEVEL=iqc_tile ODB=$(TILE_RESULTS)/3_3_place_gp.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN)
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  LEVEL=iqc_top ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN); fi
+	  LEVEL=iqc_top ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN); \
+	else echo "UNCHECKED  iqc_top: no placed database in $(TOP_RESULTS)"; fi
 
 # The same check on a tile whose pins and outline have been damaged on purpose
 check-floorplan-fails:

@@ -31,5 +31,5 @@ export TNS_END_PERCENT = 100
 export IQC_FLOW = $(PROJECT_ROOT)/flow/scripts
 export SYNTH_SCRIPT = $(IQC_FLOW)/synth_scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(IQC_FLOW)/connect_supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(IQC_FLOW)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(IQC_FLOW)/post_place.tcl
 export PRE_FLOORPLAN_TCL = $(IQC_FLOW)/free_scan_enable.tcl
