@@ -99,8 +99,13 @@ widened from 5.94 to 6.48 um to bring the start from 56.0% to 54.9%, gives:
      - 54.9%
      - -407.8
      - -34,593
+   * - shift at the reduction, setup repair
+     - 5.4
+     - 57.5%
+     - -109.6
+     - -6,953
 
-The top misses the placed target of about -45 ps. Two causes stand. The outline
+At that point the top missed the placed target of about -45 ps for two causes. The outline
 leaves the strip too thin for the loop core, which then lands in the west column.
 The RTL path ``u_settings.mu`` to ``u_tap_acc.gen_acc[*].acc`` (edge a+15, cycle 12)
 puts a barrel shift, a 24-bit subtract and a saturation in one cycle behind a
@@ -108,6 +113,32 @@ puts a barrel shift, a 24-bit subtract and a saturation in one cycle behind a
 reduced gradient by ``mu`` ahead of the final reduction register (edge a+14) would
 take the shift out of the accumulator cycle without adding a loop stage, if that
 cycle has room for it.
+
+Shift at the reduction and setup repair
+---------------------------------------
+
+The RTL then applied the step shift and the loop gains where the final reduction
+registers its sums (255881f), and the flow gained a setup repair after detailed
+placement (``post_place.tcl``). The flow also stopped timing the free ``scan_en``
+against ``apb_pclk`` at 909 ps: the first trial of the repair spent itself on the SE
+pins of the APB flops (-811 ps, a path that is static in ``func`` and runs at 10 ns
+with both clocks in ``shift``). The result:
+
+::
+
+   worst slack max -109.63
+   tns max -6953.03
+   u_reduce.gen_sum[4].part[5]$_DFF_P_/QN   40.4  ( 77.2,  89.6)
+   _21674_/B                               278.0  (360.9, 118.8)
+   _28012_/B                               634.7  (358.5, 141.5)
+   u_reduce.steps[108]$_DFF_P_/D           954.2  ( 52.9,  87.5)   slack -109.63
+
+The accumulator paths now meet timing. The worst paths end at the final reduction
+registers (``u_reduce.steps``, ``proportional``, ``integral``, edge a+14). Their
+logic still makes the trip to the east margin and back: the strip is full, the
+margin has free rows beside the pair sum of lanes 3 and 4, and the loop core stays
+in the west column. The extra logic raised the top's cell area to 2,878 um2, a 57.5%
+start on the same outline.
 
 Not run: clock tree, hold, global route, DRC. The SRAM timing rests on the typical
 fakeram views (10% derate), so its figures are estimates; the fast corner reads the

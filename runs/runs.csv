@@ -8,3 +8,4 @@ flow_top_strip,08d2db7,iqc_top,detailed placement,-744.7,-16313,not run,not run,
 flow_top_region,08d2db7,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,62778,
 flow_top_wide_strip,08d2db7,iqc_top,detailed placement,-110.0,-10730,not run,not run,not run,64338,
 flow_top_placed,58b3f20,iqc_top,detailed placement,-407.8,-34593,not run,not run,not run,62872,22986
+flow_top_reduce_shift,7265be5,iqc_top,detailed placement,-109.6,-6953,not run,not run,not run,62872,24183
