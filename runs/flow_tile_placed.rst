@@ -15,6 +15,9 @@ tile-check``, reads the global placement and passed:
    PASS: VDD grid reaches every instance
    PASS: VSS grid reaches every instance
 
+From a clean build, ``make ci-flow`` (tile synthesis, floorplan and global placement,
+this gate, ``check_floorplan`` and its broken-input run) took 2 min 49 s.
+
 The first run of that gate failed with 1,914 unconnected supply pins. They belonged
 to the port and timing buffers that placement adds after pdngen's ``global_connect``,
 which ORFS connects only in a later stage. ``connect_supplies.tcl`` now applies the
