@@ -81,7 +81,11 @@ tile-views: tile-place
 
 # Top
 
-top-synth:
+# the top needs the tile's views; they are made once and renewed by tile-views
+$(TILE_VIEWS)/iqc_tile_slow.lib:
+	$(MAKE) tile-views
+
+top-synth: $(TILE_VIEWS)/iqc_tile_slow.lib
 	$(call clear_stale_synth,$(TOP_RESULTS),$(SYNTH_INPUTS) flow/iqc_top/config.mk)
 	$(TOP) synth
 	python3 scripts/count_cells.py $(TOP_RESULTS)/1_2_yosys.v
