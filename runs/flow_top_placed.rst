@@ -104,6 +104,11 @@ widened from 5.94 to 6.48 um to bring the start from 56.0% to 54.9%, gives:
      - 57.5%
      - -109.6
      - -6,953
+   * - the same at a placement density of 0.9 (trial)
+     - 5.4
+     - 57.5%
+     - -139.7
+     - -5,237
 
 At that point the top missed the placed target of about -45 ps for two causes. The outline
 leaves the strip too thin for the loop core, which then lands in the west column.
@@ -137,7 +142,8 @@ The accumulator paths now meet timing. The worst paths end at the final reductio
 registers (``u_reduce.steps``, ``proportional``, ``integral``, edge a+14). Their
 logic still makes the trip to the east margin and back: the strip is full, the
 margin has free rows beside the pair sum of lanes 3 and 4, and the loop core stays
-in the west column. The extra logic raised the top's cell area to 2,878 um2, a 57.5%
+in the west column. A denser placement (0.9 against 0.75) cut the total but not the worst path, so the
+flow keeps 0.75. The extra logic raised the top's cell area to 2,878 um2, a 57.5%
 start on the same outline.
 
 Not run: clock tree, hold, global route, DRC. The SRAM timing rests on the typical

@@ -9,3 +9,4 @@ flow_top_region,08d2db7,iqc_top,global placement (diverged),not run,not run,not 
 flow_top_wide_strip,08d2db7,iqc_top,detailed placement,-110.0,-10730,not run,not run,not run,64338,
 flow_top_placed,58b3f20,iqc_top,detailed placement,-407.8,-34593,not run,not run,not run,62872,22986
 flow_top_reduce_shift,7265be5,iqc_top,detailed placement,-109.6,-6953,not run,not run,not run,62872,24183
+flow_top_density,7265be5,iqc_top,detailed placement,-139.7,-5237,not run,not run,not run,62872,
