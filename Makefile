@@ -73,7 +73,7 @@ tile-check: tile-gpl
 # timing views and abstract of the placed tile, one session a corner
 tile-views: tile-place
 	mkdir -p $(TILE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  LEVEL=iqc_tile CORNER_NAME=$$corner RESULTS=$(TILE_RESULTS) VIEWS=$(TILE_VIEWS) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/tile_views.tcl \
 	  2>&1 | tee $(TILE_VIEWS)/$$corner.log || exit 1; \
@@ -138,3 +138,23 @@ images:
 	    openroad -exit -no_init flow/scripts/dump_placement.tcl > /dev/null && \
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/$$level/placement.boxes runs/$${level}_placed.png || exit 1; \
 	done
+
+# Continuous integration, the README's test command
+
+CI := build/ci
+
+.PHONY: ci ci-function ci-early ci-checks
+
+ci: ci-function ci-flow ci-early ci-checks
+
+ci-function:
+	signoff run signoff/iqc_tile.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI)/iqc_tile
+	signoff run signoff/iqc_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI)/iqc_top
+
+ci-early: tile-gpl top-synth
+	signoff run signoff/iqc_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(CI)/iqc_tile.early
+	signoff run signoff/iqc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(NUM_CORES) --out $(CI)/iqc_top.early
+
+ci-checks:
+	python3 model/test_model.py
+	scripts/check_reset_x.sh $(CI)/reset_x

@@ -7,6 +7,7 @@ mkdir -p "$out"
 
 # The kit's RAM model has a specify block that Icarus cannot parse: strip it
 # into a run-time copy.
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 sed '/^\s*specify/,/endspecify/d' "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" > "$out/fakeram_256x128.v"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('designs/iqc_top.json'))['files']))")

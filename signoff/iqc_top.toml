@@ -32,16 +32,23 @@ model = ["rtl/macro/fakeram7_64x256.sv"]
 # hardened lane tile
 [[macro]]
 name = "iqc_tile"
-lef = "build/flow/iqc_tile/results/asap7/iqc_tile/base/iqc_tile.lef"
+lef = "build/flow/iqc_tile/views/iqc_tile.lef"
 gds = "build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds"
-lib = { slow = "build/flow/iqc_tile/results/asap7/iqc_tile/base/iqc_tile_slow.lib", fast = "build/flow/iqc_tile/results/asap7/iqc_tile/base/iqc_tile_fast.lib" }
+lib = { slow = "build/flow/iqc_tile/views/iqc_tile_slow.lib", typical = "build/flow/iqc_tile/views/iqc_tile_typical.lib", fast = "build/flow/iqc_tile/views/iqc_tile_fast.lib" }
+
+# scan ports, quiet in this mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
 
 # scan is stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flip-flops and chains are put in after synthesis; the RTL declares the ports with outputs tied low"
+stage = "synthesis"
+reason = "synthesis maps every flip-flop to a scan flip-flop and the flow stitches the chains; the RTL declares the ports with outputs tied low"
 
 # compute reset
 [[crossing]]

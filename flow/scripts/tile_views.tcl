@@ -6,7 +6,7 @@
 set corner $::env(CORNER_NAME)
 set results $::env(RESULTS)
 set views $::env(VIEWS)
-set libs [expr {$corner eq "slow" ? "SS" : "FF"}]
+set libs [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {LVT SLVT} {
   foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_${libs}_nldm_2*.lib*]] {
