@@ -30,7 +30,7 @@ First review
        ``set_max_delay``; APB registers do not change while a transfer is in flight.
      - bench run ``apb`` (settings changed in mid-traffic, every lane against the
        model); signoff ``crossings``
-     - not run yet
+     - bench run ``apb`` passes (commit 77eb1b7); ``crossings`` not run yet
    * - R2
      - serious
      - One valid for every stage: a bubble in ``adc_valid`` made the accumulators
@@ -40,7 +40,7 @@ First review
        register, the loop filter and accumulators on the reduced gradient's, the ring
        register on the derotated sample's.
      - bench run ``bubbles`` (single bubbles, bursts, gaps longer than the loop)
-     - not run yet
+     - bench run ``bubbles`` passes (commit 77eb1b7)
    * - R3
      - serious
      - The phase accumulator and the ring register had no reset, so every output
@@ -49,7 +49,7 @@ First review
        register has a flag that zeroes it until its first load.
      - signoff ``gatesim`` from random starts; four-state reset simulation; bench run
        ``resets``
-     - not run yet
+     - bench run ``resets`` and the four-state reset simulation pass; ``gatesim`` not run yet
    * - R4
      - serious
      - Derotator cycle 1 held the table, the quadrant fold and four products, far more
@@ -57,7 +57,7 @@ First review
      - Sine and cosine are registered after the table; the products are kept in
        carry-save form in cycle 1. The loop latency becomes 15.
      - placed tile timing at SS; the bench's loop latency figure
-     - not run yet
+     - tile placed at +5.9 ps worst setup slack at SS; loop latency 15 in the bench
    * - R5
      - serious
      - A register on the tile's ``scan_en`` would either shift chain data into itself
@@ -74,7 +74,7 @@ First review
        eastern R0); the history RAM has its own pin channel.
      - floorplan check (macro orientation, channel widths); placed top with no
        overflow at the RAM pins
-     - not run yet
+     - floorplan check passes on the placed top; no global route yet
    * - R7
      - serious
      - At the first outline the top started near 30% utilization, not 54%, because
@@ -83,7 +83,7 @@ First review
        layout budget traded until the top starts at 54% and the die is about 2:1.
      - utilization check at the first placement of each level; the outline derivation
        in the specification
-     - not run yet
+     - utilization check at placement: tile 60.1%; the top's figure is in the README
    * - R8
      - serious
      - An IR split of 1% tile and 2% top failed the plan's own feed model, with 15 mW
@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - not run yet
+     - not run yet (no global route of the top)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a
@@ -107,7 +107,7 @@ First review
      - Ring lanes, neighbour width, feedthroughs and the snapshot layout follow from
        ``TAPS``.
      - bench and model at the chosen ``TAPS``; elaboration of the RTL at 3 and 5 taps
-     - not run yet
+     - bench passes at ``TAPS = 3``; the RTL elaborated at 3, 4 and 5 taps (Verilator lint and Yosys)
    * - R11
      - moderate
      - Gating the whole gradient stage froze ``grd_valid`` and ``grd_perr`` with
@@ -117,20 +117,20 @@ First review
        load.
      - bench runs ``tracking`` (carrier tracking, adaptation off) and ``qpsk`` (tap
        loads)
-     - not run yet
+     - bench runs ``tracking`` and ``qpsk`` pass (commit 77eb1b7)
    * - R12
      - minor
      - The port driver named in the plan was of a threshold flavour that the flow does
        not load.
      - The driver is ``BUFx4_ASAP7_75t_L``.
      - CI ``signoff run --early`` on both levels
-     - not run yet
+     - CI ``signoff run --early`` passes on both levels (commit 77eb1b7)
    * - R13
      - minor
      - The RAM Liberty files are in ns and pF, not in the standard cells' ps and fF.
      - The RAM figures are quoted as 218 ps clock to data and 50 ps setup and hold.
      - the RAM paths in the placed top's timing report
-     - not run yet
+     - not checked yet
 
 Second review
 -------------
@@ -158,7 +158,7 @@ specification before the RTL was written.
        products; the image taps and their gradients use ``z``, and the neighbour and
        ring paths carry both samples.
      - bench run ``workload`` (imbalance and offset together, adaptation on)
-     - not run yet
+     - bench run ``workload`` passes, and the model's joint-compensation test passes and fails on image taps fed with ``conj(y)``
    * - S2
      - serious
      - With two edges from the ADC input register to the tile, the phase reached the
@@ -167,7 +167,7 @@ specification before the RTL was written.
      - A second feeder stage makes the sample take three edges, so the vector in the
        ADC input register meets the phase that counts every valid vector before it.
      - bench run ``bubbles``
-     - not run yet
+     - bench run ``bubbles`` passes (commit 77eb1b7)
    * - S3
      - serious
      - Synchronous resets need clock edges, and a closed clock gate (adaptation off, or
@@ -175,7 +175,7 @@ specification before the RTL was written.
      - Every gate whose registers have a reset is open while its domain's reset is
        asserted; one edge suffices, and the minimum reset length counts it.
      - bench run ``resets``; signoff ``gatesim`` from random starts
-     - not run yet
+     - bench run ``resets`` passes; ``gatesim`` from random starts not run yet
    * - S4
      - serious
      - A compute reset alone returned the settings copies to their defaults while the
@@ -184,7 +184,7 @@ specification before the RTL was written.
      - The copies reset with a settings-loaded flag; while it is clear, the APB side
        repeats the transfer of its registers and ``adc_valid`` is ignored.
      - bench runs ``resets`` and ``first_access``
-     - not run yet
+     - bench runs ``resets`` and ``first_access`` pass (commit 77eb1b7)
    * - S5
      - serious
      - Turning adaptation on in traffic added the frozen (after power-up undefined)
@@ -192,7 +192,7 @@ specification before the RTL was written.
      - Each tile sends ``grd_adapt`` with its terms; the accumulators update only on
        the reduced ``grd_adapt``, and ``grd_valid`` serves the carrier loop.
      - bench run ``qpsk`` (adaptation switched on in traffic)
-     - not run yet
+     - bench run ``qpsk`` passes (commit 77eb1b7)
    * - S6
      - serious
      - Reading the running history over APB either stalled the bus or lost
@@ -200,7 +200,7 @@ specification before the RTL was written.
      - A freeze bit with a status bit that confirms writing has stopped; history reads
        are answered only while frozen, otherwise with ``apb_pslverr``.
      - bench run ``history``
-     - not run yet
+     - bench run ``history`` passes (commit 77eb1b7)
 
 Found in runs
 -------------
