@@ -79,6 +79,69 @@ tile-views: tile-place
 	  2>&1 | tee $(TILE_VIEWS)/$$corner.log || exit 1; \
 	done
 
+# Tile: clock tree, routing, final database and its views
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-routed-views tile-corner-report tile-chain-check tile-chain-check-fails tile-image
+
+# The tile's own settings, hooks and constraints. The top's hooks share
+# flow/scripts, so TILE_INPUTS would rebuild the tile for every top change.
+TILE_OWN_INPUTS := flow/common.mk flow/iqc_tile/config.mk constraints/tile constraints/common \
+  $(filter-out %/tile_views.tcl,$(wildcard flow/scripts/tile_*.tcl flow/scripts/scan_*.tcl)) \
+  $(addprefix flow/scripts/,synth_scan.tcl free_scan_enable.tcl post_place.tcl connect_supplies.tcl)
+
+# ORFS does not see a change of settings, so the stages after a changed input are cleared
+define clear_stale_tree
+	@if [ -f $(TILE_RESULTS)/4_1_cts.odb ] && [ -n "$$(find $(TILE_OWN_INPUTS) -newer $(TILE_RESULTS)/4_1_cts.odb)" ]; then \
+	  echo "settings changed: clearing $(TILE_RESULTS)/4_* 5_* 6_*"; rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*; fi
+endef
+
+tile-cts:
+	$(call clear_stale,$(TILE_RESULTS),$(TILE_OWN_INPUTS))
+	$(call clear_stale_tree)
+	$(TILE) cts
+
+# global route alone, to judge overflow and timing before detailed routing
+tile-grt: tile-cts
+	$(TILE) grt
+
+tile-route: tile-grt
+	$(TILE) route
+
+tile-final: tile-route
+	$(TILE) finish
+
+# views of the routed tile, renewed in the top's folder only once every corner is written
+tile-routed-views: tile-final
+	rm -rf $(TILE_VIEWS).new && mkdir -p $(TILE_VIEWS).new
+	for corner in slow typical fast; do \
+	  LEVEL=iqc_tile CORNER_NAME=$$corner RESULTS=$(TILE_RESULTS) VIEWS=$(TILE_VIEWS).new \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/tile_views.tcl \
+	  2>&1 | tee $(TILE_VIEWS).new/$$corner.log || exit 1; \
+	done
+	mkdir -p $(TILE_VIEWS) && cp $(TILE_VIEWS).new/* $(TILE_VIEWS)/
+
+# insertion delay, clock slew and slack, one corner a session
+CLOCK_STAGE ?= 6_final
+tile-corner-report:
+	for corner in slow typical fast; do \
+	  CORNER_NAME=$$corner CLOCK_ODB=$(TILE_RESULTS)/$(CLOCK_STAGE).odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/report_tile_corner.tcl \
+	  2>&1 | tee $(BUILD)/iqc_tile/corner_$(CLOCK_STAGE)_$$corner.log || exit 1; \
+	done
+
+# every flop on exactly one chain, from scan_in to scan_out
+CHAIN_STAGE ?= 3_3_place_gp
+tile-chain-check:
+	CHAIN_ODB=$(TILE_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl
+
+# the same walk with one link broken on purpose must fail
+tile-chain-check-fails:
+	! CHAIN_BREAK=1 CHAIN_ODB=$(TILE_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl
+
+# picture of the routed tile for the run records
+tile-image:
+	$(PYTHON_EXE) flow/scripts/tile_route_image.py $(TILE_RESULTS)/6_final.gds runs/iqc_tile_routed.png
+
 # Top
 
 # the top needs the tile's views; they are made once and renewed by tile-views

@@ -21,3 +21,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 export PLACE_DENSITY = 0.66
+
+# scan chains stitched by location once the flops have their places
+export POST_GLOBAL_PLACE_TCL = $(IQC_FLOW)/scan_stitch.tcl
+
+# clock tree of BUFx12 from the clk pin, estimated on M5
+export LAYER_PARASITICS_FILE = $(IQC_FLOW)/tile_parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(IQC_FLOW)/tile_pre_cts.tcl
+
+# repair after the tree, with the SDC read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IQC_FLOW)/tile_post_cts.tcl
+export IQC_TILE_SDC = $(PROJECT_ROOT)/constraints/iqc_tile_func.sdc
+
+# The neighbour feedthrough is one 75 um wire from the input buffer to the
+# output buffer. Routed, it came out 10 ps slower than the global-route
+# estimate, so setup is repaired to 15 ps at every stage.
+export SETUP_SLACK_MARGIN = 15

@@ -1,4 +1,4 @@
-# Timing view and abstract of the placed tile, for one corner
+# Timing view and abstract of the tile, for one corner
 #
 # Each corner gets a session of its own: with several corners loaded,
 # write_timing_model gives every view the slow clock-to-output.
@@ -13,12 +13,25 @@ foreach vt {LVT SLVT} {
     read_liberty $lib
   }
 }
-read_db $results/3_place.odb
+
+# the routed tile with its extracted parasitics once it exists, else the placed one
+set routed [file exists $results/6_final.odb]
+if {$routed} {
+  read_db $results/6_final.odb
+  set ::clock_tree_built 1
+} else {
+  read_db $results/3_place.odb
+}
 
 set ::iqc_timing_view 1
 read_sdc constraints/iqc_tile_func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $results/6_final.spef
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # the model must not carry the source latency
 set_clock_latency -source 0 [all_clocks]
