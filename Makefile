@@ -202,6 +202,17 @@ images:
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/$$level/placement.boxes runs/$${level}_placed.png || exit 1; \
 	done
 
+# The top's check on a copy whose east keep-out gained a row and whose east
+# TX stage lost a flop to the strip
+
+.PHONY: check-floorplan-fails-top
+
+check-floorplan-fails-top:
+	mkdir -p $(BUILD)/broken
+	BROKEN_FROM=$(TOP_RESULTS)/3_place.odb BROKEN_TO=$(BUILD)/broken/iqc_top.odb \
+	  openroad -exit -no_init scripts/break_floorplan.tcl
+	! LEVEL=iqc_top ODB=$(BUILD)/broken/iqc_top.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN)
+
 # Continuous integration, the README's test command
 
 CI := build/ci

@@ -369,34 +369,120 @@ if {$level eq "iqc_top"} {
   set widest [tcl::mathfunc::max {*}$widths]
   result [expr {[llength $widths] == 6 && $widest <= 12.0}] "[llength $widths] channels, widest $widest um (at most 12)"
 
-  set blockages 0
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      incr blockages
-    }
-  }
-  set in_channel 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach blockage [$block getBlockages] {
-      set area [$blockage getBBox]
-      if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] &&
-          [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
-        incr in_channel
-      }
-    }
-  }
-  result [expr {$blockages >= 6 && $in_channel == 0}] "$blockages hard keep-outs, $in_channel cells inside them"
-
   # SRAMs: capture pair facing each other, history mirrored
   set capture_sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $capture]
   set capture_orients [lmap inst $capture_sorted {$inst getOrient}]
   result [expr {$capture_orients eq {MY R0}}] "capture RAMs west to east: $capture_orients (MY R0)"
   result [expr {[llength $history] == 1 && [[lindex $history 0] getOrient] eq "MY"}] \
     "history RAM: [lmap inst $history {$inst getOrient}] (MY)"
+
+  # east margin: routing only, apart from the strip's end and the TX column
+  set margin_x0 [tcl::mathfunc::max {*}[lmap inst $tiles {[$inst getBBox] xMax}]]
+  set west_x1 [tcl::mathfunc::min {*}[lmap inst $tiles {[$inst getBBox] xMin}]]
+  set strip_y0 [tcl::mathfunc::max {*}[lmap entry $south {lindex $entry 3}]]
+  incr strip_y0 [[[lindex $tiles 0] getMaster] getHeight]
+  set strip_y1 [tcl::mathfunc::min {*}[lmap entry $north {lindex $entry 3}]]
+  set column_x0 [expr {[$core xMax] - [ord::microns_to_dbu [setting IQC_EAST_COLUMN_WIDTH]]}]
+  set column_y1 [expr {$strip_y1 + [ord::microns_to_dbu [setting IQC_EAST_COLUMN_HEIGHT]]}]
+
+  proc overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
+    set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+  }
+
+  # keep-outs: the channels, and the east margin beside the tiles apart from
+  # the TX column, hold no rows and no cells
+  set keep_outs {}
+  foreach row [list $north $south] {
+    set sorted [lsort -integer -index 0 $row]
+    set tile_master [[lindex $tiles 0] getMaster]
+    for {set k 0} {$k < [llength $sorted] - 1} {incr k} {
+      set y [lindex [lindex $sorted $k] 3]
+      lappend keep_outs [list [expr {[lindex [lindex $sorted $k] 0] + [$tile_master getWidth]}] $y \
+        [lindex [lindex $sorted [expr {$k + 1}]] 0] [expr {$y + [$tile_master getHeight]}]]
+    }
+  }
+  lappend keep_outs [list $margin_x0 [$core yMin] [$core xMax] $strip_y0]
+  lappend keep_outs [list $margin_x0 $column_y1 [$core xMax] [$core yMax]]
+  lappend keep_outs [list $margin_x0 $strip_y1 $column_x0 $column_y1]
+  set keep_out_area 0.0
+  foreach area $keep_outs {
+    set keep_out_area [expr {$keep_out_area + [overlap {*}$area {*}$area]}]
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach area $keep_outs {
+      set row_area [expr {$row_area + [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$area]}]
+    }
+  }
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $keep_outs {
+      if {[overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$area] > 0} {
+        incr inside
+        break
+      }
+    }
+  }
+  set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  result [expr {[llength $keep_outs] >= 9 && $row_area == 0 && $inside == 0}] \
+    [format "%d keep-outs (channels and east margin, %.0f um2): %.1f um2 of rows and %d cells inside" \
+      [llength $keep_outs] [expr {$keep_out_area / $dbu_area}] [expr {$row_area / $dbu_area}] $inside]
+
+  # loop core: its registers in the strip, around the middle of the tile rows
+  set loop_x {}
+  set outside_strip 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![regexp {^(u_tap_acc|u_nco|u_loop_filter|u_reduce\.(steps|integral|proportional))} $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend loop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] < $strip_y0 || [$box yMax] > $strip_y1} {
+      incr outside_strip
+    }
+  }
+  set loop_x [lsort -integer $loop_x]
+  set middle [lindex $loop_x [expr {[llength $loop_x] / 2}]]
+  set third [expr {($margin_x0 - $west_x1) / 3}]
+  result [expr {[llength $loop_x] > 0 && $middle >= $west_x1 + $third && $middle <= $margin_x0 - $third &&
+                $outside_strip <= [llength $loop_x] / 10}] \
+    [format "loop core: %d registers, median x %.1f um (middle third %.1f to %.1f), %d outside the strip" \
+      [llength $loop_x] [um $middle] [um [expr {$west_x1 + $third}]] [um [expr {$margin_x0 - $third}]] $outside_strip]
+
+  # TX stages: the east register in the east margin, the west one in the west column, both fixed
+  set misplaced {}
+  set stage_flops 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    if {[string match u_tx_pipe.east* $name]} {
+      set ok [expr {[[$inst getBBox] xMin] >= $margin_x0}]
+    } elseif {[string match u_tx_pipe.tx_out* $name]} {
+      set ok [expr {[[$inst getBBox] xMax] <= $west_x1}]
+    } else {
+      continue
+    }
+    incr stage_flops
+    if {!$ok || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend misplaced $name
+    }
+  }
+  set bus_bits [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] tx_in*]]
+  result [expr {$stage_flops == 2 * $bus_bits && [llength $misplaced] == 0}] \
+    "$stage_flops TX flops fixed, east stage in the east margin and west stage in the west column[expr {[llength $misplaced] ? ", not: [lrange $misplaced 0 4]" : ""}]"
 
   foreach {pattern edge} {adc_* west tx_out* west eq_* east tx_in* east apb_* north clk north rst_n north scan_* south} {
     check_side $pattern $edge

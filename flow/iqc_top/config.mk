@@ -18,25 +18,40 @@ export ADDITIONAL_LIBS = $(TILE_VIEWS)/iqc_tile_slow.lib \
   $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/iqc_tile_slow.lib \
   $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+# The kit has a typical fakeram view only. The fast corner reads a copy under
+# another library name, since OpenSTA keeps one library of a name (STA-1140);
+# constraints/top/macros.sdc derates the cells of both.
+FAST_RAM_DIR = $(WORK_HOME)/fast_rams
+$(shell mkdir -p $(FAST_RAM_DIR) && for ram in $(RAMS); do \
+  sed 's/^library(\(.*\))/library(\1_fast)/' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$ram.lib > $(FAST_RAM_DIR)/$$ram.new && \
+  { cmp -s $(FAST_RAM_DIR)/$$ram.new $(FAST_RAM_DIR)/$$ram.lib || mv $(FAST_RAM_DIR)/$$ram.new $(FAST_RAM_DIR)/$$ram.lib; }; \
+  rm -f $(FAST_RAM_DIR)/$$ram.new; done)
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/iqc_tile_fast.lib \
-  $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+  $(foreach ram,$(RAMS),$(FAST_RAM_DIR)/$(ram).lib)
 
 # outline (doc/plan.rst, Floorplan and outline budget)
-# core: west column 43.848 + 4 tiles of 75.384 + 3 channels of 3.24 + east
-# margin 6.48 wide, 2 tiles of 84.24 + strip 5.4 high
+# core: west column 42.552 + 4 tiles of 75.384 + 3 channels of 3.24 + east
+# margin 4.32 wide, 2 tiles of 84.24 + strip 9.72 high
 export IQC_CHANNEL = 3.240
-export IQC_WEST = 43.848
-export IQC_CAPTURE_CHANNEL = 7.020
-export DIE_AREA = 0 0 363.744 176.040
-export CORE_AREA = 1.080 1.080 362.664 174.960
+export IQC_WEST = 42.552
+export IQC_CAPTURE_CHANNEL = 5.724
+export IQC_EAST_COLUMN_WIDTH = 2.700
+export IQC_EAST_COLUMN_HEIGHT = 35.100
+export DIE_AREA = 0 0 360.288 180.360
+export CORE_AREA = 1.080 1.080 359.208 179.280
 
-# pins, tiles and SRAMs by script; channels are keep-outs with no rows
+# pins, tiles and SRAMs by script; the keep-outs have no rows
 export FOOTPRINT_TCL = $(IQC_FLOW)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(IQC_FLOW)/top_macros.tcl
 export MACRO_PLACE_HALO = 1.6 0
 export MACRO_ROWS_HALO_X = 1.6
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(IQC_FLOW)/top_pdn.tcl
+
+# TX stages fixed after the taps; loop core region for global placement only
+export POST_TAPCELL_TCL = $(IQC_FLOW)/top_tx_stages.tcl
+export IQC_LOOP_CORE_FILL = 0.70
+export PRE_RESIZE_TCL = $(IQC_FLOW)/top_release_region.tcl
 
 # signals up to M7, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2

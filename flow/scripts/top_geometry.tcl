@@ -8,6 +8,7 @@
 global block core_x0 core_y0 core_x1 core_y1 die_width die_height
 global tile_width tile_height channel west_width capture_channel
 global row_x0 south_y north_y strip_y0 strip_y1 strip_middle rows_x1 centre_channel_x
+global east_column_width east_column_height
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -35,6 +36,11 @@ set strip_y0 [expr {$south_y + $tile_height}]
 set strip_y1 [expr {$north_y}]
 set strip_middle [expr {($strip_y0 + $strip_y1) / 2.0}]
 set rows_x1 [expr {$row_x0 + 4 * $tile_width + 3 * $channel}]
+
+# east margin: routing only, apart from the strip and a column at the core's
+# edge above it for the first TX register
+set east_column_width $::env(IQC_EAST_COLUMN_WIDTH)
+set east_column_height $::env(IQC_EAST_COLUMN_HEIGHT)
 
 # lower-left corner of column k (0 is the west end)
 proc tile_column_x {k} {

@@ -44,16 +44,64 @@ place_fixed [lindex $capture 1] [expr {$core_x0 + $capture_width + $capture_chan
 set history [instances_of fakeram7_64x256]
 place_fixed [lindex $history 0] $core_x0 $core_y0 MY
 
-# Channels between tiles carry wires only
-set channel_count 0
+# Keep-outs carry wires only and have no rows, so nothing can be placed in
+# them. They are not placement blockages, because global placement counts
+# every blockage as fixed area inside each region, which sent the loop core's
+# region to a negative density (GPL-0305).
+proc keep_out {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set left [ord::microns_to_dbu $x0]
+  set bottom [ord::microns_to_dbu $y0]
+  set right [ord::microns_to_dbu $x1]
+  set top [ord::microns_to_dbu $y1]
+
+  set crossed {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $top && [$box yMax] > $bottom && [$box xMin] < $right && [$box xMax] > $left} {
+      lappend crossed $row
+    }
+  }
+  foreach row $crossed {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $row_x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_x [expr {$row_x0 + (($right - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
+    }
+  }
+  return [llength $crossed]
+}
+
+# channels between tiles
+set cut 0
 foreach row_y [list $south_y $north_y] {
   for {set k 0} {$k < 3} {incr k} {
-    set x0 [expr {[tile_column_x $k] + $tile_width}]
-    set x1 [tile_column_x [expr {$k + 1}]]
-    odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $row_y] \
-      [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$row_y + $tile_height}]]
-    incr channel_count
+    incr cut [keep_out [expr {[tile_column_x $k] + $tile_width}] $row_y [tile_column_x [expr {$k + 1}]] \
+      [expr {$row_y + $tile_height}]]
   }
 }
 
-utl::info FLW 931 "Placed [llength [instances_of iqc_tile]] tiles, [llength $capture] capture RAMs, [llength $history] history RAM and $channel_count channel keep-outs."
+# East margin: only the strip's end and the TX column at the core's edge
+set column_x0 [expr {$core_x1 - $east_column_width}]
+set column_y1 [expr {$strip_y1 + $east_column_height}]
+incr cut [keep_out $rows_x1 $core_y0 $core_x1 $strip_y0]
+incr cut [keep_out $rows_x1 $column_y1 $core_x1 $core_y1]
+incr cut [keep_out $rows_x1 $strip_y1 $column_x0 $column_y1]
+
+utl::info FLW 931 "Placed [llength [instances_of iqc_tile]] tiles, [llength $capture] capture RAMs and [llength $history] history RAM, cut $cut rows at the keep-outs."
+
+source $::env(IQC_FLOW)/top_loop_core.tcl
