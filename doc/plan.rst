@@ -625,8 +625,9 @@ across a central strip that holds the top's logic, the south row is placed R180 
 that every loop edge faces the strip, a west column holds the memories, the APB
 domain, the ADC input register and the ring register, and an east margin holds the
 output collectors, the first TX register and the turn of the neighbour ring. The
-channels between tiles carry wires only. The sizes below are for ``TAPS = 3`` and are
-fixed at RTL freeze from the measured areas.
+channels between tiles and the east margin beside the tiles carry wires only. The
+sizes below are for ``TAPS = 3`` and are fixed at RTL freeze from the measured
+areas.
 
 Every coordinate is kept on the M4 and M5 track grid (0.048 um) as well as on the
 site (0.054 um) and the row (0.27 um). A tile is placed R0 in the north row and R180
@@ -689,59 +690,98 @@ to tile 4 and the wires to and from the ring register about 30 um long.
 Top outline
 ~~~~~~~~~~~
 
-The top's own logic synthesizes to 2,750 um2 with scan (3,124 flip-flops). Its
-utilization is that area over the placeable area, which is the core less the tiles,
-the SRAMs and their halos. The halo is 1.6 um beside every macro and none above or
-below, so the rows of a 3.24 um channel are cut away entirely while the strip keeps
-all of its rows. The placeable area is the sum of the rows that are left.
+The top's own logic synthesizes to 2,880 um2 with scan (20,577 cells, 3,230
+flip-flops). Its utilization is that area over the placeable area, which is the sum
+of the rows left once the tiles, the SRAMs, their halos and the keep-outs are cut
+away. The halo is 1.6 um beside every macro and none above or below, so the strip
+keeps all of its rows. The keep-outs are the channels between tiles and the east
+margin beside the tiles. They have no rows, so no cell can be placed there and their
+tracks stay free for the wires that cross them.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - width
-     - height
-     - placeable
+     - width (um)
+     - height (um)
+     - placeable (um2)
    * - west column ``Wc``
-     - 43.848
-     - 173.88
-     - 2,512 um2 (middle 43.8 x 43.1, both RAM channels, the gap before tile 0)
+     - 42.552
+     - 178.2
+     - 2,432 (middle and strip mouth 1,939, capture RAM channel 209, history RAM
+       channel 284)
    * - four tiles ``4 Wt`` and three channels ``3 w``
      - 4 x 75.384 + 3 x 3.24
      -
-     - 1,681 um2 in the strip
+     - 3,025 in the strip, none in the channels
    * - strip ``h``
      -
-     - 5.4
+     - 9.72
      -
    * - east margin ``We``
-     - 6.48
-     - 173.88
-     - 849 um2
+     - 4.32
+     - 178.2
+     - 137 (the strip's end 42, TX column of 2.7 x 35.1 um 95)
    * - core
-     - 361.584
-     - 2 x 84.24 + 5.4 = 173.88
-     - about 5,040 um2
+     - 358.128
+     - 2 x 84.24 + 9.72 = 178.2
+     - 5,594
    * - die (1.08 um margin)
-     - 363.744
-     - 176.04
-     - ratio 2.07
+     - 360.288
+     - 180.36
+     - ratio 2.00
 
-The top thus starts at 54.9%. The west column width follows from the capture RAM
-pair (2 x 16.72 um), their shared channel and the gap to tile 0. Each capture RAM has
-138 inputs and each needs about five hold buffers, so the shared channel must take
-1,380 BUFx2 cells (100 um2). At 7.02 um it leaves 3.8 um of rows over the RAMs'
-84 um height (321 um2), which puts the hold buffers at 31% and leaves the rest for
-the write-data and address registers. The history RAM (33.25 um wide, MY) leaves a
-10.6 um channel to tile 7 with 346 um2 of rows for its 264 inputs (96 um2 of hold
-buffers).
+The top thus starts at 51.5%.
 
-With the west column fixed by the RAMs and the tiles fixed by their outline, the
-54% start and the 2:1 ratio leave only 5.4 um for the strip. That is less than the
-strip logic needs (the pair and final reductions, the tap accumulators, the loop
-filter, the NCO and the feeders add up to about 1,600 um2 against 1,681 um2 of
-rows), so the placer moves the loop core into the west column. The run records
-give the timing that results.
+The strip is sized first. It holds the feeders' second stage, the pair and final
+reductions, the loop core and the collectors, which come to about 1,960 um2 once
+placed with their buffers. At 5.4 um the strip had 1,681 um2 of rows for all of this,
+and the placer moved the loop core into the west column, so that the loop paths
+crossed the die twice. The strip height comes in steps of 2.16 um. A 7.56 um strip
+(2,353 um2) would be 83% full after placement, so we use 9.72 um (36 rows, 3,025 um2,
+65% after placement).
+
+The west column is set by the capture RAM pair (2 x 16.72 um), their shared pin
+channel and a 3.388 um gap to tile 0, which the halos leave without rows. The pin
+channel is sized to its hold buffers. Each capture RAM has 138 inputs and each needs
+about five BUFx2 (0.073 um2), so the channel must take 1,380 buffers (101 um2). At
+5.724 um it leaves 2.52 um of rows (46 sites) over the RAMs' 311 rows, and each row
+takes eight BUFx2 between its end caps. That gives 2,488 places, of which the hold
+buffers take 55%. The history RAM (33.25 um wide, MY) leaves a 9.3 um channel to tile
+7 with 284 um2 of rows for its 264 inputs (96 um2 of hold buffers).
+
+The east margin carries the turn of the neighbour ring (80 wires from tile 3's
+``nbr_out`` down to tile 4's ``nbr_in``), the ``eq_`` outputs and the start of the TX
+bus. Its cells are the collectors and the first TX register, about 200 um2 with their
+port buffers, which need far fewer rows than a full margin holds. The margin is
+4.32 um wide and keeps rows only in the strip and in a column of 2.7 by 35.1 um at the
+core's edge, just above the strip beside the ``tx_in`` pins. The column takes the
+first TX register, one flip-flop a row (130 rows for 129 bits), and the collectors sit
+at the strip's east end.
+
+With these sizes the top starts at 51.5% rather than 54%. The strip height moves the
+start in large steps: a 7.56 um strip would start near 60% with the strip overfull,
+and with the earlier capture channel (7.02 um) and a full east margin (6.48 um) the
+9.72 um strip would start at 44%. Narrowing the capture channel to its hold buffers
+and taking the east margin's rows away brings the start as close to 54% as the strip
+allows.
+
+Even with room in the strip, the placer pulls the loop core towards the settings
+copies in the west column. Its nets to the tiles span the whole strip wherever the
+driver stands, so only its two-pin nets to the settings decide. The loop core is
+therefore held at the strip centre during global placement by a region of 123.9 by
+9.72 um in the middle of the tile rows, sized at 70% for the tap accumulators, the
+coefficient register, the loop filter, the NCO and lane phase registers and the loop
+gains, 643 registers with the 5,969 gates that feed them (843 um2). Every register
+in the region comes with its logic, because a register whose logic stays outside ends
+one long wire away from it. The step registers of the final reduction stay out, since
+their adders are most of the reduction's area and belong between the pair sums and
+the accumulators. The region is released before legalization, because the legalizer
+treats every region as exclusive.
+
+The two TX register stages are fixed before placement: the east stage in the column
+above, and the west stage at the west edge beside ``tx_out``, two flip-flops a row.
+The bus runs between them on M6 over the north row.
 
 Pins of the top:
 
@@ -789,16 +829,16 @@ All budgets hold in ``func`` against the mean clock arrival, and every minimum i
      - far end and longest wire
    * - ``smp_valid``, ``smp_data``, ``rst_n`` (in)
      - 250
-     - feeder and reset registers beside the tile, up to ``h + Wt/2``, 43 um
+     - feeder and reset registers beside the tile, up to ``h + Wt/2``, 47 um
    * - ``phs_lane``, ``tap_coef``, ``cfg_`` (in)
      - 350
      - strip centre to the far corner of tile 0 or 7, about 160 um
    * - ``grd_`` (out)
      - 400
-     - pair adder and register beside the tile pair, 43 um, plus the adder
+     - pair adder and register beside the tile pair, 47 um, plus the adder
    * - ``out_`` (out)
      - 450
-     - east collector, up to ``4 Wt + 3 w + We``, 318 um from tile 7
+     - east collector, up to ``4 Wt + 3 w + We``, 316 um from tile 7
    * - ``nbr_in`` slot ``s`` (in)
      - 240 + 190 ``s``
      - upstream register

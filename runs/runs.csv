@@ -10,3 +10,9 @@ flow_top_wide_strip,08d2db7,iqc_top,detailed placement,-110.0,-10730,not run,not
 flow_top_placed,58b3f20,iqc_top,detailed placement,-407.8,-34593,not run,not run,not run,62872,22986
 flow_top_reduce_shift,7265be5,iqc_top,detailed placement,-109.6,-6953,not run,not run,not run,62872,24183
 flow_top_density,7265be5,iqc_top,detailed placement,-139.7,-5237,not run,not run,not run,62872,
+flow_top_strip_keepout,77eb1b7,iqc_top,detailed placement,-7.3,-43.9,not run,not run,not run,63818,22527
+flow_top_region_blockages,77eb1b7,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,63818,
+flow_top_region_legalize,77eb1b7,iqc_top,detailed placement (failed),not run,not run,not run,not run,not run,63818,
+flow_top_region_release,77eb1b7,iqc_top,detailed placement,-8.2,-19.3,not run,not run,not run,63818,23285
+flow_top_region_gains,77eb1b7,iqc_top,detailed placement,-39.2,-590.1,not run,not run,not run,63818,23495
+flow_top_outline,6b2132b,iqc_top,detailed placement,30.2,0,not run,not run,not run,63818,22930
