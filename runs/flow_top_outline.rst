@@ -64,9 +64,14 @@ The accumulators, the coefficient register, the loop filter and the NCO sit in t
 middle of the strip (accumulator x median 166 um). The step adders still lean west
 to the strip's mouth beside the settings copies, and the worst path crosses 250 um of
 strip to them and 85 um back. It meets timing, but the four pair sums are not
-added at the strip centre as the specification describes. Holding them there needs
-the region to take the reduction's adders as well (about 540 um2 more), which would
-push the pair sums of lanes 1 and 6 and lanes 2 and 5 off their tiles.
+added at the strip centre as the specification describes. A trial that put the step
+adders into the region as well (540 um2 more) missed by 106 ps, so they stay free
+(see the record of the loop core region).
+
+The same commit placed again once the tile's views had been renewed a second time
+(``flow_top_outline_views``) gives a worst slack of +29.2 ps and no negative slack,
+on the same path (``u_reduce.steps[204]``, 814.96 ps against 844.13 ps required).
+The step registers sit at a median x of 68 um there.
 
 No slew or capacitance limit is broken at SS in the final run. The top ends at 55.6%
 of its rows (3,110 um2, 22,930 cells) and 7.3% SLVT. ``check_floorplan`` passes 22
@@ -116,6 +121,11 @@ fails on it with two items.
      - 9.72
      - 51.5%
      - +30.2
+     - 0
+   * - the same, tile views renewed again
+     - 9.72
+     - 51.5%
+     - +29.2
      - 0
 
 Fast corner of the SRAMs

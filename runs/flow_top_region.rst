@@ -79,11 +79,26 @@ stood outside. That run also used the tile's new routed views:
    wire4116/Y     BUFx6f     878.4       (162.6, 89.6)
    u_reduce.steps[228]$_DFF_P_/D  886.7  (215.6, 89.6)   slack -39.15
 
-So a register goes into the region with its logic or not at all. The step registers
-stay out, since their adders (about 540 um2) are most of the reduction and would
-widen the region over the pair sums of the middle tiles. The final region holds 643
-registers and 5,969 gates (843 um2) in 123.9 by 9.72 um, and the top then meets
-timing with 30 ps to spare (see the record of the top outline).
+So a register goes into the region with its logic or not at all. The final region
+leaves the step registers out and holds 643 registers and 5,969 gates (843 um2) in
+123.9 by 9.72 um. The top then meets timing with 30 ps to spare (see the record of
+the top outline), but the step adders lean west to the strip's mouth.
+
+A last trial (``flow_top_region_steps``) took the step registers and their adders
+into the region as well, 895 registers and 10,451 gates (1,386 um2) at 80% in 178.3
+by 9.72 um. Global placement saw 89% inside it, and the step paths from the pair sum
+of lanes 0 and 7 missed by 106 ps through unrepaired small gates with slews near
+190 ps:
+
+::
+
+   worst slack max -106.47
+   tns max -2243.36
+   _22087_/Y  XOR2x2_ASAP7_75t_L   slew 193.7   376.4
+   u_reduce.steps[235]$_DFF_P_/D               950.3   slack -106.47
+
+The trial was dropped. The step adders need room in the strip centre that the
+region cannot give them without taking it from the pair sums of the middle tiles.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +133,10 @@ timing with 30 ps to spare (see the record of the top outline).
      - detailed placement
      - +30.2
      - 0
+   * - step registers with their adders (trial)
+     - all of the above and the step adders
+     - detailed placement
+     - -106.5
+     - -2,243
 
 Not run: clock tree, hold, routing, DRC for any of these.
