@@ -63,3 +63,34 @@ scheme = "reset"
 from = ["apb_presetn"]
 modes = ["func"]
 reason = "asynchronous input, synchronized by iqc_reset_sync in the apb_pclk domain"
+
+# handshake requests, acknowledges and status levels, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_apb_regs.mem_req", "u_settings.u_handshake.ack", "u_mem_handshake.ack", "u_settings.loaded", "u_capture.busy", "u_capture.done", "u_history.frozen"]
+reason = "four-phase handshakes and slow status levels between apb_pclk and clk (specification, Clock domains)"
+
+# settings copied while the request holds the APB registers stable
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.mode", "u_apb_regs.mu", "u_apb_regs.kp", "u_apb_regs.ki", "u_apb_regs.hist_interval", "u_apb_regs.freq_init", "u_apb_regs.tap_init", "u_apb_regs.command"]
+reason = "the copies load through a clock gate opened by the synchronized request; writes to these registers wait while a transfer is busy"
+
+# window address held while the memory request is set
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.mem_word", "u_apb_regs.mem_slice", "u_apb_regs.mem_pointer", "u_apb_regs.mem_history"]
+reason = "the clk side takes the held address only at the edge that accepts the synchronized memory request"
+
+# read data held while the memory acknowledge is set
+[[crossing]]
+scheme = "qualified"
+from = ["mem_data"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "the APB side takes the clk-side data register at the edge that first sees the synchronized acknowledge, and the data stay stable until the request drops"
+
+# unread bits of the APB bus
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte address bits below a word, and write-data bits above every register's fields, are ignored by the interface"
