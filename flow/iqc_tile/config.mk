@@ -37,5 +37,10 @@ export IQC_TILE_SDC = $(PROJECT_ROOT)/constraints/iqc_tile_func.sdc
 
 # The neighbour feedthrough is one 75 um wire from the input buffer to the
 # output buffer. Routed, it came out 10 ps slower than the global-route
-# estimate, so setup is repaired to 15 ps at every stage.
+# estimate, so setup is repaired to 15 ps after the tree and at global route.
 export SETUP_SLACK_MARGIN = 15
+
+# Sign-off picks the port reference register nearest the mean at each corner, and
+# read 4 ps less hold at FF on the tap_coef inputs than the flow did. Hold is
+# repaired to 15 ps, so about 6 ps remain for the top's flat timing.
+export HOLD_SLACK_MARGIN = 15

@@ -25,14 +25,16 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     index = view.load_layout(args.gds, False)
+    view.active_cellview_index = index
+    view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
     view.clear_layers()
     for _name, number, colour in METALS:
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@1"
         props.frame_color = colour
         props.fill_color = colour
-        props.dither_pattern = 1
-        props.width = 0
+        props.dither_pattern = 0
+        props.width = 1
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
     view.zoom_fit()
