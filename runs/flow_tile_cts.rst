@@ -125,4 +125,6 @@ input delay of 0 counts from the mean arrival while those flops are clocked up t
      - 3,741
 
 The figures after repair are from ``scripts/report_tile_corner.tcl`` in func mode on
-``4_cts.odb`` with placement parasitics, one corner a session.
+``4_cts.odb`` with placement parasitics, one corner a session. They belong to the
+first run, without a setup margin. The routed run record gives the second run, which
+repaired to 15 ps of setup slack here.
