@@ -19,9 +19,6 @@ flow_top_outline,6b2132b,iqc_top,detailed placement,30.2,0,not run,not run,not r
 flow_top_region_steps,6b2132b,iqc_top,detailed placement,-106.5,-2243.4,not run,not run,not run,63818,23120
 flow_tile_cts,9605ccb without SETUP_SLACK_MARGIN,iqc_tile,clock tree,3.9,0,10.0,not run,not run,6010,30083
 flow_tile_routed_first,9605ccb without SETUP_SLACK_MARGIN,iqc_tile,GDS,-9.8,-27.8,6.4,0,0,6010,30099
-flow_tile_routed,9605ccb,iqc_tile,GDS,7.4,0,7.4,0,0,6010,30100
-flow_top_outline_views,6b2132b,iqc_top,detailed placement,29.2,0,not run,not run,not run,63818,22944
-flow_tile_cts,9605ccb without SETUP_SLACK_MARGIN,iqc_tile,clock tree,3.9,0,10.0,not run,not run,6010,30083
-flow_tile_routed_first,9605ccb without SETUP_SLACK_MARGIN,iqc_tile,GDS,-9.8,-27.8,6.4,0,0,6010,30099
 flow_tile_routed_setup_margin,9605ccb,iqc_tile,GDS,7.4,0,3.4,0,0,6010,30100
 flow_tile_routed,5c4a03a,iqc_tile,GDS,10.3,0,7.1,0,0,6010,30482
+flow_top_outline_views,6b2132b,iqc_top,detailed placement,29.2,0,not run,not run,not run,63818,22944
