@@ -28,8 +28,9 @@ TILE_VIEWS := $(BUILD)/iqc_tile/views
 # ORFS tracks files, not settings: a change to a level's settings, hooks or
 # constraints clears that level's floorplan and placement so they run again
 FLOW_HOOKS := $(filter-out %/check_placed.tcl %/tile_views.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
-TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(FLOW_HOOKS) constraints/tile constraints/common
-TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(FLOW_HOOKS) constraints/top constraints/common
+SHARED_HOOKS := $(filter-out flow/scripts/tile_% flow/scripts/top_% flow/scripts/scan_%,$(FLOW_HOOKS))
+TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(SHARED_HOOKS) $(filter flow/scripts/tile_% flow/scripts/scan_%,$(FLOW_HOOKS)) constraints/tile constraints/common
+TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(SHARED_HOOKS) $(filter flow/scripts/top_%,$(FLOW_HOOKS)) constraints/top constraints/common
 
 define clear_stale
 	@if [ -f $(1)/2_1_floorplan.odb ] && [ -n "$$(find $(2) -newer $(1)/2_1_floorplan.odb)" ]; then \

@@ -61,3 +61,9 @@ was taken on a working copy of the tile RTL before it was committed and is not u
 The synthesized cell area at three taps is 3,471 um2 for the tile (3,612 um2 with
 scan flip-flops) and 2,750 um2 with scan for the top's own logic. These figures set
 the outline in the plan's section on the floorplan and outline budget.
+
+After the reduction change (commit 255881f), the top's own logic synthesizes to
+19,843 logic cells (20,519 in all, 3,230 flip-flops, 10.7% SLVT), and the tile, whose
+RTL last changed in commit 02236a5, to 28,140; both counts are from
+``scripts/count_cells.py`` on the netlists that the placed runs of commit 6b2132b and
+9605ccb used.

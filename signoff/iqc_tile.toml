@@ -93,8 +93,8 @@ load_ff = 4.0
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every flip-flop to a scan flip-flop and the flow stitches the chains; the RTL declares the ports with outputs tied low"
+stage = "layout"
+reason = "synthesis maps every flip-flop to a scan flip-flop with its scan input tied, and the flow stitches the chains after global placement; the RTL declares the ports with outputs tied low"
 
 # SRAMs of the top, which the bench around the tile simulates
 [[macro]]

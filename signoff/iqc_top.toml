@@ -47,8 +47,8 @@ output_ns = [0.0, 0.364]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis maps every flip-flop to a scan flip-flop and the flow stitches the chains; the RTL declares the ports with outputs tied low"
+stage = "layout"
+reason = "synthesis maps every flip-flop to a scan flip-flop with its scan input tied, and the flow stitches the chains after global placement; the RTL declares the ports with outputs tied low"
 
 # compute reset
 [[crossing]]
