@@ -1,0 +1,47 @@
+Whole sign-off of the tile at commit 0ce313c
+============================================
+
+``signoff run signoff/iqc_tile.toml -j 6 --record`` on the routed tile of the flow at
+commit 382d7b1 (6_final.odb and 6_final.gds), with the configuration of commit
+0ce313c, ended::
+
+    SIGNOFF PASS iqc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst over modes and corners (func, SS)
+     - +10.3 ps
+   * - hold slack, worst (func, FF)
+     - +7.1 ps
+   * - clock insertion at SS, TT, FF (mean at the registers)
+     - 181, 134, 107 ps
+   * - clock skew, clock slew at TT
+     - 13.1 ps, 15.8 ps
+   * - power on the workload run
+     - 19.1 mW (leakage 0.07 mW at TT)
+   * - static IR drop, fed at the tile's M5 supply pins
+     - 0.30% (2.1 mV) against the tile's share of 0.5%
+   * - utilization
+     - 62.7% of the core (6,010 um2), cell area 3,743 um2
+   * - wire length
+     - 116 mm on M2 to M5
+   * - bench, coverage, mutants, gatesim
+     - pass; 8 symbols a cycle and a loop latency of 15 in the workload run
+
+The run's notes that say what it left out: DRC ran on 36 of the die's 72 windows,
+and 8,788 markers lie in ten rules that stock blocks also break, which the check
+does not judge; the activity for power comes from a run without cell delays, so
+glitch power is left out; the IR figure is static with ideal supplies at the pins,
+and the top's share (2.5%) is not yet measured.
+
+The first whole run of the same layout (configuration of commit 382d7b1) failed
+``equiv``: the synthesized netlist has its scan inputs tied and the flow stitches
+the chains after placement, so the scan insertion had to be stated at layout, not at
+synthesis. ``record`` had no row to compare with; this run wrote
+``runs/signoff.csv``.
+
+The tile's scan shift simulation through both chains, its flat timing inside the
+top and the routed top are not done yet.
