@@ -30,7 +30,7 @@ First review
        ``set_max_delay``; APB registers do not change while a transfer is in flight.
      - bench run ``apb`` (settings changed in mid-traffic, every lane against the
        model); signoff ``crossings``
-     - bench run ``apb`` passes (commit 77eb1b7); ``crossings`` not run yet
+     - bench run ``apb`` passes (commit 77eb1b7); ``crossings`` passes on the placed top (commit ba4f7ff)
    * - R2
      - serious
      - One valid for every stage: a bubble in ``adc_valid`` made the accumulators
@@ -49,7 +49,7 @@ First review
        register has a flag that zeroes it until its first load.
      - signoff ``gatesim`` from random starts; four-state reset simulation; bench run
        ``resets``
-     - bench run ``resets`` and the four-state reset simulation pass; ``gatesim`` not run yet
+     - bench run ``resets`` and the four-state reset simulation pass; ``gatesim`` from random starts passes at the tile (commit 0ce313c), not run at the top yet
    * - R4
      - serious
      - Derotator cycle 1 held the table, the quadrant fold and four products, far more
@@ -57,14 +57,14 @@ First review
      - Sine and cosine are registered after the table; the products are kept in
        carry-save form in cycle 1. The loop latency becomes 15.
      - placed tile timing at SS; the bench's loop latency figure
-     - tile placed at +5.9 ps worst setup slack at SS; loop latency 15 in the bench
+     - tile routed at +10.3 ps worst setup slack at SS (whole sign-off, commit 0ce313c); loop latency 15 in the bench
    * - R5
      - serious
      - A register on the tile's ``scan_en`` would either shift chain data into itself
        or turn the first shift clock into a capture.
      - ``scan_en`` is a buffered net with no register.
      - scan shift simulation through every chain, at tile and top
-     - not built yet
+     - chains stitched in the tile (two, checked by ``scripts/check_chains.tcl``); the shift simulation is not built yet
    * - R6
      - serious
      - Two mirrored capture RAMs side by side put one RAM's pins against the other's
@@ -91,7 +91,7 @@ First review
      - The split is 0.5% tile and 2.5% top; bumps are modelled as points on the M9
        straps under each pad; M8 and M9 are densest over the west column.
      - signoff ``ir`` at both levels
-     - not built yet
+     - tile 0.30% of its 0.5% share in its whole sign-off (commit 0ce313c); the top is not built yet
    * - R9
      - moderate
      - A 9 um strip had fewer horizontal tracks than the wires crossing it west of the
@@ -175,7 +175,7 @@ specification before the RTL was written.
      - Every gate whose registers have a reset is open while its domain's reset is
        asserted; one edge suffices, and the minimum reset length counts it.
      - bench run ``resets``; signoff ``gatesim`` from random starts
-     - bench run ``resets`` passes; ``gatesim`` from random starts not run yet
+     - bench run ``resets`` passes; ``gatesim`` from random starts passes at the tile, not run at the top yet
    * - S4
      - serious
      - A compute reset alone returned the settings copies to their defaults while the
