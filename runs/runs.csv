@@ -22,3 +22,4 @@ flow_tile_routed_first,9605ccb without SETUP_SLACK_MARGIN,iqc_tile,GDS,-9.8,-27.
 flow_tile_routed_setup_margin,9605ccb,iqc_tile,GDS,7.4,0,3.4,0,0,6010,30100
 flow_tile_routed,5c4a03a,iqc_tile,GDS,10.3,0,7.1,0,0,6010,30482
 flow_top_outline_views,6b2132b,iqc_top,detailed placement,29.2,0,not run,not run,not run,63818,22944
+signoff_tile_whole,0ce313c,iqc_tile,whole sign-off (SIGNOFF PASS),10.3,0,7.1,0,0,6010,29137 synthesized
