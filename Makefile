@@ -162,6 +162,39 @@ top-place:
 	$(call clear_stale,$(TOP_RESULTS),$(TOP_INPUTS))
 	$(TOP) place
 
+# Top: clock tree, routing, final database
+
+.PHONY: top-cts top-grt top-route top-final top-chain-check top-chain-check-fails
+
+TOP_OWN_INPUTS := flow/common.mk flow/iqc_top/config.mk constraints/top constraints/common \
+  $(wildcard flow/scripts/top_*.tcl) \
+  $(addprefix flow/scripts/,synth_scan.tcl free_scan_enable.tcl post_place.tcl connect_supplies.tcl tile_parasitics.tcl)
+
+define clear_stale_top_tree
+	@if [ -f $(TOP_RESULTS)/4_1_cts.odb ] && [ -n "$$(find $(TOP_OWN_INPUTS) $(TILE_VIEWS)/iqc_tile_slow.lib -newer $(TOP_RESULTS)/4_1_cts.odb)" ]; then \
+	  echo "settings changed: clearing $(TOP_RESULTS)/4_* 5_* 6_*"; rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*; fi
+endef
+
+top-cts:
+	$(call clear_stale,$(TOP_RESULTS),$(TOP_OWN_INPUTS))
+	$(call clear_stale_top_tree)
+	$(TOP) cts
+
+top-grt: top-cts
+	$(TOP) grt
+
+top-route: top-grt
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
+
+top-chain-check:
+	CHAIN_ODB=$(TOP_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl
+
+top-chain-check-fails:
+	! CHAIN_BREAK=1 CHAIN_ODB=$(TOP_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl
+
 # Checks
 
 CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl

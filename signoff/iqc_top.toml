@@ -1,5 +1,5 @@
 # Top level: eight lane tiles, three SRAMs and the top's own logic
-include = "signoff/iqc_top.limits.toml"
+include = ["signoff/iqc_top.limits.toml", "signoff/iqc_top.bumps.toml"]
 design = "designs/iqc_top.json"
 patience = 4
 
@@ -94,3 +94,9 @@ reason = "the APB side takes the clk-side data register at the edge that first s
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "byte address bits below a word, and write-data bits above every register's fields, are ignored by the interface"
+
+# lockup latch of the scan chain into the APB registers
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "chain 7 passes from the clk registers to the apb_pclk registers through a latch on clk that is open while clk is low, so the shift holds for half a period whatever the skew between the two trees"

@@ -58,3 +58,22 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export PLACE_DENSITY = 0.75
+
+# scan chains stitched by location once the registers have their places
+export POST_GLOBAL_PLACE_TCL = $(IQC_FLOW)/top_scan_stitch.tcl
+
+# clock tree of BUFx12 from the clk pin, estimated on M5 like the tile's
+export LAYER_PARASITICS_FILE = $(IQC_FLOW)/tile_parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(IQC_FLOW)/top_pre_cts.tcl
+
+# repair after the tree, with the SDC read again against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IQC_FLOW)/top_post_cts.tcl
+export IQC_TOP_SDC = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
+
+# final report and GDS: the tile's layout is merged; the kit's fakerams have
+# no layout
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
