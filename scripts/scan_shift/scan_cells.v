@@ -1,7 +1,7 @@
-// Behavioural models of the kit's sequential cells for cycle simulation.
-// The kit's own models are built on UDPs and on the delayed nets of their
-// timing checks, which Verilator cannot evaluate. Names carry the RVT suffix
-// and are copied to the other Vt flavours at run time.
+// Sequential cells for the scan shift simulation. Use these instead of the
+// kit's UDP models, because in Verilator those update in the same step in which
+// the next flop samples, so a shift register loses cycles. Names carry the RVT
+// suffix and are copied to the other Vt flavours at run time.
 
 `timescale 1ns/1ps
 

@@ -176,6 +176,9 @@ def main():
     out = os.path.abspath(args.out or os.path.join(
         ROOT, "build", "scan_shift", args.design + ("_broken" if args.break_link else "")))
     os.makedirs(out, exist_ok=True)
+    for stale in ("shift.log", os.path.join("obj", "scan_shift")):
+        if os.path.exists(os.path.join(out, stale)):
+            os.remove(os.path.join(out, stale))
     start = time.time()
 
     try:
@@ -209,8 +212,6 @@ def main():
 
         # build
         binary = os.path.join(out, "obj", "scan_shift")
-        if os.path.exists(binary):
-            os.remove(binary)
         command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb",
                    "-j", str(args.jobs), "--build-jobs", str(args.jobs),
