@@ -27,7 +27,7 @@ TILE_VIEWS := $(BUILD)/iqc_tile/views
 
 # ORFS tracks files, not settings: a change to a level's settings, hooks or
 # constraints clears that level's floorplan and placement so they run again
-FLOW_HOOKS := $(filter-out %/check_placed.tcl %/tile_views.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
+FLOW_HOOKS := $(filter-out %/check_placed.tcl %/level_views.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
 SHARED_HOOKS := $(filter-out flow/scripts/tile_% flow/scripts/top_% flow/scripts/scan_%,$(FLOW_HOOKS))
 TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(SHARED_HOOKS) $(filter flow/scripts/tile_% flow/scripts/scan_%,$(FLOW_HOOKS)) constraints/tile constraints/common
 TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(SHARED_HOOKS) $(filter flow/scripts/top_%,$(FLOW_HOOKS)) constraints/top constraints/common
@@ -76,7 +76,7 @@ tile-views: tile-place
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
 	  LEVEL=iqc_tile CORNER_NAME=$$corner RESULTS=$(TILE_RESULTS) VIEWS=$(TILE_VIEWS) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/tile_views.tcl \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/level_views.tcl \
 	  2>&1 | tee $(TILE_VIEWS)/$$corner.log || exit 1; \
 	done
 
@@ -87,7 +87,7 @@ tile-views: tile-place
 # The tile's own settings, hooks and constraints. The top's hooks share
 # flow/scripts, so TILE_INPUTS would rebuild the tile for every top change.
 TILE_OWN_INPUTS := flow/common.mk flow/iqc_tile/config.mk constraints/tile constraints/common \
-  $(filter-out %/tile_views.tcl,$(wildcard flow/scripts/tile_*.tcl flow/scripts/scan_*.tcl)) \
+  $(wildcard flow/scripts/tile_*.tcl flow/scripts/scan_*.tcl) \
   $(addprefix flow/scripts/,synth_scan.tcl free_scan_enable.tcl post_place.tcl connect_supplies.tcl)
 
 # ORFS does not see a change of settings, so the stages after a changed input are cleared
@@ -116,7 +116,7 @@ tile-routed-views: tile-final
 	rm -rf $(TILE_VIEWS).new && mkdir -p $(TILE_VIEWS).new
 	for corner in slow typical fast; do \
 	  LEVEL=iqc_tile CORNER_NAME=$$corner RESULTS=$(TILE_RESULTS) VIEWS=$(TILE_VIEWS).new \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/tile_views.tcl \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/level_views.tcl \
 	  2>&1 | tee $(TILE_VIEWS).new/$$corner.log || exit 1; \
 	done
 	mkdir -p $(TILE_VIEWS) && cp $(TILE_VIEWS).new/* $(TILE_VIEWS)/
@@ -194,6 +194,39 @@ top-chain-check:
 
 top-chain-check-fails:
 	! CHAIN_BREAK=1 CHAIN_ODB=$(TOP_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl
+
+# Hand-off views of both levels: GDS, LEF, Liberty at SS and FF, netlist,
+# SPEF and the final SDC. The top's LEF and Liberty are its abstract for the
+# chip's top level.
+
+.PHONY: top-views handoff
+
+TOP_VIEWS := $(BUILD)/iqc_top/views
+RAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF := build/handoff
+
+top-views: top-final
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  LEVEL=iqc_top CORNER_NAME=$$corner RESULTS=$(TOP_RESULTS) VIEWS=$(TOP_VIEWS) \
+	  EXTRA_LIBS="$(TILE_VIEWS)/iqc_tile_$$corner.lib $(RAM_LIB)/fakeram_256x128.lib $(RAM_LIB)/fakeram7_64x256.lib" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/level_views.tcl \
+	  2>&1 | tee $(TOP_VIEWS)/$$corner.log || exit 1; \
+	done
+
+handoff: tile-routed-views top-views
+	for level in iqc_tile iqc_top; do \
+	  results=$(BUILD)/$$level/results/asap7/$$level/base; views=$(BUILD)/$$level/views; \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc && \
+	  cp $$views/$$level.lef $(HANDOFF)/$$level/$$level.lef && \
+	  cp $$views/$${level}_slow.lib $(HANDOFF)/$$level/$${level}_ss.lib && \
+	  cp $$views/$${level}_fast.lib $(HANDOFF)/$$level/$${level}_ff.lib || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
 
 # Checks
 

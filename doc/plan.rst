@@ -580,6 +580,64 @@ the top's own registers, and the APB-domain segment sits behind a lockup latch.
 ``scan_en`` is a buffered net with no register. The scan ports are declared in the
 RTL with outputs tied low, and the flow rewires them.
 
+The chains are stitched by location once global placement has placed the
+registers. In the tile, the registers are split into two bands of equal count from
+south to north, and each band is walked as a serpentine of upright strips. At the
+top, the RTL already joins ``scan_in[k]`` to chain 0 of tile ``k`` and that chain's
+end to chain 1. The top's clk registers are split into four columns from west to
+east, one for each pair of facing tiles, and each column by height into a north part
+for the north tile and a south part for the south tile. Each part is walked from the
+tile's ``scan_out[1]`` pin to the nearest register, and on to the nearest one left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chain
+     - tile chains
+     - top registers
+     - ends in
+   * - 0 to 6
+     - 964 + 965
+     - 403 or 404 on clk
+     - a clk register
+   * - 7
+     - 964 + 965
+     - 137 on clk, the lockup latch ``scan_lockup_7``, 267 on ``apb_pclk``
+     - an ``apb_pclk`` register
+
+The lockup latch is a DLLx1 on ``clk``, open while ``clk`` is low, so the shift into
+the APB registers holds for half a period whatever the skew between the two trees.
+No chain ends on the first stage of a synchronizer. Since SDFH has only an inverted
+output, every register inverts the chain. In ``func``, ``scan_out[7]`` is timed
+against ``apb_pclk``, and the path from the latch into the APB registers keeps the
+one-period bound of the other crossings.
+
+Clock trees
+-----------
+
+The top's tree starts at the ``clk`` pin on the north edge. The tree builder gives
+each tile's ``clk`` pin the arrival that makes the tile's registers, after the
+insertion delay of its timing view (149 to 171 ps at the slow corner), arrive with
+the top's registers. The SRAMs would otherwise join the tiles on the macro tree
+without any insertion delay and be clocked about 170 ps before everything else, so
+their clock pins are taken off during the build. Afterwards each SRAM is fed from the
+register tree, at the level that clocks it about 100 ps before the registers beside
+it, through a BUFx12 next to that branch and repeaters every 40 um. The SRAM's
+inputs then need little of their 50 ps hold from buffers in the narrow pin channels,
+and its address and data registers have several hundred ps of setup to spare. The
+clock is estimated on M5 (19 ohm/um) and built with BUFx12 to 60 ps of slew at the
+slow corner.
+
+Power grid and bumps
+--------------------
+
+The chip's bumps over the block are 16 um pads. Their rows are 50 um apart from
+y = 15 um, and their columns 25 um apart from x = 30 um, VDD and VSS alternating
+with VDD first, so each supply has a bump every 50 um in both directions
+(28 VDD and 24 VSS bumps on the die). The static drop analysis of the top feeds each
+bump at the points where the M9 straps of its net pass under its pad, on the pad's
+centre line, and counts 5 mW for each SRAM.
+
 LVT cells give the flip-flops and the clock buffers. SLVT is used where slack needs
 it, on at most 35% of the cells.
 

@@ -53,12 +53,23 @@ if {[llength $leaves] == 0} {
   utl::error FLW 971 "No leaf buffer of the clk register tree."
 }
 
-# Each SRAM gets a buffer of its own, fed from the net two levels above the
-# nearest leaf buffer, so that it is clocked a little before the registers
-# around it. That
-# leaves the SRAM's 50 ps of input hold to fewer buffers, and its read data
-# have time to spare.
+# Each SRAM gets a buffer of its own, tapped from the register tree above
+# the nearest leaf buffer at the level that clocks the SRAM about 100 ps
+# before the registers around it. The SRAM's 50 ps of input hold then needs
+# few hold buffers in the narrow pin channels, and its address and data
+# registers, which sit beside it, keep several hundred ps of setup. The
+# first buffer stands beside the tapped net's branch towards the SRAM, so the
+# tree's own nets are hardly longer, and repeaters every 40 um carry the
+# clock on to the SRAM's pin.
+set ::clock_tree_built 1
+source $::env(IQC_TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set early 100.0
+set repeater_spacing 40.0
+set stage_delay 34.0
 set index 0
 foreach entry $::iqc_ram_clock_pins {
   lassign $entry name old_net
@@ -79,25 +90,56 @@ foreach entry $::iqc_ram_clock_pins {
   }
   lassign $best lx ly input leaf_name
 
-  # one level further up, to make up for the buffer's own delay
-  foreach pin [$input getITerms] {
-    if {[$pin isOutputSignal]} {
-      set input [[[$pin getInst] findITerm A] getNet]
+  # Of the nets from the leaf buffer up to the root, take the one whose tap,
+  # with the repeaters it needs to reach the SRAM, comes closest to the target
+  set target [expr {[get_property [get_pins $leaf_name/Y] arrival_max_rise] - $early}]
+  set child [$block findInst $leaf_name]
+  set choice ""
+  while {1} {
+    set driver ""
+    foreach pin [$input getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
     }
+    if {$driver eq ""} {
+      break
+    }
+    set child_box [$child getBBox]
+    set reach [ord::dbu_to_microns [expr {abs([$child_box xMin] - $x) + abs([$child_box yMin] - $y)}]]
+    set stages [expr {int(ceil($reach / $repeater_spacing)) + 1}]
+    set predicted [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $stages * $stage_delay}]
+    if {$choice eq "" || abs($predicted - $target) < abs([lindex $choice 2] - $target)} {
+      set choice [list $input $child $predicted]
+    }
+    set child $driver
+    set input [[$driver findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
-  $buffer setLocation [expr {($lx + $x) / 2}] [expr {($ly + $y) / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  utl::info FLW 972 "SRAM $name clocked by sram_clock_buffer_$index from two levels above leaf buffer $leaf_name, [format %.1f [ord::dbu_to_microns $best_distance]] um away."
+  lassign $choice input child predicted
+
+  # a chain of buffers from beside the tapped branch to the SRAM's pin
+  set child_box [$child getBBox]
+  set x0 [$child_box xMin]
+  set y0 [$child_box yMin]
+  set reach [ord::dbu_to_microns [expr {abs($x0 - $x) + abs($y0 - $y)}]]
+  set stages [expr {int(ceil($reach / $repeater_spacing)) + 1}]
+  set previous $input
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set fraction [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
+    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_${index}_$stage"]
+    $buffer setLocation [expr {round($x0 + $fraction * ($x - $x0))}] [expr {round($y0 + $fraction * ($y - $y0))}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set previous $net
+  }
+  $iterm connect $previous
+  utl::info FLW 972 "SRAM $name clocked through $stages buffers from net [$input getName] beside [$child getName], aiming at [format %.0f $target] ps (predicted [format %.0f $predicted])."
   incr index
 }
 
-set ::clock_tree_built 1
 source $::env(IQC_TOP_SDC)
 source $::env(IQC_FLOW)/free_scan_enable.tcl
 set_max_transition 60 -clock_path [all_clocks]
@@ -114,7 +156,13 @@ report_clock_latency
 
 repair_timing_helper
 
-detailed_placement
+# The tx_in hold buffers crowd the east TX column, whose rows end 107 rows
+# above the strip, so the legalizer may move cells up to 150 rows. The failed
+# state is kept for a look at where cells did not fit.
+if {[catch {detailed_placement -max_displacement {500 150}} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_error.odb
+  error "Detailed placement after repair failed: $message"
+}
 check_placement -verbose
 global_connect
 

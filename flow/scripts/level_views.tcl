@@ -1,4 +1,4 @@
-# Timing view and abstract of the tile, for one corner
+# Timing view and abstract of a hardened level, for one corner
 #
 # Each corner gets a session of its own: with several corners loaded,
 # write_timing_model gives every view the slow clock-to-output.
@@ -6,6 +6,7 @@
 set corner $::env(CORNER_NAME)
 set results $::env(RESULTS)
 set views $::env(VIEWS)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "iqc_tile"}]
 set libs [dict get {slow SS typical TT fast FF} $corner]
 
 foreach vt {LVT SLVT} {
@@ -14,7 +15,14 @@ foreach vt {LVT SLVT} {
   }
 }
 
-# the routed tile with its extracted parasitics once it exists, else the placed one
+# the top also needs its tiles' and SRAMs' views of this corner
+if {[info exists ::env(EXTRA_LIBS)]} {
+  foreach lib $::env(EXTRA_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# the routed level with its extracted parasitics once it exists, else the placed one
 set routed [file exists $results/6_final.odb]
 if {$routed} {
   read_db $results/6_final.odb
@@ -24,7 +32,7 @@ if {$routed} {
 }
 
 set ::iqc_timing_view 1
-read_sdc constraints/iqc_tile_func.sdc
+read_sdc constraints/${level}_func.sdc
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $results/6_final.spef
@@ -35,8 +43,8 @@ if {$routed} {
 
 # the model must not carry the source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name iqc_tile_$corner -cell_name iqc_tile $views/iqc_tile_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/iqc_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
