@@ -23,3 +23,9 @@ flow_tile_routed_setup_margin,9605ccb,iqc_tile,GDS,7.4,0,3.4,0,0,6010,30100
 flow_tile_routed,5c4a03a,iqc_tile,GDS,10.3,0,7.1,0,0,6010,30482
 flow_top_outline_views,6b2132b,iqc_top,detailed placement,29.2,0,not run,not run,not run,63818,22944
 signoff_tile_whole,0ce313c,iqc_tile,whole sign-off (SIGNOFF PASS),10.3,0,7.1,0,0,6010,29137 synthesized
+flow_top_strip756,bc4551b,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,63045,
+flow_top_cts_leaf,bc4551b,iqc_top,clock tree (hold repair out of buffers),not run,not run,-36.9,not run,not run,63818,
+flow_top_cts_above,bc4551b,iqc_top,clock tree (legalization failed),not run,not run,not run,not run,not run,63818,
+flow_top_cts_early,bc4551b,iqc_top,clock tree (legalization failed),not run,not run,not run,not run,not run,63818,
+flow_top_cts,795c0dc,iqc_top,clock tree,2.1,0,17.5,not run,not run,63818,
+flow_top_grt_first,795c0dc,iqc_top,global route (stopped at 10 of 30 overflow iterations),not run,not run,not run,18491,not run,63818,

@@ -119,7 +119,8 @@ foreach inst $flops {
 result [expr {$loose_enables == 0}] "scan enable of every scan flop comes from scan_en ($loose_enables do not)"
 
 # chains, once stitched: the next flop of a chain is the one whose SI a net
-# reaches, through buffers and inverters only
+# reaches, through buffers and inverters only, and at the top also through a
+# tile's chain (scan_in[j] to scan_out[j]) and a lockup latch (D to Q)
 proc next_in_chain {net} {
   set nets [list $net]
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
@@ -131,11 +132,16 @@ proc next_in_chain {net} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
           return $inst
         }
         if {[regexp {^(BUF|INV|HB)} $master]} {
           lappend further [[$inst findITerm Y] getNet]
+        } elseif {$master eq "iqc_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+          lappend further [[$inst findITerm "scan_out\[$bit\]"] getNet]
+        } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
+          lappend further [[$inst findITerm Q] getNet]
         }
       }
     }
