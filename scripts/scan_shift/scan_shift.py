@@ -153,6 +153,32 @@ def break_link(netlist, out):
     return path
 
 
+def rename_clashes(netlist, out):
+    """Give instances that share a net's name a name of their own, in a copy."""
+    text = open(netlist).read()
+    nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;",
+                          text, re.M))
+    renamed = []
+
+    def rename(match):
+        name = match.group(3)
+        if name not in nets:
+            return match.group(0)
+        renamed.append(name)
+        return match.group(1) + match.group(2) + " " + name + "_cell" + match.group(4)
+
+    text = re.sub(r"^(\s*)(\w+)\s+(\\\S+|\w+)(\s*\()", rename, text, flags=re.M)
+    if not renamed:
+        return netlist
+    module = re.search(r"^module\s+(\S+)", text, re.M).group(1)
+    path = os.path.join(out, f"renamed_{module}.v")
+    with open(path, "w") as copy:
+        copy.write(text)
+    print(f"{len(renamed)} instances renamed in a copy, because they share a net's name "
+          f"(such as {renamed[0]}), which Verilator refuses", flush=True)
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", choices=sorted(CHAINS))
@@ -207,8 +233,8 @@ def main():
 
         sources = write_models(out)
         if args.design == "iqc_top":
-            sources += [tile_netlist]
-        sources += [netlist, os.path.join(HERE, "scan_shift_tb.sv")]
+            sources += [rename_clashes(tile_netlist, out)]
+        sources += [rename_clashes(netlist, out), os.path.join(HERE, "scan_shift_tb.sv")]
 
         # build
         binary = os.path.join(out, "obj", "scan_shift")
