@@ -57,15 +57,18 @@ By default each level uses its ``6_final.odb`` and the ``6_final.v`` beside it, 
 the top uses the tile's routed netlist for its eight ``iqc_tile`` instances. With
 ``--netlist odb`` the netlist is written from the database with ``write_verilog``,
 with the physical-only cells left out. ``--lengths`` replaces the walk with given
-lengths and then measures the parity. ``--break-link`` simulates a copy of the
+lengths and then measures the parity. Instances that share a net's name are renamed
+in a run-time copy, because Verilator refuses such a netlist (the SRAM clock buffers
+``sram_clock_*`` of the top's clock tree are named like their nets). ``--break-link`` simulates a copy of the
 netlist in which one flop whose SI comes straight from another flop's QN is moved
 onto that flop's SI net. The chain then skips one flop and must fail.
 
 Results
 -------
 
-All runs used the scripts of commit 859e951 with Verilator 5.046 on three threads.
-The tile and placed top were run on the checkout at commit c24c8fe.
+Every run used Verilator 5.046 on three threads. The tile and the placed top ran
+with the scripts of commit 859e951 on a checkout at commit c24c8fe, and the top after
+the clock tree with those of commit dff5def.
 
 Tile
 ~~~~
@@ -158,6 +161,28 @@ lockup latch in front of the ``apb_pclk`` registers.
 
    SCAN_SHIFT PASS: 8 chains, 4730 shift cycles
    scan shift: PASS on build/scan_shift/iqc_top_place/3_place.v (247 s)
+
+Top after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the top's ``4_cts.odb`` (written at commit 2ac2a47, after a new placement)
+was walked and written to a netlist (MD5 ``d1fdcee2``). It holds the clock tree with
+its clock gates, 26,458 cells of the top's own and 30,482 in each of the eight tiles,
+270,314 in all. Its chains have the same lengths and parities as at placement, and
+every chain passed. The build took 220 s and the whole run 225 s.
+
+::
+
+   23 instances renamed in a copy, because they share a net's name (such as sram_clock_0_0), which Verilator refuses
+   chain 0: length 2333, parity odd (as expected), PASS
+   chain 1: length 2333, parity odd (as expected), PASS
+   chain 2: length 2332, parity even (as expected), PASS
+   chain 3: length 2333, parity odd (as expected), PASS
+   chain 4: length 2333, parity odd (as expected), PASS
+   chain 5: length 2333, parity odd (as expected), PASS
+   chain 6: length 2332, parity even (as expected), PASS
+   chain 7: length 2333, parity odd (as expected), PASS
+   SCAN_SHIFT PASS: 8 chains, 4730 shift cycles
 
 Deliberate failures
 -------------------
