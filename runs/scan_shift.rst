@@ -66,15 +66,15 @@ onto that flop's SI net. The chain then skips one flop and must fail.
 Results
 -------
 
-Every run used Verilator 5.046 on three threads. The tile and the placed top ran
-with the scripts of commit 859e951 on a checkout at commit c24c8fe, and the top after
-the clock tree with those of commit dff5def.
+Every run used Verilator 5.046 on three threads. The placed top ran with the scripts
+of commit 859e951 on a checkout at commit c24c8fe. The tile and the top after the
+clock tree ran with those of commit dff5def.
 
 Tile
 ~~~~
 
 Netlist ``build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.v`` (routed,
-MD5 ``ee0fae90``), walked on ``6_final.odb``. The build took 51 s and the 1,994 shift
+MD5 ``ee0fae90``), walked on ``6_final.odb``. The build took 42 s and the 1,994 shift
 cycles less than a second.
 
 .. list-table::
