@@ -3,8 +3,7 @@ Scan shift simulation
 
 ``scripts/scan_shift/scan_shift.py`` simulates a gate-level netlist of ``iqc_tile``
 or ``iqc_top`` in Verilator with ``scan_en`` high and both resets held inactive. It
-drives a pseudo-random sequence into every ``scan_in`` bit, with its own sequence a
-chain, and samples every ``scan_out`` bit just before each rising edge. ``clk`` and
+drives a separate pseudo-random sequence into each ``scan_in`` bit and samples every ``scan_out`` bit just before each rising edge. ``clk`` and
 ``apb_pclk`` rise together every 10 ns. A chain passes when its output equals its
 input delayed by exactly the expected length, at the expected parity, over every
 cycle after the chain has filled. The run shifts for twice the longest chain plus 64
@@ -57,11 +56,13 @@ By default each level uses its ``6_final.odb`` and the ``6_final.v`` beside it, 
 the top uses the tile's routed netlist for its eight ``iqc_tile`` instances. With
 ``--netlist odb`` the netlist is written from the database with ``write_verilog``,
 with the physical-only cells left out. ``--lengths`` replaces the walk with given
-lengths and then measures the parity. Instances that share a net's name are renamed
-in a run-time copy, because Verilator refuses such a netlist (the SRAM clock buffers
-``sram_clock_*`` of the top's clock tree are named like their nets). ``--break-link`` simulates a copy of the
+lengths and then measures the parity. ``--break-link`` simulates a copy of the
 netlist in which one flop whose SI comes straight from another flop's QN is moved
 onto that flop's SI net. The chain then skips one flop and must fail.
+
+Instances that share a net's name are renamed in a run-time copy, because Verilator
+refuses such a netlist. The SRAM clock buffers of the top's clock tree
+(``sram_clock_*``) are named like their nets.
 
 Results
 -------
@@ -73,8 +74,8 @@ clock tree ran with those of commit dff5def.
 Tile
 ~~~~
 
-Netlist ``build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.v`` (routed,
-MD5 ``ee0fae90``), walked on ``6_final.odb``. The build took 42 s and the 1,994 shift
+The routed netlist ``build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.v``
+(MD5 ``ee0fae90``) was checked against the walk of ``6_final.odb``. The build took 42 s and the 1,994 shift
 cycles less than a second.
 
 .. list-table::
@@ -165,8 +166,8 @@ lockup latch in front of the ``apb_pclk`` registers.
 Top after the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A copy of the top's ``4_cts.odb`` (written at commit 2ac2a47, after a new placement)
-was walked and written to a netlist (MD5 ``d1fdcee2``). It holds the clock tree with
+The top was placed again, and its ``4_cts.odb`` was copied while the checkout stood
+at commit 2ac2a47. The copy was walked and written to a netlist (MD5 ``d1fdcee2``). It holds the clock tree with
 its clock gates, 26,458 cells of the top's own and 30,482 in each of the eight tiles,
 270,314 in all. Its chains have the same lengths and parities as at placement, and
 every chain passed. The build took 220 s and the whole run 225 s.
