@@ -251,6 +251,26 @@ proc entry_arrival {tile} {
   return [ps [tcl::mathfunc::min {*}$times]]
 }
 
+# Registers without a clock arrival have no timed paths. The clock report
+# leaves them out, so they are counted here.
+set unclocked {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq "" || [dict size [::clock_arrival::at_vertex $vertex $edge]]} continue
+  set name [get_full_name $pin]
+  dict lappend unclocked [expr {[regexp {^(u_tile_\d+)/} $name -> tile] ? $tile : "top"}] $name
+}
+set unclocked_count [llength [concat {*}[dict values $unclocked]]]
+record unclocked $unclocked_count
+if {$unclocked_count} {
+  lappend verdict "$unclocked_count register clock pins without a clock arrival"
+  clock_line "  register clock pins without a clock arrival: $unclocked_count"
+  dict for {group names} $unclocked {
+    clock_line "    $group: [llength $names], such as [lindex $names 0]"
+  }
+}
+
 set order [list [list clk top] {*}[lmap tile $tiles {list clk $tile}] [list clk SRAM] [list apb_pclk top]]
 if {![dict exists $groups [list clk top]]} {
   error "no register of the top is clocked by clk"

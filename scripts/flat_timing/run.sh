@@ -90,14 +90,18 @@ for session in $sessions; do
   if [ "$check" = clock ]; then
     worst="-"; total="-"; violating="-"
   else
-    worst=$(field "$dir/summary.txt" ${check}_worst_ps)
-    total=$(field "$dir/summary.txt" ${check}_total_ps)
-    violating=$(field "$dir/summary.txt" ${check}_violating)
+    worst=$(field "$dir/summary.txt" ${check}_worst_ps 2>/dev/null)
+    total=$(field "$dir/summary.txt" ${check}_total_ps 2>/dev/null)
+    violating=$(field "$dir/summary.txt" ${check}_violating 2>/dev/null)
   fi
-  unannotated=$(( $(field "$dir/summary.txt" unannotated) + $(field "$dir/summary.txt" partial) ))
+  unannotated=$(field "$dir/summary.txt" unannotated 2>/dev/null)
+  partial=$(field "$dir/summary.txt" partial 2>/dev/null)
+  [ -z "$unannotated" ] || unannotated=$(( unannotated + partial ))
+  skew=$(field "$dir/summary.txt" tile_skew_ps 2>/dev/null)
+  slew=$(field "$dir/summary.txt" clock_slew_ps 2>/dev/null)
   rows="$rows$(printf '%-6s %-6s %-6s %10s %12s %10s %12s %10s %10s %s' "$mode" "$corner" "$check" \
-    "${worst:--}" "${total:--}" "${violating:--}" "$unannotated" \
-    "$(field "$dir/summary.txt" tile_skew_ps)" "$(field "$dir/summary.txt" clock_slew_ps)" "$verdict")\n"
+    "${worst:--}" "${total:--}" "${violating:--}" "${unannotated:--}" \
+    "${skew:--}" "${slew:--}" "$verdict")\n"
 done
 
 echo
@@ -105,7 +109,7 @@ if [ "$FLAT_TOP_ESTIMATED" = 1 ]; then
   echo "The top's parasitics are a placement estimate from $FLAT_TOP_ODB."
 fi
 echo "The SRAMs are timed on their typical view at every corner."
-printf '%-6s %-6s %-6s %10s %12s %10s %12s %10s %10s %s\n' mode corner check "worst ps" "total ps" violating unannotated "skew ps" "slew ps" verdict
+printf '%-6s %-6s %-6s %10s %12s %10s %12s %10s %10s %s\n' mode corner check "worst ps" "total ps" violating unannotated "tile skew" "clk slew" verdict
 printf "$rows"
 for session in $sessions; do
   clock_file=$out/${session%:*}_${session#*:}/clock.txt
@@ -114,5 +118,8 @@ for session in $sessions; do
   fi
 done
 echo
-[ -z "$failed" ] || fail "$failed"
+if [ -n "$failed" ]; then
+  echo "FLAT TIMING FAIL in$failed"
+  exit 1
+fi
 echo "FLAT TIMING PASS"
