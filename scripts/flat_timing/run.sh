@@ -4,7 +4,8 @@
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
-export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+: "${FLOW_HOME:?FLOW_HOME must name the OpenROAD-flow-scripts flow folder}"
+export FLOW_HOME
 tile_results=build/flow/iqc_tile/results/asap7/iqc_tile/base
 top_results=build/flow/iqc_top/results/asap7/iqc_top/base
 out=${FLAT_OUT:-build/flat_timing/final}
@@ -46,7 +47,7 @@ fi
 
 missing=""
 for file in "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_TILE_NETLIST" "$FLAT_TILE_SPEF" \
-    constraints/iqc_top_func.sdc constraints/iqc_top_shift.sdc /opt/signoff/sdc.tcl; do
+    constraints/iqc_top_func.sdc constraints/iqc_top_shift.sdc; do
   [ -f "$file" ] || missing="$missing $file"
 done
 [ -z "$missing" ] || fail "missing input$missing"
