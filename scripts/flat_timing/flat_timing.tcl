@@ -47,7 +47,7 @@ foreach file [list {*}$ram_libs $top_netlist $top_spef $tile_netlist $tile_spef]
   }
 }
 
-puts "mode $mode, corner $corner, judged on [dict get {setup {setup at this corner} hold {hold at this corner} clock {annotation only, for the clock report}} $judged]"
+puts "mode $mode, corner $corner, judged on [dict get {setup {setup at this corner} hold {hold at this corner} clock {annotation and clock arrival only}} $judged]"
 foreach {label file} [list "top netlist" $top_netlist "top parasitics" $top_spef "tile netlist" $tile_netlist "tile parasitics" $tile_spef] {
   puts [format "%-16s %s (%s)" $label $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M" -gmt 1]]
 }
