@@ -102,7 +102,8 @@ Runs
 The top's final files did not exist during these runs, so the check was run on
 databases of the top with its parasitics estimated from placement (the top's own
 wire RC, clock on M5). The tile's parasitics are its extraction. Every figure below
-is therefore an estimate.
+is therefore an estimate. The top's tree stage ran twice in that time, and the
+figures are from its second ``4_cts`` database.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +116,15 @@ is therefore an estimate.
      - ``func`` at SS and FF
      - 5 min 26 s
      - FAIL, setup -7,939 ps (an unbuffered clock net)
-   * - ``4_cts``
+   * - ``4_cts``, first
      - all five
      - 10 min 12 s
+     - FAIL, setup +2.1 ps, hold -18.8 ps in ``func``
+   * - ``4_cts``, second
+     - all five
+     - 10 min 22 s
      - FAIL, see below
-   * - ``4_cts``, ``u_tile_5`` without parasitics
+   * - ``4_cts``, first, ``u_tile_5`` without parasitics
      - ``func`` at SS
      - 1 min 51 s
      - FAIL, 30,593 drivers not fully annotated
@@ -127,7 +132,8 @@ is therefore an estimate.
 Slack on the clock tree
 -----------------------
 
-On the top's ``4_cts`` database (tile at its sign-off netlist and extraction):
+On the top's second ``4_cts`` database, with the tile's final netlist and
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -144,39 +150,39 @@ On the top's ``4_cts`` database (tile at its sign-off netlist and extraction):
    * - ``func``
      - SS
      - setup
-     - 2.1
+     - 0.4
      - 0
      - 0
      - 23
      - 0
-     - 120
+     - 136
    * - ``shift``
      - SS
      - setup
-     - 4,532.3
+     - 4,528.1
      - 0
      - 0
      - 23
      - 1,943
-     - 102
+     - 104
    * - ``func``
      - FF
      - hold
-     - -18.8
-     - -86.1
-     - 20
+     - -20.4
+     - -127.1
+     - 24
      - 23
      - 0
-     - 137
+     - 136
    * - ``shift``
      - FF
      - hold
-     - -164.0
-     - -4,021.4
-     - 46
+     - -156.9
+     - -3,917.2
+     - 50
      - 23
      - 1,943
-     - 109
+     - 114
    * - ``func``
      - TT
      - none
@@ -185,7 +191,7 @@ On the top's ``4_cts`` database (tile at its sign-off netlist and extraction):
      -
      - 23
      - 0
-     - 138
+     - 123
 
 Every session failed. The 23 partly annotated drivers are the SRAM clock chains
 (``sram_clock_i_j``), whose nets carry the same names as their buffers. A SPEF node
@@ -194,25 +200,25 @@ such as ``sram_clock_0_0:1`` is then read as pin ``1`` of instance
 lost. The net names must differ from the instance names for any SPEF of the top,
 the extracted one included.
 
-The worst ``func`` hold paths at FF end in the pin registers of tiles 3 and 4
-(``u_tile_3/reset_n`` at -18.8 ps, ``sample_valid`` at -12.8 ps), which are clocked
-about 51 ps after the top's registers (table below). The worst setup path at SS is
-the final reduction (``u_reduce.steps[204]``, +2.1 ps).
+The worst ``func`` hold paths at FF end in the pin registers of tile 3
+(``u_tile_3/reset_n`` at -20.4 ps, ``sample_valid`` at -14.6 ps), which is clocked
+about 56 ps after the top's registers (table below). The worst setup path at SS is
+in the final reduction (``u_reduce.steps[256]``, +0.4 ps).
 
 In ``shift`` mode, where ``scan_en`` is at case 1, no rising clock edge passes the
 clock gates (ICGx1) in OpenSTA, so 1,943 registers behind them have no clock: 132 in
 each tile (``grd_terms``) and 887 in the top. Their scan paths are unconstrained
 (``report_checks`` shows the endpoint with no clock). The routed tile alone with its
 own ``shift`` SDC shows the same. The ``shift`` hold at FF further fails on the
-synchronizers of the two handshakes (``u_mem_handshake.u_req_sync.meta`` at -164 ps),
-whose crossing exceptions the ``shift`` SDC does not carry.
+synchronizers of the two handshakes (``u_settings.u_handshake.u_req_sync.meta`` at
+-156.9 ps), whose crossing exceptions the ``shift`` SDC does not carry.
 
 Clock arrival across the levels
 -------------------------------
 
-``func`` mode on the ``4_cts`` database, in ps. The top's own ``clk`` registers
-(2,964) have a mean of 447.5 ps at SS and spread over 95.7 ps. Each tile has 1,929
-registers, which spread over 12 to 13 ps inside the tile.
+``func`` mode on the second ``4_cts`` database, in ps. The top's own ``clk``
+registers (2,964) have a mean of 446.8 ps at SS and spread over 95.0 ps. Each tile
+has 1,929 registers, which spread over 12 to 13 ps inside the tile.
 
 .. list-table::
    :header-rows: 1
@@ -228,93 +234,98 @@ registers, which spread over 12 to 13 ps inside the tile.
    * - ``u_tile_0``
      - 282.5
      - 464.0
-     - +16.5
-     - 56.0
-     - +11.6
-     - 32.0
-     - +13.1
+     - +17.2
+     - 55.0
+     - +12.2
+     - 32.5
+     - +13.8
    * - ``u_tile_1``
      - 281.7
      - 463.0
-     - +15.4
-     - 54.9
-     - +10.7
-     - 31.1
-     - +12.2
+     - +16.2
+     - 54.0
+     - +11.3
+     - 31.6
+     - +12.9
    * - ``u_tile_2``
-     - 280.7
-     - 452.5
-     - +4.9
-     - 64.4
-     - +1.5
-     - 34.6
-     - +2.8
-   * - ``u_tile_3``
-     - 277.0
-     - 478.9
-     - +31.4
-     - 70.9
-     - +53.0
-     - 73.4
-     - +45.5
-   * - ``u_tile_4``
-     - 275.1
-     - 476.6
-     - +29.1
-     - 68.5
-     - +50.9
-     - 71.3
-     - +43.3
-   * - ``u_tile_5``
-     - 280.2
-     - 451.8
-     - +4.3
-     - 65.0
-     - +0.9
-     - 35.2
+     - 280.6
+     - 452.4
+     - +5.6
+     - 64.7
      - +2.1
+     - 34.1
+     - +3.4
+   * - ``u_tile_3``
+     - 278.6
+     - 481.1
+     - +34.3
+     - 72.1
+     - +55.7
+     - 75.9
+     - +48.2
+   * - ``u_tile_4``
+     - 276.7
+     - 478.6
+     - +31.8
+     - 69.6
+     - +53.4
+     - 73.6
+     - +45.9
+   * - ``u_tile_5``
+     - 280.1
+     - 451.8
+     - +4.9
+     - 65.3
+     - +1.5
+     - 34.8
+     - +2.8
    * - ``u_tile_6``
      - 281.8
-     - 463.0
-     - +15.5
-     - 55.0
-     - +10.7
-     - 31.1
-     - +12.2
+     - 463.1
+     - +16.2
+     - 54.0
+     - +11.4
+     - 31.6
+     - +12.9
    * - ``u_tile_7``
      - 282.6
-     - 464.1
-     - +16.6
-     - 56.1
-     - +11.7
-     - 32.1
-     - +13.2
+     - 464.2
+     - +17.3
+     - 55.1
+     - +12.3
+     - 32.6
+     - +13.9
    * - SRAMs (3)
      -
-     - 303.3
-     - -144.2
-     - 207.5
-     - -93.7
-     - 123.2
-     - -112.0
+     - 302.9
+     - -143.9
+     - 208.3
+     - -93.3
+     - 123.0
+     - -111.7
 
-Tiles 3 and 4 are clocked 29 to 53 ps after the top's registers and the other tiles
-1 to 17 ps after, so the levels are not yet balanced. The SRAMs are clocked early
-on purpose by the top's tree. The largest clock slew at a register clock pin is
-44.0 ps at TT (the top's registers), against the sign-off limit of 60 ps. Inside the
-tiles it is 15.8 ps at TT, 21.3 ps at SS and 13.4 ps at FF.
+Tiles 3 and 4 are clocked 32 to 56 ps after the top's registers and the other tiles
+2 to 17 ps after, so the levels are not yet balanced. At SS tiles 3 and 4 reach
+their entry no later than the others, yet their registers come 17 to 29 ps later
+than those of the other tiles, so that part of the difference arises between their
+``clk`` pin and their registers. At FF their entry itself is 31 to 38 ps later. The
+SRAMs are clocked early on purpose by the top's tree. The largest clock slew at a
+register clock pin is 52.0 ps at TT (the top's registers), against the sign-off
+limit of 60 ps, and 61.9 ps at SS. Inside the tiles it is 15.8 ps at TT, 21.3 ps at
+SS and 13.4 ps at FF.
 
 The SDC's port budgets count from the mean over every register that the session
-sees. Flat, that mean takes in the tiles' registers (461.5 ps at SS against the
-top's own 447.5 ps), and the port reference lands on a tile register
-(``u_tile_1/u_gradient.delayed[3][73]`` at SS). Port slack in this check is
-therefore measured from a reference about 14 ps later than sign-off's.
+sees. Flat, that mean takes in the tiles' registers (461.9 ps at SS against the
+top's own 446.8 ps), and the port reference lands on a tile register
+(``u_tile_6/coef[121]`` at SS). Port slack in this check is therefore measured from
+a reference about 15 ps later than sign-off's.
 
 Deliberate failure
 ------------------
 
-The same run on the ``4_cts`` database with the SPEF of ``u_tile_5`` left out
-(``FLAT_OMIT_SPEF=u_tile_5``) fails, although its setup slack alone stays at +2.1 ps:
+The ``func`` SS session on the first ``4_cts`` database with the SPEF of
+``u_tile_5`` left out (``FLAT_OMIT_SPEF=u_tile_5``) fails, although its setup slack
+alone stays at +2.1 ps, as with every SPEF read:
 
 ::
 
