@@ -18,6 +18,7 @@ source flow/scripts/tile_parasitics.tcl
 
 file mkdir [file dirname $::env(ESTIMATE_NETLIST)]
 estimate_parasitics -placement -spef_file $::env(ESTIMATE_SPEF)
+
 # tap cells and other masters without a timing view stay out of the netlist
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
