@@ -85,8 +85,8 @@ Inputs and outputs
    * - ``FLAT_THREADS``, ``FLAT_TIMEOUT``
      - 4, 900 s
 
-Each session folder holds the log with the worst endpoints and the worst path of
-each path group, ``summary.txt``, ``clock.txt``, the latency and slew of every
+Each session folder holds the log with the worst endpoints, the worst path of each
+path group and the worst path through a neighbour feedthrough, ``summary.txt``, ``clock.txt``, the latency and slew of every
 register clock pin (``clock_pins.csv``) and the unannotated drivers.
 
 The clock report groups the register clock pins into the top's own registers, each
@@ -203,7 +203,10 @@ the extracted one included.
 The worst ``func`` hold paths at FF end in the pin registers of tile 3
 (``u_tile_3/reset_n`` at -20.4 ps, ``sample_valid`` at -14.6 ps), which is clocked
 about 56 ps after the top's registers (table below). The worst setup path at SS is
-in the final reduction (``u_reduce.steps[256]``, +0.4 ps).
+in the final reduction (``u_reduce.steps[256]``, +0.4 ps). The neighbour chain,
+which only the flat check sees whole, keeps +311.3 ps of setup slack at SS (from the
+ring register through tile 0's feedthrough into tile 1) and +56.9 ps of hold slack
+at FF (from tile 1 through tile 2 into tile 3).
 
 In ``shift`` mode, where ``scan_en`` is at case 1, no rising clock edge passes the
 clock gates (ICGx1) in OpenSTA, so 1,943 registers behind them have no clock: 132 in

@@ -184,6 +184,14 @@ foreach side $sides {
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
   puts "Worst $check path of each group"
   report_checks -path_delay $side -group_path_count 1 -fields {slew cap fanout} -digits 1
+
+  # the neighbour chain: slot 1 and up of every tile's nbr_out is a feedthrough
+  puts "Worst $check path through a neighbour feedthrough"
+  set feedthroughs [get_pins -filter "direction == output" [lmap tile $tiles {string cat $tile/nbr_out*}]]
+  set feedthroughs [lmap pin $feedthroughs {
+    expr {[regexp {\[(\d+)\]$} [get_full_name $pin] -> bit] && $bit >= 40 ? $pin : [continue]}
+  }]
+  report_checks -path_delay $side -through $feedthroughs -fields {slew cap} -digits 1
 }
 
 # Clock arrival at the register clock pins
