@@ -86,8 +86,9 @@ Inputs and outputs
      - 4, 900 s
 
 Each session folder holds the log with the worst endpoints, the worst path of each
-path group and the worst path through a neighbour feedthrough, ``summary.txt``, ``clock.txt``, the latency and slew of every
-register clock pin (``clock_pins.csv``) and the unannotated drivers.
+path group and the worst path through a neighbour feedthrough, ``summary.txt``,
+``clock.txt``, the latency and slew of every register clock pin (``clock_pins.csv``)
+and the unannotated drivers.
 
 The clock report groups the register clock pins into the top's own registers, each
 tile's registers and the SRAMs. For each group it gives the arrival at the tile's
@@ -338,8 +339,8 @@ alone stays at +2.1 ps, as with every SPEF read:
      drivers without a load (not counted): 1562
    FLAT TIMING FAIL func SS: 30593 drivers not fully annotated
 
-Without its wires, tile 5's registers are clocked 44 ps before the top's, not 4 ps
-after, so its timing is wrong in both directions while the slack looks clean.
+Without its wires, tile 5's registers appear 44 ps before the top's rather than 4 ps
+after, and the slack alone would not show it.
 
 A missing final file stops the check before any session:
 
@@ -352,8 +353,8 @@ and a session cut off by ``FLAT_TIMEOUT=20`` fails with "timed out after 20 s".
 Not run
 -------
 
-The check has not yet run on the top's ``6_final.v`` and ``6_final.spef``, which
-are the files it is meant for. That run, in all five sessions, replaces every
-figure above. Signal integrity, coupling
+The check has not yet run on the top's ``6_final.v`` and ``6_final.spef``, which are
+the files it is meant for. That run, in all five sessions, and the deliberate
+failure on the same files replace every figure above. Signal integrity, coupling
 capacitance (the SPEF is read grounded) and SRAM corners other than typical are not
 covered.
