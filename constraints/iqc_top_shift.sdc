@@ -10,3 +10,4 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common/ports.sdc
 source constraints/top/shift_ports.sdc
+source constraints/top/crossings_shift.sdc

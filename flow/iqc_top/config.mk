@@ -77,3 +77,6 @@ export IQC_TOP_SDC = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
+
+# global routing resources
+export FASTROUTE_TCL = $(IQC_FLOW)/top_fastroute.tcl

@@ -20,13 +20,16 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# Each M5 to M8 stack lands a pad on M6 and M7 as tall as the M8 strap, and
+# over the tiles those pads left global routing three M6 tracks a gcell. Two
+# rows of cuts carry the current of a strap crossing many times over.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
 # the default via array on M8 to M9 breaks the wire rules of the GDS check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles: M8 down to their M5 straps
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells iqc_tile
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2
 
 # SRAMs: the M5 straps run over them and drop to their M4 pins
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \

@@ -126,7 +126,7 @@ foreach entry $::iqc_ram_clock_pins {
   set previous $input
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
-    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_${index}_$stage"]
+    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_${index}_$stage"]
     $buffer setLocation [expr {round($x0 + $fraction * ($x - $x0))}] [expr {round($y0 + $fraction * ($y - $y0))}]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "sram_clock_${index}_$stage"]
