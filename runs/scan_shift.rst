@@ -208,6 +208,8 @@ scan_in at 965 cycles``. A missing netlist and a 10 s time-out on the build each
 Not run
 -------
 
-The routed top (``6_final.v``) was not simulated, because it did not exist yet. The
-check simulates shift only. It does not capture in functional mode, and it has no
+The routed top (``6_final.v``) was not simulated, because the top's flow was started
+again from placement and then from the floorplan, and no routed database existed by
+the end of these runs. ``make`` targets for the check do not exist yet. The check
+simulates shift only. It does not capture in functional mode, and it has no
 timing, so hold on the scan links is left to static timing.
