@@ -228,6 +228,45 @@ handoff: tile-routed-views top-views
 	done
 	ls -l $(HANDOFF)/*
 
+# Flat timing of the whole hierarchy: both levels' final netlists, each tile's
+# SPEF by its path, SS and FF in both modes, and the clock report across levels
+
+.PHONY: flat-timing flat-timing-fails
+
+flat-timing:
+	mkdir -p build/flat_timing
+	FLOW_HOME=$(FLOW_HOME) scripts/flat_timing/run.sh 2>&1 | tee build/flat_timing/final.log
+
+# one tile read without its SPEF must fail on the annotation gate
+flat-timing-fails:
+	mkdir -p build/flat_timing
+	! FLOW_HOME=$(FLOW_HOME) FLAT_OMIT_SPEF=u_tile_5 FLAT_SESSIONS=func:SS FLAT_OUT=build/flat_timing/omit \
+	  scripts/flat_timing/run.sh 2>&1 | tee build/flat_timing/omit.log
+	grep -q 'drivers not fully annotated' build/flat_timing/omit.log
+
+# Scan shift simulation through every chain of the final netlists
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-tile-fails
+
+scan-shift-tile:
+	python3 scripts/scan_shift/scan_shift.py iqc_tile --odb $(TILE_RESULTS)/6_final.odb
+
+scan-shift-top:
+	python3 scripts/scan_shift/scan_shift.py iqc_top --odb $(TOP_RESULTS)/6_final.odb --tile-odb $(TILE_RESULTS)/6_final.odb
+
+# a chain that skips one flop must fail in the shift itself
+scan-shift-tile-fails:
+	! python3 scripts/scan_shift/scan_shift.py iqc_tile --break-link
+	grep -q '^chain [0-9]*: length .* FAIL$$' build/scan_shift/iqc_tile_broken/shift.log
+
+# Both levels from the checkout to GDS and their hand-off views, then the
+# whole sign-off of each level and the project's own checks. Not part of CI.
+
+.PHONY: signoff
+
+signoff: handoff
+	NUM_CORES=$(NUM_CORES) scripts/signoff_all.sh
+
 # Checks
 
 CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl

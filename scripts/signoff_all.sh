@@ -43,6 +43,13 @@ step floorplan_iqc_top env LEVEL=iqc_top ODB=$top/6_final.odb CONFIG=flow/iqc_to
 step chains_iqc_tile env CHAIN_ODB=$tile/6_final.odb openroad -exit -no_init scripts/check_chains.tcl
 step chains_iqc_top env CHAIN_ODB=$top/6_final.odb openroad -exit -no_init scripts/check_chains.tcl
 step reset_x scripts/check_reset_x.sh "$out/reset_x"
+step scan_shift_iqc_tile make --no-print-directory scan-shift-tile
+step scan_shift_iqc_top make --no-print-directory scan-shift-top
+step scan_shift_fails make --no-print-directory scan-shift-tile-fails
+step flat_timing make --no-print-directory flat-timing
+step flat_timing_fails make --no-print-directory flat-timing-fails
+step chains_fail make --no-print-directory tile-chain-check-fails CHAIN_STAGE=6_final
+step floorplan_fails make --no-print-directory check-floorplan-fails
 
 echo
 cat "$summary"

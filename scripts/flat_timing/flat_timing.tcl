@@ -93,6 +93,22 @@ set ::clock_tree_built 1
 read_sdc constraints/iqc_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves every gated register unclocked in shift. The case analysis is moved
+# from the scan_en port to the scan registers' SE pins, so the clock gates
+# see SE as a timed input and pass the clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match ICG* [get_name [[$pin instance] liberty_cell]]]} {
+      lappend enables $pin
+    }
+  }
+  set_case_analysis 1 $enables
+  puts "NOTE shift: scan_en held at 1 on [llength $enables] scan register SE pins, not on the clock gates"
+}
+
 # Parasitic annotation
 #
 # CTS dummy loads (clkload*) and unused input ports drive no load, yet are
