@@ -78,5 +78,9 @@ export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iqc_tile/results/asap7/iqc_ti
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
 
-# global routing resources
+# Global routing resources. Horizontal demand along the strip left about
+# 12,000 of overflow after 15 to 30 congestion iterations in every trial
+# (runs/flow_top_route.rst), so global routing stops at 15 and leaves the
+# rest to the detailed router.
 export FASTROUTE_TCL = $(IQC_FLOW)/top_fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion

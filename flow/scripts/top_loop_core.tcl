@@ -10,11 +10,8 @@ source $::env(IQC_FLOW)/top_geometry.tcl
 # Every register comes with the gates that feed it, since a register in the
 # region whose logic is not lands one long wire away from it. The step
 # registers stay out: their adders are most of the reduction's area and
-# belong between the pair sums and the accumulators. The settings copies go
-# in, since outside they pulled the step adders to the strip's west end, and
-# the reduction's buses then crossed the strip twice and overflowed global
-# routing there.
-set core_patterns {u_tap_acc.* u_loop_filter.* u_nco.* u_reduce.integral* u_reduce.proportional* u_settings.*}
+# belong between the pair sums and the accumulators.
+set core_patterns {u_tap_acc.* u_loop_filter.* u_nco.* u_reduce.integral* u_reduce.proportional*}
 
 proc is_register {inst} {
   set master [$inst getMaster]
