@@ -29,3 +29,7 @@ flow_top_cts_above,bc4551b,iqc_top,clock tree (legalization failed),not run,not 
 flow_top_cts_early,bc4551b,iqc_top,clock tree (legalization failed),not run,not run,not run,not run,not run,63818,
 flow_top_cts,795c0dc,iqc_top,clock tree,2.1,0,17.5,not run,not run,63818,
 flow_top_grt_first,795c0dc,iqc_top,global route (stopped at 10 of 30 overflow iterations),not run,not run,not run,18491,not run,63818,
+flow_top_grt_pads,251eeb4,iqc_top,global route (stopped at 20 of 30 overflow iterations),0.3,0,6.4,12938,not run,63818,
+flow_top_settings_region,251eeb4,iqc_top,clock tree,-91.5,-3449,not run,not run,not run,63818,
+flow_top_strip1188,251eeb4,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,64592,
+flow_top_grt_adjust,251eeb4,iqc_top,global route (stopped at 12 of 30 overflow iterations),not run,not run,not run,14977,not run,63818,
