@@ -64,7 +64,7 @@ First review
        or turn the first shift clock into a capture.
      - ``scan_en`` is a buffered net with no register.
      - scan shift simulation through every chain, at tile and top
-     - chains stitched in the tile (two, checked by ``scripts/check_chains.tcl``); the shift simulation is not built yet
+     - the scan shift simulation passes on every chain of the routed tile (964 and 965 flops) and of the top after its clock tree (eight chains of 2,332 or 2,333), and fails on a netlist with a skipped flop (``runs/scan_shift.rst``); ``scan_en`` reaches only SE pins through buffers (``scripts/check_chains.tcl``)
    * - R6
      - serious
      - Two mirrored capture RAMs side by side put one RAM's pins against the other's
@@ -74,7 +74,7 @@ First review
        eastern R0); the history RAM has its own pin channel.
      - floorplan check (macro orientation, channel widths); placed top with no
        overflow at the RAM pins
-     - floorplan check passes on the placed top; no global route yet
+     - floorplan check passes on the placed top; the top's global route overflows, but not at the RAM pin channels, where the hold buffers fit (``runs/flow_top_route.rst``)
    * - R7
      - serious
      - At the first outline the top started near 30% utilization, not 54%, because
@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - not run yet (no global route of the top)
+     - open: global routing of the top settles at about 12,000 of horizontal overflow along the strip, and the detailed router takes the rest (``runs/flow_top_route.rst``)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a

@@ -678,6 +678,10 @@ register map and snapshot layout.
 Floorplan and outline budget
 ----------------------------
 
+The RTL is frozen at commit 255881f, and the outline below is fixed from the areas
+measured on it. Later RTL changes need a reason from a report, a review or a failing
+test.
+
 The floorplan follows the architecture plan. Two rows of four tiles face each other
 across a central strip that holds the top's logic, the south row is placed R180 so
 that every loop edge faces the strip, a west column holds the memories, the APB
@@ -818,11 +822,20 @@ first TX register, one flip-flop a row (130 rows for 129 bits), and the collecto
 at the strip's east end.
 
 With these sizes the top starts at 51.5% rather than 54%. The strip height moves the
-start in large steps: a 7.56 um strip would start near 60% with the strip overfull,
-and with the earlier capture channel (7.02 um) and a full east margin (6.48 um) the
+start in large steps. A 5.4 um strip started at 57.5% and missed placed timing by
+110 ps, and a 7.56 um strip starts at 59.7%, but global placement diverged on it.
+With the earlier capture channel (7.02 um) and a full east margin (6.48 um) the
 9.72 um strip would start at 44%. Narrowing the capture channel to its hold buffers
 and taking the east margin's rows away brings the start as close to 54% as the strip
-allows.
+allows, so 54% is not met.
+
+The strip's routing, not its cells, is what binds. Its buses run east to west, so
+the horizontal layers carry nearly all of the demand while M7 stays almost empty,
+and above the tiles only M6 and M7 are free. At x = 140 um, 1,541 nets cross the
+strip, against some 600 horizontal tracks in the strip and M6 over the tiles. Global
+routing settles at about 12,000 of overflow, one or two wires too many in some
+10,000 gcells, and the detailed router takes the rest. A taller strip would add the
+tracks, but global placement diverged on an 11.88 um strip.
 
 Even with room in the strip, the placer pulls the loop core towards the settings
 copies in the west column. Its nets to the tiles span the whole strip wherever the

@@ -45,3 +45,17 @@ synthesis. ``record`` had no row to compare with; this run wrote
 
 The tile's scan shift simulation through both chains, its flat timing inside the
 top and the routed top are not done yet.
+
+Run again at commit 6926703
+---------------------------
+
+The same routed tile (the tile's RTL, flow and constraints have not changed since)
+was signed off again with ``signoff run signoff/iqc_tile.toml -j 3`` at commit
+6926703, in 14 minutes. The ``record`` check now passes against the committed
+figures, so all 27 checks pass::
+
+    PASS  slack        30 of 30 items passed, 289 s
+    PASS  clocks       10 of 10 items passed, 516 s
+    PASS  drc          3 of 3 items passed, 832 s
+    figures: ... power_mw=19.096 period_ns=0.909 setup_slack_ns=0.010262 hold_slack_ns=0.007069 ...
+    SIGNOFF PASS iqc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
