@@ -164,7 +164,7 @@ top-place:
 
 # Top: clock tree, routing, final database
 
-.PHONY: top-cts top-grt top-route top-final top-chain-check top-chain-check-fails
+.PHONY: top-cts top-grt top-route top-final top-image top-chain-check top-chain-check-fails
 
 TOP_OWN_INPUTS := flow/common.mk flow/iqc_top/config.mk constraints/top constraints/common \
   $(wildcard flow/scripts/top_*.tcl) \
@@ -188,6 +188,10 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP) finish
+
+# picture of the routed top for the run records
+top-image:
+	$(PYTHON_EXE) flow/scripts/tile_route_image.py $(TOP_RESULTS)/6_final.gds runs/iqc_top_routed.png --upper --width 1600
 
 top-chain-check:
 	CHAIN_ODB=$(TOP_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl

@@ -83,11 +83,7 @@ export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
 # (runs/flow_top_route.rst), so global routing stops at 15 and leaves the
 # rest to the detailed router.
 export FASTROUTE_TCL = $(IQC_FLOW)/top_fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
-# The global route's error on congestion then writes its database and guides
-# and ends the stage; with -allow_congestion instead, the stage's incremental
-# routes after power recovery stopped on the same error (GRT-0116).
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(IQC_FLOW)/top_pre_grt.tcl
 
 # The tree's repair met setup and hold with margin, and each repair at global

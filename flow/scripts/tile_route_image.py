@@ -1,4 +1,4 @@
-"""Picture of a routed GDS: M2 to M5 wires over the die."""
+"""Picture of a routed GDS: M2 to M5 wires over the die, and M6 and M7 with --upper."""
 
 import argparse
 
@@ -12,6 +12,10 @@ METALS = [
     ("M4", 40, 0xc08020),
     ("M5", 50, 0xc03030),
 ]
+UPPER = [
+    ("M6", 60, 0x8040a0),
+    ("M7", 70, 0x20a0a0),
+]
 
 
 def main():
@@ -19,6 +23,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--upper", action="store_true")
     args = parser.parse_args()
 
     view = lay.LayoutView()
@@ -28,7 +33,7 @@ def main():
     view.active_cellview_index = index
     view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
     view.clear_layers()
-    for _name, number, colour in METALS:
+    for _name, number, colour in METALS + (UPPER if args.upper else []):
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@1"
         props.frame_color = colour

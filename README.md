@@ -14,46 +14,52 @@ strip between them, and the west column with the two capture RAMs and the histor
 
 ## Status
 
-This is the trial netlist of the whole design at full size. The specification, the
-bit-exact model, the RTL, the testbench and the constraints are in place, and both levels
-are synthesized and placed at 1.1 GHz. The lane tile also goes through scan stitching,
-clock tree, routing and GDS, and its whole `signoff run` gives SIGNOFF PASS at commit
-0ce313c (`runs/signoff_tile.rst`). The top is not signed off: it has no clock tree,
-routing, GDS or whole `signoff run` yet. The RTL is not frozen, so the outline is still a
-budget.
+The specification, the bit-exact model, the RTL, the testbench and the constraints are in
+place. The RTL is frozen at commit 255881f (`doc/plan.rst`, Floorplan and outline budget).
+The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole `signoff
+run` gives SIGNOFF PASS (`runs/signoff_tile.rst`). The top is stitched (eight chains through
+the tiles) and clock-treed. Its global route overflows along the strip, and it is routed with
+that overflow left to the detailed router (`runs/flow_top_route.rst`); the state of its
+routing and sign-off is below.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
-| sustained throughput (`bench_symbols_per_cycle`) | at least 8 | 8 | 77eb1b7 | `runs/function.rst` |
-| loop latency (`bench_loop_latency_cycles`) | at most 18 | 15 | 77eb1b7 | `runs/function.rst` |
+| sustained throughput (`bench_symbols_per_cycle`) | at least 8 | 8 | 6926703 | `runs/signoff_tile.rst` |
+| loop latency (`bench_loop_latency_cycles`) | at most 18 | 15 | 6926703 | `runs/signoff_tile.rst` |
 | coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 98.1% | 77eb1b7 | `runs/function.rst` |
 | mutants caught, all and control | 85% and 70% | tile 93.3% and 95%, top 100% and 100% | 77eb1b7 | `runs/function.rst` |
 | tile size (logic cells, `TAPS = 3`) | estimate 27,000 | 28,140 | 02236a5 | `runs/flow_first_synthesis.rst` |
 | top's own size (logic cells) | estimate 18,000 | 19,843 | 255881f | `runs/flow_first_synthesis.rst` |
-| tile placed setup slack at SS | about -45 ps or better | +5.9 ps | 08d2db7 | `runs/flow_tile_placed.rst` |
-| top placed setup slack at SS | about -45 ps or better | +29.2 ps, TNS 0 | 6b2132b | `runs/flow_top_outline.rst` |
-| tile routed setup at SS, hold at FF (sign-off) | 0 ps or better | +10.3 ps, +7.1 ps; no router violations, no overflow | 382d7b1 | `runs/flow_tile_routed.rst`, `runs/signoff_tile.rst` |
 | tile starting utilization | 60% | 60.1% | 08d2db7 | `runs/flow_tile_placed.rst` |
-| top starting utilization (own cells over placeable rows) | 54% | 51.5%, open | 6b2132b | `runs/flow_top_outline.rst` |
+| top starting utilization (own cells over placeable rows) | 54% | 51.5%, missed | 6b2132b | `runs/flow_top_outline.rst`, `runs/flow_top_strip756.rst` |
 | outline | about 2:1 | 2.00 (360.288 x 180.36 um) | 6b2132b | `runs/flow_top_outline.rst` |
-| channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 6b2132b | `make check-floorplan` |
-| SLVT share | at most 35% | tile 19.4% synthesized, top 7.3% placed | 6b2132b | `make check-floorplan` |
-| tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS; IR 0.30% | 0ce313c | `runs/signoff_tile.rst` |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | not run | | |
+| channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
+| SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,332 or 2,333 a chain, all 3,230 top flops | 2ac2a47 | `runs/scan_shift.rst`, `runs/flow_top_cts.rst` |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top after the tree: pass | dff5def | `runs/scan_shift.rst` |
+| tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
+| top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
+| top global route | no overflow | about 12,000 of horizontal overflow, open | 251eeb4 | `runs/flow_top_route.rst` |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | see below | | |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | see below | | `runs/flat_timing.rst` |
 
-Open items that this trial leaves, besides the stages not run:
+Open items:
 
-* The top starts at 51.5%, not 54%. The strip height comes in steps of 2.16 um, and the
-  9.72 um strip that closes timing gives 51.5% once the pin channels and the east margin
-  hold only what they must (`runs/flow_top_outline.rst`). The outline is derived again at
-  RTL freeze.
+* The top starts at 51.5%, not 54%. The strip height comes in steps of 2.16 um. A 5.4 um
+  strip (57.5%) missed placed timing by 110 ps, and on a 7.56 um strip (59.7%) global
+  placement diverged, so the 9.72 um strip stays (`runs/flow_top_strip756.rst`).
+* The top's global route settles at about 12,000 of horizontal overflow in every trial, so
+  the detailed router starts with overflow left (`runs/flow_top_route.rst`). A taller strip
+  would add the tracks, but global placement diverged on an 11.88 um strip.
 * The final reduction's adders sit at the strip's west end, not at its centre, though
-  timing closes.
-* The top's scan chains are not stitched, so its `scan_out` ports are still tied low.
+  timing closes. Holding the settings copies in the loop core region to free them cost
+  91 ps of setup.
 * SRAM figures rest on the fakeram typical views and are estimates.
 * The scan flip-flops are mapped in synthesis, not swapped by an odb script as planned,
   because the odb swap dropped the SDC exceptions' register lists
   (`runs/flow_top_exceptions.rst`).
+* The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
+  a link in the tile, not inside a tile at the top.
 
 ## Tools
 
@@ -68,10 +74,16 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 flow through global placement with its gate on unconstrained endpoints, unmatched SDC
 names, macro legality and supply connections, the floorplan check and its run on a broken
 layout, `signoff run --early` on the placed tile and the synthesized top, the model's own
-tests and the four-state reset simulation. On this machine it takes about 16 minutes with
-three cores. `make tile-place`, `make top-place`, `make report-tile`, `make report-top`
-and `make images` build and show the placed levels; the Makefile lists the tile's later
-stages.
+tests and the four-state reset simulation. On this machine it takes 10 to 16 minutes with
+eight cores.
+
+`make signoff`, outside CI, builds both levels from the checkout to GDS and their hand-off
+views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each level,
+the top's LEF and Liberty being its abstract), then runs the whole `signoff run` of each level
+and the project's own checks (`scripts/signoff_all.sh`): the floorplan and scan check, the
+chain walk, the scan shift simulation, flat timing of the whole hierarchy with its clock
+report across levels, and the four-state reset simulation, each with a run that must fail.
+The Makefile also has a target for each stage of both levels.
 
 ## Layout of the repository
 
