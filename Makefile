@@ -180,8 +180,11 @@ top-cts:
 	$(call clear_stale_top_tree)
 	$(TOP) cts
 
+# one global route by the project's script (flow/scripts/top_global_route.tcl)
 top-grt: top-cts
-	$(TOP) grt
+	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ -n "$$(find $(TOP_RESULTS)/4_cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_pre_grt.tcl flow/scripts/top_fastroute.tcl -newer $(TOP_RESULTS)/5_1_grt.odb)" ]; then \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt || exit 1; \
+	fi
 
 top-route: top-grt
 	$(TOP) route

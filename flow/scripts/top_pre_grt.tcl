@@ -14,14 +14,3 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 975 "Dropped the non-default rule of $count nets."
 
-# The stage's incremental routes after repair and power recovery stop on the
-# residual congestion (GRT-0116) unless they allow it as the first route does.
-if {[info commands iqc_global_route] eq ""} {
-  rename ::global_route ::iqc_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list ::iqc_global_route {*}$args]
-  }
-}
