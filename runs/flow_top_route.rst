@@ -72,3 +72,51 @@ The top is therefore routed from ``flow_top_grt_adjust``: global routing stops a
 15 iterations with ``-allow_congestion`` and the detailed router takes the residual
 overflow. This goes against the rule of starting detailed routing only without
 overflow, and it is listed as open in the README.
+
+Detailed routing with the overflow left
+---------------------------------------
+
+``flow_top_route_first`` (commit 204d464) routes the clock-tree database of
+``flow_top_grt_adjust`` in one global route of 15 congestion iterations with the
+congestion allowed (``flow/scripts/top_global_route.tcl``), after the clock nets'
+non-default rule is dropped. The stock stage could not be used: with the overflow
+left, the router dropped the clock NDR one net at a time and ran all its iterations
+again after each (over half an hour), and its incremental routes after repair and
+power recovery stopped on GRT-0116 or left no routes for the parasitic estimate
+(EST-0005). The global route ends at::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        322090   136693     42.44%       4 /  0 /  459
+   M4        301867   145595     48.23%       4 /  0 /  471
+   M6        813271   354539     43.59%       5 /  0 / 7209
+   Total    3723338  1367000     36.71%      15 /  8 / 8262
+
+The flow's own timing on the global-route estimate read -853.9 ps setup and
+-209.4 ps hold. That session times ``scan_en`` as a plain input (the flow lifts its
+case analysis for hold repair), and the paths behind these figures were not read,
+so they are not sign-off figures.
+
+Detailed routing on 14 threads was stopped in its seventh iteration, at the end of
+the session's time, with the violations still falling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - violations
+     - 43,796
+     - 35,052
+     - 31,805
+     - 23,634
+     - 20,489
+     - 18,818
+
+Not run for the top: the end of detailed routing, fill, GDS, the hand-off views, the
+whole sign-off, flat timing on routed parasitics and the scan shift on the routed
+netlist.

@@ -33,3 +33,4 @@ flow_top_grt_pads,251eeb4,iqc_top,global route (stopped at 20 of 30 overflow ite
 flow_top_settings_region,251eeb4,iqc_top,clock tree,-91.5,-3449,not run,not run,not run,63818,
 flow_top_strip1188,251eeb4,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,64592,
 flow_top_grt_adjust,251eeb4,iqc_top,global route (stopped at 12 of 30 overflow iterations),not run,not run,not run,14977,not run,63818,
+flow_top_route_first,204d464,iqc_top,detailed route (stopped at iteration 6 with 18818 violations),-853.9 (global-route estimate),-565026,-209.4,8262,18818,63818,
