@@ -18,9 +18,9 @@ The specification, the bit-exact model, the RTL, the testbench and the constrain
 place. The RTL is frozen at commit 255881f (`doc/plan.rst`, Floorplan and outline budget).
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole `signoff
 run` gives SIGNOFF PASS (`runs/signoff_tile.rst`). The top is stitched (eight chains through
-the tiles) and clock-treed. Its global route overflows along the strip, and it is routed with
-that overflow left to the detailed router (`runs/flow_top_route.rst`); the state of its
-routing and sign-off is below.
+the tiles) and clock-treed. Its global route overflows along the strip, and its first detailed
+route, started with that overflow left, was stopped at the session's end with 18,818
+violations (`runs/flow_top_route.rst`). The top has no GDS and no whole `signoff run` yet.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -39,9 +39,10 @@ routing and sign-off is below.
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top after the tree: pass | dff5def | `runs/scan_shift.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
-| top global route | no overflow | about 12,000 of horizontal overflow, open | 251eeb4 | `runs/flow_top_route.rst` |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | see below | | |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | see below | | `runs/flat_timing.rst` |
+| top global route | no overflow | 8,262 of overflow left after 15 iterations, open | 204d464 | `runs/flow_top_route.rst` |
+| top detailed route | no violations | stopped in iteration 6 at 18,818 violations (from 43,796), open | 204d464 | `runs/flow_top_route.rst` |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | not run: the top has no routed layout yet | | |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | on the top's clock tree with placement estimates: func setup +0.4 ps, func hold -20.4 ps and shift hold -16.2 ps at tile 3's pin registers; routed top not run | 1c8330e | `runs/flat_timing.rst` |
 
 Open items:
 
@@ -60,6 +61,10 @@ Open items:
   (`runs/flow_top_exceptions.rst`).
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
+* Flat timing on the top's clock tree (placement estimates) fails hold at tile 3's pin
+  registers by up to 20.4 ps, because tiles 3 and 4 are clocked 32 to 56 ps after the top's
+  mean. The top's own timing, which reads the tile's Liberty view, does not see it.
+* `make signoff` has not been run through: the top stops in detailed routing.
 
 ## Tools
 
