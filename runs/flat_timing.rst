@@ -358,3 +358,22 @@ the files it is meant for. That run, in all five sessions, and the deliberate
 failure on the same files replace every figure above. Signal integrity, coupling
 capacitance (the SPEF is read grounded) and SRAM corners other than typical are not
 covered.
+
+Shift mode after the two fixes
+------------------------------
+
+The shift figures above predate two changes. The shift SDC now bounds the
+crossings' data inputs without a hold check (``constraints/top/crossings_shift.sdc``).
+The flat check now holds ``scan_en`` at 1 on the scan flip-flops' SE pins rather than
+on the port, so the clock gates pass the clock. One session, ``FLAT_SESSIONS=shift:FF``
+at commit 6898d6a, ran on the clock-tree database of the trial that held the settings
+copies in the loop core region (``flow_top_settings_region``), with estimated
+parasitics for the top::
+
+   NOTE shift: scan_en held at 1 on 18662 scan register SE pins, not on the clock gates
+   mode   corner check    worst ps     total ps  violating  unannotated  tile skew   clk slew verdict
+   shift  FF     hold        -16.2       -128.1         26            0       74.8       41.7 FAIL
+
+No register is left without a clock, and the handshake crossings no longer fail. The
+remaining misses are the pin registers of tile 3 (``u_tile_3/reset_n`` at -16.2 ps),
+as in the functional mode. The other sessions were not run again.

@@ -42,7 +42,7 @@ violations (`runs/flow_top_route.rst`). The top has no GDS and no whole `signoff
 | top global route | no overflow | 8,262 of overflow left after 15 iterations, open | 204d464 | `runs/flow_top_route.rst` |
 | top detailed route | no violations | stopped in iteration 6 at 18,818 violations (from 43,796), open | 204d464 | `runs/flow_top_route.rst` |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | not run: the top has no routed layout yet | | |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | on the top's clock tree with placement estimates: func setup +0.4 ps, func hold -20.4 ps and shift hold -16.2 ps at tile 3's pin registers; routed top not run | 1c8330e | `runs/flat_timing.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | on the top's clock tree with placement estimates: func setup +0.4 ps and hold -20.4 ps (2ac2a47), shift hold -16.2 ps (6898d6a), both at tile 3's pin registers; routed top not run | see run | `runs/flat_timing.rst` |
 
 Open items:
 
