@@ -19,6 +19,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/iqc_top/config.mk WORK_HOME=$(CURDIR)
 
 TILE_RESULTS := $(BUILD)/iqc_tile/results/asap7/iqc_tile/base
 TOP_RESULTS := $(BUILD)/iqc_top/results/asap7/iqc_top/base
+TOP_REPORTS := $(BUILD)/iqc_top/reports/asap7/iqc_top/base
 TILE_VIEWS := $(BUILD)/iqc_tile/views
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-views tile-check
@@ -27,19 +28,33 @@ TILE_VIEWS := $(BUILD)/iqc_tile/views
 
 # ORFS tracks files, not settings: a change to a level's settings, hooks or
 # constraints clears that level's floorplan and placement so they run again
+# (clear_changed below)
 FLOW_HOOKS := $(filter-out %/check_placed.tcl %/level_views.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
 SHARED_HOOKS := $(filter-out flow/scripts/tile_% flow/scripts/top_% flow/scripts/scan_%,$(FLOW_HOOKS))
 TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(SHARED_HOOKS) $(filter flow/scripts/tile_% flow/scripts/scan_%,$(FLOW_HOOKS)) constraints/tile constraints/common
-TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(SHARED_HOOKS) $(filter flow/scripts/top_%,$(FLOW_HOOKS)) constraints/top constraints/common
+# the top's routing-stage scripts are inputs of the route alone
+TOP_ROUTE_HOOKS := flow/scripts/top_pre_grt.tcl flow/scripts/top_global_route.tcl flow/scripts/top_grt_report.tcl flow/scripts/top_final_rc.tcl
+TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(SHARED_HOOKS) $(filter-out $(TOP_ROUTE_HOOKS),$(filter flow/scripts/top_%,$(FLOW_HOOKS))) constraints/top constraints/common
+
+# Results are cleared when the content of their inputs changes, not their
+# dates, so a checkout laid anew keeps a build folder that matches it. Each
+# check keeps a digest of its inputs beside the results (*.inputs), named by
+# the stage and the list of inputs; a folder without a digest is taken as
+# matching. $(1) results, $(2) stage, $(3) inputs, $(4) results to clear
+define clear_changed
+	@digest=$$(find $(3) -type f -print0 2>/dev/null | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1); \
+	stamp=$(1)/$(2)-$$(echo '$(3)' | sha256sum | cut -c1-8).inputs; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" != "$$digest" ]; then \
+	  echo "inputs of $(2) changed: clearing $(4)"; rm -f $(4); fi; \
+	mkdir -p $(1) && echo "$$digest" > $$stamp
+endef
 
 define clear_stale
-	@if [ -f $(1)/2_1_floorplan.odb ] && [ -n "$$(find $(2) -newer $(1)/2_1_floorplan.odb)" ]; then \
-	  echo "settings changed: clearing $(1)/2_* and 3_*"; rm -f $(1)/2_* $(1)/3_*; fi
+	$(call clear_changed,$(1),place,$(2),$(1)/2_* $(1)/3_*)
 endef
 
 define clear_stale_synth
-	@if [ -f $(1)/1_2_yosys.v ] && [ -n "$$(find $(2) -newer $(1)/1_2_yosys.v)" ]; then \
-	  echo "synthesis settings changed: clearing $(1)"; rm -f $(1)/1_* $(1)/2_* $(1)/3_*; fi
+	$(call clear_changed,$(1),synth,$(2),$(1)/1_* $(1)/2_* $(1)/3_*)
 endef
 
 SYNTH_INPUTS := flow/common.mk flow/scripts/synth_scan.tcl
@@ -92,8 +107,7 @@ TILE_OWN_INPUTS := flow/common.mk flow/iqc_tile/config.mk constraints/tile const
 
 # ORFS does not see a change of settings, so the stages after a changed input are cleared
 define clear_stale_tree
-	@if [ -f $(TILE_RESULTS)/4_1_cts.odb ] && [ -n "$$(find $(TILE_OWN_INPUTS) -newer $(TILE_RESULTS)/4_1_cts.odb)" ]; then \
-	  echo "settings changed: clearing $(TILE_RESULTS)/4_* 5_* 6_*"; rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*; fi
+	$(call clear_changed,$(TILE_RESULTS),tree,$(TILE_OWN_INPUTS),$(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*)
 endef
 
 tile-cts:
@@ -167,12 +181,11 @@ top-place:
 .PHONY: top-cts top-grt top-route top-final top-image top-chain-check top-chain-check-fails
 
 TOP_OWN_INPUTS := flow/common.mk flow/iqc_top/config.mk constraints/top constraints/common \
-  $(wildcard flow/scripts/top_*.tcl) \
+  $(filter-out $(TOP_ROUTE_HOOKS),$(wildcard flow/scripts/top_*.tcl)) \
   $(addprefix flow/scripts/,synth_scan.tcl free_scan_enable.tcl post_place.tcl connect_supplies.tcl tile_parasitics.tcl)
 
 define clear_stale_top_tree
-	@if [ -f $(TOP_RESULTS)/4_1_cts.odb ] && [ -n "$$(find $(TOP_OWN_INPUTS) $(TILE_VIEWS)/iqc_tile_slow.lib -newer $(TOP_RESULTS)/4_1_cts.odb)" ]; then \
-	  echo "settings changed: clearing $(TOP_RESULTS)/4_* 5_* 6_*"; rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*; fi
+	$(call clear_changed,$(TOP_RESULTS),tree,$(TOP_OWN_INPUTS) $(TILE_VIEWS)/iqc_tile_slow.lib,$(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
 endef
 
 top-cts:
@@ -181,12 +194,20 @@ top-cts:
 	$(TOP) cts
 
 # one global route by the project's script (flow/scripts/top_global_route.tcl)
+TOP_GRT_INPUTS := $(filter-out %/top_final_rc.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
+
 top-grt: top-cts
-	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ -n "$$(find $(TOP_RESULTS)/4_cts.odb flow/scripts/top_global_route.tcl flow/scripts/top_pre_grt.tcl flow/scripts/top_fastroute.tcl -newer $(TOP_RESULTS)/5_1_grt.odb)" ]; then \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt || exit 1; \
+	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
+	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report || exit 1; \
 	fi
 
+# detailed routing starts only from a global route without overflow
 top-route: top-grt
+	@if [ -f $(TOP_REPORTS)/congestion.rpt ] && grep -q "violation type" $(TOP_REPORTS)/congestion.rpt; then \
+	  echo "global route left $$(grep -c 'violation type' $(TOP_REPORTS)/congestion.rpt) congested gcells: no detailed route"; exit 1; fi
 	$(TOP) route
 
 top-final: top-route

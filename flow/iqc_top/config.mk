@@ -78,14 +78,10 @@ export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iqc_tile/results/asap7/iqc_ti
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
 
-# Global routing resources. Horizontal demand along the strip left about
-# 12,000 of overflow after 15 to 30 congestion iterations in every trial
-# (runs/flow_top_route.rst), so global routing stops at 15 and leaves the
-# rest to the detailed router.
+# Global routing: layer adjustments in top_fastroute.tcl, the tiles' global-route
+# abstract in top_pre_grt.tcl, one pass in top_global_route.tcl. The route
+# writes its database even with overflow left, so that the congestion can be
+# read; make top-route refuses to start detailed routing on it.
 export FASTROUTE_TCL = $(IQC_FLOW)/top_fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(IQC_FLOW)/top_pre_grt.tcl
-
-# The tree's repair met setup and hold with margin, and each repair at global
-# route would route the congested strip again, so none is made there.
-export SKIP_INCREMENTAL_REPAIR = 1
