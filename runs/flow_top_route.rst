@@ -120,3 +120,130 @@ the session's time, with the violations still falling:
 Not run for the top: the end of detailed routing, fill, GDS, the hand-off views, the
 whole sign-off, flat timing on routed parasitics and the scan shift on the routed
 netlist.
+
+Cause of the overflow: the global router's model of M6 over the tiles
+---------------------------------------------------------------------
+
+Read at a global route without congestion iterations on the clock-tree
+database, the overflow was out of proportion to the demand: M6 was used at 33%
+and yet overflowed 83,300 times. The congestion report gave M6 over the tiles a
+capacity of 3 tracks a gcell, against 8.9 from its pitch (0.064 um in a
+0.57 um gcell). Probes, each a global route with no iterations on the same
+database (build/probe, not part of the flow), located the loss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - M6 original resources
+   * - as routed
+     - 1,012,667
+   * - the grid's 4,397 M6 via pads removed
+     - 1,012,667
+   * - every special wire removed
+     - 1,022,062
+   * - standard cells removed
+     - 1,012,667
+   * - the eight tiles removed
+     - 1,768,763
+   * - tiles on a copy of the abstract without any obstruction
+     - 1,768,763
+   * - tiles on a copy without the M5 obstruction (M1 to M4 kept)
+     - 1,768,763
+
+The tile's abstract obstructs M1 to M5 over the whole tile. Given that M5
+obstruction, the installed global router also takes 43% of M6 away over each
+tile, though M6 there is free but for the grid's via stacks, and the detailed
+router sees it so. The architecture routes the strip's buses on M6 above the
+tiles, so the router was left with a third of the layer that carries them.
+
+Fix (``flow/scripts/top_pre_grt.tcl``, ``top_post_grt.tcl``): for the global
+route only, each tile is put on a copy of its abstract without the M5
+obstruction (``iqc_tile_grt``, written at run time from the tile's LEF, with
+copies of its Liberty views so that the timing engine accepts the swap), and
+the same M5 area is blocked by a routing obstruction, which the router applies
+to M5 alone. After the route and its repairs the tiles get their own abstract
+back and the obstructions are removed, before the database is written. A probe
+with this arrangement kept M5 at 413,078 resources (410,742 before) and gave M6
+its 1,768,763.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow after 5 / 10 / 15 iterations
+     - result
+   * - probe ``p8`` (build/probe)
+     - tiles on the global-route abstract, adjustments 0.15 and 0.05
+     - 29,147 / 128 / 13
+     - 0 overflow after 17 iterations, 728,044 um
+   * - ``flow_top_grt_abstract_nolib`` (commit f708781)
+     - the same in the flow, in a session without Liberty
+     - not counted (reports cleared before they were read)
+     - 0 overflow after 17 iterations, 727,451 um; setup -286.9 ps and hold
+       -45.6 ps on the global-route estimate
+
+The session without Liberty found no clock nets (GRT-0019: 0 against 366), so
+the clock nets were routed as plain nets, after the others. Against the same
+database with placement parasitics (setup +0.2 ps), the worst path's launch
+clock arrived 66 ps later and its capture clock 41 ps later, and its nets
+carried about twice the capacitance (the gradient sum's long buffers 44.7 and
+39.4 fF). A trial (``flow_top_grt_stock``, build/exp_grt2, not committed) moved the route
+into the stock global-route stage, with the tiles' abstract swapped in its PRE
+hook and back in its POST hook, and copies of the tile's Liberty views under the
+copy's name so that the timing engine accepts the swap. The clock nets were then
+found (GRT-0019: 366) and the route again ended with no overflow after 17
+iterations (727,260 um). The stage's repair_design added 284 buffers, and the
+stock legalization left 37 of them unplaced (DPL-0036, reach 500 sites and 100
+rows). With the tree's reach (``-max_displacement {500 150}``, read in um) all
+cells were placed, but the incremental route that follows had not ended after
+25 minutes, at the session's end, and the trial was stopped. The committed flow
+is therefore the one-pass route without Liberty (commit f708781). Its clock nets
+are routed as plain nets, which is listed as open.
+
+Detailed routing from the route without overflow
+------------------------------------------------
+
+``flow_top_route_second`` routes in detail the global route of
+``flow_top_grt_abstract_nolib`` (commit f708781: zero overflow, clock nets routed
+as plain nets), with the stock stage on 13 threads. It completed in 35 minutes,
+peak 18 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 9
+     - 11
+     - 13
+     - 16 to 63
+   * - violations
+     - 16,389
+     - 6,401
+     - 5,539
+     - 978
+     - 406
+     - 268
+     - 129
+     - 106
+     - 24
+     - 2
+     - 1
+
+The one violation left (5_route_drc.rpt) is an M2 spacing between net7496 and the
+west edge of tile 2's obstruction::
+
+   violation type: Metal Spacing
+       srcs: inst:u_tile_2 net:net7496
+       bbox = (200.8670, 128.4660) - (200.8800, 128.4840) on Layer M2
+
+Wire length 658,848 um, 397,986 vias; M6 carries 260,009 um and M7 162,339 um.
+The first detailed route (above) had 18,818 violations after six iterations.

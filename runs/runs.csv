@@ -34,3 +34,6 @@ flow_top_settings_region,251eeb4,iqc_top,clock tree,-91.5,-3449,not run,not run,
 flow_top_strip1188,251eeb4,iqc_top,global placement (diverged),not run,not run,not run,not run,not run,64592,
 flow_top_grt_adjust,251eeb4,iqc_top,global route (stopped at 12 of 30 overflow iterations),not run,not run,not run,14977,not run,63818,
 flow_top_route_first,204d464,iqc_top,detailed route (stopped at iteration 6 with 18818 violations),-853.9 (global-route estimate),-565026,-209.4,8262,18818,63818,
+flow_top_grt_abstract_nolib,f708781,iqc_top,global route (one pass without Liberty),-286.9 (global-route estimate),-32922,-45.6,0,not run,63818,
+flow_top_grt_stock,f708781 + trial hooks (not committed),iqc_top,global route repairs (stopped in the incremental route),not read,not read,not read,0,not run,63818,
+flow_top_route_second,f708781,iqc_top,GDS (detailed route with 1 violation; flow report with scan_en free),-316.0,-55287,-61.6,0,1,63818,
