@@ -37,3 +37,4 @@ flow_top_route_first,204d464,iqc_top,detailed route (stopped at iteration 6 with
 flow_top_grt_abstract_nolib,f708781,iqc_top,global route (one pass without Liberty),-286.9 (global-route estimate),-32922,-45.6,0,not run,63818,
 flow_top_grt_stock,f708781 + trial hooks (not committed),iqc_top,global route repairs (stopped in the incremental route),not read,not read,not read,0,not run,63818,
 flow_top_route_second,f708781,iqc_top,GDS (detailed route with 1 violation; flow report with scan_en free),-316.0,-55287,-61.6,0,1,63818,
+signoff_top_partial,f708781,iqc_top,timing and layout groups on the routed top,-316.0,-45870 (SS func),-62.2,0,1 (plus 8 shorts),63818,

@@ -1,0 +1,73 @@
+Top sign-off: timing and layout groups on the routed top
+========================================================
+
+The routed top of run ``flow_top_route_second`` (commit f708781; GDS, 6_final.odb and
+SPEF of the flow) was judged by two partial runs of the project's sign-off command,
+each with its own output folder::
+
+   signoff run signoff/iqc_top.toml --only timing --out build/signoff/iqc_top_timing -j 6
+   signoff run signoff/iqc_top.toml --only layout --out build/signoff/iqc_top_layout -j 6
+
+Both end SIGNOFF FAIL. The function, logic, decks and project groups (lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, drc,
+lvs, rebuilt, levels, goals, faults, record) were not run on the routed top, so this is
+not a whole run. Each miss below stands in ``signoff/pending``.
+
+Timing group (report excerpt)::
+
+   PASS  parasitics   3 of 3 items passed, 86 s
+   FAIL  electrical   1 of 13 items passed, 86 s
+           fail slew/func/SS: 751 pins over; worst place6770/A 0.7255 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/ENA 0.7012 ns (at most 0.32)
+           fail capacitance/func/SS: 3 pins over; worst place6866/Y 96.7 fF (at most 92.16), _20090_/Y 25.57 fF (at most 23.04)
+   FAIL  slack        25 of 36 items passed, 86 s
+           fail setup/func/SS: -0.31598 ns (at least 0), u_reduce.gen_sum[1].part[42]$_DFF_P_/QN to u_reduce.steps[31]$_DFF_P_/D; 474 of 9004 endpoints miss, by 45.87 ns in all
+           fail output_setup/func/SS: -0.17824 ns (at least 0), u_feeder.eq_data[151]$_DFFE_PP_/QN to eq_data[151]; 6 of 332 endpoints miss, by 0.4085 ns in all
+           fail hold/func/SS: -0.032355 ns (at least 0), u_ring.valid_delay[0]$_SDFF_PN0_/QN to u_settings.freq_init[19]$_SDFF_PN0_/SI; 62 of 9002 endpoints miss, by 0.6754 ns in all
+           fail setup/func/TT: -0.003581 ns (at least 0), u_reduce.gen_sum[1].part[43]$_DFF_P_/QN to u_reduce.steps[31]$_DFF_P_/D; 1 of 9004 endpoints miss, by 0.003581 ns in all
+           fail hold/func/FF: -0.062245 ns (at least 0), u_reduce.gen_sum[7].part[16]$_DFF_P_/QN to u_settings.kp[2]$_SDFF_PN0_/SI; 453 of 9002 endpoints miss, by 9.157 ns in all
+           fail output_hold/shift/FF: -0.017906 ns (at least 0), u_apb_regs.hist_interval[15]$_SDFFE_PN0P_/QN to scan_out[7]; 1 of 332 endpoints miss, by 0.01791 ns in all
+   PASS  corners      11 of 11 items passed, 86 s
+   FAIL  clocks       11 of 16 items passed, 202 s
+           fail port_skew/func/SS/clk: 0.051415 ns (at most 0.04545), u_reduce.gen_sum[11].part[23]$_DFF_P_/CLK at 0.5703, mean 0.5188; 2 of 552 port registers over
+           fail slew/func/TT: 81.349 ps (at most 60), u_settings.kp[2]$_SDFF_PN0_/CLK; 4 of 3231 pins over
+   PASS  constrained  19 of 19 items passed, 202 s
+   PASS  exceptions   3 of 3 items passed, 202 s
+   PASS  sdc          21 of 21 items passed, 202 s
+   figures: period_ns=0.909 setup_slack_ns=-0.31598 hold_slack_ns=-0.062245 timed_endpoints=18672 exceptions=18 excepted_endpoints=1056 max_delays_ns=0.909
+
+The TT and FF lines of electrical, and the shift-mode lines of both checks, are left out of
+this excerpt; signoff/pending gives their worst figures.
+
+Layout group (report excerpt)::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  grid         7 of 7 items passed, 19 s
+   PASS  macros       15 of 15 items passed, 62 s
+   PASS  power        4 of 4 items passed, 118 s
+   FAIL  ir           0 of 2 items passed, 150 s
+           fail drop/VDD: 7.3759 % (at most 2.5), 51.6 mV at hold8548 (1.323, 94.77)
+           fail drop/VSS: 37.175 % (at most 2.5), 260 mV at delaybuf_17_clk (197.208, 95.04)
+   FAIL  routing      4 of 6 items passed, 202 s
+           fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_tile_2 and net7496 at 200.873 128.475 um
+           fail shorts: 8 shorts: VSS to the obstruction of u_tile_0 on M2 at 81.324 95.044 um, ... and 3 more
+   figures: die_area_um2=64982 core_area_um2=63818 cell_area_um2=3427.9 wire_length_um=6.5885e+05 power_mw=200.92
+
+Reading of the misses, as far as it went in this session:
+
+* Setup. The worst paths run from the gradient sums (``u_reduce.gen_sum``) to the loop's
+  step registers, at the strip's west end. At TT they miss by 3.6 ps, at SS by 316 ps.
+  On the global route the same path carried about twice the placement estimate's
+  capacitance, and its launch clock arrived 66 ps later (``runs/flow_top_route.rst``).
+  No timing repair ran after the clock tree.
+* Hold. The misses are on scan-in pins of the settings registers at the strip's west
+  end, the same neighbourhood; the tree's hold repair ran on placement estimates only.
+* Slew and capacitance. 751 pins at SS, mostly long nets of the strip; repair_design did
+  not run after global routing.
+* IR. The VSS peak sits on the strip's north edge, on the row edge that the tiles of the
+  north row abut. The routing check finds the top's VSS M2 rail on that edge touching
+  each tile's M2 obstruction (8 shorts, one a tile), with the macro rows' halo at 0 in y.
+  Whether the rail is cut there, and so leaves the strip's row poorly fed, was not read.
+* Routing. One M2 spacing miss at tile 2's west edge, the detailed router's last one.
+
+The tile's whole run (``runs/signoff_tile.rst``) is unchanged by this.

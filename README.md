@@ -18,9 +18,16 @@ The specification, the bit-exact model, the RTL, the testbench and the constrain
 place. The RTL is frozen at commit 255881f (`doc/plan.rst`, Floorplan and outline budget).
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole `signoff
 run` gives SIGNOFF PASS (`runs/signoff_tile.rst`). The top is stitched (eight chains through
-the tiles) and clock-treed. Its global route overflows along the strip, and its first detailed
-route, started with that overflow left, was stopped at the session's end with 18,818
-violations (`runs/flow_top_route.rst`). The top has no GDS and no whole `signoff run` yet.
+the tiles), clock-treed, routed and streamed to GDS (run `flow_top_route_second`, commit
+f708781). Its global route ends without overflow once the tiles are given a global-route
+abstract that keeps M6 over them, and its detailed route ends with one violation. Its timing
+misses: setup -316 ps on the flow's final report. The top has no whole `signoff run` yet;
+only its timing and layout groups were run (`runs/signoff_top.rst`).
+
+<img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
+
+The routed top (`make top-image`, run `flow_top_route_second`): the top's wires on M6
+(horizontal) and M7 (vertical) over the tiles, and the strip.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -39,8 +46,9 @@ violations (`runs/flow_top_route.rst`). The top has no GDS and no whole `signoff
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top after the tree: pass | dff5def | `runs/scan_shift.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
-| top global route | no overflow | 8,262 of overflow left after 15 iterations, open | 204d464 | `runs/flow_top_route.rst` |
-| top detailed route | no violations | stopped in iteration 6 at 18,818 violations (from 43,796), open | 204d464 | `runs/flow_top_route.rst` |
+| top global route | no overflow | 0 after 17 iterations | f708781 | `runs/flow_top_route.rst` (`flow_top_grt_abstract_nolib`) |
+| top detailed route | no violations | 1 (M2 spacing at tile 2's west edge), open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
+| top setup and hold, flow's final report (scan_en free) | 0 ps or better | setup -316.0 ps, TNS -55.3 ns, 1,040 endpoints; hold -61.6 ps; 751 slew and 3 capacitance misses; open | f708781 | `runs/flow_top_route.rst` |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | not run: the top has no routed layout yet | | |
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | on the top's clock tree with placement estimates: func setup +0.4 ps and hold -20.4 ps (2ac2a47), shift hold -16.2 ps (6898d6a), both at tile 3's pin registers; routed top not run | see run | `runs/flat_timing.rst` |
 
@@ -49,9 +57,15 @@ Open items:
 * The top starts at 51.5%, not 54%. The strip height comes in steps of 2.16 um. A 5.4 um
   strip (57.5%) missed placed timing by 110 ps, and on a 7.56 um strip (59.7%) global
   placement diverged, so the 9.72 um strip stays (`runs/flow_top_strip756.rst`).
-* The top's global route settles at about 12,000 of horizontal overflow in every trial, so
-  the detailed router starts with overflow left (`runs/flow_top_route.rst`). A taller strip
-  would add the tracks, but global placement diverged on an 11.88 um strip.
+* The top's global route runs in a session without Liberty, because the timing engine
+  crashes when the tiles are swapped to their global-route abstract without a Liberty
+  cell. Its clock nets are therefore routed as plain nets. A trial of the stock stage with
+  Liberty copies of the tile found the clock nets, but its repairs did not end in the
+  session's time (`runs/flow_top_route.rst`).
+* The routed top misses setup by 316 ps on the flow's report. The worst paths run from the
+  gradient sums to the loop's step registers at the strip's west end, where the global
+  route's nets carry about twice the placement estimate's capacitance and the launch clocks
+  arrive late. No repair ran after the tree.
 * The final reduction's adders sit at the strip's west end, not at its centre, though
   timing closes. Holding the settings copies in the loop core region to free them cost
   91 ps of setup.
@@ -64,7 +78,8 @@ Open items:
 * Flat timing on the top's clock tree (placement estimates) fails hold at tile 3's pin
   registers by up to 20.4 ps, because tiles 3 and 4 are clocked 32 to 56 ps after the top's
   mean. The top's own timing, which reads the tile's Liberty view, does not see it.
-* `make signoff` has not been run through: the top stops in detailed routing.
+* `make signoff` has not been run through. The top's whole `signoff run`, its views and
+  `make handoff` have not been run.
 
 ## Tools
 
