@@ -377,3 +377,35 @@ parasitics for the top::
 No register is left without a clock, and the handshake crossings no longer fail. The
 remaining misses are the pin registers of tile 3 (``u_tile_3/reset_n`` at -16.2 ps),
 as in the functional mode. The other sessions were not run again.
+
+Routed top
+----------
+
+``make flat-timing`` on the routed top of run ``flow_top_route_second`` (commit f708781;
+both levels' 6_final netlists, the top's and each tile's 6_final SPEF) ends FLAT TIMING
+FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - func SS (setup)
+     - FAIL, -316.0 ps
+   * - shift SS (setup)
+     - PASS
+   * - func FF (hold)
+     - FAIL, -62.2 ps
+   * - shift FF (hold)
+     - FAIL, -62.2 ps
+   * - func TT (clock report)
+     - ran; clock slew 81.3 ps at the top's registers against 60 ps
+
+The worst setup and hold paths are the top's own (the same as the sign-off command's
+timing group, ``runs/signoff_top.rst``), not the tile pins of the clock-tree figures
+above. The clock report at TT shows the tiles' clock no longer balanced after routing:
+mean arrival over the top's clk registers 392.6 ps; tiles 0 and 7 (west) +90.8 and
++89.3 ps, tiles 1 and 6 +50.3 and +52.1 ps, tiles 3 and 4 +1.7 and +0.1 ps, tiles 2 and
+5 -38.3 and -39.1 ps; worst skew between a top register and a tile's 124.4 ps. The
+global route of this run routed the clock nets as plain nets (``runs/flow_top_route.rst``),
+which this spread is consistent with; it was not traced net by net.

@@ -213,3 +213,10 @@ again from placement and then from the floorplan, and no routed database existed
 the end of these runs. ``make`` targets for the check do not exist yet. The check
 simulates shift only. It does not capture in functional mode, and it has no
 timing, so hold on the scan links is left to static timing.
+
+Routed top
+----------
+
+``make scan-shift-top`` on the routed top of run ``flow_top_route_second`` (commit
+f708781, 6_final.v with the routed tile's netlist): SCAN_SHIFT PASS, 8 chains of 2,332
+or 2,333 with the expected parity, 4,730 shift cycles, 249 s.

@@ -65,9 +65,14 @@ Reading of the misses, as far as it went in this session:
 * Slew and capacitance. 751 pins at SS, mostly long nets of the strip; repair_design did
   not run after global routing.
 * IR. The VSS peak sits on the strip's north edge, on the row edge that the tiles of the
-  north row abut. The routing check finds the top's VSS M2 rail on that edge touching
-  each tile's M2 obstruction (8 shorts, one a tile), with the macro rows' halo at 0 in y.
-  Whether the rail is cut there, and so leaves the strip's row poorly fed, was not read.
+  north row abut. Read from 6_final.odb (a probe script in build/probe, not part of the
+  flow): the top's VSS rails on M1 and M2 at the strip's two edges (y 85.32 and 95.04 um)
+  run the die's whole width, along the tiles' edges. The one at 95.04 um has 13 vias to
+  the grid, all in the channels between tiles, against 34 at 85.32 um, so the strip's
+  top row is fed from a few points 75 um apart. The same rails touch each tile's M2
+  obstruction (the 8 shorts of the routing check), since the macro rows' halo is 0 in y.
+  Not yet changed: a row of halo at the tiles' strip edges, and grid vias that reach the
+  edge rails, are the floorplan changes that these findings point to.
 * Routing. One M2 spacing miss at tile 2's west edge, the detailed router's last one.
 
 The tile's whole run (``runs/signoff_tile.rst``) is unchanged by this.

@@ -43,14 +43,14 @@ The routed top (`make top-image`, run `flow_top_route_second`): the top's wires 
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
 | SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
 | scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,332 or 2,333 a chain, all 3,230 top flops | 2ac2a47 | `runs/scan_shift.rst`, `runs/flow_top_cts.rst` |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top after the tree: pass | dff5def | `runs/scan_shift.rst` |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed: pass, 8 chains of 2,332 or 2,333 (4,730 shift cycles) | f708781 | `runs/scan_shift.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
 | top global route | no overflow | 0 after 17 iterations | f708781 | `runs/flow_top_route.rst` (`flow_top_grt_abstract_nolib`) |
 | top detailed route | no violations | 1 (M2 spacing at tile 2's west edge), open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | setup -316.0 ps, TNS -55.3 ns, 1,040 endpoints; hold -61.6 ps; 751 slew and 3 capacitance misses; open | f708781 | `runs/flow_top_route.rst` |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | not run: the top has no routed layout yet | | |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | on the top's clock tree with placement estimates: func setup +0.4 ps and hold -20.4 ps (2ac2a47), shift hold -16.2 ps (6898d6a), both at tile 3's pin registers; routed top not run | see run | `runs/flat_timing.rst` |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | timing and layout groups only, both SIGNOFF FAIL: setup -316 ps, hold -62 ps, 751 slew misses, port skew 51 ps, IR 37% (VSS), 1 spacing miss and 8 rail shorts; every miss in `signoff/pending`; no whole run | f708781 | `runs/signoff_top.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top: func setup -316.0 ps, hold -62.2 ps in both modes, shift setup passes; tiles clocked -39 to +91 ps from the top's mean at TT | f708781 | `runs/flat_timing.rst` |
 
 Open items:
 
@@ -75,9 +75,12 @@ Open items:
   (`runs/flow_top_exceptions.rst`).
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
-* Flat timing on the top's clock tree (placement estimates) fails hold at tile 3's pin
-  registers by up to 20.4 ps, because tiles 3 and 4 are clocked 32 to 56 ps after the top's
-  mean. The top's own timing, which reads the tile's Liberty view, does not see it.
+* On the routed top the tiles are clocked -39 to +91 ps from the top's mean (flat timing's
+  clock report), after the clock nets were routed as plain nets.
+* The strip's edge rails run along the tiles' edges: they touch the tiles' M2 obstructions
+  (8 shorts) and the north one is fed only in the channels, which gives 37% VSS drop
+  (`runs/signoff_top.rst`). The floorplan needs a row of halo there and grid vias that
+  reach those rails.
 * `make signoff` has not been run through. The top's whole `signoff run`, its views and
   `make handoff` have not been run.
 
