@@ -74,7 +74,7 @@ First review
        eastern R0); the history RAM has its own pin channel.
      - floorplan check (macro orientation, channel widths); placed top with no
        overflow at the RAM pins
-     - floorplan check passes on the placed top; the top's global route overflows, but not at the RAM pin channels, where the hold buffers fit (``runs/flow_top_route.rst``)
+     - floorplan check passes on the placed top; the routed top (f708781) has no overflow and no routing miss at the RAM pin channels, where the hold buffers fit (``runs/flow_top_route.rst``)
    * - R7
      - serious
      - At the first outline the top started near 30% utilization, not 54%, because
@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - open: global routing of the top settles at about 12,000 of horizontal overflow along the strip, and the detailed router takes the rest (``runs/flow_top_route.rst``)
+     - closed for routing at f708781: with the tiles on a global-route abstract that keeps M6 over them, the top's global route ends with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``); the strip's timing is still missed by 316 ps at SS (``runs/signoff_top.rst``)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a
