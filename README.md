@@ -81,8 +81,11 @@ Open items:
   (8 shorts) and the north one is fed only in the channels, which gives 37% VSS drop
   (`runs/signoff_top.rst`). The floorplan needs a row of halo there and grid vias that
   reach those rails.
-* `make signoff` has not been run through. The top's whole `signoff run`, its views and
-  `make handoff` have not been run.
+* `make signoff` has not been run through, and the top has no whole `signoff run`.
+* The top's views (LEF; Liberty at SS, TT and FF, one session a corner) were written from
+  the routed top of f708781, and build/handoff was filled by the copy steps of `make
+  handoff` run by hand: the target itself would have gone back through the stages, since
+  ORFS judges them by file dates. These views rest on a top that misses timing.
 
 ## Tools
 
