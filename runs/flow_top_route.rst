@@ -247,3 +247,16 @@ west edge of tile 2's obstruction::
 
 Wire length 658,848 um, 397,986 vias; M6 carries 260,009 um and M7 162,339 um.
 The first detailed route (above) had 18,818 violations after six iterations.
+
+Fill, the flow's final report (``6_finish.rpt``, both corners in one session, scan_en
+free) and the GDS merge with the tile's GDS followed (``do-finish`` and ``do-gds`` of the
+stock flow, run directly because its ``finish`` target went back to global routing on
+the hook scripts' dates)::
+
+   tns max -55286.61
+   worst slack max -315.98
+   hold: -61.59 ps, u_reduce.gen_sum[7].part[16] to u_settings.kp[2]/SI
+   setup violation count 1040
+   max slew violation count 751
+   max cap violation count 3
+   max fanout violation count 0
