@@ -832,7 +832,7 @@ allows, so 54% is not met.
 The strip's routing, not its cells, is what binds. Its buses run east to west, so
 the horizontal layers carry nearly all of the demand while M7 stays almost empty,
 and above the tiles only M6 and M7 are free. At x = 140 um, 1,541 nets cross the
-strip, against some 270 M2, 200 M4 and 150 M6 tracks in the strip and some 2,600 M6
+strip, against some 250 M2, 200 M4 and 150 M6 tracks in the strip and some 2,600 M6
 tracks over the tiles. The global router, given the tile's M5 obstruction, takes 43%
 of M6 over each tile away; for the global route alone the tiles stand on a copy of
 their abstract without that obstruction, with an M5 routing obstruction in its place

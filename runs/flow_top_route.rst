@@ -129,7 +129,12 @@ database, the overflow was out of proportion to the demand: M6 was used at 33%
 and yet overflowed 83,300 times. The congestion report gave M6 over the tiles a
 capacity of 3 tracks a gcell, against 8.9 from its pitch (0.064 um in a
 0.57 um gcell). Probes, each a global route with no iterations on the same
-database (build/probe, not part of the flow), located the loss:
+database, located the loss. ``scripts/probes/grt_m6_capacity.tcl`` (not part of the
+flow) repeats the first five and the fix (PROBE = as_routed, no_pads, no_swires,
+no_cells, no_tiles, grt_abstract); the two abstract variants were made from copies of
+the tile's LEF in a scratch folder and are not committed. The committed script was run
+again for as_routed (1,012,667), no_tiles (1,768,763) and grt_abstract (M6 1,768,763,
+M5 413,078), with the same figures; its other settings were not run again:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +179,7 @@ its 1,768,763.
      - change
      - overflow after 5 / 10 / 15 iterations
      - result
-   * - probe ``p8`` (build/probe)
+   * - probe ``p8`` (scratch folder)
      - tiles on the global-route abstract, adjustments 0.15 and 0.05
      - 29,147 / 128 / 13
      - 0 overflow after 17 iterations, 728,044 um

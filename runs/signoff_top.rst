@@ -65,11 +65,11 @@ Reading of the misses, as far as it went in this session:
 * Slew and capacitance. 751 pins at SS, mostly long nets of the strip; repair_design did
   not run after global routing.
 * IR. The VSS peak sits on the strip's north edge, on the row edge that the tiles of the
-  north row abut. Read from 6_final.odb (a probe script in build/probe, not part of the
-  flow): the top's VSS rails on M1 and M2 at the strip's two edges (y 85.32 and 95.04 um)
+  north row abut. Read from 6_final.odb by ``scripts/probes/strip_rails.tcl`` (not part
+  of the flow): the top's VSS rails on M1 and M2 at the strip's two edges (y 85.32 and 95.04 um)
   run the die's whole width, along the tiles' edges. The one at 95.04 um has 13 vias to
-  the grid, all in the channels between tiles, against 34 at 85.32 um, so the strip's
-  top row is fed from a few points 75 um apart. The same rails touch each tile's M2
+  the grid, at x = 1.1, 20.7, 120.1, 276.7 and 357.7 um, against 34 at 85.32 um; none
+  lies over the 156 um between 120.1 and 276.7 um, where the VSS peak is (197.2 um). The same rails touch each tile's M2
   obstruction (the 8 shorts of the routing check), since the macro rows' halo is 0 in y.
   Not yet changed: a row of halo at the tiles' strip edges, and grid vias that reach the
   edge rails, are the floorplan changes that these findings point to.

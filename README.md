@@ -47,7 +47,7 @@ The routed top (`make top-image`, run `flow_top_route_second`): the top's wires 
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
 | top global route | no overflow | 0 after 17 iterations | f708781 | `runs/flow_top_route.rst` (`flow_top_grt_abstract_nolib`) |
-| top detailed route | no violations | 1 (M2 spacing at tile 2's west edge), open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
+| top detailed route | no violations | 1 (M2 spacing at tile 2's west edge); signoff's routing check also finds 8 shorts of the grid's VSS rail with the tiles' obstructions; open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | setup -316.0 ps, TNS -55.3 ns, 1,040 endpoints; hold -61.6 ps; 751 slew and 3 capacitance misses; open | f708781 | `runs/flow_top_route.rst` |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | timing and layout groups only, both SIGNOFF FAIL: setup -316 ps, hold -62 ps, 751 slew misses, port skew 51 ps, IR 37% (VSS), 1 spacing miss and 8 rail shorts; every miss in `signoff/pending`; no whole run | f708781 | `runs/signoff_top.rst` |
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top: func setup -316.0 ps, hold -62.2 ps in both modes, shift setup passes; tiles clocked -39 to +91 ps from the top's mean at TT | f708781 | `runs/flat_timing.rst` |
@@ -66,8 +66,8 @@ Open items:
   gradient sums to the loop's step registers at the strip's west end, where the global
   route's nets carry about twice the placement estimate's capacitance and the launch clocks
   arrive late. No repair ran after the tree.
-* The final reduction's adders sit at the strip's west end, not at its centre, though
-  timing closes. Holding the settings copies in the loop core region to free them cost
+* The final reduction's adders sit at the strip's west end, not at its centre. Timing
+  closed there on placement estimates; on the routed top the worst paths end there. Holding the settings copies in the loop core region to free them cost
   91 ps of setup.
 * SRAM figures rest on the fakeram typical views and are estimates.
 * The scan flip-flops are mapped in synthesis, not swapped by an odb script as planned,
