@@ -33,7 +33,7 @@ FLOW_HOOKS := $(filter-out %/check_placed.tcl %/level_views.tcl %/report_placed.
 SHARED_HOOKS := $(filter-out flow/scripts/tile_% flow/scripts/top_% flow/scripts/scan_%,$(FLOW_HOOKS))
 TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(SHARED_HOOKS) $(filter flow/scripts/tile_% flow/scripts/scan_%,$(FLOW_HOOKS)) constraints/tile constraints/common
 # the top's routing-stage scripts are inputs of the route alone
-TOP_ROUTE_HOOKS := flow/scripts/top_pre_grt.tcl flow/scripts/top_global_route.tcl flow/scripts/top_grt_report.tcl flow/scripts/top_final_rc.tcl
+TOP_ROUTE_HOOKS := flow/scripts/top_pre_grt.tcl flow/scripts/top_global_route.tcl flow/scripts/top_final_rc.tcl
 TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(SHARED_HOOKS) $(filter-out $(TOP_ROUTE_HOOKS),$(filter flow/scripts/top_%,$(FLOW_HOOKS))) constraints/top constraints/common
 
 # Results are cleared when the content of their inputs changes, not their
@@ -200,14 +200,14 @@ top-grt: top-cts
 	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_grt_report.tcl RUN_LOG_NAME_STEM=5_1_grt_report || exit 1; \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_repair IQC_GRT_PASS=repair && \
+	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt IQC_GRT_PASS=final || exit 1; \
 	fi
 
 # detailed routing starts only from a global route without overflow
 top-route: top-grt
-	@if [ -f $(TOP_REPORTS)/congestion.rpt ] && grep -q "violation type" $(TOP_REPORTS)/congestion.rpt; then \
-	  echo "global route left $$(grep -c 'violation type' $(TOP_REPORTS)/congestion.rpt) congested gcells: no detailed route"; exit 1; fi
+	@if [ -f $(TOP_REPORTS)/congestion_final.rpt ] && grep -q "violation type" $(TOP_REPORTS)/congestion_final.rpt; then \
+	  echo "global route left $$(grep -c 'violation type' $(TOP_REPORTS)/congestion_final.rpt) congested gcells: no detailed route"; exit 1; fi
 	$(TOP) route
 
 top-final: top-route

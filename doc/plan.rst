@@ -755,8 +755,11 @@ Top outline
 The top's own logic synthesizes to 2,880 um2 with scan (20,577 cells, 3,230
 flip-flops). Its utilization is that area over the placeable area, which is the sum
 of the rows left once the tiles, the SRAMs, their halos and the keep-outs are cut
-away. The halo is 1.6 um beside every macro and none above or below, so the strip
-keeps all of its rows. The keep-outs are the channels between tiles and the east
+away. The halo is 1.6 um beside every macro and none above or below. The strip's
+outermost row on each side is cut along the tiles (one row of 0.27 um): a rail on the
+tiles' edge touches their M2 obstruction, and the M5 straps, which end at the tiles,
+drop no via to it, so those rails were fed only from the channels (37% VSS drop on the
+first routed top). The keep-outs are the channels between tiles and the east
 margin beside the tiles. They have no rows, so no cell can be placed there and their
 tracks stay free for the wires that cross them.
 
@@ -775,7 +778,7 @@ tracks stay free for the wires that cross them.
    * - four tiles ``4 Wt`` and three channels ``3 w``
      - 4 x 75.384 + 3 x 3.24
      -
-     - 3,025 in the strip, none in the channels
+     - 2,857 in the strip (34 of its 36 rows), none in the channels
    * - strip ``h``
      -
      - 9.72
@@ -787,13 +790,13 @@ tracks stay free for the wires that cross them.
    * - core
      - 358.128
      - 2 x 84.24 + 9.72 = 178.2
-     - 5,594
+     - 5,426
    * - die (1.08 um margin)
      - 360.288
      - 180.36
      - ratio 2.00
 
-The top thus starts at 51.5%.
+The top thus starts at 53.1% (51.5% before the strip's edge rows were cut).
 
 The strip is sized first. It holds the feeders' second stage, the pair and final
 reductions, the loop core and the collectors, which come to about 1,960 um2 once
@@ -801,7 +804,7 @@ placed with their buffers. At 5.4 um the strip had 1,681 um2 of rows for all of 
 and the placer moved the loop core into the west column, so that the loop paths
 crossed the die twice. The strip height comes in steps of 2.16 um. A 7.56 um strip
 (2,353 um2) would be 83% full after placement, so we use 9.72 um (36 rows, 3,025 um2,
-65% after placement).
+65% after placement; 34 rows and 2,857 um2 once its edge rows are cut).
 
 The west column is set by the capture RAM pair (2 x 16.72 um), their shared pin
 channel and a 3.388 um gap to tile 0, which the halos leave without rows. The pin
@@ -821,7 +824,7 @@ core's edge, just above the strip beside the ``tx_in`` pins. The column takes th
 first TX register, one flip-flop a row (130 rows for 129 bits), and the collectors sit
 at the strip's east end.
 
-With these sizes the top starts at 51.5% rather than 54%. The strip height moves the
+With these sizes the top starts at 53.1% rather than 54%. The strip height moves the
 start in large steps. A 5.4 um strip started at 57.5% and missed placed timing by
 110 ps, and a 7.56 um strip starts at 59.7%, but global placement diverged on it.
 With the earlier capture channel (7.02 um) and a full east margin (6.48 um) the

@@ -76,3 +76,64 @@ Reading of the misses, as far as it went in this session:
 * Routing. One M2 spacing miss at tile 2's west edge, the detailed router's last one.
 
 The tile's whole run (``runs/signoff_tile.rst``) is unchanged by this.
+
+Whole run on the same routed top
+--------------------------------
+
+The whole command then ran on the same database (commit 3466c00, layout of f708781),
+without ``--record``, in 42 minutes on four cores::
+
+   signoff run signoff/iqc_top.toml -j 4 --out build/signoff/iqc_top_whole1
+
+Report excerpt (the notes, and the fail lines already quoted above, left out)::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 15 s
+   PASS  grid         7 of 7 items passed, 18 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  crossings    8 of 8 items passed, 95 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  parasitics   3 of 3 items passed, 200 s
+   OPEN  electrical   1 of 13 items passed, 201 s
+   OPEN  slack        25 of 36 items passed, 203 s
+   PASS  corners      11 of 11 items passed, 212 s
+   OPEN  clocks       11 of 16 items passed, 350 s
+   PASS  constrained  19 of 19 items passed, 350 s
+   PASS  exceptions   3 of 3 items passed, 350 s
+   PASS  sdc          21 of 21 items passed, 351 s
+   PASS  lvs          7 of 7 items passed, 356 s
+   PASS  macros       15 of 15 items passed, 370 s
+   OPEN  routing      4 of 6 items passed, 398 s
+   PASS  coverage     3 of 3 items passed, 411 s
+   PASS  power        4 of 4 items passed, 472 s
+   PASS  rtl          6 of 6 items passed, 569 s
+   OPEN  ir           0 of 2 items passed, 576 s
+   PASS  bench        14 of 14 items passed, 578 s
+   PASS  gatesim      20 of 20 items passed, 639 s
+   PASS  mutants      2 of 2 items passed, 1812 s
+   FAIL  drc          3 of 4 items passed, 2542 s
+           fail rule/V6.S.1-2-3: 3625 of 'Min. spacing between V6 : 45nm' at (158.17, 85.63) in iqc_top, (163.57, 90.81) in iqc_top, (163.54, 90.78) in iqc_top and 3622 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for iqc_top: run once with --record, and commit it
+   SIGNOFF FAIL iqc_top (not signed off): 23 passed; failed: drc, record; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The OPEN groups are the misses listed in ``signoff/pending`` from the partial runs. Two
+misses are new:
+
+* drc: 3,625 V6 cut spacing misses, all in the grid's M5 to M8 via stacks (the first
+  lies on an M5 strap at x = 158.17 um under an M8 strap at y = 85.38 to 86.18 um). The
+  grid's arrays took the technology LEF's 34 nm cut spacing; the deck wants 45 nm.
+  A trial of the grid alone on the placed database (``pdngen`` in a scratch session,
+  the closest cuts of each via layer measured) gave 34 nm on V5 and V6 with the
+  committed script and 46 nm on V5, V6 and V7 with ``-cut_pitch {0.078 0.078}`` on both
+  M5 to M8 connections; that change is in ``flow/scripts/top_pdn.tcl`` for the next run.
+* record: the run was made without ``--record``, so the run table had no row for the top.
+  The next whole run is to be made with ``--record``.

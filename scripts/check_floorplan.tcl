@@ -327,7 +327,7 @@ if {$level eq "iqc_top"} {
   }
   set utilization [expr {100.0 * $cell_area / $placeable}]
   result [expr {$utilization >= 50.0 && $utilization <= 70.0}] \
-    [format "top utilization %.1f%% of %.0f um2 (planned 51.5%% at the scan netlist, 50 to 70%% placed)" $utilization $placeable]
+    [format "top utilization %.1f%% of %.0f um2 (planned 53.1%% at the scan netlist, 50 to 70%% placed)" $utilization $placeable]
 
   set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
   result [expr {$aspect >= 1.8 && $aspect <= 2.2}] [format "die %.1f by %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]

@@ -95,6 +95,17 @@ foreach row_y [list $south_y $north_y] {
   }
 }
 
+# The strip's outermost rows stop short of the tiles' edges by one row: their
+# rails would run along the tiles' edges, touch the tiles' M2 obstructions and
+# find no strap to drop to, since the M5 straps end at the tiles. The cut
+# reaches the rows' halo beyond the outer tiles, so that the rails left in the
+# west column and the east margin end short of the tiles' corners.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
+set edge_x0 [expr {$row_x0 - $::env(MACRO_ROWS_HALO_X)}]
+set edge_x1 [expr {$rows_x1 + $::env(MACRO_ROWS_HALO_X)}]
+incr cut [keep_out $edge_x0 $strip_y0 $edge_x1 [expr {$strip_y0 + $row_height}]]
+incr cut [keep_out $edge_x0 [expr {$strip_y1 - $row_height}] $edge_x1 $strip_y1]
+
 # East margin: only the strip's end and the TX column at the core's edge
 set column_x0 [expr {$core_x1 - $east_column_width}]
 set column_y1 [expr {$strip_y1 + $east_column_height}]

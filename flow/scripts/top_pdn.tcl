@@ -23,15 +23,22 @@ add_pdn_connect -grid top -layers {M2 M5}
 # Each M5 to M8 stack lands a pad on M6 and M7 as tall as the M8 strap, and
 # over the tiles those pads left global routing three M6 tracks a gcell. Two
 # rows of cuts carry the current of a strap crossing many times over.
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
+# The default arrays put the V5 and V6 cuts 34 nm apart (the technology LEF's
+# spacing), and the sign-off deck wants 45 nm between V6 cuts (V6.S.1-2-3, 3,625
+# misses on the first routed top): a cut pitch of 78 nm leaves 46 nm.
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 # the default via array on M8 to M9 breaks the wire rules of the GDS check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles: M8 down to their M5 straps
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells iqc_tile
-add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid tiles -layers {M5 M8} -max_rows 2 -cut_pitch {0.078 0.078}
 
-# SRAMs: the M5 straps run over them and drop to their M4 pins
+# SRAMs: the M5 straps run over them and drop to their M4 pins. The macro
+# grid's halo is kept under the distance to the nearest rail (0.24 um below
+# the capture RAMs), since the core grid drops no via to a rail inside it: with
+# 1 um, the rails along the capture RAMs' lower edge were fed only from the
+# strip, 43 um away.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.1 0.1 0.1 0.1}
 add_pdn_connect -grid rams -layers {M4 M5}

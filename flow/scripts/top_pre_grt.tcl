@@ -103,11 +103,50 @@ proc iqc_place_rect {inst rect} {
   }
 }
 
+# Liberty copies of the tile's views under the global-route master's name, so
+# that the timing engine follows the swap (without a Liberty cell it stops on
+# a segmentation fault in dbStaCbk::inDbInstSwapMasterBefore). Each copy is
+# read into the corner whose view it copies.
+proc iqc_read_grt_liberty {} {
+  set copies 0
+  foreach corner $::env(CORNERS) {
+    set variable [string toupper $corner]_LIB_FILES
+    if {![info exists ::env($variable)]} {
+      utl::error FLW 984 "No $variable for corner $corner."
+    }
+    set view ""
+    foreach lib $::env($variable) {
+      if {[string match "$::iqc_tile_master\_*.lib" [file tail $lib]]} { set view $lib }
+    }
+    if {$view eq ""} {
+      utl::error FLW 985 "No $::iqc_tile_master view among $variable."
+    }
+    set in [open $view]
+    set text [read $in]
+    close $in
+    set renamed [regsub {^library \(([^)]+)\)} $text "library (\\1_grt)" text]
+    incr renamed [regsub "cell \\(\"$::iqc_tile_master\"\\)" $text "cell (\"${::iqc_tile_master}_grt\")" text]
+    if {$renamed != 2} {
+      utl::error FLW 986 "Cannot rename the library and cell of $view."
+    }
+    set copy $::env(RESULTS_DIR)/[file rootname [file tail $view]]_grt.lib
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    read_liberty -corner $corner $copy
+    incr copies
+  }
+  utl::info FLW 987 "Read $copies Liberty copies of the global-route abstract."
+}
+
 proc iqc_use_grt_abstract {} {
   set block [ord::get_db_block]
   set grt_lef $::env(RESULTS_DIR)/${::iqc_tile_master}_grt.lef
   set rects [iqc_write_grt_abstract [iqc_tile_lef] $grt_lef]
   read_lef $grt_lef
+  if {[info exists ::iqc_grt_liberty] && $::iqc_grt_liberty} {
+    iqc_read_grt_liberty
+  }
   set grt_master [[ord::get_db] findMaster ${::iqc_tile_master}_grt]
   set layer [[ord::get_db_tech] findLayer $::iqc_tile_obs_layer]
   set tiles 0

@@ -1,6 +1,6 @@
 # Probe of the supply rails on the strip's two edges of the routed top
 #
-# For VSS and VDD at y = 85.32 and 95.04 um: the M1 and M2 rail pieces there and
+# For VSS and VDD at y = 85.32 and 95.04 um (or the heights in PROBE_Y): the M1 and M2 rail pieces there and
 # the number of vias on them. Used for runs/signoff_top.rst (the IR miss). Not
 # part of the flow.
 #   openroad -exit -no_init scripts/probes/strip_rails.tcl
@@ -8,12 +8,14 @@
 set odb build/flow/iqc_top/results/asap7/iqc_top/base/6_final.odb
 if {[info exists ::env(PROBE_ODB)]} { set odb $::env(PROBE_ODB) }
 if {![file exists $odb]} { error "missing $odb" }
+set rail_ys {85.32 95.04}
+if {[info exists ::env(PROBE_Y)]} { set rail_ys $::env(PROBE_Y) }
 read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach netname {VSS VDD} {
   set net [$block findNet $netname]
-  foreach y_um {85.32 95.04} {
+  foreach y_um $rail_ys {
     set ytarget [expr {round($y_um * $dbu)}]
     set rails {}
     set vias 0

@@ -1,0 +1,116 @@
+Top: supply rails, grid vias and the global route with clock nets
+=================================================================
+
+This record follows ``runs/flow_top_route.rst`` and ``runs/signoff_top.rst``. It
+covers the changes made for the routed top's IR, rail-short and V6 misses, the
+global route with the clock nets known to the router, and the repair at global
+route. Runs of this record were made on this machine in build folders of their own
+(``build/flow2``, ``build/flow3``, and a copy of the checkout for ``flow4``), so
+that the routed top of f708781 stayed in place for its whole sign-off run.
+
+Strip edge rails
+----------------
+
+The strip's outermost row on each side is now cut along the tiles, in
+``flow/scripts/top_macros.tcl``: one row of 0.27 um on each side, from the rows'
+x halo (1.6 um) west of tile 0 to the same distance east of tile 3.
+``scripts/probes/strip_rails.tcl`` on the new grid (``2_4_floorplan_pdn.odb``, with
+``PROBE_Y`` set to the new edge heights) reads::
+
+   VDD y=85.59: rails {{M2 1.08-359.208} {M1 1.08-359.208}}, 370 vias at x 1.09 1.51 ...
+   VDD y=94.77: rails {{M2 1.08-359.208} {M1 1.08-359.208}}, 181 vias at x 1.09 19.54 44.71 ...
+
+so the strip's edge rails now have vias along the whole strip (they had none over
+156 um of the north edge). ``scripts/probes/rail_touch.tcl`` lists the top's M1 and
+M2 rail pieces whose box touches or overlaps a macro. It finds 16 on the first routed
+top (the rails at y = 85.32 and 95.04 um along all eight tiles, on M1 and M2). With the
+cut between the tiles' outer edges only (``flow2``, ``flow4``) it still found 8: the
+rails left in the west column and the east margin ended on the corners of tiles 0, 3,
+4 and 7. With the cut reaching the rows' halo (``flow5``) it finds none.
+
+The same probe showed that the rails of the west column next to the capture RAMs'
+lower edge (y = 94.77 and 95.04 um) had vias only at x = 1.09 and 19.5 um: the core
+grid drops no via inside the SRAMs' macro grid, whose halo was 1 um. This is where
+the VDD peak of the first routed top sat (7.4% at x = 1.3, y = 94.77 um). With the
+halo at 0.1 um, under the 0.24 um between the RAMs and the nearest rail, the probe
+reads 205 vias on the VDD rail at 94.77 um and 32 on the VSS rail at 95.04 um,
+among them x = 1.33, 6.73, 12.13, 17.53 in the west column, and 25 on each of the
+rails above the history RAM (y = 48.06 and 48.33 um).
+
+The check of the placed floorplan (``scripts/check_floorplan.tcl`` on the placed
+database of ``flow2``) passes 23 of 23 and gives the top's placeable rows as
+5,426 um2 (5,594 before); the top's own cells of the scan netlist (2,880 um2) start
+at 53.1% of them (51.5% before).
+
+V6 cut spacing of the grid
+--------------------------
+
+The whole sign-off of the first routed top found 3,625 V6 spacing misses in the
+grid's M5 to M8 stacks (``runs/signoff_top.rst``). ``pdngen`` alone, run in a
+scratch session on the tapcell database with each version of the grid script,
+gave these closest cuts inside one via (measured over every multi-cut via)::
+
+   committed script:                 V5 0.034 um, V6 0.034 um, V7 0.046 um
+   -cut_pitch {0.078 0.078} on M5-M8: V5 0.046 um, V6 0.046 um, V7 0.046 um
+
+The deck wants 0.045 um between V6 cuts. ``flow/scripts/top_pdn.tcl`` now gives both
+M5 to M8 connections that cut pitch. The layout check of the next routed top is the
+test of it.
+
+Global route with the clock nets
+--------------------------------
+
+The global route now reads Liberty and the SDC. ``flow/scripts/top_pre_grt.tcl``
+writes and reads Liberty copies of the tile's views under the name of the tile's
+global-route abstract, so that the timing engine follows the master swap (without
+them it stopped on a segmentation fault). The router then found the clock nets
+(``GRT-0019 Found 359 clock nets``) and routes them on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (SS)
+     - after the tree's repair (SS, estimate)
+     - global route
+   * - ``flow2``
+     - edge rows cut, RAM grid halo 0.1 um; 8 threads
+     - +11.8 ps
+     - setup -0.9 ps, hold +6.6 ps, 2,808 hold buffers
+     - 50 gcells' overflow after 30 iterations (37 minutes), all at x = 135 to 138 um,
+       the loop core region's west edge; setup -500.2 ps, hold -129.0 ps on the
+       route's parasitics; 799,301 um of wire
+   * - ``flow3``
+     - as ``flow2``, and the loop core region sized on the rows left in the strip
+       (131.2 um wide at x = 133.65 um instead of 123.9 um at 137.27 um); 6 threads
+     - -134.5 ps (a scan_en path)
+     - setup -108.1 ps, hold +6.3 ps
+     - 2,791 congested gcells at the tenth iteration (``flow2``: 232), over
+       x = 80 to 140 um; stopped
+   * - ``flow4``
+     - as ``flow2``, with the V6 cut pitch; 8 threads; M4 and M5 at a layer
+       adjustment of 0.08 for the global route only
+     - +11.8 ps
+     - setup -0.9 ps, hold +6.6 ps
+     - see below
+
+``flow3`` was stopped and its change to the loop core region was not kept.
+
+On ``flow2``'s route the worst setup path ran from ``u_reduce.gen_sum[9]`` to
+``u_reduce.steps[227]``; a BUFx3 drove 52 fF (360 ps) and the NOR gate after it saw a
+148 ps slew (281 ps). The route's 799,301 um of wire is 1.75 times the legalized
+HPWL of the tree's database (457,519 um): the strip's buses climb over the tiles to
+M6. The placement estimate does not see that, so the repairs before routing leave
+these nets unbuffered.
+
+Repair at global route
+----------------------
+
+The stock stage's repair takes the parasitics from the global route, and re-routes
+every net it changes. On ``flow2`` repair_design got through about 1,000 of 29,233
+nets a minute, and it was stopped after ten minutes. ``flow/scripts/top_global_route.tcl``
+now runs in two sessions: the first routes, writes the route's parasitics as SPEF,
+reads them back onto every net with the placement estimate for the nets that the
+repair changes, repairs, legalizes and writes ``5_1_grt_repair.odb``; the second
+routes that database from scratch.
