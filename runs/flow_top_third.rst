@@ -114,3 +114,26 @@ now runs in two sessions: the first routes, writes the route's parasitics as SPE
 reads them back onto every net with the placement estimate for the nets that the
 repair changes, repairs, legalizes and writes ``5_1_grt_repair.odb``; the second
 routes that database from scratch.
+
+ECO on the routed database (trial, not kept)
+--------------------------------------------
+
+A scripted ECO stage was tried on the first routed top (``5_route.odb`` of
+``flow_top_route_second``, copied to a build folder of its own): extraction as in the
+final report, every net annotated from that SPEF, repair with the placement
+estimate for the nets the repair changes, legalization of new and resized cells
+only, the touched nets' wires removed, an incremental global route and a detailed
+route. Findings:
+
+* The extracted timing in that session (setup -315.98 ps, hold -62.24 ps, TNS
+  -55,287 ps) equals the sign-off command's figures for the same database.
+* repair_design took 5 seconds (108 buffers, 81 resized cells) with the changed
+  nets estimated from placement.
+* With the tiles swapped to their global-route abstract after the parasitics were
+  read, the repair stopped on EST-0104 (inconsistent parasitics state). With the
+  swap and ``global_route -start_incremental`` first, repair_timing stopped after
+  30 iterations on GRT-0703 (no segment of the routing connects to a pin
+  position): the incremental router, started on a database that was read in,
+  follows the repair's edits and did not find a pin on its loaded routes.
+
+The stage was not kept. The repair runs at global route instead.

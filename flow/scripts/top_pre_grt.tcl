@@ -19,6 +19,19 @@
 #    iqc_restore_tile_abstract puts the tile's own abstract back and removes
 #    the obstructions before anything else reads the database.
 
+# 3. Layer adjustments for the global route, here and not in FASTROUTE_TCL,
+#    which global placement reads too. Once the router took the clock nets as
+#    clock nets, 50 of overflow was left after 30 iterations with the settings
+#    of FASTROUTE_TCL (M2 19, M4 6, M5 1, M6 21, M7 3), all across the strip at
+#    the loop core region's west edge (x = 135 to 138 um), and M4 and M5 at
+#    0.08 alone hardly changed that (224 congested gcells at the tenth
+#    iteration, against 232). M6 and M7 carry no cell pins and keep all their
+#    tracks, M4 and M5 most, and M2 and M3 a little more than the placer's
+#    0.15.
+set_global_routing_layer_adjustment M2-M3 0.12
+set_global_routing_layer_adjustment M4-M5 0.08
+set_global_routing_layer_adjustment M6-M7 0.0
+
 set count 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
