@@ -200,13 +200,15 @@ top-grt: top-cts
 	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt || exit 1; \
+	  for pass in route repair final; do \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_$$pass IQC_GRT_PASS=$$pass || exit 1; \
+	  done; \
 	fi
 
 # detailed routing starts only from a global route without overflow
 top-route: top-grt
-	@if [ -f $(TOP_REPORTS)/congestion_repair.rpt ] && grep -q "violation type" $(TOP_REPORTS)/congestion_repair.rpt; then \
-	  echo "global route left $$(grep -c 'violation type' $(TOP_REPORTS)/congestion_repair.rpt) congested gcells: no detailed route"; exit 1; fi
+	@if [ -f $(TOP_REPORTS)/congestion_final.rpt ] && grep -q "violation type" $(TOP_REPORTS)/congestion_final.rpt; then \
+	  echo "global route left $$(grep -c 'violation type' $(TOP_REPORTS)/congestion_final.rpt) congested gcells: no detailed route"; exit 1; fi
 	$(TOP) route
 
 top-final: top-route

@@ -109,11 +109,54 @@ Repair at global route
 
 The stock stage's repair takes the parasitics from the global route, and re-routes
 every net it changes. On ``flow2`` repair_design got through about 1,000 of 29,233
-nets a minute, and it was stopped after ten minutes. ``flow/scripts/top_global_route.tcl``
-now runs in two sessions: the first routes, writes the route's parasitics as SPEF,
-reads them back onto every net with the placement estimate for the nets that the
-repair changes, repairs, legalizes and writes ``5_1_grt_repair.odb``; the second
-routes that database from scratch.
+nets a minute, and it was stopped after ten minutes. A first script of two sessions
+(route, repair with the route's SPEF read back, legalize; then route again from
+scratch) lost ``flow4``'s and ``flow5``'s first routes at the step that read the SPEF
+back: ``estimate_parasitics -spef_file`` writes one file a corner
+(``NAME_slow.spef``, ``NAME_fast.spef``), not the name it is given.
+
+``flow/scripts/top_global_route.tcl`` is now one session: route; write the route's
+parasitics and read them back onto every net, with the nets that the repair changes
+estimated from their placement; repair_design and repair_timing; legalize; and
+route the changed nets incrementally (``global_route -start_incremental`` before the
+repair, ``-end_incremental`` after the legalizer).
+
+``flow5`` (edge rows cut to the rows' halo; V6 cut pitch; the global route's own
+layer adjustments; 8 threads to the tree, 12 for the global route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (SS)
+     - hold (FF)
+     - notes
+   * - placed (3_place)
+     - +17.7 ps
+     -
+     - placement estimate, ideal clocks
+   * - after the tree's repair
+     - -4.5 ps
+     - +6.6 ps
+     - 3,447 hold buffers
+   * - global route, 30 iterations (33 minutes)
+     - -552.2 ps
+     - -98.7 ps
+     - overflow 12 (M2-M3 at 0.12, M4-M5 at 0.08, M6-M7 at 0); TNS -37.1 ns
+   * - the route's SPEF read back
+     - -547.8 ps
+     - -99.3 ps
+     - the read-back agrees with the route's own estimate
+   * - after repair_design and repair_timing
+     - -0.9 ps
+     - +10.0 ps
+     - 56 + 40 buffers, 158 resized, 2,416 hold buffers; changed nets on the
+       placement estimate
+   * - after legalization
+     -
+     -
+     - average displacement 3.6 um, largest 116.5 um, HPWL +19%
+       (465,276 to 553,462 um): the strip has no room for 2,400 more buffers
 
 ECO on the routed database (trial, not kept)
 --------------------------------------------

@@ -1,15 +1,20 @@
-# Global route of the top: route, repair on the route's parasitics, route the changes
+# Global route of the top: route, repair on the route's parasitics, route again
 #
 # The stock stage repairs and then routes the changed nets incrementally. At the
 # top those incremental routes either stopped on GRT-0116, left no routes for
-# the parasitic estimate (EST-0005), or had not ended after 25 minutes once the
-# legalizer had moved the repair's buffers; and with the parasitics taken from
-# the route, repair_design routes each net it changes again and got through
-# about 1,000 of 29,000 nets a minute. So the top's stage is one session:
-# route; write the route's parasitics as SPEF and read them back onto every
-# net, with the nets that the repair changes estimated from their placement;
-# repair slew, capacitance, setup and hold; legalize; and route the changed
-# nets incrementally.
+# the parasitic estimate (EST-0005), or had not ended after 25 to 30 minutes
+# once the legalizer had moved the repair's buffers (9,659 nets); and with the
+# parasitics taken from the route, repair_design routes each net it changes
+# again and got through about 1,000 of 29,000 nets a minute. So the top's stage
+# runs this script three times (IQC_GRT_PASS):
+#
+#   route:  route 4_cts.odb and write the route's parasitics, one SPEF a corner
+#           (5_1_grt_route_CORNER.spef); the route itself is not kept;
+#   repair: read 4_cts.odb, annotate every net from that SPEF, with the nets
+#           that the repair changes estimated from their placement; repair
+#           slew, capacitance, setup and hold; legalize; write
+#           5_1_grt_repair.odb;
+#   final:  route 5_1_grt_repair.odb and write 5_1_grt.odb.
 #
 # PRE_GLOBAL_ROUTE_TCL (top_pre_grt.tcl) gives the tiles their global-route
 # abstract, and they get their own back before the database is written. This
@@ -18,17 +23,15 @@
 # follows the swap and the router knows the clock nets.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
 
-set ::iqc_grt_liberty 1
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+set pass $::env(IQC_GRT_PASS)
+if {$pass ni {route repair final}} {
+  utl::error FLW 988 "IQC_GRT_PASS is $pass, not route, repair or final."
+}
+set route_spef $::env(RESULTS_DIR)/5_1_grt_route.spef
 
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# timing on the route; scan_en is left free as in the rest of the flow, so the
-# hold figure includes shift paths
+# timing; scan_en is left free as in the rest of the flow, so the hold figure
+# includes shift paths
 proc iqc_report_route_timing {when} {
   puts "Timing $when"
   report_worst_slack -max
@@ -37,43 +40,56 @@ proc iqc_report_route_timing {when} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+if {$pass eq "repair"} {
+  load_design 4_cts.odb 4_cts.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $route_spef]_$corner.spef
+  }
+  iqc_report_route_timing "with the route's parasitics"
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  repair_design_helper
+  repair_timing_helper
+  # the same reach as after the tree: the east TX column's rows end far
+  # above the strip
+  detailed_placement -max_displacement {500 150}
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  iqc_report_route_timing "after repair and legalization, placement estimate"
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repair.sdc
+  return
+}
+
+if {$pass eq "route"} {
+  load_design 4_cts.odb 4_cts.sdc
+} else {
+  load_design 5_1_grt_repair.odb 5_1_grt_repair.sdc
+}
+set ::iqc_grt_liberty 1
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$pass.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
 set_propagated_clock [all_clocks]
-# the route's parasitics, one file a corner (NAME_CORNER.spef)
-set route_spef $::env(RESULTS_DIR)/5_1_grt_route.spef
-estimate_parasitics -global_routing -spef_file $route_spef
+if {$pass eq "route"} {
+  estimate_parasitics -global_routing -spef_file $route_spef
+} else {
+  estimate_parasitics -global_routing
+}
 iqc_report_route_timing "on the global route"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_clock_skew -setup
 
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
+if {$pass eq "final"} {
+  iqc_restore_tile_abstract
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
-
-# The router follows every edit from here on, and routes the nets that the
-# repair and the legalizer change once they are done.
-global_route -start_incremental
-
-# the route's parasitics on every net; nets that the repair changes fall back
-# to the placement estimate
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $route_spef]_$corner.spef
-}
-iqc_report_route_timing "with the route's parasitics read back"
-repair_design_helper
-repair_timing_helper
-
-# the same reach as after the tree: the east TX column's rows end far above
-# the strip
-detailed_placement -max_displacement {500 150}
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-estimate_parasitics -global_routing
-iqc_report_route_timing "after repair, on the global route"
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-
-iqc_restore_tile_abstract
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
