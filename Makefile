@@ -193,22 +193,28 @@ top-cts:
 	$(call clear_stale_top_tree)
 	$(TOP) cts
 
-# one global route by the project's script (flow/scripts/top_global_route.tcl)
+# The top's global route by the project's script (flow/scripts/top_global_route.tcl).
+# IQC_GRT_REPAIR = 1 adds the repair on the route's parasitics, legalization
+# and a second route. It is off: the strip has no room for the repair's
+# buffers, and the second route was far more congested (runs/flow_top_third.rst).
+IQC_GRT_REPAIR ?= 0
 TOP_GRT_INPUTS := $(filter-out %/top_final_rc.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
 
 top-grt: top-cts
 	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
-	  for pass in route repair final; do \
+	  for pass in route $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final); do \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_$$pass IQC_GRT_PASS=$$pass || exit 1; \
 	  done; \
 	fi
 
 # detailed routing starts only from a global route without overflow
 top-route: top-grt
-	@if [ -f $(TOP_REPORTS)/congestion_final.rpt ] && grep -q "violation type" $(TOP_REPORTS)/congestion_final.rpt; then \
-	  echo "global route left $$(grep -c 'violation type' $(TOP_REPORTS)/congestion_final.rpt) congested gcells: no detailed route"; exit 1; fi
+	@report=$(TOP_REPORTS)/congestion_$(if $(filter 1,$(IQC_GRT_REPAIR)),final,route).rpt; \
+	if [ ! -f $$report ]; then echo "no congestion report $$report: no detailed route"; exit 1; fi; \
+	if grep -q "violation type" $$report; then \
+	  echo "global route left $$(grep -c 'violation type' $$report) congested gcells: no detailed route"; exit 1; fi
 	$(TOP) route
 
 top-final: top-route

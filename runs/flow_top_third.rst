@@ -158,6 +158,31 @@ layer adjustments; 8 threads to the tree, 12 for the global route):
      - average displacement 3.6 um, largest 116.5 um, HPWL +19%
        (465,276 to 553,462 um): the strip has no room for 2,400 more buffers
 
+``flow5``'s incremental route of the 9,659 changed nets had not ended after 30
+minutes and was stopped. ``flow6`` took the same sequence in separate sessions
+(the committed passes ``route``, ``repair`` and ``final`` of
+``flow/scripts/top_global_route.tcl``): the repair on ``flow5``'s 4_cts.odb with the
+route's SPEF gave the same figures, and after legalization the placement estimate
+read setup -438.8 ps and hold -2.8 ps. Its route was far more congested than the
+first: 18,464 congested gcells at the fifth iteration and 6,031 at the tenth,
+against 4,037 and 199 on the database before the repair. It was stopped.
+
+So on this floorplan a repair at global route undoes itself: the strip has no room
+for about 2,500 more buffers (2,416 of them hold buffers; the worst hold endpoints
+were scan-in pins), and the legalizer spreads the strip's cells. The repair passes stay in the script behind
+``IQC_GRT_REPAIR`` (off). What the next run needs is room in the strip or far
+fewer hold buffers (the tree's skew between neighbouring flops), not another
+setting of the repair.
+
+Sign-off on the unrouted database
+---------------------------------
+
+``signoff run signoff/iqc_top.toml --only ir,grid,macros,placement,power -D
+stage=4_cts_flow5`` (``flow5``'s tree database copied beside the routed top's
+results) passed placement, grid and macros. Power and IR did not run: the command
+extracts the layout first and found no routed net. The IR fix is therefore read
+from the grid alone (the probes above), not from a drop analysis.
+
 ECO on the routed database (trial, not kept)
 --------------------------------------------
 

@@ -38,3 +38,10 @@ flow_top_grt_abstract_nolib,f708781,iqc_top,global route (one pass without Liber
 flow_top_grt_stock,f708781 + trial hooks (not committed),iqc_top,global route repairs (stopped in the incremental route),not read,not read,not read,0,not run,63818,
 flow_top_route_second,f708781,iqc_top,GDS (detailed route with 1 violation; flow report with scan_en free),-316.0,-55287,-61.6,0,1,63818,
 signoff_top_partial,f708781,iqc_top,timing and layout groups on the routed top,-316.0,-45870 (SS func),-62.2,0,1 (plus 8 shorts),63818,
+signoff_top_whole1,3466c00 (layout of f708781),iqc_top,whole sign-off (SIGNOFF FAIL; no --record),-316.0,-45870 (SS func),-62.2,0,"1 spacing, 8 shorts; drc 3625 V6",63818,
+flow2_top_edge_rows,work tree of fc5b87e without the V6 pitch and with the edge cut between the tiles only,iqc_top,global route (30 iterations; repair stopped),-500.2 (global route),-78617,-129.0 (global route),50,not run,63818,
+flow3_top_core_rows,work tree of fc5b87e with the loop core region sized on the strip's rows (not kept),iqc_top,global route (stopped at the tenth iteration; 2791 congested gcells),-108.1 (after the tree),-6884,6.3 (after the tree),not finished,not run,63818,
+flow4_top_m45,work tree of fc5b87e with the edge cut between the tiles only and M4-M5 at 0.08 in the global route,iqc_top,global route (repair stopped on the SPEF file name),-551.6 (global route),-232046,-149.1 (global route),56,not run,63818,
+flow5_top_grt_repair,c35f3f0,iqc_top,global route and repair (incremental route stopped after 30 minutes),-552.2 (global route); -0.9 after repair (estimate),-37137 (global route),-98.7 (global route); +10.0 after repair,12,not run,63818,
+flow6_top_second_route,6789bff passes on flow5's tree database,iqc_top,second global route (stopped at the tenth iteration; 6031 congested gcells),-438.8 (estimate after legalization),not read,-2.8 (estimate after legalization),not finished,not run,63818,
+signoff_top_whole2,6789bff (layout of f708781),iqc_top,whole sign-off with --record (SIGNOFF FAIL),-316.0,-45870 (SS func),-62.2,0,"1 spacing, 8 shorts; drc 3625 V6",63818,

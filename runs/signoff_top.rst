@@ -136,4 +136,32 @@ misses are new:
   committed script and 46 nm on V5, V6 and V7 with ``-cut_pitch {0.078 0.078}`` on both
   M5 to M8 connections; that change is in ``flow/scripts/top_pdn.tcl`` for the next run.
 * record: the run was made without ``--record``, so the run table had no row for the top.
-  The next whole run is to be made with ``--record``.
+
+Whole run with ``--record``
+---------------------------
+
+At commit 6789bff, on the same routed top (layout of f708781), in 18 minutes on ten
+cores::
+
+   signoff run signoff/iqc_top.toml -j 10 --record   (output in build/signoff/iqc_top)
+
+Every figure equals the first whole run's (setup -0.31598 ns, hold -0.062245 ns,
+power 200.92 mW, 3,625 V6 misses). The pending rows now make those groups OPEN, the
+drc group stays FAIL (its row was added after this run), and the record check wrote
+the top's 15 figures to ``runs/signoff.csv``::
+
+   OPEN  electrical   1 of 13 items passed, 81 s
+   OPEN  slack        25 of 36 items passed, 82 s
+   OPEN  clocks       11 of 16 items passed, 209 s
+   OPEN  routing      4 of 6 items passed, 287 s
+   OPEN  ir           0 of 2 items passed, 304 s
+   PASS  lvs          7 of 7 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 452 s
+   FAIL  drc          3 of 4 items passed, 1060 s
+           fail rule/V6.S.1-2-3: 3625 of 'Min. spacing between V6 : 45nm' at (158.17, 85.63) in iqc_top, (163.57, 90.81) in iqc_top, (163.54, 90.78) in iqc_top and 3622 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL iqc_top (not signed off): 23 passed; failed: drc; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 23 groups pass as in the first whole run. The floorplan changes for the
+IR, rail and V6 misses (``runs/flow_top_third.rst``) are committed but not yet
+routed, so no whole run has judged them.

@@ -6,15 +6,21 @@
 # once the legalizer had moved the repair's buffers (9,659 nets); and with the
 # parasitics taken from the route, repair_design routes each net it changes
 # again and got through about 1,000 of 29,000 nets a minute. So the top's stage
-# runs this script three times (IQC_GRT_PASS):
+# runs this script once or three times (IQC_GRT_PASS):
 #
-#   route:  route 4_cts.odb and write the route's parasitics, one SPEF a corner
-#           (5_1_grt_route_CORNER.spef); the route itself is not kept;
+#   route:  route 4_cts.odb, write the route's parasitics, one SPEF a corner
+#           (5_1_grt_route_CORNER.spef), and write 5_1_grt.odb;
 #   repair: read 4_cts.odb, annotate every net from that SPEF, with the nets
 #           that the repair changes estimated from their placement; repair
 #           slew, capacitance, setup and hold; legalize; write
 #           5_1_grt_repair.odb;
-#   final:  route 5_1_grt_repair.odb and write 5_1_grt.odb.
+#   final:  route 5_1_grt_repair.odb and write 5_1_grt.odb in its place.
+#
+# The repair and final passes run only with IQC_GRT_REPAIR = 1. On the top as
+# it stands the strip has no room for the repair's buffers: the legalizer moved
+# cells by 3.6 um on average (HPWL +19%), setup went from -0.9 ps back to
+# -438.8 ps, and the route after it had 6,031 congested gcells at the tenth
+# iteration, against 199 before the repair (runs/flow_top_third.rst).
 #
 # PRE_GLOBAL_ROUTE_TCL (top_pre_grt.tcl) gives the tiles their global-route
 # abstract, and they get their own back before the database is written. This
@@ -87,9 +93,7 @@ iqc_report_route_timing "on the global route"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_clock_skew -setup
 
-if {$pass eq "final"} {
-  iqc_restore_tile_abstract
-  global_connect
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-}
+iqc_restore_tile_abstract
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -19,10 +19,20 @@ place. The RTL is frozen at commit 255881f (`doc/plan.rst`, Floorplan and outlin
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole `signoff
 run` gives SIGNOFF PASS (`runs/signoff_tile.rst`). The top is stitched (eight chains through
 the tiles), clock-treed, routed and streamed to GDS (run `flow_top_route_second`, commit
-f708781). Its global route ends without overflow once the tiles are given a global-route
-abstract that keeps M6 over them, and its detailed route ends with one violation. Its timing
-misses: setup -316 ps on the flow's final report. The top has no whole `signoff run` yet;
-only its timing and layout groups were run (`runs/signoff_top.rst`).
+f708781), and two whole `signoff run`s of that layout, the second with `--record`, give
+SIGNOFF FAIL: setup -316 ps at SS, hold -62 ps at FF, slew, port skew and clock slew, IR
+drop, one spacing miss and 8 rail shorts, and 3,625 V6 spacing misses in the grid
+(`runs/signoff_top.rst`); 23 groups pass, among them LVS, equivalence, gate-level
+simulation, crossings and mutants. Every miss has a row in `signoff/pending`.
+
+Since then (commit fc5b87e and later, `runs/flow_top_third.rst`) the floorplan cuts the
+strip's edge rows along the tiles, the SRAM grid's halo is 0.1 um and the grid's M5 to M8
+stacks have a 78 nm cut pitch: the probes find every strip and west-column rail fed by
+vias and no rail touching a macro, and a trial of the grid gives 46 nm between V6 cuts.
+The global route now reads Liberty, so the router knows the clock nets; it then leaves an
+overflow of 12 after 30 iterations. A repair on the global route's parasitics undid itself
+at legalization, because the strip has no room for its buffers. This floorplan is placed
+and clock-treed but not routed, so no sign-off run has judged it.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
@@ -38,7 +48,7 @@ The routed top (`make top-image`, run `flow_top_route_second`): the top's wires 
 | tile size (logic cells, `TAPS = 3`) | estimate 27,000 | 28,140 | 02236a5 | `runs/flow_first_synthesis.rst` |
 | top's own size (logic cells) | estimate 18,000 | 19,843 | 255881f | `runs/flow_first_synthesis.rst` |
 | tile starting utilization | 60% | 60.1% | 08d2db7 | `runs/flow_tile_placed.rst` |
-| top starting utilization (own cells over placeable rows) | 54% | 51.5%, missed | 6b2132b | `runs/flow_top_outline.rst`, `runs/flow_top_strip756.rst` |
+| top starting utilization (own cells over placeable rows) | 54% | 53.1% with the strip's edge rows cut (51.5% before), missed | fc5b87e | `runs/flow_top_third.rst`, `runs/flow_top_outline.rst` |
 | outline | about 2:1 | 2.00 (360.288 x 180.36 um) | 6b2132b | `runs/flow_top_outline.rst` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
 | SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
@@ -46,42 +56,48 @@ The routed top (`make top-image`, run `flow_top_route_second`): the top's wires 
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top routed: pass, 8 chains of 2,332 or 2,333 (4,730 shift cycles) | f708781 | `runs/scan_shift.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
-| top global route | no overflow | 0 after 17 iterations | f708781 | `runs/flow_top_route.rst` (`flow_top_grt_abstract_nolib`) |
+| top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); 12 after 30 iterations with the router knowing the clock nets, on the new floorplan; open | f708781, c35f3f0 | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5`) |
 | top detailed route | no violations | 1 (M2 spacing at tile 2's west edge); signoff's routing check also finds 8 shorts of the grid's VSS rail with the tiles' obstructions; open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | setup -316.0 ps, TNS -55.3 ns, 1,040 endpoints; hold -61.6 ps; 751 slew and 3 capacitance misses; open | f708781 | `runs/flow_top_route.rst` |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | timing and layout groups only, both SIGNOFF FAIL: setup -316 ps, hold -62 ps, 751 slew misses, port skew 51 ps, IR 37% (VSS), 1 spacing miss and 8 rail shorts; every miss in `signoff/pending`; no whole run | f708781 | `runs/signoff_top.rst` |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole runs, SIGNOFF FAIL, 23 groups pass: setup -316 ps, hold -62 ps, 751 slew misses, port skew 51 ps, IR 37% (VSS) and 7.4% (VDD), 1 spacing miss and 8 rail shorts, 3,625 V6 misses; every miss in `signoff/pending`; the new floorplan is not routed yet | layout of f708781, run at 6789bff | `runs/signoff_top.rst` |
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top: func setup -316.0 ps, hold -62.2 ps in both modes, shift setup passes; tiles clocked -39 to +91 ps from the top's mean at TT | f708781 | `runs/flat_timing.rst` |
 
 Open items:
 
-* The top starts at 51.5%, not 54%. The strip height comes in steps of 2.16 um. A 5.4 um
-  strip (57.5%) missed placed timing by 110 ps, and on a 7.56 um strip (59.7%) global
-  placement diverged, so the 9.72 um strip stays (`runs/flow_top_strip756.rst`).
-* The top's global route runs in a session without Liberty, because the timing engine
-  crashes when the tiles are swapped to their global-route abstract without a Liberty
-  cell. Its clock nets are therefore routed as plain nets. A trial of the stock stage with
-  Liberty copies of the tile found the clock nets, but its repairs did not end in the
-  session's time (`runs/flow_top_route.rst`).
-* The routed top misses setup by 316 ps on the flow's report. The worst paths run from the
-  gradient sums to the loop's step registers at the strip's west end, where the global
-  route's nets carry about twice the placement estimate's capacitance and the launch clocks
-  arrive late. No repair ran after the tree.
+* The top starts at 53.1% with the strip's edge rows cut (51.5% before), not 54%. The
+  strip height comes in steps of 2.16 um. A 5.4 um strip (57.5%) missed placed timing by
+  110 ps, and on a 7.56 um strip (59.7%) global placement diverged, so the 9.72 um strip
+  stays (`runs/flow_top_strip756.rst`).
+* The new floorplan (edge rows cut, SRAM grid halo 0.1 um, V6 cut pitch 78 nm; commit
+  fc5b87e and later) is placed and clock-treed (setup -4.5 ps, hold +6.6 ps on placement
+  estimates, run `flow5`) but not routed: the IR, rail-short and V6 fixes are checked by
+  probes of the grid only, not by a drop analysis or the deck.
+* The top's global route now reads Liberty copies of the tile's global-route abstract,
+  so the router knows the clock nets. It then leaves an overflow of 12 after 30 iterations
+  (gcells across the strip at the loop core region's west edge), so `make top-route`
+  refuses to start the detailed route. A route with 50 iterations was started to see
+  whether more iterations clear it.
+* Timing on the global route misses by 552 ps at SS (hold -99 ps at FF): the strip's buses
+  climb over the tiles, so the route has 1.75 times the legalized HPWL and the placement
+  estimate sees none of it. A repair on the route's parasitics reached -0.9 ps, but the
+  strip had no room for its 2,500 buffers (2,416 of them hold buffers): legalization moved
+  cells by 3.6 um on average, setup fell back to -439 ps and the second route was far more
+  congested. The repair is off (`IQC_GRT_REPAIR`). Room in the strip, or far fewer hold
+  buffers (the tree's skew between neighbouring flops), comes first.
+* A post-route ECO stage was tried and not kept: the incremental router, started on a
+  database that was read in, stopped the repair on GRT-0703 (`runs/flow_top_third.rst`).
 * The final reduction's adders sit at the strip's west end, not at its centre. Timing
-  closed there on placement estimates; on the routed top the worst paths end there. Holding the settings copies in the loop core region to free them cost
-  91 ps of setup.
+  closed there on placement estimates; on the routed top the worst paths end there.
+  Holding the settings copies in the loop core region to free them cost 91 ps of setup.
 * SRAM figures rest on the fakeram typical views and are estimates.
 * The scan flip-flops are mapped in synthesis, not swapped by an odb script as planned,
   because the odb swap dropped the SDC exceptions' register lists
   (`runs/flow_top_exceptions.rst`).
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
-* On the routed top the tiles are clocked -39 to +91 ps from the top's mean (flat timing's
-  clock report), after the clock nets were routed as plain nets.
-* The strip's edge rails run along the tiles' edges: they touch the tiles' M2 obstructions
-  (8 shorts) and the north one is fed only in the channels, which gives 37% VSS drop
-  (`runs/signoff_top.rst`). The floorplan needs a row of halo there and grid vias that
-  reach those rails.
-* `make signoff` has not been run through, and the top has no whole `signoff run`.
+* On the routed top of f708781 the tiles are clocked -39 to +91 ps from the top's mean
+  (flat timing's clock report), with the clock nets routed as plain nets.
+* `make signoff` has not been run through.
 * The top's views (LEF; Liberty at SS, TT and FF, one session a corner) were written from
   the routed top of f708781, and build/handoff was filled by the copy steps of `make
   handoff` run by hand: the target itself would have gone back through the stages, since
