@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (c35f3f0, on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge, so reopened; the strip's timing is missed by 316 ps at SS on the routed top and by 552 ps on the new global route (``runs/flow_top_third.rst``)
+     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``), not yet routed in detail; the strip's timing is missed by 316 ps at SS on the routed top and by 552 ps on the new global route (``runs/flow_top_third.rst``)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a

@@ -840,8 +840,9 @@ tracks over the tiles. The global router, given the tile's M5 obstruction, takes
 of M6 over each tile away; for the global route alone the tiles stand on a copy of
 their abstract without that obstruction, with an M5 routing obstruction in its place
 (flow/scripts/top_pre_grt.tcl). With the clock nets routed as plain nets, global
-routing then ended without overflow; with the router knowing the clock nets, it leaves
-an overflow of 12 across the strip at the loop core region's west edge, which is open.
+routing then ended without overflow; with the router knowing the clock nets, it left
+an overflow of 12 across the strip at the loop core region's west edge after 30
+congestion iterations, and none within 50.
 
 Even with room in the strip, the placer pulls the loop core towards the settings
 copies in the west column. Its nets to the tiles span the whole strip wherever the

@@ -174,6 +174,21 @@ were scan-in pins), and the legalizer spreads the strip's cells. The repair pass
 fewer hold buffers (the tree's skew between neighbouring flops), not another
 setting of the repair.
 
+Global route without repair, 50 iterations
+-------------------------------------------
+
+``flow5_keep`` routed ``flow5``'s tree database once more, without the repair and
+with 50 congestion iterations, on four threads (a session with the same commands as
+the committed ``route`` pass, whose ``GLOBAL_ROUTE_ARGS`` now give 50 iterations). It
+took 43 minutes and ended without overflow (1 congested gcell at the thirtieth
+iteration)::
+
+   Total          4981343       1179530           23.68%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 757296 um
+   worst slack max -287.02
+   worst slack min -87.95
+   tns max -28772.01
+
 Sign-off on the unrouted database
 ---------------------------------
 

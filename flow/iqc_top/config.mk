@@ -81,7 +81,9 @@ export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
 # Global routing: layer adjustments in top_fastroute.tcl, the tiles' global-route
 # abstract in top_pre_grt.tcl, one pass in top_global_route.tcl. The route
 # writes its database even with overflow left, so that the congestion can be
-# read; make top-route refuses to start detailed routing on it.
+# read; make top-route refuses to start detailed routing on it. With the clock
+# nets known to the router, 30 congestion iterations left an overflow of 12 and
+# 50 cleared it (runs/flow_top_third.rst, flow5).
 export FASTROUTE_TCL = $(IQC_FLOW)/top_fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(IQC_FLOW)/top_pre_grt.tcl
