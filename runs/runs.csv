@@ -45,4 +45,4 @@ flow4_top_m45,work tree of fc5b87e with the edge cut between the tiles only and 
 flow5_top_grt_repair,c35f3f0,iqc_top,global route and repair (incremental route stopped after 30 minutes),-552.2 (global route); -0.9 after repair (estimate),-37137 (global route),-98.7 (global route); +10.0 after repair,12,not run,63818,
 flow6_top_second_route,6789bff passes on flow5's tree database,iqc_top,second global route (stopped at the tenth iteration; 6031 congested gcells),-438.8 (estimate after legalization),not read,-2.8 (estimate after legalization),not finished,not run,63818,
 signoff_top_whole2,6789bff (layout of f708781),iqc_top,whole sign-off with --record (SIGNOFF FAIL),-316.0,-45870 (SS func),-62.2,0,"1 spacing, 8 shorts; drc 3625 V6",63818,
-flow5_keep,84f49cf with 50 congestion iterations (committed after),iqc_top,global route (no repair; 43 minutes on 4 threads),-287.0 (global route),-28772,-88.0 (global route),0,not run,63818,
+flow5_keep,19f55b8 (84f49cf with the 50 iterations that 19f55b8 commits),iqc_top,global route (no repair; 43 minutes on 4 threads),-287.0 (global route),-28772,-88.0 (global route),0,not run,63818,

@@ -56,7 +56,7 @@ The routed top (`make top-image`, run `flow_top_route_second`): the top's wires 
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top routed: pass, 8 chains of 2,332 or 2,333 (4,730 shift cycles) | f708781 | `runs/scan_shift.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
-| top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route) | f708781, 84f49cf | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5`, `flow5_keep`) |
+| top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route) | f708781, 19f55b8 | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5`, `flow5_keep`) |
 | top detailed route | no violations | 1 (M2 spacing at tile 2's west edge); signoff's routing check also finds 8 shorts of the grid's VSS rail with the tiles' obstructions; open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | setup -316.0 ps, TNS -55.3 ns, 1,040 endpoints; hold -61.6 ps; 751 slew and 3 capacitance misses; open | f708781 | `runs/flow_top_route.rst` |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole runs, SIGNOFF FAIL, 23 groups pass: setup -316 ps, hold -62 ps, 751 slew misses, port skew 51 ps, IR 37% (VSS) and 7.4% (VDD), 1 spacing miss and 8 rail shorts, 3,625 V6 misses; every miss in `signoff/pending`; the new floorplan is not routed yet | layout of f708781, run at 6789bff | `runs/signoff_top.rst` |
