@@ -189,6 +189,22 @@ iteration)::
    worst slack min -87.95
    tns max -28772.01
 
+Detailed route of ``flow5_keep`` (stopped)
+------------------------------------------
+
+ORFS's detailed route (``do-5_2_route``, 14 threads, while CI ran beside it) started
+from that global route. It fell far more slowly than the first routed top's
+(16,389 after the first pass there, 1 at the end after 35 minutes)::
+
+   0th iteration  25,197 violations  10 min 40 s
+   1st iteration  15,105 violations  11 min 01 s
+   2nd iteration  14,253 violations   6 min 06 s
+   3rd iteration   8,367 violations
+
+It was stopped in its fourth iteration at the session's end, before any DRC report
+was written, so the kinds of violation were not read. Neither the fill, the final
+report nor a sign-off run followed.
+
 Sign-off on the unrouted database
 ---------------------------------
 

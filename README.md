@@ -29,10 +29,11 @@ Since then (commit fc5b87e and later, `runs/flow_top_third.rst`) the floorplan c
 strip's edge rows along the tiles, the SRAM grid's halo is 0.1 um and the grid's M5 to M8
 stacks have a 78 nm cut pitch: the probes find every strip and west-column rail fed by
 vias and no rail touching a macro, and a trial of the grid gives 46 nm between V6 cuts.
-The global route now reads Liberty, so the router knows the clock nets; it then leaves an
-overflow of 12 after 30 iterations. A repair on the global route's parasitics undid itself
-at legalization, because the strip has no room for its buffers. This floorplan is placed
-and clock-treed but not routed, so no sign-off run has judged it.
+The global route now reads Liberty, so the router knows the clock nets; it leaves an
+overflow of 12 after 30 iterations and none within 50. A repair on the global route's
+parasitics undid itself at legalization, because the strip has no room for its buffers.
+The detailed route of this floorplan was converging slowly (8,367 violations after its
+fourth pass) and was stopped at the session's end, so no sign-off run has judged it.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
@@ -70,12 +71,15 @@ Open items:
   stays (`runs/flow_top_strip756.rst`).
 * The new floorplan (edge rows cut, SRAM grid halo 0.1 um, V6 cut pitch 78 nm; commit
   fc5b87e and later) is placed and clock-treed (setup -4.5 ps, hold +6.6 ps on placement
-  estimates, run `flow5`) but not routed: the IR, rail-short and V6 fixes are checked by
-  probes of the grid only, not by a drop analysis or the deck.
+  estimates, run `flow5`) and globally routed, but not routed in detail: the IR,
+  rail-short and V6 fixes are checked by probes of the grid only, not by a drop analysis
+  or the deck.
 * The top's global route now reads Liberty copies of the tile's global-route abstract,
   so the router knows the clock nets. It left an overflow of 12 after 30 iterations
   (gcells across the strip at the loop core region's west edge) and none within 50
-  (`flow5_keep`, 43 minutes), which the flow now runs.
+  (`flow5_keep`, 43 minutes), which the flow now runs. Its detailed route fell from
+  25,197 to 8,367 violations in four passes (the first routed top: 16,389 to 1) and was
+  stopped at the session's end, before any DRC report was written.
 * Timing on the global route misses by 552 ps at SS (hold -99 ps at FF): the strip's buses
   climb over the tiles, so the route has 1.75 times the legalized HPWL and the placement
   estimate sees none of it. A repair on the route's parasitics reached -0.9 ps, but the
