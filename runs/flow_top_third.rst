@@ -200,8 +200,9 @@ from that global route. It fell far more slowly than the first routed top's
    1st iteration  15,105 violations  11 min 01 s
    2nd iteration  14,253 violations   6 min 06 s
    3rd iteration   8,367 violations
+   4th iteration   7,080 violations
 
-It was stopped in its fourth iteration at the session's end, before any DRC report
+It was stopped in its fifth iteration at the session's end, before any DRC report
 was written, so the kinds of violation were not read. Neither the fill, the final
 report nor a sign-off run followed.
 

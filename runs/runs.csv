@@ -46,4 +46,4 @@ flow5_top_grt_repair,c35f3f0,iqc_top,global route and repair (incremental route 
 flow6_top_second_route,6789bff passes on flow5's tree database,iqc_top,second global route (stopped at the tenth iteration; 6031 congested gcells),-438.8 (estimate after legalization),not read,-2.8 (estimate after legalization),not finished,not run,63818,
 signoff_top_whole2,6789bff (layout of f708781),iqc_top,whole sign-off with --record (SIGNOFF FAIL),-316.0,-45870 (SS func),-62.2,0,"1 spacing, 8 shorts; drc 3625 V6",63818,
 flow5_keep,19f55b8 (84f49cf with the 50 iterations that 19f55b8 commits),iqc_top,global route (no repair; 43 minutes on 4 threads),-287.0 (global route),-28772,-88.0 (global route),0,not run,63818,
-flow5_keep_drt,19f55b8,iqc_top,detailed route (stopped in the fifth pass; 8367 violations after the fourth),-287.0 (global route),-28772,-88.0 (global route),0,8367 (after the fourth pass),63818,
+flow5_keep_drt,19f55b8,iqc_top,detailed route (stopped in the sixth pass; 7080 violations after the fifth),-287.0 (global route),-28772,-88.0 (global route),0,7080 (after the fifth pass),63818,

@@ -32,8 +32,8 @@ vias and no rail touching a macro, and a trial of the grid gives 46 nm between V
 The global route now reads Liberty, so the router knows the clock nets; it leaves an
 overflow of 12 after 30 iterations and none within 50. A repair on the global route's
 parasitics undid itself at legalization, because the strip has no room for its buffers.
-The detailed route of this floorplan was converging slowly (8,367 violations after its
-fourth pass) and was stopped at the session's end, so no sign-off run has judged it.
+The detailed route of this floorplan was converging slowly (7,080 violations after its
+fifth pass) and was stopped at the session's end, so no sign-off run has judged it.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
@@ -78,7 +78,7 @@ Open items:
   so the router knows the clock nets. It left an overflow of 12 after 30 iterations
   (gcells across the strip at the loop core region's west edge) and none within 50
   (`flow5_keep`, 43 minutes), which the flow now runs. Its detailed route fell from
-  25,197 to 8,367 violations in four passes (the first routed top: 16,389 to 1) and was
+  25,197 to 7,080 violations in five passes (the first routed top: 16,389 to 1) and was
   stopped at the session's end, before any DRC report was written.
 * Timing on the global route misses by 552 ps at SS (hold -99 ps at FF): the strip's buses
   climb over the tiles, so the route has 1.75 times the legalized HPWL and the placement
