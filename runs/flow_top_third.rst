@@ -5,8 +5,9 @@ This record follows ``runs/flow_top_route.rst`` and ``runs/signoff_top.rst``. It
 covers the changes made for the routed top's IR, rail-short and V6 misses, the
 global route with the clock nets known to the router, and the repair at global
 route. Runs of this record were made on this machine in build folders of their own
-(``build/flow2``, ``build/flow3``, and a copy of the checkout for ``flow4``), so
-that the routed top of f708781 stayed in place for its whole sign-off run.
+(``build/flow2``, ``flow3``, ``flow5``, ``flow6``, and a copy of the checkout for
+``flow4``), so that the routed top of f708781 stayed in place for its whole sign-off
+runs. ``flow5_keep`` is a second route in ``build/flow5``.
 
 Strip edge rails
 ----------------
@@ -93,7 +94,9 @@ them it stopped on a segmentation fault). The router then found the clock nets
        adjustment of 0.08 for the global route only
      - +11.8 ps
      - setup -0.9 ps, hold +6.6 ps
-     - see below
+     - 224 congested gcells at the tenth iteration, 56 of overflow after 30; setup
+       -551.6 ps, hold -149.1 ps on the route; its repair stopped on the SPEF file
+       name (below)
 
 ``flow3`` was stopped and its change to the loop core region was not kept.
 
