@@ -125,7 +125,10 @@ tile-route: tile-grt
 tile-final: tile-route
 	$(TILE) finish
 
-# views of the routed tile, renewed in the top's folder only once every corner is written
+# views of the routed tile, renewed in the top's folder only once every corner is
+# written, and only the files whose content changed: the top's stages take the
+# views' dates as inputs, so a copy of equal views would send the top back to
+# synthesis
 tile-routed-views: tile-final
 	rm -rf $(TILE_VIEWS).new && mkdir -p $(TILE_VIEWS).new
 	for corner in slow typical fast; do \
@@ -133,7 +136,10 @@ tile-routed-views: tile-final
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/level_views.tcl \
 	  2>&1 | tee $(TILE_VIEWS).new/$$corner.log || exit 1; \
 	done
-	mkdir -p $(TILE_VIEWS) && cp $(TILE_VIEWS).new/* $(TILE_VIEWS)/
+	mkdir -p $(TILE_VIEWS)
+	for file in $(TILE_VIEWS).new/*; do \
+	  cmp -s $$file $(TILE_VIEWS)/$$(basename $$file) || cp $$file $(TILE_VIEWS)/ || exit 1; \
+	done
 
 # insertion delay, clock slew and slack, one corner a session
 CLOCK_STAGE ?= 6_final
