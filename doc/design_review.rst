@@ -91,7 +91,7 @@ First review
      - The split is 0.5% tile and 2.5% top; bumps are modelled as points on the M9
        straps under each pad; M8 and M9 are densest over the west column.
      - signoff ``ir`` at both levels
-     - tile 0.30% of its 0.5% share in its whole sign-off (commit 0ce313c); routed top of f708781 in its whole sign-off (run at 6789bff): VSS 37.2% and VDD 7.4%, open, traced to strip and west-column rails without grid vias; the floorplan fix (fc5b87e) is checked by probes of the grid only, not yet routed (``runs/signoff_top.rst``, ``runs/flow_top_third.rst``)
+     - tile 0.30% of its 0.5% share in its whole sign-off (commit 0ce313c); routed top of f708781 in its whole sign-off (run at 6789bff): VSS 37.2% and VDD 7.4%, open, traced to strip and west-column rails without grid vias; with the floorplan fix (fc5b87e) the new floorplan's whole sign-off (run at 96372af, detailed route cut at nine passes) reads VSS 6.36% and VDD 5.30%, still open (``runs/signoff_top.rst``, ``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``)
    * - R9
      - moderate
      - A 9 um strip had fewer horizontal tracks than the wires crossing it west of the
@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``), not yet routed in detail; the strip's timing is missed by 316 ps at SS on the routed top and by 552 ps on the new global route (``runs/flow_top_third.rst``)
+     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``); its detailed route fell to 4,940 violations in nine passes, all but 14 in the strip, and was cut there for a GDS; the strip's timing is missed by 316 ps at SS on the first routed top and by 392 ps on the new one, the strip's long nets routing 1.5 to 4 times their HPWL for want of horizontal tracks (``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a

@@ -15,16 +15,16 @@ iqc_tile,timed_endpoints,8216
 iqc_tile,wire_length_um,116106
 iqc_top,bench_loop_latency_cycles,15
 iqc_top,bench_symbols_per_cycle,8
-iqc_top,cell_area_um2,3427.89
+iqc_top,cell_area_um2,3481.3
 iqc_top,core_area_um2,63818.4
 iqc_top,die_area_um2,64981.5
-iqc_top,excepted_endpoints,1056
+iqc_top,excepted_endpoints,1058
 iqc_top,exceptions,18
-iqc_top,hold_slack_ns,-0.062245
+iqc_top,hold_slack_ns,-0.097158
 iqc_top,max_delays_ns,0.909
 iqc_top,period_ns,0.909
-iqc_top,power_mw,200.921
-iqc_top,setup_slack_ns,-0.315983
+iqc_top,power_mw,201.518
+iqc_top,setup_slack_ns,-0.392188
 iqc_top,synth_cells,20519
 iqc_top,timed_endpoints,18672
-iqc_top,wire_length_um,658849
+iqc_top,wire_length_um,682650

@@ -165,3 +165,56 @@ the top's 15 figures to ``runs/signoff.csv``::
 The other 23 groups pass as in the first whole run. The floorplan changes for the
 IR, rail and V6 misses (``runs/flow_top_third.rst``) are committed but not yet
 routed, so no whole run has judged them.
+
+Whole run on the new floorplan (run ``flow5``)
+----------------------------------------------
+
+At commit 96372af, on the routed top of the new floorplan (``build/flow5``: edge rows
+cut, SRAM grid halo 0.1 um, 78 nm cut pitch on the grid's M5 to M8 stacks; detailed
+route cut at nine passes with its violations left, ``runs/flow_top_fourth.rst``), in
+16 minutes on twelve cores, with ``build/flow/iqc_top`` pointing at that build::
+
+   signoff run signoff/iqc_top.toml -j 12 --record --out build/signoff/iqc_top_flow5
+
+Report excerpt (notes and most detail lines left out; signoff/pending gives the worst
+figures of each miss)::
+
+   OPEN  electrical   1 of 13 items passed, 97 s
+           fail slew/func/SS: 1144 pins over; worst place6880/A 1.207 ns (at most 0.32)
+           fail capacitance/func/SS: 7 pins over; worst _32407_/Y 51.72 fF (at most 46.08)
+   OPEN  slack        22 of 36 items passed, 97 s
+           fail setup/func/SS: -0.39219 ns (at least 0), u_reduce.steps[219]$_SDFF_PP0_/QN to u_tap_acc.gen_acc[9].acc[9]$_SDFF_PP0_/D; 508 of 9004 endpoints miss, by 66.45 ns in all
+           fail hold/func/FF: -0.097082 ns (at least 0), u_nco.phs_lane[10]$_DFF_P_/QN to u_tap_acc.gen_acc[0].acc[5]$_SDFF_PP0_/SI; 497 of 9002 endpoints miss, by 10.29 ns in all
+   PASS  power        4 of 4 items passed, 193 s
+   OPEN  clocks       13 of 16 items passed, 222 s
+           fail port_skew/func/SS/clk: 0.046866 ns (at most 0.04545), u_feeder.eq_data[128]$_DFFE_PP_/CLK at 0.557, mean 0.5101; 8 of 554 port registers over
+           fail slew/func/TT: 185 ps (at most 60), u_tap_acc.tap_coef[124]$_DFF_P_/CLK; 8 of 3231 pins over
+   OPEN  routing      4 of 39 items passed, 257 s
+   OPEN  ir           0 of 2 items passed, 263 s
+           fail drop/VDD: 5.2996 % (at most 2.5), 37.1 mV at u_tile_4 (318.216, 43.2)
+           fail drop/VSS: 6.3607 % (at most 2.5), 44.5 mV at u_capture.u_ram_0.u_ram (9.44, 137.184)
+   FAIL  lvs          6 of 7 items passed, 361 s
+           fail shorts: 163 shorts: VDD to VSS to _00071_ to _00112_, net9336 to u_tap_acc.gen_acc[7].acc[21], ...
+   OPEN  drc          3 of 17 items passed, 954 s
+           fail rule/V6.S.1-2-3: 18 of 'Min. spacing between V6 : 45nm' at (151.76, 89.90) in iqc_top, (136.40, 85.62) in iqc_top, (141.68, 85.71) in iqc_top and 15 more
+           note: the deck ran on 141 of the die's 703 windows; --seed draws others
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL iqc_top (not signed off): 22 passed; failed: lvs; open: routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against the first routed top:
+
+* IR: VSS 37.2% to 6.36% and VDD 7.4% to 5.30%. The edge-row cut and the SRAM grid's
+  halo removed the strip-edge peak; both rails still miss 2.5%, now at tile 4 (VDD) and
+  at the west capture RAM (VSS). Not read further in this session.
+* Rail shorts: routing's violation list (``routing/violations.txt``) has no short or
+  spacing miss between a supply rail and a tile; its 4,877 entries are the detailed
+  route's leftovers, 4,862 of them in the strip. Those leftovers also make the 163 LVS
+  shorts, so lvs, which passed on the first routed top, fails here.
+* V6: 18 markers, all at signal vias among the strip's leftovers, against 3,625 in the
+  grid's stacks. The deck judged 141 of the die's 703 windows in this run, as in the
+  run with ``--record`` on the first routed top (its report's note).
+* Timing is worse (setup -392 ps against -316 ps, hold -97 ps against -62 ps) on a layout
+  whose route is not finished; the cause is in ``runs/flow_top_fourth.rst``.
+
+The run wrote the top's figures to ``runs/signoff.csv`` (setup -0.392188 ns, hold
+-0.097158 ns, 682,650 um of wire, 201.52 mW, cell area 3,481.3 um2).

@@ -25,20 +25,24 @@ drop, one spacing miss and 8 rail shorts, and 3,625 V6 spacing misses in the gri
 (`runs/signoff_top.rst`); 23 groups pass, among them LVS, equivalence, gate-level
 simulation, crossings and mutants. Every miss has a row in `signoff/pending`.
 
-Since then (commit fc5b87e and later, `runs/flow_top_third.rst`) the floorplan cuts the
-strip's edge rows along the tiles, the SRAM grid's halo is 0.1 um and the grid's M5 to M8
-stacks have a 78 nm cut pitch: the probes find every strip and west-column rail fed by
-vias and no rail touching a macro, and a trial of the grid gives 46 nm between V6 cuts.
-The global route now reads Liberty, so the router knows the clock nets; it leaves an
-overflow of 12 after 30 iterations and none within 50. A repair on the global route's
-parasitics undid itself at legalization, because the strip has no room for its buffers.
-The detailed route of this floorplan was converging slowly (7,080 violations after its
-fifth pass) and was stopped at the session's end, so no sign-off run has judged it.
+Since then (commit fc5b87e and later, `runs/flow_top_third.rst`, `runs/flow_top_fourth.rst`)
+the floorplan cuts the strip's edge rows along the tiles, the SRAM grid's halo is 0.1 um
+and the grid's M5 to M8 stacks have a 78 nm cut pitch. That floorplan (run `flow5`) is
+routed to GDS with its detailed route cut at nine passes, since it was converging too
+slowly to end (4,877 violations left, all in the strip), and its whole `signoff run`
+(commit 96372af, with `--record`) gives SIGNOFF FAIL with 22 groups passing: the rail
+shorts and the grid's V6 misses are gone and the IR drop fell to 6.4% (VSS) and 5.3%
+(VDD), but setup misses by 392 ps, hold by 97 ps, and the route's leftovers fail LVS,
+routing and the deck. The cause of the timing miss is measured: the strip's long nets
+route 1.5 to 1.6 times their HPWL, the worst 2 to 4 times, because the strip and M6 beside
+it lack horizontal tracks (`scripts/probes/route_detour.py`). A clean checkout's `make
+tile-routed-views top-grt` reproduced the tile's views and the top's global route exactly.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
-The routed top (`make top-image`, run `flow_top_route_second`): the top's wires on M6
-(horizontal) and M7 (vertical) over the tiles, and the strip.
+The routed top of the new floorplan (`make top-image`, run `flow5`, detailed route cut at
+nine passes): the top's wires on M6 (horizontal) and M7 (vertical) over the tiles, densest
+over the western tiles where the strip's nets detour, and the strip.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -57,10 +61,10 @@ The routed top (`make top-image`, run `flow_top_route_second`): the top's wires 
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top routed: pass, 8 chains of 2,332 or 2,333 (4,730 shift cycles) | f708781 | `runs/scan_shift.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
-| top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route) | f708781, 19f55b8 | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5`, `flow5_keep`) |
-| top detailed route | no violations | 1 (M2 spacing at tile 2's west edge); signoff's routing check also finds 8 shorts of the grid's VSS rail with the tiles' obstructions; open | f708781 | `runs/flow_top_route.rst` (`flow_top_route_second`) |
-| top setup and hold, flow's final report (scan_en free) | 0 ps or better | setup -316.0 ps, TNS -55.3 ns, 1,040 endpoints; hold -61.6 ps; 751 slew and 3 capacitance misses; open | f708781 | `runs/flow_top_route.rst` |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole runs, SIGNOFF FAIL, 23 groups pass: setup -316 ps, hold -62 ps, 751 slew misses, port skew 51 ps, IR 37% (VSS) and 7.4% (VDD), 1 spacing miss and 8 rail shorts, 3,625 V6 misses; every miss in `signoff/pending`; the new floorplan is not routed yet | layout of f708781, run at 6789bff | `runs/signoff_top.rst` |
+| top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route), repeated exactly from a clean checkout | f708781, 19f55b8, 7a4834b | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5_keep`), `runs/flow_top_fourth.rst` (`release_stage1`) |
+| top detailed route | no violations | first floorplan: 1 (M2 spacing at tile 2's west edge); new floorplan: 4,940 after nine passes, cut there (still falling 5 to 13% a pass), 4,926 of them in the strip; open | f708781; 19f55b8 settings | `runs/flow_top_route.rst`, `runs/flow_top_fourth.rst` (`flow5_drt_capped`) |
+| top setup and hold, flow's final report (scan_en free) | 0 ps or better | new floorplan: setup -392.2 ps, TNS -77.7 ns; hold -96.0 ps; 1,144 slew and 7 capacitance misses (first floorplan: -316.0 ps, hold -61.6 ps); open | 19f55b8 settings (f708781) | `runs/flow_top_fourth.rst` (`runs/flow_top_route.rst`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run on the new floorplan, SIGNOFF FAIL, 22 groups pass: setup -392 ps, hold -97 ps, 1,144 slew misses, port skew 46.9 ps, clock slew 185 ps, IR 6.4% (VSS) and 5.3% (VDD), 4,877 router violations, 594 deck markers and 163 LVS shorts from the unfinished route; no rail short, no V6 miss in the grid; every miss in `signoff/pending` | layout of `flow5`, run at 96372af | `runs/signoff_top.rst` |
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top: func setup -316.0 ps, hold -62.2 ps in both modes, shift setup passes; tiles clocked -39 to +91 ps from the top's mean at TT | f708781 | `runs/flat_timing.rst` |
 
 Open items:
@@ -69,24 +73,25 @@ Open items:
   strip height comes in steps of 2.16 um. A 5.4 um strip (57.5%) missed placed timing by
   110 ps, and on a 7.56 um strip (59.7%) global placement diverged, so the 9.72 um strip
   stays (`runs/flow_top_strip756.rst`).
-* The new floorplan (edge rows cut, SRAM grid halo 0.1 um, V6 cut pitch 78 nm; commit
-  fc5b87e and later) is placed and clock-treed (setup -4.5 ps, hold +6.6 ps on placement
-  estimates, run `flow5`) and globally routed, but not routed in detail: the IR,
-  rail-short and V6 fixes are checked by probes of the grid only, not by a drop analysis
-  or the deck.
-* The top's global route now reads Liberty copies of the tile's global-route abstract,
-  so the router knows the clock nets. It left an overflow of 12 after 30 iterations
-  (gcells across the strip at the loop core region's west edge) and none within 50
-  (`flow5_keep`, 43 minutes), which the flow now runs. Its detailed route fell from
-  25,197 to 7,080 violations in five passes (the first routed top: 16,389 to 1) and was
-  stopped at the session's end, before any DRC report was written.
-* Timing on the global route misses by 552 ps at SS (hold -99 ps at FF): the strip's buses
-  climb over the tiles, so the route has 1.75 times the legalized HPWL and the placement
-  estimate sees none of it. A repair on the route's parasitics reached -0.9 ps, but the
-  strip had no room for its 2,500 buffers (2,416 of them hold buffers): legalization moved
-  cells by 3.6 um on average, setup fell back to -439 ps and the second route was far more
-  congested. The repair is off (`IQC_GRT_REPAIR`). Room in the strip, or far fewer hold
-  buffers (the tree's skew between neighbouring flops), comes first.
+* The new floorplan's detailed route does not converge in the session's time: 25,197 to
+  4,940 violations in nine passes, almost all in the strip at x = 120 to 160 um (the loop
+  core region's west part), so its GDS was made from a route cut at nine passes. This goes
+  against the rule of finishing the detailed route, and is why routing, drc and lvs fail on
+  it. Wider adjustments on M2 to M5 (0.15) made the route converge about 40% faster but
+  cost 213 ps of setup at global route (`flowF`, not kept).
+* Timing misses by 392 ps at SS (hold -97 ps) on that layout. Cause, measured on both
+  routed tops: the strip's horizontal tracks, its own and M6 beside it, are too few for
+  its buses; the router sends long nets over the tiles, 1.5 to 1.6 times their HPWL and
+  the worst 2 to 4 times, and the estimate before routing sees none of it. Signals on M8
+  cut the route by 17% and gained 142 ps at global route, but the specification keeps M8
+  for power (`flow7`, not kept). A taller strip with routing channels diverged in global
+  placement in four forms (`flowD`, GPL-0305). A repair on the route's parasitics undid
+  itself at legalization (the strip has no room for 2,400 hold buffers, off:
+  `IQC_GRT_REPAIR`). Still to try: find the placer's divergence on a taller strip, or a
+  register stage between the reduction levels (one of the loop's three spare cycles; an
+  RTL change after freeze, with `runs/flow_top_fourth.rst` as its reason).
+* IR drop on the new floorplan is 6.4% (VSS, at the west capture RAM) and 5.3% (VDD, in
+  tile 4) against 2.5%; these peaks are not read further yet.
 * A post-route ECO stage was tried and not kept: the incremental router, started on a
   database that was read in, stopped the repair on GRT-0703 (`runs/flow_top_third.rst`).
 * The final reduction's adders sit at the strip's west end, not at its centre. Timing
@@ -100,7 +105,9 @@ Open items:
   a link in the tile, not inside a tile at the top.
 * On the routed top of f708781 the tiles are clocked -39 to +91 ps from the top's mean
   (flat timing's clock report), with the clock nets routed as plain nets.
-* `make signoff` has not been run through.
+* `make signoff` has not been run through. A clean checkout ran its first part (`make
+  tile-routed-views top-grt`, 91 minutes on 4 threads) and reproduced the tile's views and
+  the top's global route exactly; the detailed route would repeat `flow5`'s.
 * The top's views (LEF; Liberty at SS, TT and FF, one session a corner) were written from
   the routed top of f708781, and build/handoff was filled by the copy steps of `make
   handoff` run by hand: the target itself would have gone back through the stages, since
