@@ -140,8 +140,8 @@ A fresh clone of the repository at 7a4834b, with an empty build folder, ran ``ma
 tile-routed-views top-grt NUM_CORES=4`` from 21:31 to 23:02 (91 minutes): the tile
 from synthesis to its routed views, then the top from synthesis through placement,
 the tree and the global route. The rebuilt tile's LEF and Liberty views are byte for
-byte those of the build that the top of this record uses (its GDS differs only in
-the stream's dates), and the top's global route repeats ``flow5_keep`` exactly
+byte those of the build that the top of this record uses (its GDS has another
+checksum and was not compared further), and the top's global route repeats ``flow5_keep`` exactly
 (757,296 um, no overflow, setup -287.02 ps, hold -87.95 ps, TNS -28,772 ps, 3,447
 hold buffers after the tree), though ``flow5`` placed on 8 threads and this run on 4.
 The detailed route, fill, GDS, views and the sign-off steps of ``make signoff`` were

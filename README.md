@@ -29,7 +29,7 @@ Since then (commit fc5b87e and later, `runs/flow_top_third.rst`, `runs/flow_top_
 the floorplan cuts the strip's edge rows along the tiles, the SRAM grid's halo is 0.1 um
 and the grid's M5 to M8 stacks have a 78 nm cut pitch. That floorplan (run `flow5`) is
 routed to GDS with its detailed route cut at nine passes, since it was converging too
-slowly to end (4,877 violations left, all in the strip), and its whole `signoff run`
+slowly to end (4,877 violations left by sign-off's count, all but 15 in the strip), and its whole `signoff run`
 (commit 96372af, with `--record`) gives SIGNOFF FAIL with 22 groups passing: the rail
 shorts and the grid's V6 misses are gone and the IR drop fell to 6.4% (VSS) and 5.3%
 (VDD), but setup misses by 392 ps, hold by 97 ps, and the route's leftovers fail LVS,
