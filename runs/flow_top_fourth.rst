@@ -99,7 +99,7 @@ side of the strip (``IQC_STRIP_CHANNEL``, a keep-out band beside the edge row th
 already cut), so that the strip's placeable rows and the top's starting utilization
 stay as they are while M2 to M6 gain about 380 horizontal tracks beside the strip.
 Synthesis was ``flow5``'s; placement ran on 4 threads. Global placement diverged in
-each of four variants (``GPL-0305``, an invalid step length), as an 11.88 um strip
+each of five variants (``GPL-0305``, an invalid step length), as an 11.88 um strip
 did in an earlier session (``runs/flow_top_route.rst``):
 
 .. list-table::

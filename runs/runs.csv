@@ -48,7 +48,7 @@ signoff_top_whole2,6789bff (layout of f708781),iqc_top,whole sign-off with --rec
 flow5_keep,19f55b8 (84f49cf with the 50 iterations that 19f55b8 commits),iqc_top,global route (no repair; 43 minutes on 4 threads),-287.0 (global route),-28772,-88.0 (global route),0,not run,63818,
 flow5_keep_drt,19f55b8,iqc_top,detailed route (stopped in the sixth pass; 7080 violations after the fifth),-287.0 (global route),-28772,-88.0 (global route),0,7080 (after the fifth pass),63818,
 flow7_m8_trial,19f55b8 settings with MAX_ROUTING_LAYER = M8 (trial; M8 is for power by the specification),iqc_top,global route (11 minutes on 3 threads),-145.2 (global route),-5151,-47.3 (global route),0,not run,63818,
-flowD_strip_channels,19f55b8 settings with 2.7 um channels along the strip (trial; die 185.76 um high),iqc_top,global placement (GPL-0305 in four variants),not reached,not reached,not reached,not reached,not run,,
+flowD_strip_channels,19f55b8 settings with 2.7 um channels along the strip (trial; die 185.76 um high),iqc_top,global placement (GPL-0305 in five variants),not reached,not reached,not reached,not reached,not run,,
 flowF_lower_adjustments,19f55b8 settings with M2-M5 adjustment 0.15 (trial),iqc_top,detailed route (five passes; 4200 violations),-500.2 (global route),-49877,-105.0 (global route),0,4200 (router; after five passes),63818,
 release_stage1,7a4834b (fresh clone; make tile-routed-views top-grt on 4 threads),iqc_top,global route (same as flow5_keep),-287.0 (global route),-28772,-88.0 (global route),0,not run,63818,
 flow5_drt_capped,19f55b8 flow settings (DETAILED_ROUTE_END_ITERATION = 8 on the command line),iqc_top,GDS (detailed route cut at nine passes),-392.2 (final report and sign-off SS),-77696,-97.2 (sign-off TT and FF),0,"4877 router violations, 594 deck markers, 163 LVS shorts",63818,

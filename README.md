@@ -85,7 +85,7 @@ Open items:
   the worst 2 to 4 times, and the estimate before routing sees none of it. Signals on M8
   cut the route by 17% and gained 142 ps at global route, but the specification keeps M8
   for power (`flow7`, not kept). A taller strip with routing channels diverged in global
-  placement in four forms (`flowD`, GPL-0305). A repair on the route's parasitics undid
+  placement in five forms (`flowD`, GPL-0305). A repair on the route's parasitics undid
   itself at legalization (the strip has no room for 2,400 hold buffers, off:
   `IQC_GRT_REPAIR`). Still to try: find the placer's divergence on a taller strip, or a
   register stage between the reduction levels (one of the loop's three spare cycles; an
