@@ -288,14 +288,22 @@ Reduction
 ~~~~~~~~~
 
 At edge a+13 (tile cycle 10) the lanes are summed in pairs (0+7, 1+6, 2+5, 3+4)
-beside each pair, and at a+14 (cycle 11) the four pair sums are added at the strip
-centre. Every term and the phase error are reduced; the reduced valid and the
-reduced adaptation bit are the AND over the lanes.
+beside each pair. At a+14 (cycle 11) the two western pair sums (pairs 0 and 1) and
+the two eastern ones (pairs 2 and 3) are added into two half sums, and at a+15
+(cycle 12) the half sums are added at the strip centre. Every term and the phase
+error are reduced; the reduced valid and the reduced adaptation bit are the AND over
+the lanes.
+
+The half-sum stage takes one of the loop's three spare cycles as a repeater stage.
+On the routed top without it, the final reduction's paths crossed half the strip and
+an adder tree in one cycle and missed setup by 275 ps, and the placer drew the final
+adders away from the strip centre towards the western pairs. With it, no stage
+carries an adder across more than a quarter of the strip.
 
 Tap accumulators, loop filter and NCO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All of these update at edge a+15 (cycle 12) in a single cycle, with no multicycle
+All of these update at edge a+16 (cycle 13) in a single cycle, with no multicycle
 exception. The shift of each reduced term by ``mu`` and the two loop gains on ``E``
 are applied one edge earlier, where the final reduction registers its sums, with
 ``mu``, ``kp`` and ``ki`` as they stand at that edge. The single-cycle loops then hold
@@ -322,7 +330,7 @@ The gains are scaled for the loop delay. At full QPSK level the reduced phase er
 is about 2048 for each radian of phase error, and one unit of ``Pr`` or ``F`` turns
 the phase by 8 units of ``2^-24`` turn a vector, so the proportional path corrects
 about ``0.0061 x 2^(kp-3)`` of the phase error a vector and the integral path adds
-``0.0061 x 2^(ki-8)`` a vector squared. With the 15-cycle loop delay, a first-order
+``0.0061 x 2^(ki-8)`` a vector squared. With the 16-cycle loop delay, a first-order
 loop is stable below about 0.1 a vector, which is ``kp = 7`` at full level, and a
 well-damped second-order loop wants the integral gain near a quarter of the square
 of the proportional gain (``kp = 5`` with ``ki = 3``, for example). An unscaled
@@ -335,7 +343,7 @@ ADC input register. The lane phase register of lane ``j`` loads
 ``a`` therefore meets ``P(a) + j S(a)`` at the derotator, which counts every valid
 vector before it and no other.
 
-At edge a+16 (cycle 13) the coefficient register (``acc[23:12]`` of every
+At edge a+17 (cycle 14) the coefficient register (``acc[23:12]`` of every
 accumulator) and the lane phase registers load at the strip centre. They drive the
 tiles' ``tap_coef`` and ``phs_lane``.
 
@@ -353,21 +361,23 @@ A sample in the tile input register at cycle 0 reaches:
      - 9
    * - pair reduction
      - 10
-   * - final reduction
+   * - half sums
      - 11
-   * - tap accumulators, ``F``, ``Pr``, ``S``
+   * - final reduction
      - 12
-   * - coefficient and lane phase registers
+   * - tap accumulators, ``F``, ``Pr``, ``S``
      - 13
-   * - tile phase and coefficient registers
+   * - coefficient and lane phase registers
      - 14
-   * - tile sine and cosine register
+   * - tile phase and coefficient registers
      - 15
+   * - tile sine and cosine register
+     - 16
 
-The loop latency is therefore 15 cycles against the bound of 18. The vector that
-enters the tile input register at cycle 15 is the first derotated with a phase that
+The loop latency is therefore 16 cycles against the bound of 18. The vector that
+enters the tile input register at cycle 16 is the first derotated with a phase that
 the sample affected. New coefficients reach the tile's coefficient register at
-cycle 14, and are first used by the vector that entered at cycle 11.
+cycle 15, and are first used by the vector that entered at cycle 12.
 
 TX pipeline
 ~~~~~~~~~~~
@@ -680,7 +690,10 @@ Floorplan and outline budget
 
 The RTL is frozen at commit 255881f, and the outline below is fixed from the areas
 measured on it. Later RTL changes need a reason from a report, a review or a failing
-test.
+test. One has been made since: the half-sum stage of the reduction (see Reduction),
+for the routed top's setup miss on the final reduction's paths (run record "Top: the
+strip's detours, the new floorplan to GDS, and make signoff", What the runs of this
+record point to). It adds 344 registers to the strip and leaves the tile as it was.
 
 The floorplan follows the architecture plan. Two rows of four tiles face each other
 across a central strip that holds the top's logic, the south row is placed R180 so
@@ -852,9 +865,10 @@ therefore held at the strip centre during global placement by a region of 123.9 
 coefficient register, the loop filter, the NCO and lane phase registers and the loop
 gains, 643 registers with the 5,969 gates that feed them (843 um2). Every register
 in the region comes with its logic, because a register whose logic stays outside ends
-one long wire away from it. The step registers of the final reduction stay out, since
-their adders are most of the reduction's area and belong between the pair sums and
-the accumulators. The region is released before legalization, because the legalizer
+one long wire away from it. Since the half-sum stage, the final reduction is a single
+add and the shift by ``mu``, so its step registers join the region too, and so do the
+tap and frequency load command registers, whose outputs drive every accumulator and
+the loop filter. The region is released before legalization, because the legalizer
 treats every region as exclusive.
 
 The two TX register stages are fixed before placement: the east stage in the column

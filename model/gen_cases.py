@@ -210,7 +210,7 @@ def run_workload():
     configure(b, ctrl(qam16=1, adapt=0, loop=1, mu=2, kp=KP, ki=KI))
     b.flush()
     phase_edge = b.edge + 30
-    place_perturbation(b, phase_edge, 15)
+    place_perturbation(b, phase_edge, 16)
     b.flush_to(phase_edge + 60)
 
     # The phase path changes F and P for good, so a compute reset clears the state
@@ -221,7 +221,7 @@ def run_workload():
               taps=taps, tap=1, freq=1)
     b.flush_to(b.edge + 400)
     coef_edge = b.edge + 30
-    place_perturbation(b, coef_edge, 11)
+    place_perturbation(b, coef_edge, 12)
     b.flush_to(coef_edge + 60)
 
     configure(b, ctrl(qam16=1, adapt=1, loop=1, mu=2, kp=KP, ki=KI))

@@ -298,6 +298,10 @@ class ComputeDomain:
         self.pair_adapt = 0
         self.pair_terms = [[0] * PARTS for _ in range(4)]
         self.pair_perr = [0] * 4
+        self.half_valid = 0
+        self.half_adapt = 0
+        self.half_terms = [[0] * PARTS for _ in range(2)]
+        self.half_perr = [0] * 2
         self.red_valid = 0
         self.red_adapt = 0
         self.red_steps = [0] * PARTS
@@ -591,16 +595,23 @@ class ComputeDomain:
             self.phase = (phase + 8 * increment) & MASK24
         self.increment = (self.freq + self.prop) & MASK24
 
-        # final and pair reduction
-        self.red_valid = self.pair_valid
-        self.red_adapt = self.pair_adapt
+        # final, half and pair reduction
+        self.red_valid = self.half_valid
+        self.red_adapt = self.half_adapt
         # the final sums take the step shift and the loop gains as they register
-        if self.pair_valid:
+        if self.half_valid:
             mu = fields['mu']
-            self.red_steps = [sum(column) << mu for column in zip(*self.pair_terms)]
-            error = sum(self.pair_perr)
+            self.red_steps = [sum(column) << mu for column in zip(*self.half_terms)]
+            error = sum(self.half_perr)
             self.red_integral = ((error << fields['ki']) + 128) >> 8
             self.red_proportional = ((error << fields['kp']) + 4) >> 3
+        self.half_valid = self.pair_valid
+        self.half_adapt = self.pair_adapt
+        if self.pair_valid:
+            for h in range(2):
+                first, second = 2 * h, 2 * h + 1
+                self.half_perr[h] = self.pair_perr[first] + self.pair_perr[second]
+                self.half_terms[h] = [x + y for x, y in zip(self.pair_terms[first], self.pair_terms[second])]
         self.pair_valid = grd_valid
         self.pair_adapt = grd_adapt
         if grd_valid:
@@ -665,6 +676,8 @@ class ComputeDomain:
         self.eq_valid = 0
         self.pair_valid = 0
         self.pair_adapt = 0
+        self.half_valid = 0
+        self.half_adapt = 0
         self.red_valid = 0
         self.red_adapt = 0
         self.acc = [value << 12 for value in TAP_INIT_RESET]

@@ -1,7 +1,9 @@
 // Gradient and phase-error reduction over the eight lanes.
 // Lanes are first added in the pairs that face each other across the strip
-// (0+7, 1+6, 2+5, 3+4), beside each pair, and the four pair sums are added at
-// the strip centre one edge later. The valid and adapt bits are ANDed alike.
+// (0+7, 1+6, 2+5, 3+4), beside each pair. The two western and the two eastern
+// pair sums are added one edge later, and the two half sums at the strip
+// centre one edge after that, so no stage carries an adder across more than
+// a quarter of the strip. The valid and adapt bits are ANDed alike.
 // The final stage also applies the step shift mu and the loop gains, so that
 // the single-cycle accumulators after it hold only an add and a saturation.
 module iqc_reduce
@@ -27,7 +29,9 @@ module iqc_reduce
 
   localparam int PAIRS = LANES / 2;
   localparam int TERMS = 4 * TAPS;
+  localparam int HALVES = 2;
   localparam int PAIR_TERM_W = TERM_W + 1;
+  localparam int HALF_TERM_W = TERM_W + 2;
   localparam int SUM_TERM_W = TERM_W + 3;
 
   logic [PAIRS-1:0]                          pair_valid;
@@ -63,27 +67,56 @@ module iqc_reduce
     end
   end
 
+  // half sums: pairs 0 and 1 west, pairs 2 and 3 east
+  logic [HALVES-1:0]                         half_valid;
+  logic [HALVES-1:0]                         half_adapt;
+  logic [HALVES-1:0][TERMS*HALF_TERM_W-1:0]  half_terms;
+  logic [HALVES-1:0][PERR_W+1:0]             half_perr;
+
+  for (genvar half = 0; half < HALVES; half++) begin : gen_half
+    localparam int FIRST = 2 * half;
+    localparam int SECOND = 2 * half + 1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        half_valid[half] <= 1'b0;
+        half_adapt[half] <= 1'b0;
+      end else begin
+        half_valid[half] <= pair_valid[FIRST] & pair_valid[SECOND];
+        half_adapt[half] <= pair_adapt[FIRST] & pair_adapt[SECOND];
+      end
+    end
+
+    for (genvar term = 0; term < TERMS; term++) begin : gen_term
+      always_ff @(posedge clk) begin
+        half_terms[half][term*HALF_TERM_W +: HALF_TERM_W] <=
+          HALF_TERM_W'($signed(pair_terms[FIRST][term*PAIR_TERM_W +: PAIR_TERM_W])) +
+          HALF_TERM_W'($signed(pair_terms[SECOND][term*PAIR_TERM_W +: PAIR_TERM_W]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      half_perr[half] <= (PERR_W+2)'($signed(pair_perr[FIRST])) + (PERR_W+2)'($signed(pair_perr[SECOND]));
+    end
+  end
+
   // final sums
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
       adapt <= 1'b0;
     end else begin
-      valid <= &pair_valid;
-      adapt <= &pair_adapt;
+      valid <= &half_valid;
+      adapt <= &half_adapt;
     end
   end
 
   // G << mu for each accumulator
   for (genvar term = 0; term < TERMS; term++) begin : gen_sum
-    logic [PAIRS-1:0][SUM_TERM_W-1:0] part;
-    logic [SUM_TERM_W-1:0]            sum;
+    logic [SUM_TERM_W-1:0] sum;
 
-    for (genvar pair = 0; pair < PAIRS; pair++) begin : gen_part
-      assign part[pair] = SUM_TERM_W'($signed(pair_terms[pair][term*PAIR_TERM_W +: PAIR_TERM_W]));
-    end
-
-    assign sum = (part[0] + part[1]) + (part[2] + part[3]);
+    assign sum = SUM_TERM_W'($signed(half_terms[0][term*HALF_TERM_W +: HALF_TERM_W])) +
+                 SUM_TERM_W'($signed(half_terms[1][term*HALF_TERM_W +: HALF_TERM_W]));
 
     always_ff @(posedge clk) begin
       steps[term*ACC_W +: ACC_W] <= ACC_W'($signed(sum)) << mu;
@@ -93,8 +126,7 @@ module iqc_reduce
   // loop gains on E, rounded half up
   logic [NCO_W-1:0] error;
 
-  assign error = NCO_W'($signed(((PERR_W+3)'($signed(pair_perr[0])) + (PERR_W+3)'($signed(pair_perr[1]))) +
-                                ((PERR_W+3)'($signed(pair_perr[2])) + (PERR_W+3)'($signed(pair_perr[3])))));
+  assign error = NCO_W'($signed((PERR_W+3)'($signed(half_perr[0])) + (PERR_W+3)'($signed(half_perr[1]))));
 
   always_ff @(posedge clk) begin
     integral <= NCO_W'(($signed(error << ki) + 24'sd128) >>> 8);
