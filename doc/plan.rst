@@ -860,15 +860,18 @@ congestion iterations, and none within 50.
 Even with room in the strip, the placer pulls the loop core towards the settings
 copies in the west column. Its nets to the tiles span the whole strip wherever the
 driver stands, so only its two-pin nets to the settings decide. The loop core is
-therefore held at the strip centre during global placement by a region of 123.9 by
-9.72 um in the middle of the tile rows, sized at 70% for the tap accumulators, the
-coefficient register, the loop filter, the NCO and lane phase registers and the loop
-gains, 643 registers with the 5,969 gates that feed them (843 um2). Every register
+therefore held at the strip centre during global placement by a region of 111.6 by
+9.72 um in the middle of the tile rows, sized at 80% (at 70% the global route had
+1,541 congested gcells after ten iterations, against 295) for the tap accumulators, the
+coefficient register, the loop filter, the NCO and lane phase registers, the loop
+gains and three command and control registers, 646 registers with the 6,241 gates
+that feed them (868 um2). Every register
 in the region comes with its logic, because a register whose logic stays outside ends
-one long wire away from it. Since the half-sum stage, the final reduction is a single
-add and the shift by ``mu``, so its step registers join the region too, and so do the
-tap and frequency load command registers, whose outputs drive every accumulator and
-the loop filter. The region is released before legalization, because the legalizer
+one long wire away from it. The step registers of the final reduction stay out. With
+them and their adders the region grew to half the strip's length, and the placer
+spread each accumulator across it. The tap and frequency load command registers and
+the loop switch join the region, since their outputs drive every accumulator or the
+loop filter. The region is released before legalization, because the legalizer
 treats every region as exclusive.
 
 The two TX register stages are fixed before placement: the east stage in the column
@@ -898,9 +901,12 @@ Pins of the top:
      - M7
      - ``scan_`` under the same channel
 
-Signals route up to M7. The grid adds M8 and M9 straps (0.8 um at 5.4 um on M8,
-1.6 um at 10.8 um on M9) over the whole block, with vias from M8 down to the tiles'
-M5 straps and the strip's own M5 straps, and from M5 to the SRAMs' M4 pins.
+Signals route up to M7. The grid adds M8 and M9 straps (1.6 um at 5.4 um on both
+layers) over the whole block, with vias from M8 down to the tiles' M5 straps and the
+strip's own M5 straps, and from M5 to the SRAMs' M4 pins. The straps are nearly as
+wide as the deck allows at that pitch (1 um between straps of 1 um or more, and M9 no
+wider than 2 um), since the static drop of the first grid (0.8 um on M8, 1.6 um at
+10.8 um on M9) was 6.4% against the 2.5% that the top may take.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

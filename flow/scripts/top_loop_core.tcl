@@ -9,9 +9,13 @@ source $::env(IQC_FLOW)/top_geometry.tcl
 
 # Every register comes with the gates that feed it, since a register in the
 # region whose logic is not lands one long wire away from it. The step
-# registers stay out: their adders are most of the reduction's area and
-# belong between the pair sums and the accumulators.
-set core_patterns {u_tap_acc.* u_loop_filter.* u_nco.* u_reduce.integral* u_reduce.proportional*}
+# registers stay out, since with them and their adders the region grew to
+# half the strip and the placer spread each accumulator across it. The tap
+# and frequency load commands and the loop switch drive every accumulator or
+# the loop filter, so their registers join the core, and only their inputs
+# cross from the west column.
+set core_patterns {u_tap_acc.* u_loop_filter.* u_nco.* u_reduce.integral* u_reduce.proportional*
+  u_settings.tap_load* u_settings.freq_load* u_settings.loop_on*}
 
 proc is_register {inst} {
   set master [$inst getMaster]
