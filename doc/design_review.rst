@@ -57,7 +57,7 @@ First review
      - Sine and cosine are registered after the table; the products are kept in
        carry-save form in cycle 1. The loop latency becomes 15.
      - placed tile timing at SS; the bench's loop latency figure
-     - tile routed at +10.3 ps worst setup slack at SS (whole sign-off, commit 0ce313c); loop latency 15 in the bench
+     - tile routed at +10.3 ps worst setup slack at SS (whole sign-off, commit 0ce313c); loop latency 15 in the bench, 16 since the half-sum stage of the reduction (commit 5ff46df, bench group of the top)
    * - R5
      - serious
      - A register on the tile's ``scan_en`` would either shift chain data into itself

@@ -53,3 +53,5 @@ flowF_lower_adjustments,19f55b8 settings with M2-M5 adjustment 0.15 (trial),iqc_
 release_stage1,7a4834b (fresh clone; make tile-routed-views top-grt on 4 threads),iqc_top,global route (same as flow5_keep),-287.0 (global route),-28772,-88.0 (global route),0,not run,63818,
 flow5_drt_capped,19f55b8 flow settings (DETAILED_ROUTE_END_ITERATION = 8 on the command line),iqc_top,GDS (detailed route cut at nine passes),-392.2 (final report and sign-off SS),-77696,-97.2 (sign-off TT and FF),0,"4877 router violations, 594 deck markers, 163 LVS shorts",63818,
 signoff_top_flow5,96372af (layout of flow5_drt_capped),iqc_top,whole sign-off with --record (SIGNOFF FAIL),-392.2,-66450 (SS func),-97.2,0,"4877 router violations; drc 594; lvs 163 shorts",63818,
+flowM,2e93fba,iqc_top,global route (detailed route stopped in its fourth pass at 22999 violations),-405.3 (global route),-357692,-50.9 (global route),33,not run,63818,
+flowMg,2e93fba (flowM's global route taken to GDS without a detailed route),iqc_top,signoff --only grid drc macros power ir,not run,not run,not run,33,"0 judged deck markers on 141 windows; power and ir could not run (no routed net)",63818,

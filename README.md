@@ -38,6 +38,21 @@ route 1.5 to 1.6 times their HPWL, the worst 2 to 4 times, because the strip and
 it lack horizontal tracks (`scripts/probes/route_detour.py`). A clean checkout's `make
 tile-routed-views top-grt` reproduced the tile's views and the top's global route exactly.
 
+Since the RTL freeze one RTL change has been made, with the routed top's timing as
+its reason (commit 5ff46df, `runs/flow_top_fifth.rst`): a half-sum stage between the
+pair and the final reductions, which takes one of the loop's three spare cycles (loop
+latency 16 of 18). The top's lock, design, bench, coverage and mutants groups pass
+with it. On the global route of the current settings (commit 2e93fba, run `flowM`)
+the reduction's paths no longer set the timing (the step registers to the
+accumulators fail by 83 ps, against 392 ps), but the route is 9% longer, ends with an
+overflow of 33, and misses setup by 405 ps on long nets driven from x1 scan
+flip-flops. Its detailed route converged more slowly than `flow5`'s and was stopped,
+so `flow5`'s whole sign-off stays the latest. The strip is 95 to 99% full in the loop
+core after the tree, against the plan's 65%, which is what both the detailed router
+and the timing meet. The grid's M8 and M9 straps are now 1.6 um at 5.4 um; the deck
+finds no judged marker in them (`flowMg`, the global route taken to GDS), but their
+static drop is not measured on a routed top yet.
+
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
 The routed top of the new floorplan (`make top-image`, run `flow5`, detailed route cut at
@@ -47,7 +62,7 @@ over the western tiles where the strip's nets detour, and the strip.
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
 | sustained throughput (`bench_symbols_per_cycle`) | at least 8 | 8 | 6926703 | `runs/signoff_tile.rst` |
-| loop latency (`bench_loop_latency_cycles`) | at most 18 | 15 | 6926703 | `runs/signoff_tile.rst` |
+| loop latency (`bench_loop_latency_cycles`) | at most 18 | 16 since the half-sum stage (15 before) | 5ff46df (6926703) | top bench group, `runs/flow_top_fifth.rst` (`runs/signoff_tile.rst`) |
 | coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 98.1% | 77eb1b7 | `runs/function.rst` |
 | mutants caught, all and control | 85% and 70% | tile 93.3% and 95%, top 100% and 100% | 77eb1b7 | `runs/function.rst` |
 | tile size (logic cells, `TAPS = 3`) | estimate 27,000 | 28,140 | 02236a5 | `runs/flow_first_synthesis.rst` |
@@ -62,6 +77,7 @@ over the western tiles where the strip's nets detour, and the strip.
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
 | top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route), repeated exactly from a clean checkout | f708781, 19f55b8, 7a4834b | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5_keep`), `runs/flow_top_fourth.rst` (`release_stage1`) |
+| top global route of the current RTL and settings | no overflow, 0 ps or better | overflow 33 after 50 iterations, 824,512 um (757,296 before), setup -405.3 ps, hold -50.9 ps; no reduction path fails but the step registers to the accumulators (-83.1 ps); open | 2e93fba | `runs/flow_top_fifth.rst` (`flowM`) |
 | top detailed route | no violations | first floorplan: 1 (M2 spacing at tile 2's west edge); new floorplan: 4,940 after nine passes, cut there (still falling 5 to 13% a pass), 4,926 of them in the strip; open | f708781; 19f55b8 settings | `runs/flow_top_route.rst`, `runs/flow_top_fourth.rst` (`flow5_drt_capped`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | new floorplan: setup -392.2 ps, TNS -77.7 ns; hold -96.0 ps; 1,144 slew and 7 capacitance misses (first floorplan: -316.0 ps, hold -61.6 ps); open | 19f55b8 settings (f708781) | `runs/flow_top_fourth.rst` (`runs/flow_top_route.rst`) |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run on the new floorplan, SIGNOFF FAIL, 22 groups pass: setup -392 ps, hold -97 ps, 1,144 slew misses, port skew 46.9 ps, clock slew 185 ps, IR 6.4% (VSS) and 5.3% (VDD), 4,877 router violations, 594 deck markers and 163 LVS shorts from the unfinished route; no rail short, no V6 miss in the grid; every miss in `signoff/pending` | layout of `flow5`, run at 96372af | `runs/signoff_top.rst` |
@@ -87,16 +103,34 @@ Open items:
   for power (`flow7`, not kept). A taller strip with routing channels diverged in global
   placement in five forms (`flowD`, GPL-0305). A repair on the route's parasitics undid
   itself at legalization (the strip has no room for 2,400 hold buffers, off:
-  `IQC_GRT_REPAIR`). Still to try: find the placer's divergence on a taller strip, or a
-  register stage between the reduction levels (one of the loop's three spare cycles; an
-  RTL change after freeze, with `runs/flow_top_fourth.rst` as its reason).
+  `IQC_GRT_REPAIR`). The register stage between the reduction levels is now in
+  (commit 5ff46df) and took the reduction's paths off the worst list at global route.
+  Still to try: find the placer's divergence on a taller strip, and make room in the
+  strip for a repair of the long nets' drivers after the global route.
+* The strip is about 90% full over its length and 95 to 99% in the loop core after the
+  tree (the plan expected 65%), with the east end almost empty
+  (`scripts/probes/strip_density.tcl`, `runs/flow_top_fifth.rst`). A loop core region
+  at 60% spread the core in global placement, but the tree's repair filled it again
+  and the global route was far more congested (`flowN`).
+* The current settings (commit 2e93fba) have no routed top: their detailed route
+  (`flowM`) fell only to 22,999 violations in three passes and was stopped. Their
+  global route misses setup by 405 ps, set by the coefficient broadcast, the loop
+  switch and the gain settings, each an x1 scan flip-flop driving a long net, and by
+  hold buffers inside the accumulators' loops.
+* The grid's wider straps (commit 2e93fba) are not yet measured for static drop on a
+  routed top. A what-if on `flow5`'s routed top (`scripts/probes/widen_straps.tcl`,
+  by hand) put straps of that strength at 4.45% (VSS) and 3.99% (VDD); the solver
+  puts each tile's current on one node, and those nodes stay 10 to 13 mV below the
+  cells around them however wide the straps.
 * IR drop on the new floorplan is 6.4% (VSS, at the west capture RAM) and 5.3% (VDD, in
   tile 4) against 2.5%; these peaks are not read further yet.
 * A post-route ECO stage was tried and not kept: the incremental router, started on a
   database that was read in, stopped the repair on GRT-0703 (`runs/flow_top_third.rst`).
-* The final reduction's adders sit at the strip's west end, not at its centre. Timing
-  closed there on placement estimates; on the routed top the worst paths end there.
-  Holding the settings copies in the loop core region to free them cost 91 ps of setup.
+* The final reduction's adders sit at the strip's west end, not at its centre, and
+  still do with the half-sum stage (x = 100 to 120 um in `flowM`), so 252 of its nets
+  cross x = 140 um to the accumulators. Holding the settings copies in the loop core
+  region to free them cost 91 ps of setup, and holding the step registers there spread
+  the accumulators (`flowA`, `runs/flow_top_fifth.rst`).
 * SRAM figures rest on the fakeram typical views and are estimates.
 * The scan flip-flops are mapped in synthesis, not swapped by an odb script as planned,
   because the odb swap dropped the SDC exceptions' register lists
