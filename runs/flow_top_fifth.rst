@@ -142,9 +142,9 @@ The worst groups are now::
 Each has an x1 scan flip-flop driving a long, detoured net (the scan flip-flops are
 kept from sizing), or a hold-buffer chain in a functional path: ``loop_on`` drives 88
 um at 406 ps of slew, and an accumulator bit's output passes five hold buffers before
-its adder. ``flowC`` and ``flowM``, with the same placement, differ by 395 ps at the
-worst path (the coefficient broadcast to tile 3), which shows how much the route of a
-few long nets alone moves the figure.
+its adder. ``flowC`` and ``flowM``, with the same placement, differ by 395 ps at their worst
+paths (-800.4 against -405.3 ps) and by 432 ps on the coefficient broadcast to tile 3,
+which shows how much the route of a few long nets alone moves the figure.
 
 The strip is too full
 ---------------------
@@ -163,8 +163,8 @@ Global placement leaves the loop core at 88 to 99% in ``flowM`` (57 to 91% in
 hold buffers fill the rest, so after the tree the core is 95 to 99% full in every
 variant, while the strip's east end (x = 310 to 350 um) stays almost empty. The
 detailed route's violations on ``flow5`` lay exactly there (x = 130 to 170 um, M2 to
-M4). The plan expected the strip at 65% after placement; with the buffers it is at
-about 90%.
+M4). The plan expected the strip at 65% after placement; after the tree ``flowM``'s
+strip is at 86% from x = 10 to 300 um (78% over its whole length).
 
 ``scripts/probes/strip_crossings.tcl`` counts the nets that must cross a vertical cut
 of the die, by the register or port at their root. At x = 140 um, 2,062 nets cross on
@@ -202,10 +202,11 @@ each copy (a what-if, not a sign-off figure; the copies break the strap rules):
      - 3.94%
      - 3.55%
 
-Even the last, beyond the deck's limits, leaves 3.9%. The solver puts each tile's
-whole current on one node (on M1 at the tile's centre), and the tiles' nodes stay 10
-to 13 mV below the top's cells around them whatever the straps, while the strip's
-cells reach 2.3% and the west column 2.8% on the widest straps. The deck caps M9 at 2
+Even the last, beyond the deck's limits, leaves 3.9%. The solver's voltage file
+gives each tile one node (on M1 at the tile's centre), and on every copy those nodes
+drop 10 to 14 mV more than the strip's cells at the same x, while the strip's cells
+reach 2.2% and the west column 2.8% on the widest straps. How the solver spreads a
+tile's current over its pins was not read further. The deck caps M9 at 2
 um and wants 1 um between straps of 1 um or more, so the grid now has M8 and M9
 straps of 1.6 um at 5.4 um (commit 2e93fba), close to the fourth row above, and the
 bump feed points were written again for it (88 VDD and 76 VSS points).
@@ -267,8 +268,8 @@ What the runs of this record point to
   flip-flops (the coefficient broadcast, the loop switch, the gain settings) and by
   hold buffers inside the accumulators' own loops. A repair of the drivers after the
   global route is the usual cure, and on this strip it has no room.
-* The strip is at 95 to 99% in the loop core after the tree, and about 90% over its
-  length, against the plan's 65%. That is what the detailed router meets at x = 130
+* The strip is at 95 to 99% in the loop core after the tree, and 86% from x = 10 to
+  300 um, against the plan's 65%. That is what the detailed router meets at x = 130
   to 220 um. The strip's rows must grow, or cells must leave it (the settings copies,
   the long-wire buffers), before the route can close; the east end (x = 310 to 350
   um) stays almost empty.

@@ -107,7 +107,7 @@ Open items:
   (commit 5ff46df) and took the reduction's paths off the worst list at global route.
   Still to try: find the placer's divergence on a taller strip, and make room in the
   strip for a repair of the long nets' drivers after the global route.
-* The strip is about 90% full over its length and 95 to 99% in the loop core after the
+* The strip is 86% full from x = 10 to 300 um and 95 to 99% in the loop core after the
   tree (the plan expected 65%), with the east end almost empty
   (`scripts/probes/strip_density.tcl`, `runs/flow_top_fifth.rst`). A loop core region
   at 60% spread the core in global placement, but the tree's repair filled it again
@@ -120,8 +120,8 @@ Open items:
 * The grid's wider straps (commit 2e93fba) are not yet measured for static drop on a
   routed top. A what-if on `flow5`'s routed top (`scripts/probes/widen_straps.tcl`,
   by hand) put straps of that strength at 4.45% (VSS) and 3.99% (VDD); the solver
-  puts each tile's current on one node, and those nodes stay 10 to 13 mV below the
-  cells around them however wide the straps.
+  gives each tile one node, and those nodes drop 10 to 14 mV more than the strip's
+  cells beside them however wide the straps.
 * IR drop on the new floorplan is 6.4% (VSS, at the west capture RAM) and 5.3% (VDD, in
   tile 4) against 2.5%; these peaks are not read further yet.
 * A post-route ECO stage was tried and not kept: the incremental router, started on a
