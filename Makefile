@@ -199,10 +199,12 @@ top-cts:
 	$(call clear_stale_top_tree)
 	$(TOP) cts
 
-# The top's global route by the project's script (flow/scripts/top_global_route.tcl).
-# IQC_GRT_REPAIR = 1 adds the repair on the route's parasitics, legalization
-# and a second route. It is off: the strip has no room for the repair's
-# buffers, and the second route was far more congested (runs/flow_top_third.rst).
+# The top's global route by the project's script (flow/scripts/top_global_route.tcl):
+# the route, then a sizing pass on its parasitics with the scan flip-flops free
+# to grow (runs/flow_top_fifth.rst). IQC_GRT_REPAIR = 1 instead adds the repair on
+# the route's parasitics, legalization and a second route. It is off: the strip has
+# no room for the repair's buffers, and the second route was far more congested
+# (runs/flow_top_third.rst).
 IQC_GRT_REPAIR ?= 0
 TOP_GRT_INPUTS := $(filter-out %/top_final_rc.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
 
@@ -210,7 +212,7 @@ top-grt: top-cts
 	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
-	  for pass in route $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final); do \
+	  for pass in route $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final,size); do \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_$$pass IQC_GRT_PASS=$$pass || exit 1; \
 	  done; \
 	fi

@@ -6,17 +6,20 @@
 # once the legalizer had moved the repair's buffers (9,659 nets); and with the
 # parasitics taken from the route, repair_design routes each net it changes
 # again and got through about 1,000 of 29,000 nets a minute. So the top's stage
-# runs this script once or three times (IQC_GRT_PASS):
+# runs this script two or three times (IQC_GRT_PASS):
 #
 #   route:  route 4_cts.odb, write the route's parasitics, one SPEF a corner
 #           (5_1_grt_route_CORNER.spef), and write 5_1_grt.odb;
+#   size:   read 5_1_grt.odb with that SPEF, size cells for setup (no buffers),
+#           legalize, and write 5_1_grt.odb again;
 #   repair: read 4_cts.odb, annotate every net from that SPEF, with the nets
 #           that the repair changes estimated from their placement; repair
 #           slew, capacitance, setup and hold; legalize; write
 #           5_1_grt_repair.odb;
 #   final:  route 5_1_grt_repair.odb and write 5_1_grt.odb in its place.
 #
-# The repair and final passes run only with IQC_GRT_REPAIR = 1. On the top as
+# The repair and final passes run only with IQC_GRT_REPAIR = 1, in place of the
+# size pass. On the top as
 # it stands the strip has no room for the repair's buffers: the legalizer moved
 # cells by 3.6 um on average (HPWL +19%), setup went from -0.9 ps back to
 # -438.8 ps, and the route after it had 6,031 congested gcells at the tenth
@@ -31,8 +34,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set pass $::env(IQC_GRT_PASS)
-if {$pass ni {route repair final}} {
-  utl::error FLW 988 "IQC_GRT_PASS is $pass, not route, repair or final."
+if {$pass ni {route size repair final}} {
+  utl::error FLW 988 "IQC_GRT_PASS is $pass, not route, size, repair or final."
 }
 set route_spef $::env(RESULTS_DIR)/5_1_grt_route.spef
 
@@ -68,32 +71,58 @@ if {$pass eq "repair"} {
   iqc_report_route_timing "after repair and legalization, placement estimate"
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repair.sdc
-  return
-}
-
-if {$pass eq "route"} {
-  load_design 4_cts.odb 4_cts.sdc
+} elseif {$pass eq "size"} {
+  # Sizing on the route's parasitics. The flow keeps SDF* from synthesis, so
+  # every stage before this one left the scan flip-flops at x1, and on the
+  # route the worst paths start at an SDFHx1 driving a long detoured net (the
+  # coefficient broadcast, the loop switch, the gain settings). Here the SDFH
+  # drives are free and nothing is buffered, so the legalizer only has to make
+  # room for wider cells, and the route stays valid but for their pins.
+  load_design 5_1_grt.odb 5_1_grt.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $route_spef]_$corner.spef
+  }
+  iqc_report_route_timing "with the route's parasitics"
+  # scan_en held at 0 as sign-off's func mode holds it, so that the sizing
+  # goes to the functional paths and not to scan_en's at 909 ps
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */SDFH*]
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+    -repair_tns $::env(TNS_END_PERCENT)
+  detailed_placement -max_displacement {500 150}
+  check_placement -verbose
+  iqc_report_route_timing "after sizing and legalization, with the route's parasitics and scan_en at 0"
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  unset_case_analysis [get_ports scan_en]
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 } else {
-  load_design 5_1_grt_repair.odb 5_1_grt_repair.sdc
+  if {$pass eq "route"} {
+    load_design 4_cts.odb 4_cts.sdc
+  } else {
+    load_design 5_1_grt_repair.odb 5_1_grt_repair.sdc
+  }
+  set ::iqc_grt_liberty 1
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$pass.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+  set_propagated_clock [all_clocks]
+  if {$pass eq "route"} {
+    estimate_parasitics -global_routing -spef_file $route_spef
+  } else {
+    estimate_parasitics -global_routing
+  }
+  iqc_report_route_timing "on the global route"
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  report_clock_skew -setup
+
+  iqc_restore_tile_abstract
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 }
-set ::iqc_grt_liberty 1
-source $::env(FASTROUTE_TCL)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$pass.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-set_propagated_clock [all_clocks]
-if {$pass eq "route"} {
-  estimate_parasitics -global_routing -spef_file $route_spef
-} else {
-  estimate_parasitics -global_routing
-}
-iqc_report_route_timing "on the global route"
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
-report_clock_skew -setup
-
-iqc_restore_tile_abstract
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
