@@ -861,8 +861,9 @@ Even with room in the strip, the placer pulls the loop core towards the settings
 copies in the west column. Its nets to the tiles span the whole strip wherever the
 driver stands, so only its two-pin nets to the settings decide. The loop core is
 therefore held at the strip centre during global placement by a region of 111.6 by
-9.72 um in the middle of the tile rows, sized at 80% (at 70% the global route had
-1,541 congested gcells after ten iterations, against 295) for the tap accumulators, the
+9.72 um in the middle of the tile rows, sized at 80% (after ten iterations the global
+route had 290 and 295 congested gcells at 80%, 1,217 and 1,541 at 70%, and 897 at 60%)
+for the tap accumulators, the
 coefficient register, the loop filter, the NCO and lane phase registers, the loop
 gains and three command and control registers, 646 registers with the 6,241 gates
 that feed them (868 um2). Every register

@@ -116,6 +116,12 @@ Global route
      - -
      - -
      - -
+   * - ``flowR`` (``flow5``'s loop core region, 70%)
+     - 1,217 / 989 / stopped
+     - -
+     - -
+     - -
+     - -
    * - ``flowC``
      - 295 / 10 / 9 / 7
      - overflow 40
@@ -220,6 +226,29 @@ The drc group still fails there, but only because the pending row ``iqc_top:drc`
 has nothing under it. Power and IR could not run, since extraction finds no routed
 net, so the static drop of the new grid is not measured yet.
 
+Sizing on the route's parasitics (commit 84507ae)
+-------------------------------------------------
+
+The flow keeps ``SDF*`` in its don't-use list from synthesis (the scan swap maps the
+plain flip-flops to SDFH after synthesis), so no stage could size a scan flip-flop,
+and on the route the worst paths start at an SDFHx1 driving a long net. A what-if on
+``flowM``'s global route (sizing only, no buffers, on the route's SPEF, ``scan_en``
+paths set false) took the worst setup from -395.7 ps to -41.2 ps with the SDFH drives
+free, and only to -276.5 ps without them. The global-route stage now has a second
+pass, ``size`` (``flow/scripts/top_global_route.tcl``, run by ``make top-grt`` after
+the route): it reads the routed database with the route's SPEF, holds ``scan_en`` at 0
+as sign-off's func mode does, frees the SDFH drives, sizes for setup without
+buffering, and legalizes. On ``flowM``'s route (run ``flowS``, 4 threads, 6 minutes)::
+
+   before:  worst setup -395.67 ps, TNS -339,520 ps (scan_en free)
+   sizing:  420 endpoints, 452 cells resized (207 up, 245 to a faster threshold)
+   legalization: mean displacement 0.1 um, largest 9.4 um
+   after:   worst setup -0.05 ps, TNS -0.05 ps, hold -51.92 ps (scan_en at 0)
+
+The sizes change only pins on the route, so the route's parasitics still hold for
+them. The pass leaves 863 slew and capacitance misses (934 before) and the hold
+misses as they were; both need buffers.
+
 Detailed route of ``flowM`` (stopped)
 -------------------------------------
 
@@ -257,17 +286,19 @@ What failed or was not run
   was run on widened copies of ``flow5`` with the ``ir`` group's script, by hand.
 * ``flowB`` and ``flowN`` were stopped during their global routes, and ``flowA``
   after its tree, so their routes were not compared.
-* ``flowR`` (the new RTL with ``flow5``'s loop core settings and the new grid) is
-  described below if its global route ended in the session.
+* ``flowR`` (the new RTL with ``flow5``'s loop core region at 70% and the new grid)
+  was stopped in its global route at 989 congested gcells after 20 iterations, so the
+  half-sum stage was not judged on ``flow5``'s own settings.
 
 What the runs of this record point to
 -------------------------------------
 
 * The half-sum stage did what it was for: the reduction's paths pass or nearly pass
-  on the global route. The timing is now set by long nets driven from x1 scan
-  flip-flops (the coefficient broadcast, the loop switch, the gain settings) and by
-  hold buffers inside the accumulators' own loops. A repair of the drivers after the
-  global route is the usual cure, and on this strip it has no room.
+  on the global route. What was left came from long nets driven from x1 scan
+  flip-flops (the coefficient broadcast, the loop switch, the gain settings), which no
+  stage could size; the size pass meets setup on the global route's parasitics. The
+  slew misses and hold are left, and the detailed route has to show that the route's
+  parasitics hold.
 * The strip is at 95 to 99% in the loop core after the tree, and 86% from x = 10 to
   300 um, against the plan's 65%. That is what the detailed router meets at x = 130
   to 220 um. The strip's rows must grow, or cells must leave it (the settings copies,
