@@ -247,7 +247,17 @@ buffering, and legalizes. On ``flowM``'s route (run ``flowS``, 4 threads, 6 minu
 
 The sizes change only pins on the route, so the route's parasitics still hold for
 them. The pass leaves 863 slew and capacitance misses (934 before) and the hold
-misses as they were; both need buffers.
+misses as they were; both need buffers. Its first form wrote a database on which the
+detailed route's check of the global routes (``grt::have_routes``) stopped on
+``map::at``; cells that were only sized, or only moved, passed that check, cells that
+were both did not, and a fresh ``pin_access`` before the write cures it (commit
+92a67d6), as does an incremental global route around the pass.
+
+A second form with ``repair_design`` ahead of the sizing (``flowS2``, not kept)
+inserted 96 buffers and resized 148 cells for slew, leaving 422 slew and capacitance
+misses and the same setup (-0.06 ps), with 0.2 um of mean displacement. Its new nets
+have no global route and no parasitics of their own, so its figures flatter it, and
+the detailed route would need those nets routed first.
 
 Detailed route of ``flowM`` (stopped)
 -------------------------------------

@@ -51,7 +51,11 @@ so `flow5`'s whole sign-off stays the latest. The strip is 95 to 99% full in the
 core after the tree, against the plan's 65%, which is what both the detailed router
 and the timing meet. The grid's M8 and M9 straps are now 1.6 um at 5.4 um; the deck
 finds no judged marker in them (`flowMg`, the global route taken to GDS), but their
-static drop is not measured on a routed top yet.
+static drop is not measured on a routed top yet. Since commit 84507ae the global
+route has a second pass that sizes cells for setup on the route's parasitics with
+the scan flip-flops free to grow (the flow had kept them at x1 from synthesis): on
+`flowM`'s route it takes the worst setup from -395.7 ps to -0.05 ps (run `flowS`),
+leaving slew and hold misses for a later repair.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
@@ -78,6 +82,7 @@ over the western tiles where the strip's nets detour, and the strip.
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
 | top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route), repeated exactly from a clean checkout | f708781, 19f55b8, 7a4834b | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5_keep`), `runs/flow_top_fourth.rst` (`release_stage1`) |
 | top global route of the current RTL and settings | no overflow, 0 ps or better | overflow 33 after 50 iterations, 824,512 um (757,296 before), setup -405.3 ps, hold -50.9 ps; no reduction path fails but the step registers to the accumulators (-83.1 ps); open | 2e93fba | `runs/flow_top_fifth.rst` (`flowM`) |
+| top global route with the size pass (func, scan_en at 0, route's parasitics) | 0 ps or better | setup -0.05 ps, TNS -0.05 ps, hold -51.9 ps; 863 slew and capacitance misses; overflow 33 as above; open | 92a67d6 (pass on `flowM`'s route) | `runs/flow_top_fifth.rst` (`flowS`) |
 | top detailed route | no violations | first floorplan: 1 (M2 spacing at tile 2's west edge); new floorplan: 4,940 after nine passes, cut there (still falling 5 to 13% a pass), 4,926 of them in the strip; open | f708781; 19f55b8 settings | `runs/flow_top_route.rst`, `runs/flow_top_fourth.rst` (`flow5_drt_capped`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | new floorplan: setup -392.2 ps, TNS -77.7 ns; hold -96.0 ps; 1,144 slew and 7 capacitance misses (first floorplan: -316.0 ps, hold -61.6 ps); open | 19f55b8 settings (f708781) | `runs/flow_top_fourth.rst` (`runs/flow_top_route.rst`) |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run on the new floorplan, SIGNOFF FAIL, 22 groups pass: setup -392 ps, hold -97 ps, 1,144 slew misses, port skew 46.9 ps, clock slew 185 ps, IR 6.4% (VSS) and 5.3% (VDD), 4,877 router violations, 594 deck markers and 163 LVS shorts from the unfinished route; no rail short, no V6 miss in the grid; every miss in `signoff/pending` | layout of `flow5`, run at 96372af | `runs/signoff_top.rst` |
@@ -112,11 +117,12 @@ Open items:
   (`scripts/probes/strip_density.tcl`, `runs/flow_top_fifth.rst`). A loop core region
   at 60% spread the core in global placement, but the tree's repair filled it again
   and the global route was far more congested (`flowN`).
-* The current settings (commit 2e93fba) have no routed top: their detailed route
-  (`flowM`) fell only to 22,999 violations in three passes and was stopped. Their
-  global route misses setup by 405 ps, set by the coefficient broadcast, the loop
-  switch and the gain settings, each an x1 scan flip-flop driving a long net, and by
-  hold buffers inside the accumulators' loops.
+* The current settings have no routed top: the detailed route of `flowM` fell only to
+  22,999 violations in three passes and was stopped. Their global route missed setup
+  by 405 ps, set by the coefficient broadcast, the loop switch and the gain settings,
+  each an x1 scan flip-flop driving a long net; the size pass (commit 84507ae) meets
+  setup on that route's parasitics, but 863 slew and capacitance misses and hold
+  (-51.9 ps) are left, and only a detailed route can show the timing holds.
 * The grid's wider straps (commit 2e93fba) are not yet measured for static drop on a
   routed top. A what-if on `flow5`'s routed top (`scripts/probes/widen_straps.tcl`,
   by hand) put straps of that strength at 4.45% (VSS) and 3.99% (VDD); the solver
