@@ -251,7 +251,12 @@ misses as they were; both need buffers. Its first form wrote a database on which
 detailed route's check of the global routes (``grt::have_routes``) stopped on
 ``map::at``; cells that were only sized, or only moved, passed that check, cells that
 were both did not, and a fresh ``pin_access`` before the write cures it (commit
-92a67d6), as does an incremental global route around the pass.
+92a67d6), as does an incremental global route around the pass. A detailed route of
+the sized database (``flowS``, 12 threads, passes limited to one) then started and
+ran its first pass without error, but left 39,717 violations, against 30,576 after the
+first pass on ``flowM``'s unsized database and 21,985 on ``flow5``'s. The sized and
+moved cells cost the detailed router more than their number suggests; an incremental
+global route around the pass is the next thing to try.
 
 A second form with ``repair_design`` ahead of the sizing (``flowS2``, not kept)
 inserted 96 buffers and resized 148 cells for slew, leaving 422 slew and capacitance
