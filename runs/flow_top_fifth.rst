@@ -43,9 +43,11 @@ tile is unchanged.
 Placement variants
 ------------------
 
-All from synthesis to the tree with the new RTL; the figures are the flow's own after
-the tree's repair (``4_1_cts.log``, placement estimate, SS, ``scan_en`` free) and the
-project's own probe without ``scan_en`` paths:
+All from synthesis to the tree with the new RTL. The first figure is the flow's own
+after the tree's repair (``4_1_cts.log``, placement estimate, SS, ``scan_en`` free);
+the second comes from a probe that was not committed (the same database with the
+platform's layer RC instead of the project's, ``scan_en`` paths left out), so the
+two are not alike:
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +86,8 @@ project's own probe without ``scan_en`` paths:
 With the step registers in the region (``flowA``) the region grew to half the strip
 and the placer spread each accumulator's carry chain across it (one path went from x
 = 295 to 162 to 111 and back to 280 um), so they stay out. ``flowM`` is ``flowC`` with
-the new grid (below); its placement and tree are identical to ``flowC``'s.
+the new grid (below); its placement and tree give ``flowC``'s figures exactly (region,
+worst slacks, hold buffers), and the databases were not compared further.
 
 Global route
 ------------
@@ -136,8 +139,10 @@ Global route
      - -50.9 ps
 
 On ``flowM``'s global route (``5_1_grt_route_slow.spef``) the reduction no longer sets
-the timing: no path from a pair sum or a half sum fails, and the step registers to the
-accumulators fail by at most 83.1 ps (35 endpoints), against -392.2 ps on ``flow5``.
+the timing: no path from a tile or a pair sum into the reduction fails, the half sums'
+phase error misses the loop gains by 89.2 ps (6 endpoints, against 98.8 ps from the
+pair sums on ``flow5``), and the step registers to the accumulators fail by at most
+83.1 ps (35 endpoints), against -392.2 ps on ``flow5``.
 The worst groups are now::
 
    u_settings.loop_on  -> u_loop_filter.step   -395.7 ps   23
@@ -308,8 +313,8 @@ What failed or was not run
 What the runs of this record point to
 -------------------------------------
 
-* The half-sum stage did what it was for: the reduction's paths pass or nearly pass
-  on the global route. What was left came from long nets driven from x1 scan
+* The half-sum stage did what it was for: on the global route the reduction's paths
+  fail by 89 ps at most, against 392 ps. What was left came from long nets driven from x1 scan
   flip-flops (the coefficient broadcast, the loop switch, the gain settings), which no
   stage could size; the size pass meets setup on the global route's parasitics. The
   slew misses and hold are left, and the detailed route has to show that the route's

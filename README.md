@@ -83,7 +83,7 @@ over the western tiles where the strip's nets detour, and the strip.
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30% | 6926703 | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +2.1 ps, hold +17.5 ps, mean arrival 448 ps | 795c0dc | `runs/flow_top_cts.rst` |
 | top global route | no overflow | 0 after 17 iterations with the clock nets routed as plain nets (f708781); with the router knowing the clock nets, on the new floorplan, 12 after 30 iterations and 0 within 50 (setup -287 ps, hold -88 ps on the route), repeated exactly from a clean checkout | f708781, 19f55b8, 7a4834b | `runs/flow_top_route.rst`, `runs/flow_top_third.rst` (`flow5_keep`), `runs/flow_top_fourth.rst` (`release_stage1`) |
-| top global route of the current RTL and settings | no overflow, 0 ps or better | overflow 33 after 50 iterations, 824,512 um (757,296 before), setup -405.3 ps, hold -50.9 ps; no reduction path fails but the step registers to the accumulators (-83.1 ps); open | 2e93fba | `runs/flow_top_fifth.rst` (`flowM`) |
+| top global route of the current RTL and settings | no overflow, 0 ps or better | overflow 33 after 50 iterations, 824,512 um (757,296 before), setup -405.3 ps, hold -50.9 ps; of the reduction's paths only the half sums' phase error into the gains (-89.2 ps) and the step registers into the accumulators (-83.1 ps) fail; open | 2e93fba | `runs/flow_top_fifth.rst` (`flowM`) |
 | top global route with the size pass (func, scan_en at 0, route's parasitics) | 0 ps or better | setup -0.05 ps, TNS -0.05 ps, hold -51.9 ps; 863 slew and capacitance misses; overflow 33 as above; open | 92a67d6 (pass on `flowM`'s route) | `runs/flow_top_fifth.rst` (`flowS`) |
 | top detailed route | no violations | first floorplan: 1 (M2 spacing at tile 2's west edge); new floorplan: 4,940 after nine passes, cut there (still falling 5 to 13% a pass), 4,926 of them in the strip; open | f708781; 19f55b8 settings | `runs/flow_top_route.rst`, `runs/flow_top_fourth.rst` (`flow5_drt_capped`) |
 | top setup and hold, flow's final report (scan_en free) | 0 ps or better | new floorplan: setup -392.2 ps, TNS -77.7 ns; hold -96.0 ps; 1,144 slew and 7 capacitance misses (first floorplan: -316.0 ps, hold -61.6 ps); open | 19f55b8 settings (f708781) | `runs/flow_top_fourth.rst` (`runs/flow_top_route.rst`) |
