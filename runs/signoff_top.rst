@@ -218,3 +218,27 @@ Against the first routed top:
 
 The run wrote the top's figures to ``runs/signoff.csv`` (setup -0.392188 ns, hold
 -0.097158 ns, 682,650 um of wire, 201.52 mW, cell area 3,481.3 um2).
+
+The new grid without a detailed route (run at 2e93fba)
+------------------------------------------------------
+
+``flowMg`` is the global route of the current settings (``flowM``) taken to fill and
+GDS with no detailed route, so that the grid of commit 2e93fba (M8 and M9 straps of
+1.6 um at 5.4 um) could be judged before any route was finished. ``signoff run --only
+grid,drc,macros,power,ir`` on it (``build/flow/iqc_top`` linked to that folder for the
+run, ``--out build/signoff/iqc_top_flowMg``)::
+
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  macros       15 of 15 items passed, 48 s
+   ERROR power        0 of 1 items passed, 162 s
+   OPEN  ir           0 of 1 items passed, 162 s
+   FAIL  drc          3 of 4 items passed, 1537 s
+           note: the deck ran on 141 of the die's 703 windows; --seed draws others
+           note: 36435 markers lie in 13 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL iqc_top (not signed off): 2 passed; failed: power, drc; open: ir
+
+The deck found no marker in a judged rule (``drc_violations`` 0) and none of the stock
+markers lies on M8 or M9. drc fails only because the pending row ``iqc_top:drc``, written
+for ``flow5``'s routed layout, has nothing under it here. power and ir could not run:
+extraction found no routed net. The layout has no signal wires, so this run says
+nothing about routing, timing or LVS, and it was not recorded.
