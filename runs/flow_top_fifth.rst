@@ -259,9 +259,14 @@ were both did not, and a fresh ``pin_access`` before the write cures it (commit
 92a67d6), as does an incremental global route around the pass. A detailed route of
 the sized database (``flowS``, 12 threads, passes limited to one) then started and
 ran its first pass without error, but left 39,717 violations, against 30,576 after the
-first pass on ``flowM``'s unsized database and 21,985 on ``flow5``'s. The sized and
-moved cells cost the detailed router more than their number suggests; an incremental
-global route around the pass is the next thing to try.
+first pass on ``flowM``'s unsized database and 21,985 on ``flow5``'s. The same pass
+wrapped in an incremental global route instead of the fresh pin access (``flowS3``,
+not kept) was worse: 83,346 violations after the first pass, the changed nets being
+routed again with the tiles on their own abstract, which hides most of M6 over them
+from the global router (``runs/flow_top_route.rst``). The sized and moved cells cost
+the detailed router more than their number suggests. Freeing the SDFH drives in the
+repairs before the route, so that the route is planned around them, is the next thing
+to try.
 
 A second form with ``repair_design`` ahead of the sizing (``flowS2``, not kept)
 inserted 96 buffers and resized 148 cells for slew, leaving 422 slew and capacitance
@@ -306,6 +311,8 @@ What failed or was not run
   was run on widened copies of ``flow5`` with the ``ir`` group's script, by hand.
 * ``flowB`` and ``flowN`` were stopped during their global routes, and ``flowA``
   after its tree, so their routes were not compared.
+* The detailed routes of ``flowS`` and ``flowS3`` ran one pass each, to see whether
+  they start and how far they begin; neither was meant to finish.
 * ``flowR`` (the new RTL with ``flow5``'s loop core region at 70% and the new grid)
   was stopped in its global route at 989 congested gcells after 20 iterations, so the
   half-sum stage was not judged on ``flow5``'s own settings.

@@ -57,7 +57,8 @@ the scan flip-flops free to grow (the flow had kept them at x1 from synthesis): 
 `flowM`'s route it takes the worst setup from -395.7 ps to -0.05 ps (run `flowS`),
 leaving slew and hold misses for a later repair. The detailed route of that sized
 database left 39,717 violations after its first pass, against 30,576 without the
-sizing, so the pass is not yet shown to survive the detailed route.
+sizing (83,346 with an incremental global route around the pass), so the pass is not
+yet shown to survive the detailed route.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
