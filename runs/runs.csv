@@ -55,4 +55,5 @@ flow5_drt_capped,19f55b8 flow settings (DETAILED_ROUTE_END_ITERATION = 8 on the 
 signoff_top_flow5,96372af (layout of flow5_drt_capped),iqc_top,whole sign-off with --record (SIGNOFF FAIL),-392.2,-66450 (SS func),-97.2,0,"4877 router violations; drc 594; lvs 163 shorts",63818,
 flowM,2e93fba,iqc_top,global route (detailed route stopped in its fourth pass at 22999 violations),-405.3 (global route),-357692,-50.9 (global route),33,not run,63818,
 flowMg,2e93fba (flowM's global route taken to GDS without a detailed route),iqc_top,signoff --only grid drc macros power ir,not run,not run,not run,33,"0 judged deck markers on 141 windows; power and ir could not run (no routed net)",63818,
-flowS,92a67d6 (size pass on flowM's global route),iqc_top,global route with the size pass,-0.05 (global route; func with scan_en at 0),-0.05,-51.9 (global route),33,not run,63818,
+flowS,92a67d6 (size pass on flowM's global route),iqc_top,global route with the size pass; one detailed-route pass,-0.05 (global route; func with scan_en at 0),-0.05,-51.9 (global route),33,39717 router violations after the first pass,63818,
+flowS3,92a67d6 with an incremental global route around the size pass (not kept),iqc_top,one detailed-route pass,not run,not run,not run,not run,83346 router violations after the first pass,63818,
