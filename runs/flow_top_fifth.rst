@@ -228,8 +228,25 @@ grid,drc,macros,power,ir`` judged it (run at 2e93fba, ``build/signoff/iqc_top_fl
 grid (7 of 7) and macros (15 of 15) pass, and the deck, on 141 of the die's 703
 windows, finds no marker in a judged rule (36,435 stock markers, none on M8 or M9).
 The drc group still fails there, but only because the pending row ``iqc_top:drc``
-has nothing under it. Power and IR could not run, since extraction finds no routed
-net, so the static drop of the new grid is not measured yet.
+has nothing under it. Power and IR could not run there, since extraction finds no
+routed net.
+
+The static drop of the new grid was then measured on ``flowS``'s database after one
+detailed-route pass (the sized placement of ``flowM`` with its signal wires, 39,717
+router violations left): ``signoff run --only power,ir -D stage=5_2_route``, run at
+0ec8cb3, ``build/signoff/iqc_top_flowS``::
+
+   PASS  power        4 of 4 items passed, 80 s     (203.3 mW on the workload at TT)
+   OPEN  ir           0 of 2 items passed, 134 s
+           fail drop/VDD: 3.5911 % (at most 2.5), 25.1 mV at u_tile_0 (80.304, 137.16)
+           fail drop/VSS: 3.8444 % (at most 2.5), 26.9 mV at u_tile_4 (318.408, 43.2)
+           note: static, with ideal supplies: VDD at the 88 points of power.sources; VSS at the 76 points of power.sources
+
+Against ``flow5``'s whole run (201.5 mW; VDD 5.30%, VSS 6.36%) the drop falls by a
+third to two fifths, more than the what-if foretold, since each bump now feeds about
+three straps. It still misses 2.5%, and both peaks now sit on tiles' solver nodes. The
+wires of an unfinished route carry the signal loads here, so the figure is close to,
+not the same as, that of a finished layout.
 
 Sizing on the route's parasitics (commit 84507ae)
 -------------------------------------------------
@@ -307,8 +324,9 @@ What failed or was not run
 * No layout of the current RTL and settings reaches GDS with a detailed route; the
   routed top, its sign-off, flat timing and the scan shift simulation of the new
   layout were not run.
-* The static drop of the new grid is not measured on a routed top; the what-if above
-  was run on widened copies of ``flow5`` with the ``ir`` group's script, by hand.
+* The static drop of the new grid was measured on a layout with an unfinished detailed
+  route only; the what-if above was run on widened copies of ``flow5`` with the ``ir``
+  group's script, by hand.
 * ``flowB`` and ``flowN`` were stopped during their global routes, and ``flowA``
   after its tree, so their routes were not compared.
 * The detailed routes of ``flowS`` and ``flowS3`` ran one pass each, to see whether

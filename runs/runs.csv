@@ -57,3 +57,4 @@ flowM,2e93fba,iqc_top,global route (detailed route stopped in its fourth pass at
 flowMg,2e93fba (flowM's global route taken to GDS without a detailed route),iqc_top,signoff --only grid drc macros power ir,not run,not run,not run,33,"0 judged deck markers on 141 windows; power and ir could not run (no routed net)",63818,
 flowS,92a67d6 (size pass on flowM's global route),iqc_top,global route with the size pass; one detailed-route pass,-0.05 (global route; func with scan_en at 0),-0.05,-51.9 (global route),33,39717 router violations after the first pass,63818,
 flowS3,92a67d6 with an incremental global route around the size pass (not kept),iqc_top,one detailed-route pass,not run,not run,not run,not run,83346 router violations after the first pass,63818,
+signoff_flowS_ir,0ec8cb3 (flowS after one detailed-route pass; signoff --only power ir -D stage=5_2_route),iqc_top,power and ir groups,not run,not run,not run,33,"39717 router violations; IR VDD 3.59% VSS 3.84%; 203.3 mW",63818,

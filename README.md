@@ -50,8 +50,9 @@ flip-flops. Its detailed route converged more slowly than `flow5`'s and was stop
 so `flow5`'s whole sign-off stays the latest. The strip is 95 to 99% full in the loop
 core after the tree, against the plan's 65%, which is what both the detailed router
 and the timing meet. The grid's M8 and M9 straps are now 1.6 um at 5.4 um; the deck
-finds no judged marker in them (`flowMg`, the global route taken to GDS), but their
-static drop is not measured on a routed top yet. Since commit 84507ae the global
+finds no judged marker in them (`flowMg`, the global route taken to GDS), and on the
+sized placement after one detailed-route pass (`flowS`) the static drop is 3.59% (VDD)
+and 3.84% (VSS), against 5.30% and 6.36%, still over 2.5% and now peaking on the tiles. Since commit 84507ae the global
 route has a second pass that sizes cells for setup on the route's parasitics with
 the scan flip-flops free to grow (the flow had kept them at x1 from synthesis): on
 `flowM`'s route it takes the worst setup from -395.7 ps to -0.05 ps (run `flowS`),
@@ -126,11 +127,12 @@ Open items:
   each an x1 scan flip-flop driving a long net; the size pass (commit 84507ae) meets
   setup on that route's parasitics, but 863 slew and capacitance misses and hold
   (-51.9 ps) are left, and only a detailed route can show the timing holds.
-* The grid's wider straps (commit 2e93fba) are not yet measured for static drop on a
-  routed top. A what-if on `flow5`'s routed top (`scripts/probes/widen_straps.tcl`,
-  by hand) put straps of that strength at 4.45% (VSS) and 3.99% (VDD); the solver
-  gives each tile one node, and those nodes drop 10 to 14 mV more than the strip's
-  cells beside them however wide the straps.
+* With the grid's wider straps (commit 2e93fba) the static drop is 3.84% (VSS, at tile
+  4) and 3.59% (VDD, at tile 0) on a layout whose detailed route ran one pass
+  (`flowS`, power and ir groups), against 2.5%. A what-if on `flow5`'s routed top
+  (`scripts/probes/widen_straps.tcl`, by hand) showed the tiles' solver nodes dropping
+  10 to 14 mV more than the strip's cells beside them however wide the straps, and
+  the deck allows little more strap width.
 * IR drop on the new floorplan is 6.4% (VSS, at the west capture RAM) and 5.3% (VDD, in
   tile 4) against 2.5%; these peaks are not read further yet.
 * A post-route ECO stage was tried and not kept: the incremental router, started on a
