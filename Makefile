@@ -204,7 +204,8 @@ top-cts:
 # to grow (runs/flow_top_fifth.rst). IQC_GRT_REPAIR = 1 instead adds the repair on
 # the route's parasitics, legalization and a second route. It is off: the strip has
 # no room for the repair's buffers, and the second route was far more congested
-# (runs/flow_top_third.rst).
+# (runs/flow_top_third.rst). A failed pass removes 5_1_grt.odb, so that the next
+# make runs every pass again rather than take a route that missed its later ones.
 IQC_GRT_REPAIR ?= 0
 TOP_GRT_INPUTS := $(filter-out %/top_final_rc.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
 
@@ -213,7 +214,8 @@ top-grt: top-cts
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
 	  for pass in route $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final,size); do \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_$$pass IQC_GRT_PASS=$$pass || exit 1; \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_$$pass IQC_GRT_PASS=$$pass || \
+	      { rm -f $(TOP_RESULTS)/5_1_grt.odb; exit 1; }; \
 	  done; \
 	fi
 

@@ -905,8 +905,8 @@ Pins of the top:
 Signals route up to M7. The grid adds M8 and M9 straps (1.6 um at 5.4 um on both
 layers) over the whole block, with vias from M8 down to the tiles' M5 straps and the
 strip's own M5 straps, and from M5 to the SRAMs' M4 pins. The straps are nearly as
-wide as the deck allows at that pitch (1 um between straps of 1 um or more, and M9 no
-wider than 2 um), since the static drop of the first grid (0.8 um on M8, 1.6 um at
+wide as the deck allows at that pitch (1 um between straps whose edges are 1 um long or
+more, and straps no wider than 2 um), since the static drop of the first grid (0.8 um on M8, 1.6 um at
 10.8 um on M9) was 6.4% against the 2.5% that the top may take. With these straps it
 is 3.8% on a layout whose detailed route ran one pass, its peaks on the tiles.
 

@@ -218,7 +218,7 @@ gives each tile one node (on M1 at the tile's centre), and on every copy those n
 drop 10 to 14 mV more than the strip's cells at the same x, while the strip's cells
 reach 2.2% and the west column 2.8% on the widest straps. How the solver spreads a
 tile's current over its pins was not read further. The deck caps M9 at 2
-um and wants 1 um between straps of 1 um or more, so the grid now has M8 and M9
+um and wants 1 um between straps whose edges are 1 um long or more, so the grid now has M8 and M9
 straps of 1.6 um at 5.4 um (commit 2e93fba), close to the fourth row above, and the
 bump feed points were written again for it (88 VDD and 76 VSS points).
 
@@ -271,9 +271,10 @@ The sizes change only pins on the route, so the route's parasitics still hold fo
 them. The pass leaves 863 slew and capacitance misses (934 before) and the hold
 misses as they were; both need buffers. Its first form wrote a database on which the
 detailed route's check of the global routes (``grt::have_routes``) stopped on
-``map::at``; cells that were only sized, or only moved, passed that check, cells that
-were both did not, and a fresh ``pin_access`` before the write cures it (commit
-92a67d6), as does an incremental global route around the pass. A detailed route of
+``map::at``. Copies of the database that were only sized (the same 452 cells) or only
+legalized passed that check, one that was both sized and legalized did not, and a
+fresh ``pin_access`` before the write cures it (commit 92a67d6), as does an
+incremental global route around the pass. A detailed route of
 the sized database (``flowS``, 12 threads, passes limited to one) then started and
 ran its first pass without error, but left 39,717 violations, against 30,576 after the
 first pass on ``flowM``'s unsized database and 21,985 on ``flow5``'s. The same pass

@@ -97,8 +97,8 @@ if {$pass eq "repair"} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
   unset_case_analysis [get_ports scan_en]
   global_connect
-  # Without fresh access points for the cells that were both sized and moved,
-  # the detailed route's check of the global routes stops on map::at.
+  # Sized and then legalized, the database fails the detailed route's check of
+  # the global routes (map::at) unless its access points are made again.
   pin_access
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 } else {

@@ -16,8 +16,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # M8 at the pitch of the M5 straps puts a pair of each net across every strip
 # of rows, however thin. M9 carries the bumps' current down to it. Both layers
 # carry no signals, so their straps are nearly as wide as the spacing rules allow at
-# that pitch (M8.S.8 and M9.S.8 want 1 um beside a strap 1 um wide or more),
-# and M9 at 5.4 um puts about three straps of a net under each bump.
+# that pitch (M8.S.8 and M9.S.8 want 1 um between edges 1 um long or more, and
+# the W.5 rules cap both layers at 2 um), and M9 at 5.4 um puts about three
+# straps of a net under each bump.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.6
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 
