@@ -40,6 +40,9 @@ export IQC_EAST_COLUMN_HEIGHT = 35.100
 export DIE_AREA = 0 0 360.288 180.360
 export CORE_AREA = 1.080 1.080 359.208 179.280
 
+# scan_en free for the flow, without its setup check (top_free_scan_enable.tcl)
+export PRE_FLOORPLAN_TCL = $(IQC_FLOW)/top_free_scan_enable.tcl
+
 # pins, tiles and SRAMs by script; the keep-outs have no rows
 export FOOTPRINT_TCL = $(IQC_FLOW)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(IQC_FLOW)/top_macros.tcl

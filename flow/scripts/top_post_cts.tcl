@@ -141,7 +141,7 @@ foreach entry $::iqc_ram_clock_pins {
 }
 
 source $::env(IQC_TOP_SDC)
-source $::env(IQC_FLOW)/free_scan_enable.tcl
+source $::env(IQC_FLOW)/top_free_scan_enable.tcl
 set_max_transition 60 -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 
@@ -154,6 +154,9 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
+# The flow keeps SDF* from synthesis; here the scan flip-flops' drives are
+# free, since they drive the coefficient broadcast and the settings nets
+unset_dont_use [get_lib_cells */SDFH*]
 repair_timing_helper
 
 # The tx_in hold buffers crowd the east TX column, whose rows end 107 rows
