@@ -765,16 +765,16 @@ to tile 4 and the wires to and from the ring register about 30 um long.
 Top outline
 ~~~~~~~~~~~
 
-The top's own logic synthesizes to 2,880 um2 with scan (20,577 cells, 3,230
-flip-flops). Its utilization is that area over the placeable area, which is the sum
-of the rows left once the tiles, the SRAMs, their halos and the keep-outs are cut
-away. The halo is 1.6 um beside every macro and none above or below. The strip's
-outermost row on each side is cut along the tiles (one row of 0.27 um): a rail on the
-tiles' edge touches their M2 obstruction, and the M5 straps, which end at the tiles,
-drop no via to it, so those rails were fed only from the channels (37% VSS drop on the
-first routed top). The keep-outs are the channels between tiles and the east
-margin beside the tiles. They have no rows, so no cell can be placed there and their
-tracks stay free for the wires that cross them.
+The top's own logic synthesizes to 3,040 um2 with scan (21,344 cells, 3,574
+flip-flops, with the half-sum stage). Its utilization is that area over the
+placeable area, which is the sum of the rows left once the tiles, the SRAMs, their
+halos and the keep-outs are cut away. The halo is 1.6 um beside every macro and none
+above or below. The strip's outermost row on each side is cut along the tiles (one
+row of 0.27 um): a rail on the tiles' edge touches their M2 obstruction, and the M5
+straps, which end at the tiles, drop no via to it, so those rails were fed only from
+the channels (37% VSS drop on the first routed top). The keep-outs are the channels
+between tiles and the east margin beside the tiles. They have no rows, so no cell can
+be placed there and their tracks stay free for the wires that cross them.
 
 .. list-table::
    :header-rows: 1
@@ -785,39 +785,50 @@ tracks stay free for the wires that cross them.
      - placeable (um2)
    * - west column ``Wc``
      - 42.552
-     - 178.2
-     - 2,432 (middle and strip mouth 1,939, capture RAM channel 209, history RAM
-       channel 284)
+     - 180.36
+     - 2,523 (the middle and the strip mouth, the capture RAM channel and the
+       history RAM channel)
    * - four tiles ``4 Wt`` and three channels ``3 w``
      - 4 x 75.384 + 3 x 3.24
      -
-     - 2,857 in the strip (34 of its 36 rows), none in the channels
+     - 3,530 in the strip (42 of its 44 rows), none in the channels
    * - strip ``h``
      -
-     - 9.72
+     - 11.88
      -
    * - east margin ``We``
-     - 4.32
-     - 178.2
-     - 137 (the strip's end 42, TX column of 2.7 x 35.1 um 95)
-   * - core
-     - 358.128
-     - 2 x 84.24 + 9.72 = 178.2
-     - 5,426
-   * - die (1.08 um margin)
-     - 360.288
+     - 7.02
      - 180.36
-     - ratio 2.00
+     - 177 (the strip's end 84, TX column of 2.7 x 35.1 um 93)
+   * - core
+     - 361.908
+     - 2 x 84.24 + 11.88 = 180.36
+     - 6,230
+   * - die (1.08 um margin)
+     - 362.988
+     - 182.52
+     - ratio 1.99
 
-The top thus starts at 53.1% (51.5% before the strip's edge rows were cut).
+The top thus starts at 48.8%, and 54% is not met. The strip's routing sets its
+height, and the strip sets the start (below).
 
-The strip is sized first. It holds the feeders' second stage, the pair and final
-reductions, the loop core and the collectors, which come to about 1,960 um2 once
-placed with their buffers. At 5.4 um the strip had 1,681 um2 of rows for all of this,
-and the placer moved the loop core into the west column, so that the loop paths
-crossed the die twice. The strip height comes in steps of 2.16 um. A 7.56 um strip
-(2,353 um2) would be 83% full after placement, so we use 9.72 um (36 rows, 3,025 um2,
-65% after placement; 34 rows and 2,857 um2 once its edge rows are cut).
+The strip is sized first. It holds the feeders' second stage, the pair, half and
+final reductions, the loop core and the collectors. At 5.4 um the strip had 1,681 um2
+of rows for all of this, and the placer moved the loop core into the west column, so
+that the loop paths crossed the die twice. The strip height comes in steps of
+2.16 um. A 9.72 um strip (2,857 um2) started the top at 53.1% before the half-sum
+stage and at 56.0% with it, but it was 86% full after the tree (95 to 99% in the loop
+core) and its detailed route never converged. Its global route of the current RTL
+missed setup by 384 ps, because the strip and M6 beside it lacked horizontal tracks
+and the router sent the long nets over the tiles. The 11.88 um strip has eight more
+rows and 22% more horizontal tracks of its own, and on its global route the wire
+length falls from 781,387 to 641,113 um and setup from -384 ps to -46 ps
+(``runs/flow_top_sixth.rst``).
+
+The die is 2.7 um wider than the sum of its parts needs, which widens the east margin
+to 7.02 um. The core must stay at 2:1 or wider: global placement sizes its bins from
+the core's aspect ratio rounded down to a power of two, and a core just under 2:1
+halves the bins' height, on which the placement diverged in every trial.
 
 The west column is set by the capture RAM pair (2 x 16.72 um), their shared pin
 channel and a 3.388 um gap to tile 0, which the halos leave without rows. The pin
@@ -831,19 +842,18 @@ buffers take 55%. The history RAM (33.25 um wide, MY) leaves a 9.3 um channel to
 The east margin carries the turn of the neighbour ring (80 wires from tile 3's
 ``nbr_out`` down to tile 4's ``nbr_in``), the ``eq_`` outputs and the start of the TX
 bus. Its cells are the collectors and the first TX register, about 200 um2 with their
-port buffers, which need far fewer rows than a full margin holds. The margin is
-4.32 um wide and keeps rows only in the strip and in a column of 2.7 by 35.1 um at the
-core's edge, just above the strip beside the ``tx_in`` pins. The column takes the
-first TX register, one flip-flop a row (130 rows for 129 bits), and the collectors sit
-at the strip's east end.
+port buffers, which need far fewer rows than a full margin holds. The margin keeps
+rows only in the strip and in a column of 2.7 by 35.1 um at the core's edge, just
+above the strip beside the ``tx_in`` pins. The column takes the first TX register,
+one flip-flop a row (130 rows for 129 bits), and the collectors sit at the strip's
+east end.
 
-With these sizes the top starts at 53.1% rather than 54%. The strip height moves the
-start in large steps. A 5.4 um strip started at 57.5% and missed placed timing by
-110 ps, and a 7.56 um strip starts at 59.7%, but global placement diverged on it.
-With the earlier capture channel (7.02 um) and a full east margin (6.48 um) the
-9.72 um strip would start at 44%. Narrowing the capture channel to its hold buffers
-and taking the east margin's rows away brings the start as close to 54% as the strip
-allows, so 54% is not met.
+The start is now set by the strip rather than traded for 54%. A 5.4 um strip started
+at 57.5% and missed placed timing by 110 ps, a 7.56 um strip and an 11.88 um strip on
+the narrower die diverged in global placement, and the 9.72 um strip, near 54%, does
+not route. Taking rows out of the west column to bring the start back up would
+leave the west column's 1,280 um2 of cells after the tree too little room, so 54% is
+not met.
 
 The strip's routing, not its cells, is what binds. Its buses run east to west, so
 the horizontal layers carry nearly all of the demand while M7 stays almost empty,
@@ -860,11 +870,10 @@ congestion iterations, and none within 50.
 Even with room in the strip, the placer pulls the loop core towards the settings
 copies in the west column. Its nets to the tiles span the whole strip wherever the
 driver stands, so only its two-pin nets to the settings decide. The loop core is
-therefore held at the strip centre during global placement by a region of 111.6 by
-9.72 um in the middle of the tile rows, sized at 80% (after ten iterations the global
-route had 290 and 295 congested gcells at 80%, 1,217 and 1,541 at 70%, and 897 at 60%)
-for the tap accumulators, the
-coefficient register, the loop filter, the NCO and lane phase registers, the loop
+therefore held at the strip centre during global placement by a region of 91.4 by
+11.88 um in the middle of the tile rows, sized at 80% (on the 9.72 um strip, after ten
+iterations the global route had 290 and 295 congested gcells at 80%, 1,217 and 1,541
+at 70%, and 897 at 60%) for the tap accumulators, the coefficient register, the loop filter, the NCO and lane phase registers, the loop
 gains and three command and control registers, 646 registers with the 6,241 gates
 that feed them (868 um2). Every register
 in the region comes with its logic, because a register whose logic stays outside ends

@@ -90,8 +90,9 @@ result [expr {$slvt_share <= 35.0}] [format "SLVT share %.1f%% of %d cells (at m
 result [expr {[llength $plain_flops] == 0}] "[llength $flops] scan flops, [llength $plain_flops] flops without scan"
 
 proc driven_from_port {net port} {
-  # walks back through buffers to the port
-  for {set depth 0} {$depth < 16} {incr depth} {
+  # walks back through buffers to the port. The top's scan_en tree, built for
+  # slew alone, is up to 30 buffers deep.
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
@@ -327,7 +328,7 @@ if {$level eq "iqc_top"} {
   }
   set utilization [expr {100.0 * $cell_area / $placeable}]
   result [expr {$utilization >= 50.0 && $utilization <= 70.0}] \
-    [format "top utilization %.1f%% of %.0f um2 (planned 53.1%% at the scan netlist, 50 to 70%% placed)" $utilization $placeable]
+    [format "top utilization %.1f%% of %.0f um2 (planned 48.8%% at the scan netlist, 50 to 70%% placed)" $utilization $placeable]
 
   set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
   result [expr {$aspect >= 1.8 && $aspect <= 2.2}] [format "die %.1f by %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]

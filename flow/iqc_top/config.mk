@@ -31,14 +31,17 @@ export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/iqc_tile_fast.lib \
 
 # outline (doc/plan.rst, Floorplan and outline budget)
 # core: west column 42.552 + 4 tiles of 75.384 + 3 channels of 3.24 + east
-# margin 4.32 wide, 2 tiles of 84.24 + strip 9.72 high
+# margin 7.02 wide, 2 tiles of 84.24 + strip 11.88 high. The core must stay
+# at 2:1 or wider: global placement sizes its bins from the aspect ratio
+# rounded down to a power of two, and diverged on every core just under 2:1
+# (runs/flow_top_sixth.rst).
 export IQC_CHANNEL = 3.240
 export IQC_WEST = 42.552
 export IQC_CAPTURE_CHANNEL = 5.724
 export IQC_EAST_COLUMN_WIDTH = 2.700
 export IQC_EAST_COLUMN_HEIGHT = 35.100
-export DIE_AREA = 0 0 360.288 180.360
-export CORE_AREA = 1.080 1.080 359.208 179.280
+export DIE_AREA = 0 0 362.988 182.520
+export CORE_AREA = 1.080 1.080 361.908 181.440
 
 # scan_en free for the flow, without its setup check (top_free_scan_enable.tcl)
 export PRE_FLOORPLAN_TCL = $(IQC_FLOW)/top_free_scan_enable.tcl
