@@ -58,3 +58,8 @@ flowMg,2e93fba (flowM's global route taken to GDS without a detailed route),iqc_
 flowS,92a67d6 (size pass on flowM's global route),iqc_top,global route with the size pass; one detailed-route pass,-0.05 (global route; func with scan_en at 0),-0.05,-51.9 (global route),33,39717 router violations after the first pass,63818,
 flowS3,92a67d6 with an incremental global route around the size pass (not kept),iqc_top,one detailed-route pass,not run,not run,not run,not run,83346 router violations after the first pass,63818,
 signoff_flowS_ir,0ec8cb3 (flowS after one detailed-route pass; signoff --only power ir -D stage=5_2_route),iqc_top,power and ir groups,not run,not run,not run,33,"39717 router violations; IR VDD 3.59% VSS 3.84%; 203.3 mW",63818,
+flowT,92a67d6 (flowS's sized global route; detailed route capped at 12 passes; stopped),iqc_top,detailed route stopped after two passes,-0.05 (global route with the size pass),-0.05,-51.9 (global route),33,"44075, 32306, 31494 router violations after passes 0 to 2",63818,
+flowV,8e6b3ea with the scan flip-flops free in the repair after the tree (copy of the scripts; flowM's placement),iqc_top,clock tree,-115.36 (placement estimate),-175273,6.31,not run,not run,63818,
+flowV2,flowV with scan_en's setup false path in the repair after the tree (flowM's placement),iqc_top,clock tree,-73.19 (placement estimate),-853.6,6.31,not run,not run,63818,
+flowX,d367cc1 (9.72 um strip),iqc_top,global route with the size pass; detailed route stopped after three passes,-383.6 (global route); -7.35 after the size pass,-30859 (global route); -12.58 after the size pass,-68.5 (global route),0 (33 iterations),"39748, 29227, 29008 router violations after passes 0 to 2",63818,
+flowY,f275f9d (11.88 um strip; die 362.988 x 182.52 um),iqc_top,global route with the size pass,-46.3 (global route); +3.22 after the size pass,-91.5 (global route); 0 after the size pass,-46.1 (global route),0 (14 iterations),not run,65079,

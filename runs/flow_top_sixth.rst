@@ -1,0 +1,197 @@
+Top: scan_en's setup in the flow, and the current settings routed
+================================================================
+
+This record follows ``runs/flow_top_fifth.rst``. It covers a fault in the top's flow
+constraints that had hidden every functional path from the repairs before routing,
+the runs on the current settings that follow from it, and the taller strip's
+placement. Runs were made on this machine in build folders of their own, each from
+``flowM``'s synthesis (commit 2e93fba, the half-sum RTL) with the tile views of the
+routed tile.
+
+scan_en held every repair before routing
+----------------------------------------
+
+The flow lifts the case analysis on ``scan_en`` right after the SDC is read
+(``flow/scripts/free_scan_enable.tcl``), so that its net is buffered and the shift
+paths get hold repair. At the top, ``scan_en`` then stands as a plain input with
+364 ps of input delay and 7,162 pins on its net, and its setup against ``clk``
+(909 ps) failed at every stage. Each repair worked on it first and stopped there
+(``flowM``, commit 2e93fba)::
+
+   2_1_floorplan  repair_timing   WNS -8621.042 ps  6,617 endpoints  worst u_history.u_clock_gate.u_icg/SE
+   3_5_place_dp   repair_timing   WNS   -66.238 ps  2,613 endpoints  worst u_tx_pipe.east[72]/SE
+   4_1_cts        repair_timing   WNS  -223.082 ps  2,871 endpoints  worst u_settings.u_clock_gate.u_icg/SE
+                  after           WNS  -115.36 ps, TNS -175,273 ps (2,623 hold buffers)
+
+After the tree the repair ran 134 iterations on the ICG's SE pin and left the 2,871
+failing endpoints as they were. The timing-driven placement saw the same worst paths.
+No mode of the design times that path: func holds ``scan_en`` at 0 and shift holds
+it at 1, so sign-off never checks a ``scan_en`` transition against ``clk``. Freeing
+the scan flip-flops' drives in the repair after the tree (a copy of the scripts,
+``flowV``) changed nothing, since the repair never reached them.
+
+Since commit d367cc1 the top's flow adds ``set_false_path -setup -from [get_ports
+scan_en]`` where it lifts the case analysis (``flow/scripts/top_free_scan_enable.tcl``,
+at the floorplan and again after the tree), and hold on ``scan_en`` stays timed. The
+repair after the tree may now size the scan flip-flops (``SDFH*``). ``flowX`` ran the
+top again from the floorplan with these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (SS, placement estimate)
+     - ``flowM``
+     - ``flowX``
+   * - floorplan repair
+     - -8,621 ps, 6,617 endpoints
+     - no setup violation
+   * - placement repair
+     - -66.2 ps, 2,613 endpoints
+     - no setup violation
+   * - after the tree, before repair
+     - setup -223.1 ps, hold -60.6 ps
+     - setup +26.3 ps, hold -56.9 ps
+   * - after the tree's repair
+     - setup -115.4 ps (TNS -175,273 ps), hold +6.3 ps, 2,623 hold buffers
+     - setup -4.2 ps (TNS -4.4 ps), hold +6.2 ps, 2,637 hold buffers
+
+The placement itself hardly moved (HPWL 415,999 um against 417,759 um before
+legalization): the route's detours, not the placement, set the routed top's timing,
+and the estimate before routing does not see them.
+
+Why global placement diverged on a taller strip
+-----------------------------------------------
+
+Every taller strip tried so far (11.88 um, and the bands of ``flowD``) failed in
+global placement with ``GPL-0305``. A set of trials on ``flowM``'s synthesis (build
+folders under ``build/s11/gpl``, 4 threads, stopped after detailed placement) found the
+cause in the placer's bin grid, not in the strip. RePlAce sizes its grid from the
+core's aspect ratio rounded down to a power of two. With the 9.72 um strip the core is
+358.128 by 178.2 um (ratio 2.0097), and the grid is 512 by 256 bins of 0.699 by
+0.696 um. With an 11.88 um strip the core is 358.128 by 180.36 um (ratio 1.986), the
+ratio rounds to 1, and the grid becomes 512 by 512 bins of 0.699 by 0.352 um::
+
+   [INFO GPL-0028] Bin count (X, Y):         512 ,    512
+   [INFO GPL-0029] Bin size (W * H):       0.699 *  0.352 um
+
+The current strip does not converge cleanly either. ``flowM``'s placement blew up at
+iteration 420 and was saved only by the placer's revert to a snapshot::
+
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.181225, HPWL increase: 32.0873%.
+   [WARNING GPL-0999] Revert to iter:  400 overflow: 0.194 HPWL: 411976916
+
+On the finer grid the blow-up comes earlier, at an overflow of 0.25 to 0.28, before the
+revert is armed, so nothing is reverted. Between iterations 289 and 300, 86% of the
+14,380 cells outside the loop core region moved by more than 10 um, 4,951 of them from
+the strip onto tiles or SRAMs, and the overflow stayed near 0.9 until the step length
+failed. Why the step grows so suddenly was not found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - strip, die
+     - setting
+     - outcome
+   * - t6
+     - 11.88 um
+     - the flow's
+     - diverged at iteration 290 (overflow 0.265 to 0.611, HPWL +124%)
+   * - t2
+     - 11.88 um
+     - no loop core region, not timing-driven
+     - diverged at 1090
+   * - t1, t7
+     - 11.88 um
+     - 256 or 128 bins
+     - diverged at 300 or 400
+   * - t9
+     - 11.88 um
+     - density 0.85
+     - diverged at 290
+   * - t12, t14, t17
+     - 11.88 um
+     - 64 bins (also not timing-driven, or without the region)
+     - converged (overflow 0.098 to 0.100)
+   * - t13
+     - 9.72 um
+     - 64 bins
+     - converged, but 514,860 um after detailed placement against 427,620 um
+   * - t16, t18
+     - 11.88 um, die 362.988 um wide (core ratio 2.0006)
+     - the flow's, and not timing-driven
+     - converged cleanly at iteration 445 (overflow 0.0999), no revert; 0.4 um mean
+       legalization displacement, 402,654 um after detailed placement
+
+Earlier runs had blamed the timing-driven step (``runs/flow_top_fourth.rst``). Runs
+``flowU`` (not timing-driven) and ``flowW`` (not routability-driven) diverged in the
+same way, and trial t2 diverged with neither the region nor the timing-driven step.
+A taller strip therefore needs the die widened with it, so that the core stays at
+2:1 or just over. ``flowY`` takes that outline (11.88 um strip, die 362.988 by
+182.52 um, the east margin 7.02 um) through the global route below.
+
+The global routes of the two outlines
+-------------------------------------
+
+``flowX`` (9.72 um strip) and ``flowY`` (11.88 um strip, die 362.988 by 182.52 um) ran
+from the floorplan to the global route with the flow of commit d367cc1, the outline
+given on the command line for ``flowY`` (commit f275f9d makes it the flow's). Each
+global route was followed by the size pass on its parasitics (func, ``scan_en`` at
+0). Figures at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flowM`` (2e93fba)
+     - ``flowX``
+     - ``flowY``
+   * - setup after the tree (placement estimate)
+     - -115.4 ps
+     - -4.2 ps
+     - +70.4 ps
+   * - congested gcells after 10 iterations
+     - 290
+     - 194
+     - 105
+   * - iterations to no overflow
+     - 33 left after 50
+     - 33
+     - 14
+   * - wire length
+     - 824,512 um
+     - 781,387 um
+     - 641,113 um
+   * - M6 and M7 usage
+     -
+     - 27.4% and 17.7%
+     - 21.9% and 11.1%
+   * - setup on the route (the flow's SDC)
+     - -405.3 ps
+     - -383.6 ps (TNS -30,859 ps)
+     - -46.3 ps (TNS -91.5 ps)
+   * - setup after the size pass
+     - -0.05 ps (``flowS``)
+     - -7.4 ps, 400 cells resized
+     - +3.2 ps, 5 cells resized
+   * - hold on the route
+     - -50.9 ps
+     - -68.5 ps
+     - -46.1 ps
+   * - slew and capacitance lines after the size pass
+     - 863
+     - 537
+     - 598
+
+With the taller strip the router no longer sends the strip's buses over the tiles:
+the wire length falls by 18% and M7, which carries the detours' vertical legs, by
+36%. Setup on the route is 117 ps below the placement estimate after the tree,
+against 379 ps on ``flowX``.
+
+The slew and capacitance misses and hold are left for a repair after the route. The
+top's ``scan_en`` tree, now built for slew alone, is up to 30 buffers deep (it was up
+to 8 deep when the repairs chased its setup). The flow's own floorplan check walked
+16 buffers back from each SE pin and failed on it (2,154 pins on ``flowX``); it now
+walks up to 64. The tree's delay is timed by no mode, since both modes hold
+``scan_en`` constant; in shift at 10 ns some 30 buffers take well under one period,
+but no run has measured it.
