@@ -409,3 +409,24 @@ mean arrival over the top's clk registers 392.6 ps; tiles 0 and 7 (west) +90.8 a
 5 -38.3 and -39.1 ps; worst skew between a top register and a tile's 124.4 ps. The
 global route of this run routed the clock nets as plain nets (``runs/flow_top_route.rst``),
 which this spread is consistent with; it was not traced net by net.
+
+Routed top of the 11.88 um strip
+--------------------------------
+
+``make flat-timing``, run by ``scripts/signoff_all.sh`` on the layout of run ``flowY``
+(commit f275f9d), ends FLAT TIMING FAIL::
+
+   mode   corner check    worst ps     total ps  violating  unannotated  tile skew   clk slew verdict
+   func   SS     setup      -147.0      -5725.9        134            0      106.9      108.0 FAIL
+   shift  SS     setup       512.0          0.0          0            0      106.9      108.0 PASS
+   func   FF     hold        -62.0     -14526.5        439            0       69.1       95.3 FAIL
+   shift  FF     hold        -62.0     -14526.5        439            0       69.1       95.3 FAIL
+   func   TT     clock           -            -          -            0       77.0       99.2 PASS
+
+The worst setup path runs from the coefficient register ``u_tap_acc.tap_coef[32]``
+to the register behind tile 4's ``coef`` pin (-147.0 ps), 65 ps worse than the
+sign-off command's -81.6 ps on the tile's Liberty view, since the flat session sees
+the tile's own clock arrival. At TT the tiles' clocks lie -18.8 to +27.2 ps from the
+mean of the top's registers (against -39 to +91 ps on the first routed top), and the
+worst skew between a top register and a tile's is 77.0 ps. The must-fail run (tile 5's
+SPEF left out) failed as it should.

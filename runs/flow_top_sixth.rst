@@ -195,3 +195,77 @@ to 8 deep when the repairs chased its setup). The flow's own floorplan check wal
 walks up to 64. The tree's delay is timed by no mode, since both modes hold
 ``scan_en`` constant; in shift at 10 ns some 30 buffers take well under one period,
 but no run has measured it.
+
+Detailed routes
+---------------
+
+``flowY``'s sized global route was taken through the detailed route (14 threads,
+capped at 15 passes, antenna repair skipped), fill and GDS. It converged far faster
+than any route of the 9.72 um strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - violations after each pass
+   * - ``flow5`` (9.72 um strip, 19f55b8 settings)
+     - 25,197, 14,747, 14,056 ... 4,877 after nine passes, cut there
+   * - ``flowT`` (``flowS``'s sized route, 8 threads)
+     - 44,075, 32,306, 31,494, stopped
+   * - ``flowX`` (9.72 um strip, d367cc1)
+     - 39,748, 29,227, 29,008, stopped
+   * - ``flowY`` (11.88 um strip, f275f9d)
+     - 17,263, 7,359, 6,859, 1,595, 960, 722, 652, 579, 460, 386, 286, 204, 199, 185,
+       173 (83 minutes)
+
+The 173 left lie in the strip at x = 130 to 164 um and y = 80 to 100 um, the loop
+core region's west end, where the cells stand at 94 to 96% after the tree
+(``scripts/probes/strip_density.tcl``)::
+
+     66 violation type: Lef58EolKeepOut
+     40 violation type: Short
+     25 violation type: Metal Spacing
+     16 violation type: Lef58SpacingEndOfLine
+     15 violation type: Recheck
+     10 violation type: Lef58CutSpacingTable
+
+The flow's final report on this layout reads setup -81.6 ps (TNS -2.9 ns), 980 slew
+and 4 capacitance misses. The route's detours still cost some 85 ps against the
+size pass on the global route (+3.2 ps), and no repair runs after it. Its whole
+sign-off is in ``runs/signoff_top.rst``.
+
+Repairs after the global route (not kept, or not finished)
+----------------------------------------------------------
+
+``flowZ`` ran the flow's full repair on ``flowY``'s route (``IQC_GRT_REPAIR = 1``: the
+route's parasitics on the tree's database, repair of slew, capacitance, setup and
+hold, legalization and a new route). With the taller strip the legalizer now copes
+(0.8 um mean displacement, HPWL +5%, against 3.6 um and +19% on the 9.72 um strip),
+but the repair inserted 2,206 hold buffers on top of the tree's 2,574, and the new
+route was 719,163 um long (641,113 before) with setup at -449.6 ps on it. It is not
+kept, and the repair stays off.
+
+``flowY2`` repairs hold only, on the global route and in the same session, with the
+changed nets routed again incrementally (a copy of the route pass,
+``build/s11/top_global_route_hold.tcl``), and then runs the size pass. The hold repair
+inserted 29 buffers and resized cells, taking hold on the route from -44.8 ps to
+-15.8 ps but setup from -46.3 ps to -159.5 ps; the size pass brought setup back to
++3.2 ps. Its detailed route had fallen from 23,341 to 5,480 violations after four
+passes on 8 threads when this record was written, more slowly than ``flowY``'s, and it
+was not finished in the session.
+
+What is left open
+-----------------
+
+* The detailed route stops at its cap with 173 violations, all in the loop core
+  region's west end; the region's 80% fill leaves its cells at 94 to 96% after the
+  tree. On the taller strip a lower fill may now route, since the strip has room to
+  spare east of the core (70 to 78%); it was not tried.
+* Setup misses by 81.6 ps on the coefficient broadcast and the ``eq_data`` outputs,
+  hold by 61.6 ps at FF (the history RAM's data inputs and scan-in pins), and 980 pins
+  miss the slew limit. Nothing repairs them after the global route yet: ``flowZ``'s
+  repair broke the route, and ``flowY2``'s hold repair is not routed to the end.
+* The top starts at 48.8%, not 54%.
+* The antenna repair after the detailed route was skipped in these runs; the kit has
+  no antenna rules for the sign-off command to check.
+* The delay of the ``scan_en`` tree, now up to 30 buffers deep, is checked by no mode.

@@ -220,3 +220,8 @@ Routed top
 ``make scan-shift-top`` on the routed top of run ``flow_top_route_second`` (commit
 f708781, 6_final.v with the routed tile's netlist): SCAN_SHIFT PASS, 8 chains of 2,332
 or 2,333 with the expected parity, 4,730 shift cycles, 249 s.
+
+``make scan-shift-top`` on the routed top of the 11.88 um strip (run ``flowY``, commit
+f275f9d, run by ``scripts/signoff_all.sh``): SCAN_SHIFT PASS, 8 chains of 2,375 or
+2,376 with the expected parity (the half-sum stage's 344 registers are on them), 4,816
+shift cycles, 250 s. The must-fail run (a link broken in the tile) failed as it should.

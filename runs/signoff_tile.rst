@@ -59,3 +59,15 @@ figures, so all 27 checks pass::
     PASS  drc          3 of 3 items passed, 832 s
     figures: ... power_mw=19.096 period_ns=0.909 setup_slack_ns=0.010262 hold_slack_ns=0.007069 ...
     SIGNOFF PASS iqc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Run again with the half-sum stage
+---------------------------------
+
+The tile's layout has not changed since, but its bench runs through the top, so the
+half-sum stage (commit 5ff46df) moved the tile's measured loop latency from 15 to 16
+cycles, and the tile's run inside ``scripts/signoff_all.sh`` failed only its
+``record`` check (16 against the recorded 15). ``signoff run signoff/iqc_tile.toml
+--record -j 6`` then wrote the new figures to ``runs/signoff.csv`` (loop latency 16,
+power 19.086 mW) and passed::
+
+    SIGNOFF PASS iqc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

@@ -242,3 +242,69 @@ markers lies on M8 or M9. drc fails only because the pending row ``iqc_top:drc``
 for ``flow5``'s routed layout, has nothing under it here. power and ir could not run:
 extraction found no routed net. The layout has no signal wires, so this run says
 nothing about routing, timing or LVS, and it was not recorded.
+
+Whole run on the routed top of the 11.88 um strip (run ``flowY``)
+----------------------------------------------------------------
+
+The layout of run ``flowY`` (commit f275f9d: the 11.88 um strip, the die of 362.988
+by 182.52 um, the detailed route capped at 15 passes with 173 violations left) was
+judged whole by ``scripts/signoff_all.sh``, which runs ``signoff run`` on each level
+and then the project's own checks, with ``build/flow/iqc_top`` pointing at ``flowY``
+and seven jobs. The top's run ended SIGNOFF FAIL with 21 groups passing. ``levels``
+and ``record`` failed only because the tile's run, made in the same script, failed its
+record (the loop latency recorded as 15 before the half-sum stage); both levels were
+then run again with ``--record`` (below). Report excerpt, group lines::
+
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  grid         7 of 7 items passed, 25 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   OPEN  electrical   1 of 13 items passed, 85 s
+   OPEN  slack        28 of 36 items passed, 86 s
+   PASS  crossings    8 of 8 items passed, 104 s
+   PASS  bench        14 of 14 items passed, 210 s
+   PASS  gatesim      20 of 20 items passed, 263 s
+   PASS  macros       15 of 15 items passed, 264 s
+   PASS  power        4 of 4 items passed, 272 s
+   OPEN  clocks       14 of 16 items passed, 273 s
+   OPEN  routing      4 of 27 items passed, 357 s
+   OPEN  ir           0 of 2 items passed, 362 s
+   OPEN  lvs          6 of 7 items passed, 424 s
+   PASS  mutants      2 of 2 items passed, 1251 s
+   OPEN  drc          3 of 10 items passed, 1587 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  record       10 of 17 items passed, 0 s
+   figures: bench_symbols_per_cycle=8 bench_loop_latency_cycles=16 synth_cells=21344 die_area_um2=66253 core_area_um2=65079 cell_area_um2=3587.8 wire_length_um=5.8367e+05 power_mw=200.96 period_ns=0.909 setup_slack_ns=-0.081579 hold_slack_ns=-0.061615 timed_endpoints=20046 exceptions=18 excepted_endpoints=1058 max_delays_ns=0.909
+
+Lock, design, size, structure, parasitics, corners, coverage, exceptions, constrained,
+sdc, rtl and goals pass as well; frozen, antenna, rebuilt and faults have nothing to
+judge. The failing items (pending reasons cut off)::
+
+   fail setup/func/SS: -0.081579 ns (at least 0), u_tap_acc.tap_coef[59]$_DFF_P_/QN to u_tile_4/tap_coef[59]; 92 of 9691 endpoints miss, by 2.522 ns in all
+   fail output_setup/func/SS: -0.077502 ns (at least 0), u_feeder.eq_data[144]$_DFFE_PP_/QN to eq_data[144]; 9 of 332 endpoints miss, by 0.4326 ns in all
+   fail hold/func/SS: -0.042524 ns (at least 0), u_feeder.smp_data[95]$_DFF_P_/QN to u_settings.tap_init[62]$_SDFF_PN0_/SI; 287 of 9689 endpoints miss, by 3.665 ns in all
+   fail hold/func/TT: -0.045104 ns (at least 0), u_history.ram_wdata[18]$_DFF_P_/QN to u_history.u_ram.u_ram/wd_in[18]; 353 of 9689 endpoints miss, by 9.701 ns in all
+   fail hold/func/FF: -0.061615 ns (at least 0), u_history.ram_wdata[231]$_DFF_P_/QN to u_history.u_ram.u_ram/wd_in[231]; 443 of 9689 endpoints miss, by 14.44 ns in all
+   fail slew/func/SS: 980 pins over; worst place6356/A 0.8092 ns (at most 0.32), _32036_/B 0.803 ns (at most 0.32)
+   fail capacitance/func/SS: 4 pins over; worst u_reduce.steps[234]$_DFF_P_/QN 55.03 fF (at most 46.08), u_reduce.steps[172]$_DFF_P_/QN 50.24 fF (at most 46.08)
+   fail slew/func/TT: 99.177 ps (at most 60), u_settings.loop_on$_SDFF_PN0_/CLK; 1 of 3575 pins over
+   fail rules/Lef58EolKeepOut/M2: 39 ... _00091_ and _16617_ at 153.639 95.454 um ...
+   fail drop/VDD: 3.3586 % (at most 2.5), 23.5 mV at u_tile_4 (318.216, 43.2)
+   fail drop/VSS: 3.8411 % (at most 2.5), 26.9 mV at u_tile_3 (315.984, 139.32)
+   fail shorts: 21 shorts: VDD to _02911_ to grd_terms[938] to u_tap_acc.gen_acc[8].acc[21], VSS to _00585_, ...
+   fail rule/M4.S.1: 6 of 'Min. vertical spacing between M4 : 24nm' at (163.57, 92.06) in iqc_top, ...
+
+The shift-mode lines repeat the func lines of slack, electrical and clocks. Routing
+fails in 23 items, all end-of-line, spacing and cut rules at x = 130 to 164 um in the
+strip. The deck ran on 141 of the die's 703 windows and judged 18 markers in 7 rules
+(M4 spacing 8, M4 bends 4, M5 2, M6 2, V4 1, V5 1), all in the same place.
+
+Against ``flow5`` (the 9.72 um strip, whole run at 96372af): setup -81.6 ps against
+-392.2 ps, hold at FF -61.6 ps against -97.2 ps, 980 slew pins against 1,144, port skew
+now passes, clock slew 99 ps at one pin against 185 ps at eight, router violations
+173 against 4,877, deck markers 18 against 594, LVS shorts 21 against 163, and IR
+3.36% and 3.84% against 5.30% and 6.36%.
+
+The project's own checks in the same script: the floorplan and chain checks of both
+levels, the four-state reset simulation, the scan shift simulation of both levels (the
+top's 8 chains of 2,375 or 2,376 flops, 4,816 shift cycles, 250 s) and every
+must-fail run pass. Flat timing fails (``runs/flat_timing.rst``).
