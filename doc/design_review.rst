@@ -83,7 +83,7 @@ First review
        layout budget traded until the top starts at 54% and the die is about 2:1.
      - utilization check at the first placement of each level; the outline derivation
        in the specification
-     - utilization check at placement: tile 60.1%; the top's figure is in the README
+     - utilization check at placement: tile 60.1%; the top starts at 48.8% on the 11.88 um strip (commit f275f9d), 54% not met, since the 9.72 um strip near 54% did not route (``doc/plan.rst``, Top outline)
    * - R8
      - serious
      - An IR split of 1% tile and 2% top failed the plan's own feed model, with 15 mW
@@ -91,7 +91,7 @@ First review
      - The split is 0.5% tile and 2.5% top; bumps are modelled as points on the M9
        straps under each pad; M8 and M9 are densest over the west column.
      - signoff ``ir`` at both levels
-     - tile 0.30% of its 0.5% share in its whole sign-off (commit 0ce313c); routed top of f708781 in its whole sign-off (run at 6789bff): VSS 37.2% and VDD 7.4%, open, traced to strip and west-column rails without grid vias; with the floorplan fix (fc5b87e) the new floorplan's whole sign-off (run at 96372af, detailed route cut at nine passes) reads VSS 6.36% and VDD 5.30%, still open (``runs/signoff_top.rst``, ``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``)
+     - tile 0.30% of its 0.5% share in its whole sign-off (commit 0ce313c); routed top of f708781 in its whole sign-off (run at 6789bff): VSS 37.2% and VDD 7.4%, open, traced to strip and west-column rails without grid vias; with the floorplan fix (fc5b87e) the new floorplan's whole sign-off (run at 96372af, detailed route cut at nine passes) reads VSS 6.36% and VDD 5.30%, still open (``runs/signoff_top.rst``, ``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``); on the 11.88 um strip (layout of ``flowY``, whole sign-off at f275f9d) VDD 3.36% and VSS 3.84%, open (``runs/signoff_top.rst``)
    * - R9
      - moderate
      - A 9 um strip had fewer horizontal tracks than the wires crossing it west of the
@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``); its detailed route fell to 4,940 violations in nine passes, all but 14 in the strip, and was cut there for a GDS; the strip's timing is missed by 316 ps at SS on the first routed top and by 392 ps on the new one, the strip's long nets routing 1.5 to 4 times their HPWL for want of horizontal tracks (``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``)
+     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``); its detailed route fell to 4,940 violations in nine passes, all but 14 in the strip, and was cut there for a GDS; the strip's timing is missed by 316 ps at SS on the first routed top and by 392 ps on the new one, the strip's long nets routing 1.5 to 4 times their HPWL for want of horizontal tracks (``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``); the 9.72 um strip's detailed route never converged, and the 11.88 um strip (commit f275f9d, run ``flowY``) cleared its global route's overflow in 14 iterations and routed to 173 violations in 15 passes (``runs/flow_top_sixth.rst``)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a

@@ -587,8 +587,10 @@ snapshot register have no reset, so their gates follow the function alone:
 Every flip-flop is scanned after synthesis. The tile has two chains and the top
 eight; chain ``k`` of the top runs through tile ``k``'s two chains and a segment of
 the top's own registers, and the APB-domain segment sits behind a lockup latch.
-``scan_en`` is a buffered net with no register. The scan ports are declared in the
-RTL with outputs tied low, and the flow rewires them.
+``scan_en`` is a buffered net with no register. Both modes hold it constant, so the
+top's flow builds its tree for slew and hold and leaves its setup against ``clk``
+untimed (a 364 ps budget at 1.1 GHz would otherwise head every repair). The scan
+ports are declared in the RTL with outputs tied low, and the flow rewires them.
 
 The chains are stitched by location once global placement has placed the
 registers. In the tile, the registers are split into two bands of equal count from
