@@ -308,3 +308,13 @@ The project's own checks in the same script: the floorplan and chain checks of b
 levels, the four-state reset simulation, the scan shift simulation of both levels (the
 top's 8 chains of 2,375 or 2,376 flops, 4,816 shift cycles, 250 s) and every
 must-fail run pass. Flat timing fails (``runs/flat_timing.rst``).
+
+With the tile's run passing again, ``signoff run signoff/iqc_top.toml --record -j 7``
+on the same layout wrote the top's 15 figures to ``runs/signoff.csv`` and ended::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN iqc_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failing item of this run is on the pending list, so the verdict is OPEN, not
+PASS; the figures of the other groups are those above.
