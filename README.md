@@ -36,8 +36,8 @@ d367cc1). The top starts at 48.8% with the taller strip, and 54% is not met.
 
 The routed top of the new outline (run `flowY`, detailed route capped at 15 passes, 173
 violations left, all in the strip at the loop core's west end) is streamed to GDS, and
-its whole `signoff run` gives SIGNOFF FAIL with 21 groups passing
-(`runs/signoff_top.rst`): setup -81.6 ps and hold -61.6 ps (FF), 980 slew pins, one
+its whole `signoff run` (with `--record`) gives SIGNOFF OPEN with 22 groups passing
+and every miss on the pending list (`runs/signoff_top.rst`): setup -81.6 ps and hold -61.6 ps (FF), 980 slew pins, one
 clock pin at 99 ps of slew, IR drop 3.36% (VDD) and 3.84% (VSS), and the route's
 leftovers in routing (173), the deck (18 markers) and LVS (21 shorts). Every miss has
 a row in `signoff/pending`. Port skew, the grid, equivalence, gate-level simulation,
@@ -71,7 +71,7 @@ M7 (vertical) over the tiles, and the strip.
 | top global route | no overflow | 0 after 14 iterations, 641,113 um; setup -46.3 ps and hold -46.1 ps on the route, setup +3.2 ps after the size pass (the 9.72 um strip: 33 iterations, 781,387 um, -383.6 ps) | f275f9d | `runs/flow_top_sixth.rst` (`flowY`, `flowX`) |
 | top detailed route | no violations | 173 after 15 passes (capped), all in the strip at x = 130 to 164 um; open (the 9.72 um strip: 4,877 after nine passes on `flow5`) | f275f9d | `runs/flow_top_sixth.rst` (`flowY`) |
 | top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -81.6 ps, TNS -2.9 ns; 980 slew and 4 capacitance misses; open | f275f9d | `runs/flow_top_sixth.rst` (`flowY`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run, SIGNOFF FAIL with 21 groups passing: setup -81.6 ps, hold -61.6 ps (FF), 980 slew pins, clock slew 99 ps at one pin, IR 3.36% (VDD) and 3.84% (VSS), 173 router violations, 18 deck markers, 21 LVS shorts; every miss in `signoff/pending` | layout of `flowY` (f275f9d) | `runs/signoff_top.rst` |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run, SIGNOFF OPEN with 22 groups passing: setup -81.6 ps, hold -61.6 ps (FF), 980 slew pins, clock slew 99 ps at one pin, IR 3.36% (VDD) and 3.84% (VSS), 173 router violations, 18 deck markers, 21 LVS shorts; every miss in `signoff/pending` | layout of `flowY` (f275f9d) | `runs/signoff_top.rst` |
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowY`): func setup -147.0 ps, shift setup passes, func hold -62.0 ps at FF | f275f9d | `runs/flat_timing.rst` |
 
 Open items:
