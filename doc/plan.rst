@@ -853,9 +853,9 @@ east end.
 The start is now set by the strip rather than traded for 54%. A 5.4 um strip started
 at 57.5% and missed placed timing by 110 ps, a 7.56 um strip and an 11.88 um strip on
 the narrower die diverged in global placement, and the 9.72 um strip, near 54%, does
-not route. Taking rows out of the west column to bring the start back up would
-leave the west column's 1,280 um2 of cells after the tree too little room, so 54% is
-not met.
+not route, so 54% is not met. Taking some 600 um2 of rows out of the west column
+would bring the start to 54% and leave the west column about 67% full after the tree
+(1,280 um2 of cells on ``flowM``); that was not tried.
 
 The strip's routing, not its cells, is what binds. Its buses run east to west, so
 the horizontal layers carry nearly all of the demand while M7 stays almost empty,
@@ -875,16 +875,16 @@ driver stands, so only its two-pin nets to the settings decide. The loop core is
 therefore held at the strip centre during global placement by a region of 91.4 by
 11.88 um in the middle of the tile rows, sized at 80% (on the 9.72 um strip, after ten
 iterations the global route had 290 and 295 congested gcells at 80%, 1,217 and 1,541
-at 70%, and 897 at 60%) for the tap accumulators, the coefficient register, the loop filter, the NCO and lane phase registers, the loop
-gains and three command and control registers, 646 registers with the 6,241 gates
-that feed them (868 um2). Every register
+at 70%, and 897 at 60%) for the tap accumulators, the coefficient register, the loop
+filter, the NCO and lane phase registers, the loop gains and three command and control
+registers, 646 registers with the 6,241 gates that feed them (868 um2). Every register
 in the region comes with its logic, because a register whose logic stays outside ends
 one long wire away from it. The step registers of the final reduction stay out. With
 them and their adders the region grew to half the strip's length, and the placer
 spread each accumulator across it. The tap and frequency load command registers and
 the loop switch join the region, since their outputs drive every accumulator or the
-loop filter. The region is released before legalization, because the legalizer
-treats every region as exclusive.
+loop filter. The region is released before legalization, because the legalizer treats
+every region as exclusive.
 
 The two TX register stages are fixed before placement: the east stage in the column
 above, and the west stage at the west edge beside ``tx_out``, two flip-flops a row.
