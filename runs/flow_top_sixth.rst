@@ -23,12 +23,16 @@ paths get hold repair. At the top, ``scan_en`` then stands as a plain input with
    4_1_cts        repair_timing   WNS  -223.082 ps  2,871 endpoints  worst u_settings.u_clock_gate.u_icg/SE
                   after           WNS  -115.36 ps, TNS -175,273 ps (2,623 hold buffers)
 
-After the tree the repair ran 134 iterations on the ICG's SE pin and left the 2,871
-failing endpoints as they were. The timing-driven placement saw the same worst paths.
+After the tree the setup repair ran 1,200 iterations with the ICG's SE pin as its
+worst endpoint throughout, and ended with the same 2,871 failing endpoints (WNS
+-113.4 ps) before hold repair. The timing-driven placement saw the same worst paths.
 No mode of the design times that path: func holds ``scan_en`` at 0 and shift holds
 it at 1, so sign-off never checks a ``scan_en`` transition against ``clk``. Freeing
 the scan flip-flops' drives in the repair after the tree (a copy of the scripts,
-``flowV``) changed nothing, since the repair never reached them.
+``flowV``) changed nothing, since the repair never reached them. With the false path
+below added to the repair after the tree on the same placement (``flowV2``), the repair
+found no setup violation (+32.4 ps before hold repair, -73.2 ps after its 2,623 hold
+buffers and legalization).
 
 Since commit d367cc1 the top's flow adds ``set_false_path -setup -from [get_ports
 scan_en]`` where it lifts the case analysis (``flow/scripts/top_free_scan_enable.tcl``,
