@@ -254,9 +254,9 @@ changed nets routed again incrementally (a copy of the route pass,
 ``build/s11/top_global_route_hold.tcl``), and then runs the size pass. The hold repair
 inserted 29 buffers and resized cells, taking hold on the route from -44.8 ps to
 -15.8 ps but setup from -46.3 ps to -159.5 ps; the size pass brought setup back to
-+3.2 ps. Its detailed route had fallen from 23,341 to 5,480 violations after four
-passes on 8 threads when this record was written, more slowly than ``flowY``'s, and it
-was not finished in the session.
++3.2 ps. Its detailed route (8 threads) fell from 23,341 to 3,190 violations in eight
+passes (``flowY``: 17,263 to 579) and was stopped there, since it could not end within
+the session; whether the hold repair survives the detailed route is not known.
 
 What is left open
 -----------------

@@ -89,8 +89,8 @@ Open items:
   by 61.6 ps at FF (the history RAM's data inputs and scan-in pins), and 980 pins miss
   the slew limit. Nothing repairs them after the global route: the flow's full repair
   with a second route (`flowZ`) lengthened the route and missed setup by 450 ps, and a
-  hold repair inside the route pass (`flowY2`, -44.8 to -15.8 ps on the route) was not
-  routed to the end. A post-route ECO stage stopped on GRT-0703 in an earlier session
+  hold repair inside the route pass (`flowY2`, -44.8 to -15.8 ps on the route) left a
+  detailed route that converged far more slowly and was stopped. A post-route ECO stage stopped on GRT-0703 in an earlier session
   (`runs/flow_top_third.rst`).
 * IR drop is 3.36% (VDD) and 3.84% (VSS) against 2.5%, both at a tile's single solver
   node, which on `flow5` dropped 10 to 14 mV more than the strip's cells beside it
