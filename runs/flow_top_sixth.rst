@@ -258,13 +258,53 @@ inserted 29 buffers and resized cells, taking hold on the route from -44.8 ps to
 passes (``flowY``: 17,263 to 579) and was stopped there, since it could not end within
 the session; whether the hold repair survives the detailed route is not known.
 
+Loop core fill on the taller strip (global route only)
+------------------------------------------------------
+
+The route's leftovers sit at the loop core region's west end, so ``flowY3`` ran
+``flowY``'s flow from the floorplan with the region sized at 70% rather than 80%
+(104.38 by 11.88 um). On the 9.72 um strip a lower fill had made the global route far
+more congested; on the 11.88 um strip it does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS)
+     - ``flowY`` (80%)
+     - ``flowY3`` (70%)
+   * - setup and hold after the tree (placement estimate)
+     - +70.4 ps, -2.2 ps
+     - +59.1 ps, -0.2 ps
+   * - congested gcells after 10 iterations
+     - 105
+     - 46
+   * - iterations to no overflow, wire length
+     - 14, 641,113 um
+     - 14, 639,531 um
+   * - setup on the route, after the size pass
+     - -46.3 ps, +3.2 ps
+     - -69.9 ps, +1.0 ps
+   * - hold on the route
+     - -46.1 ps
+     - -35.9 ps
+   * - slew and capacitance lines after the size pass
+     - 598
+     - 125
+
+The strip's density after the tree still peaks at 94 to 96% at x = 150 to 170 um,
+where the region's west edge meets the reduction's cells outside it, and falls to
+71 to 87% across the rest of the core (86 to 96% over ``flowY``'s core, x = 150 to
+240 um). Its detailed
+route was not run in the session, so the flow keeps 80% until a route shows the
+difference.
+
 What is left open
 -----------------
 
-* The detailed route stops at its cap with 173 violations, all in the loop core
-  region's west end; the region's 80% fill leaves its cells at 94 to 96% after the
-  tree. On the taller strip a lower fill may now route, since the strip has room to
-  spare east of the core (70 to 78%); it was not tried.
+* The detailed route stops at its cap with 173 violations, all at the loop core
+  region's west end, where the cells stand at 94 to 96% after the tree. A 70% region
+  (``flowY3``) eased the global route and the slew misses but left that edge as full;
+  its detailed route was not run.
 * Setup misses by 81.6 ps on the coefficient broadcast and the ``eq_data`` outputs,
   hold by 61.6 ps at FF (the history RAM's data inputs and scan-in pins), and 980 pins
   miss the slew limit. Nothing repairs them after the global route yet: ``flowZ``'s

@@ -66,3 +66,4 @@ flowY,f275f9d (11.88 um strip; die 362.988 x 182.52 um),iqc_top,GDS (detailed ro
 signoff_flowY,f275f9d (layout of flowY; scripts/signoff_all.sh),iqc_top,whole signoff run and own checks,-81.6 (SS),-2522 (SS; 92 endpoints),-61.6 (FF),0,"173 router violations; 18 deck markers; 21 LVS shorts; IR VDD 3.36% VSS 3.84%; 200.96 mW",65079,
 flowZ,f275f9d with IQC_GRT_REPAIR=1 on flowY's route (not kept),iqc_top,repair and second global route,-449.6 (second global route),-15832,-21.3 (second global route),0 (27 iterations),not run,65079,
 flowY2,f275f9d with a hold repair inside the route pass (build/s11 copy; not kept),iqc_top,global route with hold repair and the size pass; detailed route stopped after eight passes,-159.5 (route after hold repair); +3.22 after the size pass,-5534 (route after hold repair),-15.8 (global route),0 (14 iterations),"23341, 12013, 11587, 5480, 4225, 3679, 3387, 3190 router violations after passes 0 to 7 (stopped)",65079,
+flowY3,f275f9d with IQC_LOOP_CORE_FILL=0.70 (not adopted),iqc_top,global route with the size pass,-69.9 (global route); +1.03 after the size pass,-994 (global route); 0 after the size pass,-35.9 (global route),0 (14 iterations),not run,65079,

@@ -83,7 +83,8 @@ Open items:
 * The detailed route of `flowY` stops at its cap of 15 passes with 173 violations, all
   in the strip at x = 130 to 164 um, the loop core region's west end, where the cells
   stand at 94 to 96% after the tree. They cause the routing, deck (18 markers) and LVS
-  (21 shorts) misses. A lower loop core fill on the taller strip was not tried.
+  (21 shorts) misses. A 70% loop core region (`flowY3`) eased the global route (125
+  slew lines against 598) but left that edge as full; its detailed route was not run.
 * Setup misses by 81.6 ps at SS (the coefficient broadcast into tile 4 and the `eq_data`
   outputs; -147.0 ps in flat timing, where the tile's own clock arrival counts), hold
   by 61.6 ps at FF (the history RAM's data inputs and scan-in pins), and 980 pins miss
