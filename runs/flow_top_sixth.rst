@@ -194,11 +194,12 @@ against 379 ps on ``flowX``.
 
 The slew and capacitance misses and hold are left for a repair after the route. The
 top's ``scan_en`` tree, now built for slew alone, is up to 30 buffers deep (it was up
-to 8 deep when the repairs chased its setup). The flow's own floorplan check walked
-16 buffers back from each SE pin and failed on it (2,154 pins on ``flowX``); it now
-walks up to 64. The tree's delay is timed by no mode, since both modes hold
-``scan_en`` constant; in shift at 10 ns some 30 buffers take well under one period,
-but no run has measured it.
+to 8 deep when the repairs chased its setup). The flow's own floorplan check walks at
+most 16 buffers back from each SE pin and fails on it (2,154 pins on ``flowX``'s
+placement, 963 on ``flowY``'s routed top). The walk was raised to 64 for a while and
+then put back, since the bound is the check's, and the miss stands. The tree's delay
+is timed by no mode, since both modes hold ``scan_en`` constant, and no run has
+measured it.
 
 Detailed routes
 ---------------
@@ -312,4 +313,8 @@ What is left open
 * The top starts at 48.8%, not 54%.
 * The antenna repair after the detailed route was skipped in these runs; the kit has
   no antenna rules for the sign-off command to check.
-* The delay of the ``scan_en`` tree, now up to 30 buffers deep, is checked by no mode.
+* The ``scan_en`` tree, built for slew alone since its setup left the repairs, is up
+  to 30 buffers deep; the floorplan check fails on it (963 SE pins more than 16
+  buffers from the port on ``flowY``), and its delay is checked by no mode. A bound on
+  the tree (a maximum delay from ``scan_en``, or a tree built by the flow) is the
+  fix to try.

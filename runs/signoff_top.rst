@@ -304,10 +304,13 @@ now passes, clock slew 99 ps at one pin against 185 ps at eight, router violatio
 173 against 4,877, deck markers 18 against 594, LVS shorts 21 against 163, and IR
 3.36% and 3.84% against 5.30% and 6.36%.
 
-The project's own checks in the same script: the floorplan and chain checks of both
-levels, the four-state reset simulation, the scan shift simulation of both levels (the
-top's 8 chains of 2,375 or 2,376 flops, 4,816 shift cycles, 250 s) and every
-must-fail run pass. Flat timing fails (``runs/flat_timing.rst``).
+The project's own checks in the same script: the chain checks of both levels, the
+tile's floorplan check, the four-state reset simulation, the scan shift simulation of
+both levels (the top's 8 chains of 2,375 or 2,376 flops, 4,816 shift cycles, 250 s) and
+every must-fail run pass. Flat timing fails (``runs/flat_timing.rst``). The top's
+floorplan check passed in this run only because its walk back from each SE pin had
+been raised from 16 to 64 buffers; with the walk put back to 16 it fails on this
+layout (963 SE pins more than 16 buffers from ``scan_en``, ``runs/flow_top_sixth.rst``).
 
 With the tile's run passing again, ``signoff run signoff/iqc_top.toml --record -j 7``
 on the same layout wrote the top's 15 figures to ``runs/signoff.csv`` and ended::

@@ -90,9 +90,8 @@ result [expr {$slvt_share <= 35.0}] [format "SLVT share %.1f%% of %d cells (at m
 result [expr {[llength $plain_flops] == 0}] "[llength $flops] scan flops, [llength $plain_flops] flops without scan"
 
 proc driven_from_port {net port} {
-  # walks back through buffers to the port. The top's scan_en tree, built for
-  # slew alone, is up to 30 buffers deep.
-  for {set depth 0} {$depth < 64} {incr depth} {
+  # walks back through buffers to the port
+  for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1

@@ -97,7 +97,9 @@ Open items:
   node, which on `flow5` dropped 10 to 14 mV more than the strip's cells beside it
   however wide the straps (`runs/flow_top_fifth.rst`); not read further.
 * The flow takes `scan_en`'s setup out of every repair (commit d367cc1), since both
-  modes hold it constant; the tree it gets, up to 30 buffers deep, is timed by no mode.
+  modes hold it constant. The tree it gets is up to 30 buffers deep, so the top's
+  floorplan check fails (963 SE pins more than 16 buffers from `scan_en` on `flowY`),
+  and its delay is timed by no mode.
 * The final reduction's adders sit at the strip's west end, not at its centre (`flowA`,
   `runs/flow_top_fifth.rst`).
 * SRAM figures rest on the fakeram typical views and are estimates.
