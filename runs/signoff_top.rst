@@ -248,9 +248,10 @@ Whole run on the routed top of the 11.88 um strip (run ``flowY``)
 
 The layout of run ``flowY`` (commit f275f9d: the 11.88 um strip, the die of 362.988
 by 182.52 um, the detailed route capped at 15 passes with 173 violations left) was
-judged whole by ``scripts/signoff_all.sh``, which runs ``signoff run`` on each level
-and then the project's own checks, with ``build/flow/iqc_top`` pointing at ``flowY``
-and seven jobs. The top's run ended SIGNOFF FAIL with 21 groups passing. ``levels``
+judged whole by ``scripts/signoff_all.sh`` at commit 7f7d5b0, which runs ``signoff
+run`` on each level and then the project's own checks, with ``build/flow/iqc_top``
+pointing at ``flowY`` and seven jobs. Its pending reasons were still ``flow5``'s; the
+``--record`` runs below had the new pending list (committed in 5b06115). The top's run ended SIGNOFF FAIL with 21 groups passing. ``levels``
 and ``record`` failed only because the tile's run, made in the same script, failed its
 record (the loop latency recorded as 15 before the half-sum stage); both levels were
 then run again with ``--record`` (below). Report excerpt, group lines::
