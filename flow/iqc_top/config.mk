@@ -33,7 +33,7 @@ export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/iqc_tile_fast.lib \
 # core: west column 42.552 + 4 tiles of 75.384 + 3 channels of 3.24 + east
 # margin 7.02 wide, 2 tiles of 84.24 + strip 11.88 high. The core must stay
 # at 2:1 or wider: global placement sizes its bins from the aspect ratio
-# rounded down to a power of two, and diverged on every core just under 2:1
+# rounded down to a power of two, and diverged on each core just under 2:1 tried
 # (runs/flow_top_sixth.rst).
 export IQC_CHANNEL = 3.240
 export IQC_WEST = 42.552
