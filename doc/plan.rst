@@ -594,8 +594,12 @@ location before the resizer runs (``flow/scripts/top_scan_enable_tree.tcl``): th
 3,587 pins that it reaches after stitching (3,574 scan flip-flops, five clock gates
 and the eight tiles) are halved along the longer side of their box into groups of at
 most 24 under a BUFx4, those grouped by eight under a BUFx8 and then a BUFx12, and one
-BUFx16f drives them all, four levels and 173 buffers. Left to timing-driven placement
-and the resizer, the tree grew up to 30 buffers deep. The scan ports are declared in
+BUFx16f drives them all, four levels and 173 buffers. The nets of the top two levels
+span the die, so each of their loads farther than 50 um along the path through the
+strip gets its own chain of BUFx12 repeaters (13 on the current floorplan). After the
+clock tree of run flowJ, five to eight buffers stand between the port and each scan
+flip-flop. Left to timing-driven
+placement and the resizer, the tree grew up to 30 buffers deep. The scan ports are declared in
 the RTL with outputs tied low, and the flow rewires them.
 
 The chains are stitched by location once global placement has placed the
@@ -639,10 +643,15 @@ insertion delay of its timing view (149 to 171 ps at the slow corner), arrive wi
 the top's registers. The SRAMs would otherwise join the tiles on the macro tree
 without any insertion delay and be clocked about 170 ps before everything else, so
 their clock pins are taken off during the build. Afterwards each SRAM is fed from the
-register tree, at the level that clocks it about 100 ps before the registers beside
-it, through a BUFx12 next to that branch and repeaters every 40 um. The SRAM's
-inputs then need little of their 50 ps hold from buffers in the narrow pin channels,
-and its address and data registers have several hundred ps of setup to spare. The
+register tree, at the level that clocks it about 100 ps before both the registers
+beside it and the registers that launch its address, data and enables (the history
+RAM's write data comes from registers on the gated snapshot clock), through a BUFx12
+next to that branch and repeaters every 40 um. The repeaters follow the open rows:
+from the branch to the strip's middle, along the strip, and up or down the channel
+beside the SRAM's pin edge, since repeaters on a straight line land on the tiles and
+are moved off them by tens of um. The SRAM's inputs then need little of their 50 ps
+hold from buffers in the narrow pin channels, and its address and data registers
+have several hundred ps of setup to spare. The
 clock is estimated on M5 (19 ohm/um) and built with BUFx12 to 60 ps of slew at the
 slow corner.
 

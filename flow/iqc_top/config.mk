@@ -59,6 +59,11 @@ export POST_TAPCELL_TCL = $(IQC_FLOW)/top_tx_stages.tcl
 export IQC_LOOP_CORE_FILL = 0.70
 export PRE_RESIZE_TCL = $(IQC_FLOW)/top_release_region.tcl
 
+# global route's size pass (flow/scripts/top_global_route.tcl): setup margin
+# and slew target (ps) that cover what the detailed route adds
+export IQC_GRT_SETUP_MARGIN ?= 80
+export IQC_GRT_SLEW_TARGET ?= 250
+
 # signals up to M7, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -93,3 +98,9 @@ export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
 export FASTROUTE_TCL = $(IQC_FLOW)/top_fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(IQC_FLOW)/top_pre_grt.tcl
+
+# Detailed routing stops after 15 passes. On flowY the count fell to 173 by
+# then; on flowH it fell to 161 after 17 passes, stalled near 180 and the 26th
+# left 713 (runs/flow_top_seventh.rst). The violations left are sign-off
+# misses and are listed as such.
+export DETAILED_ROUTE_END_ITERATION ?= 14

@@ -49,6 +49,91 @@ proc iqc_report_route_timing {when} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Upsizes the driver of each net whose slew exceeds the target (ps), at most
+# three rounds: the next drive of the same function and threshold voltage
+# with at least twice the drive, or the strongest there is. Clock nets keep
+# their tree's cells.
+proc iqc_next_drive {master} {
+  if {![regexp {^(.+)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> function drive - vt]} {
+    return ""
+  }
+  set best ""
+  set strongest ""
+  foreach cell [get_lib_cells -quiet */${function}x*_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {+ \\+} $function]x(\\d+)f?_$vt\$" $name -> other]} {
+      continue
+    }
+    if {$other >= 2 * $drive && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+    if {$other > $drive && ($strongest eq "" || $other > [lindex $strongest 0])} {
+      set strongest [list $other $name]
+    }
+  }
+  if {$best ne ""} {
+    return [lindex $best 1]
+  }
+  return [lindex $strongest 1]
+}
+
+proc iqc_upsize_slew_drivers {target} {
+  set block [ord::get_db_block]
+  set_max_transition $target [current_design]
+  for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        utl::error FLW 989 "Unparsed slew report line: $line"
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] 1
+        }
+      }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+      }
+      set stronger [iqc_next_drive $master]
+      if {$stronger ne ""} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$stronger] 0]
+        incr count
+      }
+    }
+    utl::info FLW 990 "Slew round $round: [dict size $drivers] drivers over $target ps, $count upsized."
+    if {$count == 0} {
+      break
+    }
+  }
+  # back to the cell libraries' default_max_transition, which this session's
+  # SDC leaves in force
+  set_max_transition 320 [current_design]
+}
+
 if {$pass eq "repair"} {
   load_design 4_cts.odb 4_cts.sdc
   set_propagated_clock [all_clocks]
@@ -89,8 +174,14 @@ if {$pass eq "repair"} {
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */SDFH*]
+  # The margins cover what the detailed route adds to the global route. On
+  # flowH the size pass left +5.5 ps and 181 slew and capacitance lines on the
+  # route's parasitics; the routed database read -104.9 ps with 67 failing
+  # endpoints and 364 slew misses, the worst path an INVx1 whose net the
+  # router took 409 ps of slew.
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
-    -repair_tns $::env(TNS_END_PERCENT)
+    -setup_margin $::env(IQC_GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  iqc_upsize_slew_drivers $::env(IQC_GRT_SLEW_TARGET)
   detailed_placement -max_displacement {500 150}
   check_placement -verbose
   iqc_report_route_timing "after sizing and legalization, with the route's parasitics and scan_en at 0"

@@ -5,6 +5,7 @@
 # analysis on scan_en lifted again for hold repair of the shift paths.
 
 set block [ord::get_db_block]
+source $::env(IQC_FLOW)/top_paths.tcl
 
 # Leaf buffers of the register tree: buffers whose net reaches register
 # clock pins and which are fed from clk through buffers only
@@ -55,25 +56,63 @@ if {[llength $leaves] == 0} {
 
 # Each SRAM gets a buffer of its own, tapped from the register tree above
 # the nearest leaf buffer at the level that clocks the SRAM about 100 ps
-# before the registers around it. The SRAM's 50 ps of input hold then needs
-# few hold buffers in the narrow pin channels, and its address and data
-# registers, which sit beside it, keep several hundred ps of setup. The
-# first buffer stands beside the tapped net's branch towards the SRAM, so the
-# tree's own nets are hardly longer, and repeaters every 40 um carry the
-# clock on to the SRAM's pin.
+# before the registers around it and before the registers that launch its
+# address, data and enables. The SRAM's 50 ps of input hold then needs few hold
+# buffers in the narrow pin channels, and the registers beside it keep several
+# hundred ps of setup. The history RAM's data registers sit on the gated
+# snapshot clock, whose leaves are not on the register tree, so the target
+# counts them in by their own clock arrival.
+#
+# The chain of repeaters follows the floorplan's open rows: from beside the
+# tapped branch to the strip's middle, along the strip to the SRAM's pin
+# column, and along the channel beside the SRAM to its pin. A straight line
+# crosses the tiles, where the legalizer moved repeaters tens of um and the
+# router took the chain's first net over 193 um for a 36 um step.
 set ::clock_tree_built 1
 source $::env(IQC_TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# earliest clock arrival, at the slow corner, of the registers that launch
+# the SRAM's inputs; empty when none is found
+proc launch_clock_arrival {name} {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set earliest ""
+  foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+# path to the pin; its last leg runs beside the SRAM's edge that carries it
+proc sram_clock_path {x0 y0 x y macro_box} {
+  set offset [ord::microns_to_dbu 1.0]
+  if {abs($x - [$macro_box xMax]) <= abs($x - [$macro_box xMin])} {
+    set column [expr {$x + $offset}]
+  } else {
+    set column [expr {$x - $offset}]
+  }
+  return [concat [iqc_path $x0 $y0 $column $y] [list [list $x $y]]]
+}
+
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set early 100.0
 set repeater_spacing 40.0
-set stage_delay 34.0
+# a BUFx12 stage over 40 um at the slow corner, as routed on flowY's chains
+# where they kept to the rows
+set stage_delay 40.0
 set index 0
 foreach entry $::iqc_ram_clock_pins {
   lassign $entry name old_net
   set inst [$block findInst $name]
+  set macro_box [$inst getBBox]
   set iterm [$inst findITerm clk]
   set box [$iterm getBBox]
   set x [$box xMin]
@@ -92,7 +131,12 @@ foreach entry $::iqc_ram_clock_pins {
 
   # Of the nets from the leaf buffer up to the root, take the one whose tap,
   # with the repeaters it needs to reach the SRAM, comes closest to the target
-  set target [expr {[get_property [get_pins $leaf_name/Y] arrival_max_rise] - $early}]
+  set reference [get_property [get_pins $leaf_name/Y] arrival_max_rise]
+  set launch [launch_clock_arrival $name]
+  if {$launch eq ""} {
+    utl::error FLW 973 "No register launches an input of SRAM $name."
+  }
+  set target [expr {min($reference, $launch) - $early}]
   set child [$block findInst $leaf_name]
   set choice ""
   while {1} {
@@ -106,7 +150,7 @@ foreach entry $::iqc_ram_clock_pins {
       break
     }
     set child_box [$child getBBox]
-    set reach [ord::dbu_to_microns [expr {abs([$child_box xMin] - $x) + abs([$child_box yMin] - $y)}]]
+    set reach [ord::dbu_to_microns [iqc_path_length [sram_clock_path [$child_box xMin] [$child_box yMin] $x $y $macro_box]]]
     set stages [expr {int(ceil($reach / $repeater_spacing)) + 1}]
     set predicted [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $stages * $stage_delay}]
     if {$choice eq "" || abs($predicted - $target) < abs([lindex $choice 2] - $target)} {
@@ -119,15 +163,15 @@ foreach entry $::iqc_ram_clock_pins {
 
   # a chain of buffers from beside the tapped branch to the SRAM's pin
   set child_box [$child getBBox]
-  set x0 [$child_box xMin]
-  set y0 [$child_box yMin]
-  set reach [ord::dbu_to_microns [expr {abs($x0 - $x) + abs($y0 - $y)}]]
-  set stages [expr {int(ceil($reach / $repeater_spacing)) + 1}]
+  set path [sram_clock_path [$child_box xMin] [$child_box yMin] $x $y $macro_box]
+  set length [iqc_path_length $path]
+  set stages [expr {int(ceil([ord::dbu_to_microns $length] / $repeater_spacing)) + 1}]
   set previous $input
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
+    lassign [iqc_path_point $path [expr {round($fraction * $length)}]] bx by
     set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_${index}_$stage"]
-    $buffer setLocation [expr {round($x0 + $fraction * ($x - $x0))}] [expr {round($y0 + $fraction * ($y - $y0))}]
+    $buffer setLocation $bx $by
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "sram_clock_${index}_$stage"]
     $net setSigType CLOCK
@@ -136,8 +180,15 @@ foreach entry $::iqc_ram_clock_pins {
     set previous $net
   }
   $iterm connect $previous
-  utl::info FLW 972 "SRAM $name clocked through $stages buffers from net [$input getName] beside [$child getName], aiming at [format %.0f $target] ps (predicted [format %.0f $predicted])."
+  utl::info FLW 972 "SRAM $name clocked through $stages buffers over [format %.0f [ord::dbu_to_microns $length]] um from net [$input getName] beside [$child getName], aiming at [format %.0f $target] ps (register tree [format %.0f $reference], launch [format %.0f $launch]; predicted [format %.0f $predicted])."
   incr index
+}
+
+# the chains' arrival on the placement estimate, before repair
+estimate_parasitics -placement
+foreach entry $::iqc_ram_clock_pins {
+  set name [lindex $entry 0]
+  utl::info FLW 974 "SRAM $name clock arrival [format %.0f [get_property [get_pins $name/clk] arrival_max_rise]] ps at the placement estimate."
 }
 
 source $::env(IQC_TOP_SDC)

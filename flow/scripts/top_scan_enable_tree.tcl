@@ -116,6 +116,7 @@ set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {(
 
 # levels from the SE pins up to the root buffer
 set built 0
+set long_nets {}
 for {set step 0} {$step < $depth} {incr step} {
   lassign [lindex $level_plan [expr {min($step, [llength $level_plan] - 1)}]] fanout master_name
   set master [[ord::get_db] findMaster $master_name]
@@ -144,6 +145,9 @@ for {set step 0} {$step < $depth} {incr step} {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
     [$buffer findITerm Y] connect $net
+    if {$level <= 2} {
+      lappend long_nets $net
+    }
     foreach load $group {
       [lindex $load 2] connect $net
     }
@@ -156,5 +160,56 @@ for {set step 0} {$step < $depth} {incr step} {
 }
 [lindex $loads 0 2] connect $port_net
 
+# Repeaters on the top two levels. Their nets span the die: on flowH's route
+# the root net fed its level-2 buffers with 588 and 577 ps of slew at the
+# slow corner, against 158 ps on the placement estimate, so no repair before
+# the route saw it. Each load of these nets farther than 50 um along the
+# path through the strip gets its own chain of BUFx12 at even steps.
+source $::env(IQC_FLOW)/top_paths.tcl
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set spacing [ord::microns_to_dbu 50.0]
+set repeaters 0
+foreach net $long_nets {
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [pin_centre $driver] x0 y0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [pin_centre $iterm] x1 y1
+    set path [iqc_path $x0 $y0 $x1 $y1]
+    set length [iqc_path_length $path]
+    if {$length > $spacing} {
+      lappend far [list $iterm $path $length]
+    }
+  }
+  foreach entry $far {
+    lassign $entry iterm path length
+    set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+    $iterm disconnect
+    set previous $net
+    for {set step 1} {$step <= $count} {incr step} {
+      lassign [iqc_path_point $path [expr {round(double($step) * $length / ($count + 1))}]] x y
+      set buffer [odb::dbInst_create $block $repeater_master "scan_enable_repeater_$repeaters"]
+      lassign [row_location $x $y [$repeater_master getWidth]] row_x row_y orient
+      $buffer setOrient $orient
+      $buffer setLocation $row_x $row_y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "scan_enable_repeater_$repeaters"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $output
+      set previous $output
+      incr repeaters
+    }
+    $iterm connect $previous
+  }
+}
+
 global_connect
-utl::info FLW 965 "Scan enable tree: [llength $old_buffers] buffers removed, $built placed in $depth levels."
+utl::info FLW 965 "Scan enable tree: [llength $old_buffers] buffers removed, $built placed in $depth levels, $repeaters repeaters on the top two levels."

@@ -1,0 +1,42 @@
+# Top: Manhattan paths for repeater chains that keep to the open rows
+#
+# The tiles stand in two rows with the strip between them, and the west
+# column holds the SRAMs. A straight line between two points in the strip or
+# the channels crosses the tiles, where the legalizer moves repeaters tens of
+# um and the router detours. These paths run through the strip's middle
+# instead, unless both ends are in the west column. Points are {x y} in dbu.
+
+proc iqc_path {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west_edge [expr {[$core xMin] + [ord::microns_to_dbu $::env(IQC_WEST)]}]
+  if {$x0 <= $west_edge && $x1 <= $west_edge} {
+    return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  }
+  # the strip is centred between the two tile rows, which are flush with
+  # the core's bottom and top
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  return [list [list $x0 $y0] [list $x0 $middle] [list $x1 $middle] [list $x1 $y1]]
+}
+
+proc iqc_path_length {points} {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+# the point at the given distance along the path
+proc iqc_path_point {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$distance <= $step && $step > 0} {
+      set fraction [expr {double($distance) / $step}]
+      return [list [expr {round([lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0]))}] \
+        [expr {round([lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1]))}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
+}
