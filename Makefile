@@ -20,6 +20,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/iqc_top/config.mk WORK_HOME=$(CURDIR)
 TILE_RESULTS := $(BUILD)/iqc_tile/results/asap7/iqc_tile/base
 TOP_RESULTS := $(BUILD)/iqc_top/results/asap7/iqc_top/base
 TOP_REPORTS := $(BUILD)/iqc_top/reports/asap7/iqc_top/base
+TOP_LOGS := $(BUILD)/iqc_top/logs/asap7/iqc_top/base
 TILE_VIEWS := $(BUILD)/iqc_tile/views
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-views tile-check
@@ -207,13 +208,15 @@ top-cts:
 # (runs/flow_top_third.rst). A failed pass removes 5_1_grt.odb, so that the next
 # make runs every pass again rather than take a route that missed its later ones.
 IQC_GRT_REPAIR ?= 0
+TOP_GRT_LAST_PASSES := $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final,size)
+TOP_GRT_LAST_ROUTE := $(if $(filter 1,$(IQC_GRT_REPAIR)),final,route)
 TOP_GRT_INPUTS := $(filter-out %/top_final_rc.tcl %/top_route_eco.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
 
 top-grt: top-cts
 	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
 	@if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || [ $(TOP_RESULTS)/4_cts.odb -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  rm -f $(TOP_REPORTS)/congestion*.rpt && \
-	  for pass in route $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final,size); do \
+	  for pass in route $(TOP_GRT_LAST_PASSES); do \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt_$$pass IQC_GRT_PASS=$$pass || \
 	      { rm -f $(TOP_RESULTS)/5_1_grt.odb; exit 1; }; \
 	  done; \
@@ -228,10 +231,10 @@ IQC_ROUTE_ECO ?= 0
 TOP_ROUTE_ECO := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_route_eco.tcl DETAILED_ROUTE_END_ITERATION=4
 
 top-route: top-grt
-	@report=$(TOP_REPORTS)/congestion_$(if $(filter 1,$(IQC_GRT_REPAIR)),final,route).rpt; \
-	if [ ! -f $$report ]; then echo "no congestion report $$report: no detailed route"; exit 1; fi; \
-	if grep -q "violation type" $$report; then \
-	  echo "global route left $$(grep -c 'violation type' $$report) congested gcells: no detailed route"; exit 1; fi
+	@log=$(TOP_LOGS)/5_1_grt_$(TOP_GRT_LAST_ROUTE).log; \
+	overflow=$$(awk '/GRT-0096/ { final = 1 } final && /^Total / { print $$NF; exit }' $$log 2>/dev/null); \
+	if [ -z "$$overflow" ]; then echo "no final congestion report in $$log: no detailed route"; exit 1; fi; \
+	if [ "$$overflow" != 0 ]; then echo "global route left an overflow of $$overflow: no detailed route"; exit 1; fi
 	$(TOP) route $(if $(filter 1,$(IQC_ROUTE_ECO)),$(TOP_ROUTE_ECO))
 
 top-final: top-route

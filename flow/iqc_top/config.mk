@@ -60,9 +60,10 @@ export IQC_LOOP_CORE_FILL = 0.70
 export PRE_RESIZE_TCL = $(IQC_FLOW)/top_release_region.tcl
 
 # global route's size pass (flow/scripts/top_global_route.tcl): setup margin
-# and slew target (ps) that cover what the detailed route adds
+# (ps) for what the detailed route adds, and the slew target of its driver
+# upsizing, off (0) since it held up the detailed route on flowJ
 export IQC_GRT_SETUP_MARGIN ?= 80
-export IQC_GRT_SLEW_TARGET ?= 250
+export IQC_GRT_SLEW_TARGET ?= 0
 
 # signals up to M7, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2

@@ -174,14 +174,21 @@ if {$pass eq "repair"} {
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */SDFH*]
-  # The margins cover what the detailed route adds to the global route. On
-  # flowH the size pass left +5.5 ps and 181 slew and capacitance lines on the
-  # route's parasitics; the routed database read -104.9 ps with 67 failing
-  # endpoints and 364 slew misses, the worst path an INVx1 whose net the
-  # router took 409 ps of slew.
+  # The margin covers some of what the detailed route adds to the global
+  # route: on flowH the size pass left +5.5 ps on the route's parasitics and
+  # the routed database read -104.9 ps with 67 failing endpoints. Most of its
+  # moves are Vt swaps, which keep the cell's footprint.
+  #
+  # IQC_GRT_SLEW_TARGET above 0 also upsizes the drivers of nets over that
+  # slew. It is off (0): on flowJ (250 ps) it upsized some 640 drivers, the
+  # legalizer moved cells by 4,235 um in all, and the detailed router, whose
+  # guides no longer met those pins, read 28,670 violations after its first
+  # pass and 9,813 after its fifth (flowH: 16,651 and 830).
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
     -setup_margin $::env(IQC_GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-  iqc_upsize_slew_drivers $::env(IQC_GRT_SLEW_TARGET)
+  if {$::env(IQC_GRT_SLEW_TARGET) > 0} {
+    iqc_upsize_slew_drivers $::env(IQC_GRT_SLEW_TARGET)
+  }
   detailed_placement -max_displacement {500 150}
   check_placement -verbose
   iqc_report_route_timing "after sizing and legalization, with the route's parasitics and scan_en at 0"
