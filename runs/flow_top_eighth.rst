@@ -140,6 +140,63 @@ accumulators' end of the strip come late within their own tree, whose latency at
 runs from 170.5 ps (the history RAM) to 441.3 ps (``u_settings.loop_on``) after the
 tree's repair.
 
+``flowL``: the flow of commit c2249d5
+-------------------------------------
+
+``flowL`` took ``flowJ``'s placement and clock tree (unchanged by c2249d5) through the
+global route again (3 threads), the size pass with the 80 ps margin only (12 threads),
+the detailed route capped at 15 passes, fill, the final report and GDS (12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless named)
+     - ``flowY`` (signed-off layout until now)
+     - ``flowH``
+     - ``flowL``
+   * - setup on the global route, after the size pass
+     - -46.3 ps, +3.2 ps
+     - -113.0 ps, +5.5 ps
+     - -55.3 ps, +80.0 ps (cells moved 23.6 um in all)
+   * - detailed-route violations after passes 0, 4, 8 and the last
+     - 17,263, ..., 173 (15 passes)
+     - 16,651, 830, 510, 713 (26 passes)
+     - 17,337, 864, 459, 200 (15 passes)
+   * - final report: setup (TNS, failing endpoints)
+     - -81.6 ps (-2.9 ns)
+     - -104.9 ps (-1.6 ns, 67)
+     - -38.1 ps (-0.77 ns, 40)
+   * - final report: hold misses, slew misses, capacitance misses
+     - n/a, 980, 4
+     - 246, 364, 1
+     - 176, 370, 0
+
+Passes 0 to 14 of ``flowL``'s detailed route::
+
+   17,337  6,359  5,606  1,362  864  756  600  477  459  381  315  314  314  258  200
+
+196 of the 200 violations left lie in the strip at x = 140 to 160 um
+(``scripts/probes/drc_bins.py``): end-of-line keep-out 88, shorts 46, metal spacing
+28, end-of-line spacing 20, cut spacing 13. On the routed top
+(``scripts/probes/ram_paths.tcl``) the history RAM's clock arrives at 338.7 ps at SS
+(``flowY``: 438.2 ps); its worst ``wd_in`` hold at FF is +25.9 ps (``flowY``:
+-64.2 ps) and its read path to ``mem_data`` keeps +409.0 ps of setup. The capture
+RAMs' clocks arrive at 416.7 and 411.2 ps.
+
+Net names of the ``scan_en`` repeaters
+--------------------------------------
+
+The first sign-off run on ``flowL``'s layout stopped in every group that reads the
+netlist: the tree script of c1b4d47 gave each repeater's output net the repeater's
+own name, and Yosys refused the written netlist (``Cannot add cell
+\scan_enable_repeater_0 because a signal with the same name was already created``);
+the parasitics group found 13 nets without parasitics, the same 13. The run was
+stopped. The tree script now names those nets ``scan_enable_repeater_N_net``, and
+``flow/scripts/net_name_eco.tcl`` renamed the 13 nets in ``flowL``'s
+``6_1_fill.odb`` (nothing else changed), after which the final report and GDS steps
+ran again. A build of the fixed flow from the start would name the nets so itself;
+that its layout is the same as ``flowL``'s was not checked.
+
 Two more trials, not kept
 -------------------------
 

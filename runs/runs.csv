@@ -71,3 +71,8 @@ flowY3_route,f275f9d with IQC_LOOP_CORE_FILL=0.70 (flowY3's global route),iqc_to
 flowH,2b74993 (loop core 70%; scan_en tree by location),iqc_top,GDS (detailed route capped at 26 passes),-104.9 (final); -113.0 on the global route and +5.54 after the size pass,-1611 (final),-60.2 (global route),0 (18 iterations),"16651 after pass 0; 161 after pass 16; 179 after pass 24; 713 after the last pass",65079,
 flowE,f275f9d (flowY's detailed route) with a timing ECO read back from the routed database (not kept),iqc_top,ECO repair and a new detailed route stopped in its first pass,-81.6 before; +5.0 after repair (changed nets on their placement estimate),-2915 before,-64.2 before; +5.0 after repair,559 (50 iterations; 4850 nets without wires),"813089 (full legalization) and 688847 (overlapping cells only) part way through the first pass (stopped)",65079,
 flowI,2b74993 with the ECO in the detailed route's session (not kept),iqc_top,five detailed-route passes; ECO; detailed route stopped after three more passes,-101.2 after five passes; +11.6 after repair (placement estimate for changed nets),-1478 after five passes,-54.4 after five passes; +5.0 after repair,0 (18 iterations),"830 after five passes; 48923, 27071, 23983 after the passes after the ECO (stopped)",65079,
+flowJ,c1b4d47 (SRAM clock chains by launch registers and rows; scan_en repeaters; size pass with 80 ps margin and driver upsizing to 250 ps),iqc_top,detailed route stopped after six passes,-55.3 on the global route; +81.0 after the size pass,-1210 (global route),-33.5 (global route),0 (17 iterations),"28670, 15533, 14329, 10345, 9813, 9528 after passes 0 to 5 (stopped; 8834 in the strip at x = 140 to 160 um)",65079,
+flowJh,c1b4d47 with HOLD_SLACK_MARGIN=40 (not kept),iqc_top,clock tree step failed (RSZ-0060 after 5272 hold buffers),not run,not run,not run,not run,not run,65079,
+flowK,c1b4d47 with a second global route of flowJ's sized database (not kept),iqc_top,global route,-622.3 (global route),-35935 (global route),-624.6 (global route),58 (50 iterations; 700097 um),not run,65079,
+flowP,c1b4d47 with buffers before the clock gates (not kept),iqc_top,clock tree (no buffer added),+78.3 (placement estimate),not read,-51.3 before the tree's repair,not run,not run,65079,
+flowL,c2249d5 (flowJ's placement and tree; size pass with the 80 ps margin only),iqc_top,GDS (detailed route capped at 15 passes),-38.1 (final); -55.3 on the global route and +80.0 after the size pass,-768 (final; 40 endpoints),-33.5 (global route),0 (17 iterations),"17337 after pass 0; 459 after pass 8; 200 after the last (196 in the strip at x = 140 to 160 um)",65079,

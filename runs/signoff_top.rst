@@ -322,3 +322,84 @@ on the same layout wrote the top's 15 figures to ``runs/signoff.csv`` and ended:
 
 Every failing item of this run is on the pending list, so the verdict is OPEN, not
 PASS; the figures of the other groups are those above.
+
+Whole run on the routed top of run ``flowL``
+--------------------------------------------
+
+The layout of run ``flowL`` (the flow of commit c2249d5 on the same outline: SRAM clock
+chains aimed at their launch registers, ``scan_en`` repeaters, the size pass's 80 ps
+setup margin; detailed route capped at 15 passes with 200 violations left;
+``runs/flow_top_eighth.rst``) was judged with ``build/flow/iqc_top`` pointing at
+``flowL``.
+
+The first run (``signoff run signoff/iqc_top.toml --record -j 12``) stopped in every
+group that reads the netlist: rtl, structure, crossings, equiv, power and gatesim
+ended ERROR, since Yosys refused the written netlist (``Cannot add cell
+\scan_enable_repeater_0 because a signal with the same name was already created``),
+and parasitics failed on the same 13 nets. It was stopped before it ended, and wrote
+no figures. The tree script of c1b4d47 had given each ``scan_en`` repeater's output
+net the repeater's name; ``flow/scripts/net_name_eco.tcl`` renamed the 13 nets in
+``flowL``'s ``6_1_fill.odb``, and the final report and GDS steps ran again.
+
+The second run, with the pending list as it stood (``flowY``'s reasons, rewritten for
+``flowL`` after it), ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 10 s
+   PASS  grid         7 of 7 items passed, 17 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  crossings    8 of 8 items passed, 40 s
+   PASS  bench        14 of 14 items passed, 51 s
+   PASS  equiv        6 of 6 items passed, 53 s
+   PASS  parasitics   3 of 3 items passed, 62 s
+   OPEN  electrical   7 of 13 items passed, 62 s
+   OPEN  slack        28 of 36 items passed, 62 s
+   PASS  macros       15 of 15 items passed, 63 s
+   PASS  corners      11 of 11 items passed, 63 s
+   PASS  coverage     3 of 3 items passed, 67 s
+   PASS  gatesim      20 of 20 items passed, 140 s
+   OPEN  clocks       14 of 16 items passed, 146 s
+   PASS  constrained  19 of 19 items passed, 146 s
+   PASS  exceptions   3 of 3 items passed, 147 s
+   PASS  sdc          21 of 21 items passed, 148 s
+   PASS  power        4 of 4 items passed, 179 s
+   OPEN  routing      4 of 25 items passed, 187 s
+   OPEN  ir           0 of 2 items passed, 220 s
+   OPEN  lvs          6 of 7 items passed, 266 s
+   PASS  rtl          6 of 6 items passed, 271 s
+   PASS  mutants      2 of 2 items passed, 322 s
+   OPEN  drc          3 of 8 items passed, 712 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN iqc_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failing items (pending reasons cut off; shift-mode lines repeat the func lines)::
+
+   fail setup/func/SS: -0.038144 ns (at least 0), u_settings.tap_load$_SDFF_PN0_/QN to u_tap_acc.gen_acc[6].acc[22]$_SDFF_PN0_/D; 39 of 9691 endpoints miss, by 0.7646 ns in all
+   fail output_setup/func/SS: -0.003869 ns (at least 0), u_feeder.eq_data[8]$_DFFE_PP_/QN to eq_data[8]; 1 of 332 endpoints miss, by 0.003869 ns in all
+   fail hold/func/SS: -0.048436 ns (at least 0), u_reduce.pair_terms[201]$_DFF_P_/QN to u_settings.tap_init[11]$_SDFF_PN0_/SI; 30 of 9689 endpoints miss, by 1.07 ns in all
+   fail hold/func/TT: -0.039054 ns (at least 0), u_reduce.pair_terms[201]$_DFF_P_/QN to u_settings.tap_init[11]$_SDFF_PN0_/SI; 47 of 9689 endpoints miss, by 0.9489 ns in all
+   fail hold/func/FF: -0.031561 ns (at least 0), u_reduce.pair_terms[201]$_DFF_P_/QN to u_settings.tap_init[11]$_SDFF_PN0_/SI; 156 of 9689 endpoints miss, by 1.427 ns in all
+   fail slew/func/SS: 370 pins over; worst _31520_/A 0.5923 ns (at most 0.32), _27724_/A 0.5844 ns (at most 0.32)
+   fail slew/func/TT: 86 pins over; worst _31520_/A 0.4078 ns (at most 0.32), _27724_/A 0.4064 ns (at most 0.32)
+   fail slew/func/FF: 19 pins over; worst place7128/A 0.3679 ns (at most 0.32), _23457_/A 0.366 ns (at most 0.32)
+   fail slew/func/TT: 122.58 ps (at most 60), u_settings.loop_on$_SDFF_PN0_/CLK; 1 of 3575 pins over
+   fail rules/Lef58EolKeepOut/M2: 33 in .../routing/violations.txt: _01398_ and _02879_ at 147.051 90.288 um, ...
+   fail drop/VDD: 3.3599 % (at most 2.5), 23.5 mV at u_tile_4 (318.216, 43.2)
+   fail drop/VSS: 3.8414 % (at most 2.5), 26.9 mV at u_tile_3 (315.984, 139.32)
+   fail shorts: 24 shorts: VDD to _15917_ to _16127_ to tap_coef[34], VSS to _02878_, ...
+   fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (147.20, 92.99) in iqc_top, ...
+   figures: bench_symbols_per_cycle=8 bench_loop_latency_cycles=16 synth_cells=21344 die_area_um2=66253 core_area_um2=65079 cell_area_um2=3549.8 wire_length_um=5.925e+05 power_mw=200.89 period_ns=0.909 setup_slack_ns=-0.038144 hold_slack_ns=-0.048436 timed_endpoints=20046 exceptions=18 excepted_endpoints=1058 max_delays_ns=0.909
+
+Routing fails in 21 items, 200 violations, 196 of them at x = 140 to 160 um in the
+strip. The deck ran on 141 of the die's 703 windows and judged 22 markers in 5 rules
+(M4 horizontal spacing 8, M4 vertical spacing 6, M4 bends 4, M5 2, V4 2): twenty at
+x = 144.6 to 148.1 um and two at 222.9 um. No capacitance miss is left.
+
+Against ``flowY``: setup -38.1 ps against -81.6 ps (39 endpoints against 92), output
+setup -3.9 ps against -77.5 ps, hold at FF -31.6 ps against -61.6 ps (156 endpoints
+against 443), the worst hold now at SS (-48.4 ps against -42.5 ps), slew pins at SS 370
+against 980, capacitance pins 0 against 4, clock slew at the one pin 122.6 ps against
+99.2 ps, router violations 200 against 173, deck markers 22 against 18, LVS shorts 24
+against 21, IR the same.

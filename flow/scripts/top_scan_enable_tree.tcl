@@ -89,6 +89,21 @@ proc row_location {x y width} {
   return $best
 }
 
+# A buffer at the nearest row site to (x, y), driving a new net of its own;
+# returns {buffer net}. The net's name differs from the buffer's, since a
+# written netlist cannot declare a wire and a cell of one name.
+proc placed_buffer {master inst_name net_name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  lassign [row_location $x $y [$master getWidth]] row_x row_y orient
+  $buffer setOrient $orient
+  $buffer setLocation $row_x $row_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
 # Fanout and master of each level, from the SE pins up. The SDC sets no
 # transition limit on data nets, so the library's 320 ps holds; at the slow
 # corner the placed estimate stays under 160 ps on every net of the tree.
@@ -138,13 +153,7 @@ for {set step 0} {$step < $depth} {incr step} {
       set y [expr {($y + [lindex $port_point 1]) / 2}]
     }
 
-    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
-    lassign [row_location $x $y [$master getWidth]] row_x row_y orient
-    $buffer setOrient $orient
-    $buffer setLocation $row_x $row_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
-    [$buffer findITerm Y] connect $net
+    lassign [placed_buffer $master "scan_enable_buffer_${level}_$index" "scan_enable_${level}_$index" $x $y] buffer net
     if {$level <= 2} {
       lappend long_nets $net
     }
@@ -196,14 +205,8 @@ foreach net $long_nets {
     set previous $net
     for {set step 1} {$step <= $count} {incr step} {
       lassign [iqc_path_point $path [expr {round(double($step) * $length / ($count + 1))}]] x y
-      set buffer [odb::dbInst_create $block $repeater_master "scan_enable_repeater_$repeaters"]
-      lassign [row_location $x $y [$repeater_master getWidth]] row_x row_y orient
-      $buffer setOrient $orient
-      $buffer setLocation $row_x $row_y
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "scan_enable_repeater_$repeaters"]
+      lassign [placed_buffer $repeater_master "scan_enable_repeater_$repeaters" "scan_enable_repeater_${repeaters}_net" $x $y] buffer output
       [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $output
       set previous $output
       incr repeaters
     }

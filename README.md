@@ -46,18 +46,29 @@ read setup -392 ps, hold -97 ps, 4,877 router violations, 594 deck markers and 1
 shorts.
 
 Since then (`runs/flow_top_seventh.rst`) the top's `scan_en` tree is built by location
-in four levels, so the floorplan check passes again (on `flowH`'s global route), and
-the loop core region is sized at 70%. `flowH` took this flow through a detailed route
-capped at 26 passes; it stalled near 180 violations and its last pass left 713, so
-it is not signed off. A timing ECO on the routed top was tried twice and is off: read
-back from the routed database, the changed nets were not routed incrementally, and
-inside the detailed route's session the router's next pass rose from 830 to 48,923
-violations after the ECO's 579 buffers. Sign-off figures below still come from
-`flowY`.
+in four levels, so the floorplan check passes again, and the loop core region is sized
+at 70%. A timing ECO on the routed top was tried twice and is off: read back from the
+routed database, the changed nets were not routed incrementally, and inside the
+detailed route's session the router's next pass rose from 830 to 48,923 violations.
+
+The sign-off layout is now run `flowL` (`runs/flow_top_eighth.rst`): the flow of commit
+c2249d5, with the SRAM clock chains aimed at the registers that launch the SRAMs' inputs
+and kept to the open rows, repeaters on the top two levels of the `scan_en` tree, and an
+80 ps setup margin in the global route's size pass. Its detailed route, capped at 15
+passes, left 200 violations, 196 of them in the strip at x = 140 to 160 um. Its whole
+`signoff run` (with `--record`) gives SIGNOFF OPEN with 22 groups passing
+(`runs/signoff_top.rst`): setup -38.1 ps at SS, hold -48.4 ps at SS and -31.6 ps at FF,
+370 slew pins, no capacitance miss, one clock pin at 122.6 ps of slew, IR 3.36% and
+3.84%, and the route's leftovers (200 router violations, 22 deck markers, 24 LVS
+shorts), every one on the pending list. The history RAM's write data, most of `flowY`'s
+hold misses, now passes hold (+25.9 ps at FF). The 13 `scan_en` repeater nets of
+`flowL` were renamed by `flow/scripts/net_name_eco.tcl` after the route, since the tree
+script had named them as their repeaters and the written netlist could not be read; the
+script now names them right itself.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
-The routed top of the 11.88 um strip (run `flowY`, drawn by
+The routed top of run `flowL` (drawn by
 `flow/scripts/tile_route_image.py` from its GDS): the top's wires on M6 (horizontal) and
 M7 (vertical) over the tiles, and the strip.
 
@@ -77,11 +88,11 @@ M7 (vertical) over the tiles, and the strip.
 | scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | f275f9d (tile 2ac2a47) | `runs/scan_shift.rst`, `make check-floorplan` on `flowY` |
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowY`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | f275f9d | `runs/scan_shift.rst`, `runs/flow_top_sixth.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
-| top clock tree (SS, placement estimate) | 0 ps or better | setup +70.4 ps, hold -2.2 ps (TNS -37.6 ps) after the tree's repair | f275f9d | `runs/flow_top_sixth.rst` (`flowY`) |
-| top global route | no overflow | 0 after 14 iterations, 641,113 um; setup -46.3 ps and hold -46.1 ps on the route, setup +3.2 ps after the size pass (the 9.72 um strip: 33 iterations, 781,387 um, -383.6 ps) | f275f9d | `runs/flow_top_sixth.rst` (`flowY`, `flowX`) |
-| top detailed route | no violations | 173 after 15 passes (capped), all in the strip at x = 130 to 164 um; open (the 9.72 um strip: 4,877 after nine passes on `flow5`) | f275f9d | `runs/flow_top_sixth.rst` (`flowY`) |
-| top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -81.6 ps, TNS -2.9 ns; 980 slew and 4 capacitance misses; open | f275f9d | `runs/flow_top_sixth.rst` (`flowY`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run, SIGNOFF OPEN with 22 groups passing: setup -81.6 ps, hold -61.6 ps (FF), 980 slew pins, clock slew 99 ps at one pin, IR 3.36% (VDD) and 3.84% (VSS), 173 router violations, 18 deck markers, 21 LVS shorts; every miss in `signoff/pending` | layout of `flowY` (f275f9d) | `runs/signoff_top.rst` |
+| top clock tree (SS, placement estimate) | 0 ps or better | setup +78.3 ps, hold +9.0 ps after the tree's repair (2,394 hold buffers) | c1b4d47 | `runs/flow_top_eighth.rst` (`flowJ`, whose tree `flowL` uses) |
+| top global route | no overflow | 0 after 17 iterations, 649,867 um; setup -55.3 ps and hold -33.5 ps on the route, setup +80.0 ps after the size pass with its 80 ps margin (the 9.72 um strip: 33 iterations, 781,387 um, -383.6 ps) | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`), `runs/flow_top_sixth.rst` (`flowX`) |
+| top detailed route | no violations | 200 after 15 passes (capped), 196 in the strip at x = 140 to 160 um; open (`flowY`: 173; the 9.72 um strip: 4,877 after nine passes on `flow5`) | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`) |
+| top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -38.1 ps, TNS -0.77 ns (40 endpoints); 176 hold, 370 slew and no capacitance misses; open | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 22 groups passing: setup -38.1 ps, hold -48.4 ps (SS) and -31.6 ps (FF), 370 slew pins, clock slew 122.6 ps at one pin, IR 3.36% (VDD) and 3.84% (VSS), 200 router violations, 22 deck markers, 24 LVS shorts; every miss in `signoff/pending` | layout of `flowL` (c2249d5 and the net-name ECO) | `runs/signoff_top.rst` |
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowY`): func setup -147.0 ps, shift setup passes, func hold -62.0 ps at FF | f275f9d | `runs/flat_timing.rst` |
 
 Open items:
@@ -90,39 +101,38 @@ Open items:
   56.0% with the half-sum stage) did not route, a 5.4 um strip (57.5%) missed placed
   timing by 110 ps, and a 7.56 um strip diverged in global placement
   (`runs/flow_top_strip756.rst`, `runs/flow_top_sixth.rst`).
-* The detailed route of `flowY` stops at its cap of 15 passes with 173 violations, all
-  in the strip at x = 130 to 164 um, the loop core region's west end, where the cells
-  stand at 94 to 96% after the tree. They cause the routing, deck (18 markers) and LVS
-  (21 shorts) misses. A 70% loop core region (`flowY3`) eased the global route (125
-  slew lines against 598) but left that edge as full, and the flow now takes it; its
-  first four detailed-route passes were close to `flowY`'s (`runs/flow_top_seventh.rst`).
-* Setup misses by 81.6 ps at SS (the coefficient broadcast into tile 4 and the `eq_data`
-  outputs; -147.0 ps in flat timing, where the tile's own clock arrival counts), hold
-  by 61.6 ps at FF (the history RAM's data inputs and scan-in pins), and 980 pins miss
-  the slew limit. Nothing repairs them after the global route: the flow's full repair
-  with a second route (`flowZ`) lengthened the route and missed setup by 450 ps, and a
-  hold repair inside the route pass (`flowY2`, -44.8 to -15.8 ps on the route) left a
-  detailed route that converged far more slowly and was stopped. A post-route ECO stage stopped on GRT-0703 in an earlier session
-  (`runs/flow_top_third.rst`). This session's ECO (`flow/scripts/top_route_eco.tcl`,
-  off unless `IQC_ROUTE_ECO = 1`) repaired the extracted route to +5 ps of setup and
-  hold on its estimate, but the detailed router then took up the whole top again
-  (`runs/flow_top_seventh.rst`).
-* Most hold misses at FF are the history RAM's `wd_in` pins: the RAM's clock arrives
-  60 ps after its write-data registers' clock (SS), because the SRAM clock tap aims at
-  the read-data registers and the first net of its repeater chain is routed over
-  193 um for a 36 um step. The read path keeps +312 ps of setup, so the tap could come
-  some 80 ps earlier; not changed yet.
+* The detailed route stops at its cap of 15 passes (`DETAILED_ROUTE_END_ITERATION`,
+  now in the top's configuration): `flowL` left 200 violations, 196 of them in the
+  strip at x = 140 to 160 um, where cells fill 89% of the rows (`flowY`: 173 at the
+  same place). They cause the routing, deck (22 markers) and LVS (24 shorts) misses.
+  Driver upsizing in the size pass filled that box to 93% and held the route up
+  (`flowJ`: 9,528 violations after six passes), so it is off. Most hold buffers there
+  serve scan-in hops from the tap accumulators (gated `acc_clk`, clocked about 35 ps
+  before their neighbours on `clk_regs` at FF); buffers in front of the clock gates
+  would not help, since the gated trees' mean arrival matches the register tree's
+  (`runs/flow_top_eighth.rst`).
+* Setup misses by 38.1 ps at SS (39 endpoints, from `u_settings.tap_load` into the tap
+  accumulators), hold by 48.4 ps at SS and 31.6 ps at FF (156 endpoints at FF, scan-in
+  pins of `u_settings` from the reduction), and 370 pins miss the slew limit at SS.
+  Nothing repairs them after the global route: the flow's full repair with a second
+  route (`flowZ`) lengthened the route and missed setup by 450 ps, a second route of
+  the sized database (`flowK`) left an overflow of 58, a hold margin of 40 ps in the
+  tree's repair hit the resizer's buffer limit (`flowJh`), and a timing ECO after the
+  route (`flow/scripts/top_route_eco.tcl`, off unless `IQC_ROUTE_ECO = 1`) made the
+  detailed router take up the whole top again (`runs/flow_top_seventh.rst`,
+  `runs/flow_top_eighth.rst`).
+* The capture RAMs' clock chains start from the net just below the root and still
+  arrive some 90 ps after their target (about 10 ps before their launch registers at
+  SS); their input hold is met by hold buffers.
 * IR drop is 3.36% (VDD) and 3.84% (VSS) against 2.5%, both at a tile's single solver
   node, which on `flow5` dropped 10 to 14 mV more than the strip's cells beside it
   however wide the straps (`runs/flow_top_fifth.rst`); not read further.
 * The flow takes `scan_en`'s setup out of every repair (commit d367cc1), since both
-  modes hold it constant, and its delay is timed by no mode. The tree that placement
-  left was up to 22 buffers deep (30 on `flowY`'s routed top), and the floorplan check
-  failed on it. The flow now builds a tree of four levels by location before the
-  resizer (`flow/scripts/top_scan_enable_tree.tcl`), and the check passes on `flowH`'s
-  global route (`runs/flow_top_seventh.rst`). On that route, though, the root's net
-  spans the die and its two level-2 buffers see 588 and 577 ps of slew (320 ps
-  allowed), which no repair before the route sees.
+  modes hold it constant, and its delay is timed by no mode. The flow builds its tree
+  of four levels by location before the resizer, with repeaters on the top two levels
+  (`flow/scripts/top_scan_enable_tree.tcl`): five to eight buffers from the port to
+  each scan flip-flop, and no slew miss on the tree on the global route
+  (`runs/flow_top_eighth.rst`).
 * The final reduction's adders sit at the strip's west end, not at its centre (`flowA`,
   `runs/flow_top_fifth.rst`).
 * SRAM figures rest on the fakeram typical views and are estimates.
@@ -135,8 +145,9 @@ Open items:
   (`scripts/signoff_all.sh`) ran whole on `flowY`'s layout; its build part ran as far as
   the top's global route on an earlier outline (commit 7a4834b), and the layouts of this
   session were built by the same ORFS stages run one by one.
-* The top's hand-off views (LEF; Liberty at SS, TT and FF) were written from the routed
-  top of f708781 and have not been written again for `flowY`.
+* The top's hand-off views (LEF; Liberty at SS, TT and FF) were written again from
+  `flowL`'s routed top by the recipe of `make top-views` run by hand (its prerequisites
+  were not made); `make handoff` has not been run.
 
 ## Tools
 
