@@ -430,3 +430,26 @@ the tile's own clock arrival. At TT the tiles' clocks lie -18.8 to +27.2 ps from
 mean of the top's registers (against -39 to +91 ps on the first routed top), and the
 worst skew between a top register and a tile's is 77.0 ps. The must-fail run (tile 5's
 SPEF left out) failed as it should.
+
+Routed top of run ``flowL``
+---------------------------
+
+``make flat-timing``, run by ``scripts/signoff_all.sh`` on the layout of run ``flowL``
+(commit c2249d5 with the net-name ECO, ``runs/flow_top_eighth.rst``) at commit
+d11646e, ends FLAT TIMING FAIL::
+
+   mode   corner check    worst ps     total ps  violating  unannotated  tile skew   clk slew verdict
+   func   SS     setup       -39.6       -985.6         50            0      127.6      132.0 FAIL
+   shift  SS     setup       425.2          0.0          0            0      127.6      132.0 PASS
+   func   FF     hold        -31.4      -1396.2        159            0       87.1      118.2 FAIL
+   shift  FF     hold        -31.4      -1396.2        159            0       87.1      118.2 FAIL
+   func   TT     clock           -            -          -            0      103.1      122.6 PASS
+
+Against ``flowY``: setup -39.6 ps against -147.0 ps and hold -31.4 ps against
+-62.0 ps, close to the sign-off command's -38.1 and -31.6 ps on the tile's Liberty
+view. The tiles' clocks are balanced less well: at SS the mean arrival of the tiles'
+registers lies from -22.9 ps (tile 1) to +19.3 ps (tile 0) from the top's mean of
+419.4 ps, and the worst skew between a top register and a tile's is 127.6 ps at SS
+and 103.1 ps at TT (``flowY``: 106.9 and 77.0 ps). The top's own registers spread over
+126.1 ps at SS (391.8 to 517.9 ps). The must-fail run (a tile's SPEF left out) failed
+as it should.

@@ -76,3 +76,4 @@ flowJh,c1b4d47 with HOLD_SLACK_MARGIN=40 (not kept),iqc_top,clock tree step fail
 flowK,c1b4d47 with a second global route of flowJ's sized database (not kept),iqc_top,global route,-622.3 (global route),-35935 (global route),-624.6 (global route),58 (50 iterations; 700097 um),not run,65079,
 flowP,c1b4d47 with buffers before the clock gates (not kept),iqc_top,clock tree (no buffer added),+78.3 (placement estimate),not read,-51.3 before the tree's repair,not run,not run,65079,
 flowL,c2249d5 (flowJ's placement and tree; size pass with the 80 ps margin only),iqc_top,GDS (detailed route capped at 15 passes),-38.1 (final); -55.3 on the global route and +80.0 after the size pass,-768 (final; 40 endpoints),-33.5 (global route),0 (17 iterations),"17337 after pass 0; 459 after pass 8; 200 after the last (196 in the strip at x = 140 to 160 um)",65079,
+signoff_flowL,c2249d5 and the net-name ECO (layout of flowL; signoff --record and scripts/signoff_all.sh at d11646e),iqc_top,whole signoff run and own checks,-38.1 (SS),-765 (SS; 39 endpoints),-48.4 (SS); -31.6 (FF),0,"200 router violations; 22 deck markers; 24 LVS shorts; IR VDD 3.36% VSS 3.84%; 200.89 mW",65079,

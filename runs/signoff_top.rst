@@ -403,3 +403,27 @@ against 443), the worst hold now at SS (-48.4 ps against -42.5 ps), slew pins at
 against 980, capacitance pins 0 against 4, clock slew at the one pin 122.6 ps against
 99.2 ps, router violations 200 against 173, deck markers 22 against 18, LVS shorts 24
 against 21, IR the same.
+
+``scripts/signoff_all.sh`` then ran on the same layout at commit d11646e (14 jobs)::
+
+   signoff_iqc_tile         PASS    235s
+   signoff_iqc_top          FAIL    672s
+   floorplan_iqc_tile       PASS      1s
+   floorplan_iqc_top        PASS      4s
+   chains_iqc_tile          PASS      1s
+   chains_iqc_top           PASS      2s
+   reset_x                  PASS      2s
+   scan_shift_iqc_tile      PASS      1s
+   scan_shift_iqc_top       PASS    180s
+   scan_shift_fails         PASS     37s
+   flat_timing              FAIL    507s
+   flat_timing_fails        PASS     97s
+   chains_fail              PASS      1s
+   floorplan_fails          PASS      1s
+
+The top's step fails because the script passes only SIGNOFF PASS; its run ended
+``SIGNOFF OPEN iqc_top (not signed off): 23 passed; open: routing, ir, drc, lvs, slack,
+clocks, electrical``, record passing now against the figures written above. The tile's
+run, on the tile's unchanged layout, gave SIGNOFF PASS. Flat timing fails
+(``runs/flat_timing.rst``); the floorplan check of the top, with its 16-buffer walk
+from each SE pin, passes on this layout.

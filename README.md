@@ -85,15 +85,15 @@ M7 (vertical) over the tiles, and the strip.
 | outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, `make check-floorplan` on `flowY` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
 | SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | f275f9d (tile 2ac2a47) | `runs/scan_shift.rst`, `make check-floorplan` on `flowY` |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowY`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | f275f9d | `runs/scan_shift.rst`, `runs/flow_top_sixth.rst` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | c2249d5 (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/signoff_top.rst` (chain and floorplan checks on `flowL`) |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowL`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | c2249d5 | `runs/scan_shift.rst`, `runs/signoff_top.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +78.3 ps, hold +9.0 ps after the tree's repair (2,394 hold buffers) | c1b4d47 | `runs/flow_top_eighth.rst` (`flowJ`, whose tree `flowL` uses) |
 | top global route | no overflow | 0 after 17 iterations, 649,867 um; setup -55.3 ps and hold -33.5 ps on the route, setup +80.0 ps after the size pass with its 80 ps margin (the 9.72 um strip: 33 iterations, 781,387 um, -383.6 ps) | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`), `runs/flow_top_sixth.rst` (`flowX`) |
 | top detailed route | no violations | 200 after 15 passes (capped), 196 in the strip at x = 140 to 160 um; open (`flowY`: 173; the 9.72 um strip: 4,877 after nine passes on `flow5`) | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`) |
 | top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -38.1 ps, TNS -0.77 ns (40 endpoints); 176 hold, 370 slew and no capacitance misses; open | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`) |
 | top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 22 groups passing: setup -38.1 ps, hold -48.4 ps (SS) and -31.6 ps (FF), 370 slew pins, clock slew 122.6 ps at one pin, IR 3.36% (VDD) and 3.84% (VSS), 200 router violations, 22 deck markers, 24 LVS shorts; every miss in `signoff/pending` | layout of `flowL` (c2249d5 and the net-name ECO) | `runs/signoff_top.rst` |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowY`): func setup -147.0 ps, shift setup passes, func hold -62.0 ps at FF | f275f9d | `runs/flat_timing.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowL`): func setup -39.6 ps, shift setup passes, func hold -31.4 ps at FF; worst tile skew 103.1 ps at TT (`flowY`: -147.0 ps, -62.0 ps, 77.0 ps) | c2249d5 | `runs/flat_timing.rst` |
 
 Open items:
 
@@ -142,9 +142,13 @@ Open items:
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
 * `make signoff` has not been run through from a clean checkout. Its sign-off part
-  (`scripts/signoff_all.sh`) ran whole on `flowY`'s layout; its build part ran as far as
-  the top's global route on an earlier outline (commit 7a4834b), and the layouts of this
-  session were built by the same ORFS stages run one by one.
+  (`scripts/signoff_all.sh`) ran whole on `flowL`'s layout at d11646e; its build part
+  ran as far as the top's global route on an earlier outline (commit 7a4834b), and the
+  layouts since were built by the same ORFS stages run one by one. `make top-route`
+  refused every route without overflow until c2249d5 (it looked for a report that the
+  router writes only with overflow left), so no build since its gate was added had
+  gone through it; `flowL`'s layout carries the net-name ECO, which the flow at
+  d11646e no longer needs.
 * The top's hand-off views (LEF; Liberty at SS, TT and FF) were written again from
   `flowL`'s routed top by the recipe of `make top-views` run by hand (its prerequisites
   were not made); `make handoff` has not been run.
