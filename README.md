@@ -34,14 +34,14 @@ flow timed `scan_en` against the 1.1 GHz clock, so every repair before routing s
 on it (commit d367cc1), and the scan flip-flops could not be sized (commit 84507ae and
 d367cc1). The top starts at 48.8% with the taller strip, and 54% is not met.
 
-The routed top of the new outline (run `flowY`, detailed route capped at 15 passes, 173
-violations left, all in the strip at the loop core's west end) is streamed to GDS, and
-its whole `signoff run` (with `--record`) gives SIGNOFF OPEN with 22 groups passing
-and every miss on the pending list (`runs/signoff_top.rst`): setup -81.6 ps and hold -61.6 ps (FF), 980 slew pins, one
+The first routed top of the new outline (run `flowY`, detailed route capped at 15
+passes, 173 violations left, all in the strip at the loop core's west end) was
+streamed to GDS, and its whole `signoff run` (with `--record`) gave SIGNOFF OPEN with
+22 groups passing and every miss on the pending list of the time
+(`runs/signoff_top.rst`): setup -81.6 ps and hold -61.6 ps (FF), 980 slew pins, one
 clock pin at 99 ps of slew, IR drop 3.36% (VDD) and 3.84% (VSS), and the route's
-leftovers in routing (173), the deck (18 markers) and LVS (21 shorts). Every miss has
-a row in `signoff/pending`. Port skew, the grid, equivalence, gate-level simulation,
-crossings, mutants and the bench pass. On `flow5` (the 9.72 um strip) the same run had
+leftovers in routing (173), the deck (18 markers) and LVS (21 shorts). Port skew, the
+grid, equivalence, gate-level simulation, crossings, mutants and the bench passed. On `flow5` (the 9.72 um strip) the same run had
 read setup -392 ps, hold -97 ps, 4,877 router violations, 594 deck markers and 163 LVS
 shorts.
 
