@@ -181,7 +181,10 @@ Passes 0 to 14 of ``flowL``'s detailed route::
 (``scripts/probes/ram_paths.tcl``) the history RAM's clock arrives at 338.7 ps at SS
 (``flowY``: 438.2 ps); its worst ``wd_in`` hold at FF is +25.9 ps (``flowY``:
 -64.2 ps) and its read path to ``mem_data`` keeps +409.0 ps of setup. The capture
-RAMs' clocks arrive at 416.7 and 411.2 ps.
+RAMs' clocks arrive at 416.7 and 411.2 ps. In the sign-off run's per-endpoint table at FF
+(``timing/func/FF/sta.tsv``), four of the capture RAMs' ``addr_in`` pins miss hold (worst
+-6.6 ps at ``u_capture.u_ram_0.u_ram/addr_in[3]``) and none of the history RAM's pins
+does, of 156 failing endpoints.
 
 Net names of the ``scan_en`` repeaters
 --------------------------------------

@@ -123,7 +123,10 @@ Open items:
   `runs/flow_top_eighth.rst`).
 * The capture RAMs' clock chains start from the net just below the root and still
   arrive some 90 ps after their target (about 10 ps before their launch registers at
-  SS); their input hold is met by hold buffers.
+  SS); their input hold is left to the hold repair after the tree. In `flowL`'s
+  sign-off four of their `addr_in` pins miss hold at FF (worst -6.6 ps at
+  `u_capture.u_ram_0.u_ram/addr_in[3]`), among the 156 endpoints; none of the history
+  RAM's pins does (the run's per-endpoint table, `timing/func/FF/sta.tsv`).
 * IR drop is 3.36% (VDD) and 3.84% (VSS) against 2.5%, both at a tile's single solver
   node, which on `flow5` dropped 10 to 14 mV more than the strip's cells beside it
   however wide the straps (`runs/flow_top_fifth.rst`); not read further.
