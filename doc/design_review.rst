@@ -99,7 +99,7 @@ First review
      - The TX bus runs on M6 over the north row; the strip is sized for its routing as
        well as its cells.
      - global route congestion map of the placed top
-     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``); its detailed route fell to 4,940 violations in nine passes, all but 14 in the strip, and was cut there for a GDS; the strip's timing is missed by 316 ps at SS on the first routed top and by 392 ps on the new one, the strip's long nets routing 1.5 to 4 times their HPWL for want of horizontal tracks (``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``); the 9.72 um strip's detailed route never converged, and the 11.88 um strip (commit f275f9d, run ``flowY``) cleared its global route's overflow in 14 iterations and routed to 173 violations in 15 passes (``runs/flow_top_sixth.rst``); with the loop core region at 70% and the new ``scan_en`` tree (``flowH``) the route stalled near 180 after 16 passes and its 26th pass left 713 (``runs/flow_top_seventh.rst``); with the SRAM clock chains and ``scan_en`` repeaters of c1b4d47 and the size pass's 80 ps margin (``flowL``, commit c2249d5) it routed to 200 in 15 passes, 196 of them in the strip at x = 140 to 160 um, where cells fill 89% of the rows, and driver upsizing in the size pass (``flowJ``) filled them to 93% and left 9,528 after six passes (``runs/flow_top_eighth.rst``)
+     - at f708781, with the tiles on a global-route abstract that keeps M6 over them, the top's global route ended with no overflow and its detailed route with one violation (``runs/flow_top_route.rst``), with the clock nets routed as plain nets; once the router knows the clock nets (on the new floorplan) 12 of overflow is left after 30 iterations across the strip at the loop core region's west edge and none within 50 (``flow5_keep``); its detailed route fell to 4,940 violations in nine passes, all but 14 in the strip, and was cut there for a GDS; the strip's timing is missed by 316 ps at SS on the first routed top and by 392 ps on the new one, the strip's long nets routing 1.5 to 4 times their HPWL for want of horizontal tracks (``runs/flow_top_third.rst``, ``runs/flow_top_fourth.rst``); the 9.72 um strip's detailed route never converged, and the 11.88 um strip (commit f275f9d, run ``flowY``) cleared its global route's overflow in 14 iterations and routed to 173 violations in 15 passes (``runs/flow_top_sixth.rst``); with the loop core region at 70% and the new ``scan_en`` tree (``flowH``) the route stalled near 180 after 16 passes and its 26th pass left 713 (``runs/flow_top_seventh.rst``); with the SRAM clock chains and ``scan_en`` repeaters of c1b4d47 and the size pass's 80 ps margin (``flowL``, commit c2249d5) it routed to 200 in 15 passes, 196 of them in the strip at x = 140 to 160 um, where cells fill up to 96% of the rows, and driver upsizing in the size pass (``flowJ``) filled them to 98% and left 9,528 after six passes (``runs/flow_top_eighth.rst``)
    * - R10
      - moderate
      - At three or five taps the fixed ring, neighbour buses and feedthroughs built a

@@ -117,14 +117,16 @@ was stopped after six passes::
 By the sixth pass 8,834 of its 9,528 violations lay in the strip at x = 140 to 160 um
 (``scripts/probes/drc_bins.py`` on ``5_route_drc.rpt-5.rpt``; ``flowH`` had 462 there). The
 upsizing made the legalizer move cells by 4,235 um in all (``flowH``'s size pass:
-0.2 um), so the route's guides no longer meet those pins, and it filled the strip
-between x = 140 and 166 um further: cells take 274.8 of the 294.8 um² of rows there
-(93%), against 262.5 um² (89%) on ``flowH`` (``scripts/probes/box_cells.tcl``). The
-upsizing is therefore opt-in and off (commit c2249d5); the 80 ps setup margin stays,
+0.2 um) and filled the strip's rows further where they were fullest: in the 10 um
+steps from x = 140 to 170 um, cells fill 93, 98 and 97% of the rows on ``flowJ``'s
+sized route, against 81, 97 and 93% on ``flowH``'s (``scripts/probes/strip_density.tcl``,
+y = 84 to 98 um). Whether the moved pins, away from their guides, or the fuller rows
+held the router up more was not separated. The upsizing is therefore opt-in and off (commit c2249d5); the 80 ps setup margin stays,
 since its 100 changed cells moved by 23.6 um in all on ``flowL``.
 
-The box is crowded before any sizing. On ``flowJ``'s tree database, which ``flowL``
-starts from, most of the hold buffers in it serve scan-in pins: 94 on
+The strip between x = 140 and 166 um is crowded before any sizing (``flowL``'s sized
+route: 79, 96 and 93%). On ``flowJ``'s tree database, which ``flowL`` starts from, most
+of the hold buffers there serve scan-in pins: 94 on
 ``u_tap_acc.tap_coef``, 32 on ``u_tap_acc.gen_acc`` and 16 on ``u_feeder.eq_data``, with
 39 more on ``u_tap_acc.tap_coef``'s D pins (``scripts/probes/hold_sinks.tcl``). On that
 database's placement estimate at FF (``report_checks -path_delay min`` to the

@@ -181,9 +181,10 @@ if {$pass eq "repair"} {
   #
   # IQC_GRT_SLEW_TARGET above 0 also upsizes the drivers of nets over that
   # slew. It is off (0): on flowJ (250 ps) it upsized some 640 drivers, the
-  # legalizer moved cells by 4,235 um in all, and the detailed router, whose
-  # guides no longer met those pins, read 28,670 violations after its first
-  # pass and 9,813 after its fifth (flowH: 16,651 and 830).
+  # legalizer moved cells by 4,235 um in all and filled the strip's fullest
+  # rows further (98% at x = 150 to 160 um), and the detailed router read
+  # 28,670 violations after its first pass and 9,813 after its fifth (flowH:
+  # 16,651 and 830).
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
     -setup_margin $::env(IQC_GRT_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
   if {$::env(IQC_GRT_SLEW_TARGET) > 0} {

@@ -103,9 +103,10 @@ Open items:
   (`runs/flow_top_strip756.rst`, `runs/flow_top_sixth.rst`).
 * The detailed route stops at its cap of 15 passes (`DETAILED_ROUTE_END_ITERATION`,
   now in the top's configuration): `flowL` left 200 violations, 196 of them in the
-  strip at x = 140 to 160 um, where cells fill 89% of the rows (`flowY`: 173 at the
+  strip at x = 140 to 160 um, where cells fill 96% of the rows between x = 150 and
+  160 um (`flowY`: 173 at the
   same place). They cause the routing, deck (22 markers) and LVS (24 shorts) misses.
-  Driver upsizing in the size pass filled that box to 93% and held the route up
+  Driver upsizing in the size pass filled those rows to 98% and held the route up
   (`flowJ`: 9,528 violations after six passes), so it is off. Most hold buffers there
   serve scan-in hops from the tap accumulators (gated `acc_clk`, clocked about 35 ps
   before their neighbours on `clk_regs` at FF); buffers in front of the clock gates
