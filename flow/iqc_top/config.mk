@@ -83,6 +83,18 @@ export PRE_CTS_TCL = $(IQC_FLOW)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IQC_FLOW)/top_post_cts.tcl
 export IQC_TOP_SDC = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
+# scan segments walked again on the tree (top_scan_reorder.tcl): a hop costs
+# its length plus this many um for each ps by which the capturing register's
+# clock comes after the launching one's beyond the allowance (ps). Off (0):
+# on flowO (2 um/ps, -15 ps) the repair after the tree took 1,995 hold buffers
+# against flowL's 2,394, but the global route's hold was worse, -64.7 ps
+# against -35.0, after a clock net took another route
+# (runs/flow_top_ninth.rst).
+export IQC_SCAN_SKEW_COST ?= 0
+export IQC_SCAN_SKEW_ALLOWANCE ?= -15
+# clock nets that reach tiles' clock pins and other clock cells get a twin
+# driver for the other cells (top_post_cts.tcl); off (0)
+export IQC_SPLIT_TILE_NETS ?= 0
 
 # final report and GDS: the tile's layout is merged; the kit's fakerams have
 # no layout

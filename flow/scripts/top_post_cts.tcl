@@ -7,6 +7,53 @@
 set block [ord::get_db_block]
 source $::env(IQC_FLOW)/top_paths.tcl
 
+# A clock net of the tree that reaches tiles' clock pins and also a clock
+# buffer or gate spans the tiles, and the global route may take the short
+# branch to the buffer round the far pins: on flowO the net from
+# clkbuf_leaf_0_clk to u_tap_acc's gate chain ran 165 um for a 11 um step,
+# and the gated clock came 90 ps later than on flowL. With IQC_SPLIT_TILE_NETS
+# = 1, such a net's driver gets a twin beside it, on the same input, that
+# drives the net's other loads alone.
+if {$::env(IQC_SPLIT_TILE_NETS)} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set tiles 0
+    set others {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$master getName] eq "iqc_tile"} {
+        incr tiles
+      } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+        lappend others $iterm
+      }
+    }
+    if {$driver eq "" || $tiles == 0 || [llength $others] == 0 ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    utl::info FLW 991 "Clock net [$net getName]: [llength $others] loads beside $tiles tile pins moved to [$twin getName]."
+    incr split
+  }
+  utl::info FLW 992 "Split $split clock nets that reach tiles."
+}
+
 # Leaf buffers of the register tree: buffers whose net reaches register
 # clock pins and which are fed from clk through buffers only
 proc from_clk_through_buffers {net} {
@@ -204,6 +251,14 @@ report_tns -max
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
+
+# scan segments walked again on the tree's arrivals, so that fewer shift hops
+# need hold buffers; off when IQC_SCAN_SKEW_COST is 0 (flow/iqc_top/config.mk)
+if {$::env(IQC_SCAN_SKEW_COST) > 0} {
+  source $::env(IQC_FLOW)/top_scan_reorder.tcl
+  estimate_parasitics -placement
+  report_worst_slack -min
+}
 
 # The flow keeps SDF* from synthesis; here the scan flip-flops' drives are
 # free, since they drive the coefficient broadcast and the settings nets

@@ -19,13 +19,9 @@
 # SDFH has QN only, so each register inverts the chain.
 
 set block [ord::get_db_block]
+source $::env(IQC_FLOW)/top_scan_common.tcl
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc iterm_point {iterm} {
   set box [$iterm getBBox]
@@ -69,11 +65,6 @@ proc clock_source {inst} {
     }
   }
   return ""
-}
-
-# The first stage of a synchronizer is named meta in both wrappers
-proc synchronizer_first_stage {inst} {
-  return [regexp {(^|\.)meta(\$|\\?\[|$)} [$inst getName]]
 }
 
 # registers by clock
@@ -140,43 +131,6 @@ for {set column 0} {$column < 4} {incr column} {
   incr first $count
 }
 
-# nearest-neighbour walk from a point through entries {x y inst}
-proc walk {start entries} {
-  lassign $start px py
-  set order {}
-  while {[llength $entries] > 0} {
-    set best -1
-    set best_distance 0
-    set index 0
-    foreach entry $entries {
-      set distance [expr {abs([lindex $entry 0] - $px) + abs([lindex $entry 1] - $py)}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set entry [lindex $entries $best]
-    set entries [lreplace $entries $best $best]
-    lappend order [lindex $entry 2]
-    lassign $entry px py
-  }
-  return $order
-}
-
-# move a synchronizer's first stage off the end of a segment
-proc clear_end {chain} {
-  set end [expr {[llength $chain] - 1}]
-  while {$end > 0 && [synchronizer_first_stage [lindex $chain $end]]} {
-    incr end -1
-  }
-  if {$end < [llength $chain] - 1} {
-    set tail [lrange $chain $end end]
-    set chain [concat [lrange $chain 0 [expr {$end - 1}]] [lrange $tail 1 end] [lindex $tail 0]]
-  }
-  return $chain
-}
-
 proc place_near {inst point} {
   lassign $point x y
   set core [[ord::get_db_block] getCoreArea]
@@ -184,25 +138,6 @@ proc place_near {inst point} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - 300))}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-}
-
-# hang each SI of a list of registers behind the previous net; returns the last net
-proc thread {chain previous name} {
-  set block [ord::get_db_block]
-  set link 0
-  foreach inst $chain {
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "${name}_$link"]
-      $output connect $previous
-    }
-    incr link
-  }
-  return $previous
 }
 
 set lengths {}
