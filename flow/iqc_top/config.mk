@@ -54,9 +54,12 @@ export MACRO_ROWS_HALO_X = 1.6
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(IQC_FLOW)/top_pdn.tcl
 
-# TX stages fixed after the taps; loop core region for global placement only
+# TX stages fixed after the taps; loop core region for global placement only,
+# at 60%: at 70% the repairs filled its west end to 96-97% and the detailed
+# route left 200 violations there (flowL); at 60% it left 6 (flowG2,
+# runs/flow_top_ninth.rst)
 export POST_TAPCELL_TCL = $(IQC_FLOW)/top_tx_stages.tcl
-export IQC_LOOP_CORE_FILL = 0.70
+export IQC_LOOP_CORE_FILL = 0.60
 export PRE_RESIZE_TCL = $(IQC_FLOW)/top_release_region.tcl
 
 # global route's size pass (flow/scripts/top_global_route.tcl): setup margin
@@ -85,16 +88,15 @@ export POST_CTS_TCL = $(IQC_FLOW)/top_post_cts.tcl
 export IQC_TOP_SDC = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
 # scan segments walked again on the tree (top_scan_reorder.tcl): a hop costs
 # its length plus this many um for each ps by which the capturing register's
-# clock comes after the launching one's beyond the allowance (ps). Off (0):
-# on flowO (2 um/ps, -15 ps) the repair after the tree took 1,995 hold buffers
-# against flowL's 2,394, but the global route's hold was worse, -64.7 ps
-# against -35.0, after a clock net took another route
-# (runs/flow_top_ninth.rst).
-export IQC_SCAN_SKEW_COST ?= 0
+# clock comes after the launching one's beyond the allowance (ps); 0 leaves
+# the stitch's order. Clock nets that reach tiles' clock pins and other clock
+# cells get a twin driver for the other cells (top_post_cts.tcl), since the
+# route may take the short branch round the far tile pins. On flowL's
+# placement the two cut the SI pins missing hold before repair from 179 to 23
+# and the hold buffers from 2,394 to 2,207 (flowG, runs/flow_top_ninth.rst).
+export IQC_SCAN_SKEW_COST ?= 2
 export IQC_SCAN_SKEW_ALLOWANCE ?= -15
-# clock nets that reach tiles' clock pins and other clock cells get a twin
-# driver for the other cells (top_post_cts.tcl); off (0)
-export IQC_SPLIT_TILE_NETS ?= 0
+export IQC_SPLIT_TILE_NETS ?= 1
 
 # final report and GDS: the tile's layout is merged; the kit's fakerams have
 # no layout
