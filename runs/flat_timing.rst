@@ -453,3 +453,27 @@ registers lies from -22.9 ps (tile 1) to +19.3 ps (tile 0) from the top's mean o
 and 103.1 ps at TT (``flowY``: 106.9 and 77.0 ps). The top's own registers spread over
 126.1 ps at SS (391.8 to 517.9 ps). The must-fail run (a tile's SPEF left out) failed
 as it should.
+
+Routed top of run ``flowG2``
+----------------------------
+
+``make flat-timing``, run by ``scripts/signoff_all.sh`` on the layout of run ``flowG2``
+(commit be05e20 with the defaults of f085c0b, ``runs/flow_top_ninth.rst``), ends FLAT
+TIMING FAIL::
+
+   mode   corner check    worst ps     total ps  violating  unannotated  tile skew   clk slew verdict
+   func   SS     setup      -110.9      -2502.7         63            0      101.7      180.6 FAIL
+   shift  SS     setup       478.4          0.0          0            0      101.7      180.6 PASS
+   func   FF     hold        -29.2      -3547.2        234            0       85.3      168.0 FAIL
+   shift  FF     hold        -29.2      -3561.4        235            0       85.3      168.0 FAIL
+   func   TT     clock           -            -          -            0       92.1      171.8 PASS
+
+Setup is worse than on ``flowL`` (-39.6 ps) and than the sign-off command's -51.3 ps on
+the tile's Liberty view. The worst path runs from ``u_tap_acc.tap_coef[132]`` (an
+SDFHx1 driving 38.6 fF, 496 ps of slew at its output) through an inverter and a BUFx5
+on 69.8 fF into tile 3's ``coef[132]`` register; the capturing register's clock
+arrives at 428.6 ps against the launch's 463.3 ps. At SS the tiles' registers lie from
+-25.6 ps (tile 7) to +37.9 ps (tile 4) from the top's mean of 437.8 ps (``flowL``: -22.9
+to +19.3 ps), and the top's own registers spread over 101.5 ps (405.9 to 507.4 ps). The
+worst clock slew is the 171.8 ps at ``u_settings.loop_on`` (typical). The must-fail run
+(a tile's SPEF left out) failed as it should.

@@ -77,3 +77,12 @@ flowK,c1b4d47 with a second global route of flowJ's sized database (not kept),iq
 flowP,c1b4d47 with buffers before the clock gates (not kept),iqc_top,clock tree (no buffer added),+78.3 (placement estimate),not read,-51.3 before the tree's repair,not run,not run,65079,
 flowL,c2249d5 (flowJ's placement and tree; size pass with the 80 ps margin only),iqc_top,GDS (detailed route capped at 15 passes),-38.1 (final); -55.3 on the global route and +80.0 after the size pass,-768 (final; 40 endpoints),-33.5 (global route),0 (17 iterations),"17337 after pass 0; 459 after pass 8; 200 after the last (196 in the strip at x = 140 to 160 um)",65079,
 signoff_flowL,c2249d5 and the net-name ECO (layout of flowL; signoff --record and scripts/signoff_all.sh at d11646e),iqc_top,whole signoff run and own checks,-38.1 (SS),-765 (SS; 39 endpoints),-48.4 (SS); -31.6 (FF),0,"200 router violations; 22 deck markers; 24 LVS shorts; IR VDD 3.36% VSS 3.84%; 200.89 mW",65079,
+make_signoff_d29a5c1_tile,d29a5c1 (make signoff NUM_CORES=8 on a clean clone),iqc_tile,GDS and views; whole signoff run (SIGNOFF PASS),+10.3 (SS),0,+7.1,0,0 router violations,6010,
+make_signoff_d29a5c1_top,d29a5c1 (make signoff NUM_CORES=8 on a clean clone; final netlist and DEF identical to flowL's),iqc_top,GDS and views; whole signoff run (SIGNOFF OPEN) and own checks,-38.1 (SS),-768 (final; 40 endpoints),-48.4 (SS); -31.6 (FF),0 (17 iterations),"200 router violations; 22 deck markers; 24 LVS shorts; flat timing -39.6 setup and -31.4 hold",65079,
+flowQ,be05e20 scripts with IQC_SCAN_SKEW_COST=2 and IQC_SCAN_SKEW_ALLOWANCE=10 (flowL's placement; not kept),iqc_top,clock tree,+55.8 (placement estimate after repair),not read,+9.0 after repair (930 endpoints repaired; 2311 hold buffers),not run,not run,65079,
+flowO,be05e20 scripts with IQC_SCAN_SKEW_COST=2 and IQC_SCAN_SKEW_ALLOWANCE=-15 (flowL's placement; not kept),iqc_top,global route with the size pass,-72.8 (global route); +80.0 after the size pass,-1761 (global route),-64.5 (global route),0,not run,65079,
+flowO2,be05e20 scripts with IQC_SCAN_SKEW_COST=2 and IQC_SCAN_SKEW_ALLOWANCE=-30 (flowL's placement; same walk as flowO),iqc_top,clock tree,+5.4 (placement estimate after repair),not read,+9.0 after repair (694 endpoints repaired; 1995 hold buffers),not run,not run,65079,
+flowG,be05e20 with IQC_SCAN_SKEW_COST=2 and IQC_SPLIT_TILE_NETS=1 (flowL's placement; not taken on),iqc_top,global route with the size pass,-99.2 (global route); +80.1 after the size pass,-4325 (global route),-27.6 (global route),0,not run,65079,
+flowG2,be05e20 with IQC_LOOP_CORE_FILL=0.60 IQC_SCAN_SKEW_COST=2 IQC_SPLIT_TILE_NETS=1 (from flowL's synthesis; the defaults since),iqc_top,GDS (detailed route capped at 15 passes),-51.3 (final); -163.6 on the global route and +23.4 after the size pass,-179 (final; 12 endpoints),-24.4 (global route),0 (13 iterations),"16523 after pass 0; 164 after pass 8; 6 after the last (all at x = 141.8 to 142.0 um)",65079,
+signoff_flowG2,layout of flowG2 (signoff --record -j 12),iqc_top,whole signoff run,-51.3 (SS),-179 (SS; 12 endpoints),-9.3 (SS); -28.6 (FF),0,"6 router violations; 6 deck markers; 3 LVS shorts; IR VDD 3.36% VSS 3.85%; 202.06 mW",65079,
+flowG3,f085c0b with IQC_GRT_REPAIR passes (repair and second global route) and a size pass after them (not kept),iqc_top,global route with repair and the size pass,-92.9 (second global route); +3.4 after the size pass,-593 (second global route),-24.3 (after the size pass),0,not run,65079,

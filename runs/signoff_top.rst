@@ -427,3 +427,97 @@ clocks, electrical``, record passing now against the figures written above. The 
 run, on the tile's unchanged layout, gave SIGNOFF PASS. Flat timing fails
 (``runs/flat_timing.rst``); the floorplan check of the top, with its 16-buffer walk
 from each SE pin, passes on this layout.
+
+Whole run on the routed top of run ``flowG2``
+---------------------------------------------
+
+The layout of run ``flowG2`` (commit be05e20 with the loop core at 60%, the scan
+segments ordered on the tree and the clock nets to tiles split, the defaults since;
+detailed route capped at 15 passes with 6 violations left; ``runs/flow_top_ninth.rst``)
+was judged with ``build/flow/iqc_top`` pointing at ``flowG2`` and the top's views
+written again from it (``signoff run signoff/iqc_top.toml --record -j 12``). The
+pending list still carried ``flowL``'s reasons during the run; it was rewritten for
+``flowG2`` from this report afterwards. The run ended as below; the reasons in brackets
+that the command prints from ``signoff/pending`` are left out, and long lines are
+cut::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 12 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  crossings    8 of 8 items passed, 43 s
+   PASS  bench        14 of 14 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  parasitics   3 of 3 items passed, 65 s
+   OPEN  electrical   1 of 13 items passed, 65 s
+           fail slew/func/SS: 583 pins over; worst place6991/A 0.6292 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/SE 0.5808 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst place6827/Y 95.74 fF (at most 92.16)
+           fail slew/func/TT: 200 pins over; worst place6991/A 0.5687 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/SE 0.5501 ns (at most 0.32)
+           fail capacitance/func/TT: 1 pins over; worst place6827/Y 95.9 fF (at most 92.16)
+           fail slew/func/FF: 165 pins over; worst place6991/A 0.5374 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/SE 0.5373 ns (at most 0.32)
+           fail capacitance/func/FF: 1 pins over; worst place6827/Y 96.12 fF (at most 92.16)
+           fail slew/shift/SS: 583 pins over; worst place6991/A 0.6292 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/SE 0.5808 ns (at most 0.32)
+           fail capacitance/shift/SS: 1 pins over; worst place6827/Y 95.74 fF (at most 92.16)
+           fail slew/shift/TT: 200 pins over; worst place6991/A 0.5687 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/SE 0.5501 ns (at most 0.32)
+           fail capacitance/shift/TT: 1 pins over; worst place6827/Y 95.9 fF (at most 92.16)
+           fail slew/shift/FF: 165 pins over; worst place6991/A 0.5374 ns (at most 0.32), clone_1_u_history.u_clock_gate.u_icg/SE 0.5373 ns (at most 0.32)
+           fail capacitance/shift/FF: 1 pins over; worst place6827/Y 96.12 fF (at most 92.16)
+   OPEN  slack        28 of 36 items passed, 66 s
+           fail setup/func/SS: -0.051318 ns (at least 0), u_tap_acc.tap_coef[132]$_DFF_P_/QN to u_tile_3/tap_coef[132]; 12 of 9692 endpoints miss, by 0.1792 ns in all
+           fail output_setup/func/SS: -0.004457 ns (at least 0), u_feeder.eq_data[151]$_DFFE_PP_/QN to eq_data[151]; 2 of 332 endpoints miss, by 0.008667 ns in all
+           fail hold/func/SS: -0.009272 ns (at least 0), u_history.count[1]$_SDFFE_PN0P_/QN to u_history.count[15]$_SDFFE_PN0P_/SI; 4 of 9690 endpoints miss, by 0.01211 n...
+           fail hold/func/TT: -0.01794 ns (at least 0), u_history.count[1]$_SDFFE_PN0P_/QN to u_history.count[15]$_SDFFE_PN0P_/SI; 120 of 9690 endpoints miss, by 0.7972 n...
+           fail hold/func/FF: -0.028558 ns (at least 0), u_tile_6/out_data[10] to u_feeder.eq_data[130]$_DFFE_PP_/D; 236 of 9690 endpoints miss, by 3.536 ns in all
+           fail hold/shift/SS: -0.024852 ns (at least 0), rst_n to u_reset_sync.meta$_DFF_P_/D; 5 of 9692 endpoints miss, by 0.03697 ns in all
+           fail hold/shift/TT: -0.019587 ns (at least 0), rst_n to u_reset_sync.meta$_DFF_P_/D; 121 of 9692 endpoints miss, by 0.8168 ns in all
+           fail hold/shift/FF: -0.028558 ns (at least 0), u_tile_6/out_data[10] to u_feeder.eq_data[130]$_DFFE_PP_/D; 237 of 9692 endpoints miss, by 3.555 ns in all
+   PASS  corners      11 of 11 items passed, 66 s
+   PASS  macros       15 of 15 items passed, 69 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  gatesim      20 of 20 items passed, 149 s
+   OPEN  clocks       11 of 16 items passed, 178 s
+           fail port_skew/func/SS/clk: 0.04737 ns (at most 0.04545), u_tx_pipe.tx_out[20]$_DFF_P_/CLK at 0.4851, mean 0.4378; 26 of 554 port registers over
+           fail slew/func/TT: 171.76 ps (at most 60), u_settings.loop_on$_SDFF_PN0_/CLK; 1 of 3575 pins over
+           fail port_skew/func/TT/clk: 0.047941 ns (at most 0.04545), u_tx_pipe.tx_out[20]$_DFF_P_/CLK at 0.3832, mean 0.3352; 26 of 554 port registers over
+           fail port_skew/func/FF/clk: 0.048435 ns (at most 0.04545), u_tx_pipe.tx_out[20]$_DFF_P_/CLK at 0.3262, mean 0.2778; 26 of 554 port registers over
+           fail slew/shift/TT: 171.76 ps (at most 60), u_settings.loop_on$_SDFF_PN0_/CLK; 1 of 3575 pins over
+   PASS  constrained  19 of 19 items passed, 178 s
+   PASS  exceptions   3 of 3 items passed, 179 s
+   PASS  sdc          21 of 21 items passed, 180 s
+   PASS  power        4 of 4 items passed, 181 s
+   OPEN  routing      4 of 8 items passed, 211 s
+           fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: VDD and tap_coef[141] at 141.972 90.685 um
+           fail rules/Short/M2: 2 in .../routing/violations.txt: _01363_ and _16604_ at 141.867 92.565 um, _16561_ and _16570_ at 141.948 90.027 um
+           fail rules/Short/M4: 3 in .../routing/violations.txt: VSS and grd_terms[801] at 141.780 90.192 um, VSS and net7922 at 141.780 92.352 um, VSS and tap_coef[91] a...
+           fail shorts: 5 shorts: _01363_ to _16604_ on M2 at 141.867 92.565 um, _16561_ to _16570_ on M2 at 141.948 90.027 um, VSS to tap_coef[91] on M4 at 141.780 89.63...
+   PASS  rtl          6 of 6 items passed, 228 s
+   OPEN  ir           0 of 2 items passed, 234 s
+           fail drop/VDD: 3.363 % (at most 2.5), 23.5 mV at u_tile_4 (318.216, 43.2)
+           fail drop/VSS: 3.8484 % (at most 2.5), 26.9 mV at u_tile_3 (315.984, 139.32)
+   OPEN  lvs          6 of 7 items passed, 283 s
+           fail shorts: 3 shorts: VSS to grd_terms[801] to net7922 to tap_coef[91], _01363_ to _16604_, _16561_ to _16570_
+   PASS  mutants      2 of 2 items passed, 392 s
+   OPEN  drc          3 of 4 items passed, 744 s
+           fail rule/M4.AUX.3: 6 of 'M4 may not bend' at (141.73, 89.64) in iqc_top, (141.83, 89.64) in iqc_top, (141.73, 90.19) in iqc_top and 3 more; stock blocks have ...
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbols_per_cycle=8 bench_loop_latency_cycles=16 synth_cells=21344 die_area_um2=66253 core_area_um2=65079 cell_area_um2=3609.6 wire_length_um=6.2585e+05 power_mw=202.06 period_ns=0.909 setup_slack_ns=-0.051318 hold_slack_ns=-0.028558 timed_endpoints=20048 exceptions=18 excepted_endpoints=1056 max_delays_ns=0.909
+   SIGNOFF OPEN iqc_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against ``flowL``: the router's violations fell from 200 to 6, the deck's markers from 22
+in five rules to 6 in one, and the LVS shorts from 24 to 3, all at x = 141.7 to 142.0 um.
+Setup is worse at its worst endpoint (-51.3 ps against -38.1) and better in total (12
+endpoints and 0.18 ns against 39 and 0.76 ns). Hold at SS improved (-9.3 ps against
+-48.4); at FF the worst improved (-28.6 ps against -31.6) but more endpoints miss (236
+against 156). Slew misses rose from 370 to 583 and one capacitance miss appeared. Port
+skew, which passed on ``flowL``, misses by 1.9 to 3.0 ps at 26 of the east TX column's
+registers, and the clock slew at ``u_settings.loop_on`` rose from 122.6 to 171.8 ps (the
+register stands in the loop core region, about 100 um from its gated clock's leaf
+buffer in the west column). IR is unchanged. Every miss stands in ``signoff/pending``.

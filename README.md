@@ -51,25 +51,30 @@ at 70%. A timing ECO on the routed top was tried twice and is off: read back fro
 routed database, the changed nets were not routed incrementally, and inside the
 detailed route's session the router's next pass rose from 830 to 48,923 violations.
 
-The sign-off layout is now run `flowL` (`runs/flow_top_eighth.rst`): the flow of commit
-c2249d5, with the SRAM clock chains aimed at the registers that launch the SRAMs' inputs
-and kept to the open rows, repeaters on the top two levels of the `scan_en` tree, and an
-80 ps setup margin in the global route's size pass. Its detailed route, capped at 15
-passes, left 200 violations, 196 of them in the strip at x = 140 to 160 um. Its whole
-`signoff run` (with `--record`) gives SIGNOFF OPEN with 22 groups passing
-(`runs/signoff_top.rst`): setup -38.1 ps at SS, hold -48.4 ps at SS and -31.6 ps at FF,
-370 slew pins, no capacitance miss, one clock pin at 122.6 ps of slew, IR 3.36% and
-3.84%, and the route's leftovers (200 router violations, 22 deck markers, 24 LVS
-shorts), every one on the pending list. The history RAM's write data, most of `flowY`'s
-hold misses, now passes hold (+25.9 ps at FF). The 13 `scan_en` repeater nets of
-`flowL` were renamed by `flow/scripts/net_name_eco.tcl` after the route, since the tree
-script had named them as their repeaters and the written netlist could not be read; the
-script now names them right itself.
+Run `flowL` (`runs/flow_top_eighth.rst`, the flow of commit c2249d5) was the sign-off
+layout until this record: its detailed route left 200 violations in the strip at x =
+140 to 160 um, and its whole `signoff run` gave SIGNOFF OPEN with 22 groups passing
+(setup -38.1 ps, hold -48.4 ps at SS and -31.6 ps at FF, 370 slew pins, 22 deck markers,
+24 LVS shorts). `make signoff` on a clean clone of d29a5c1 rebuilt both levels to GDS
+and ran every check (`runs/flow_top_ninth.rst`): its top's final netlist and DEF are
+identical to `flowL`'s, and its tile signs off.
+
+The sign-off layout is now run `flowG2` (`runs/flow_top_ninth.rst`): the loop core
+region sized at 60% instead of 70%, the top's scan segments ordered again on the built
+clock tree towards earlier clocks, and the clock nets that reach tiles' clock pins given
+a twin driver for their other loads; these are the flow's defaults since. The strip's
+fullest rows went from 96-97% to 82%, and the detailed route, capped at 15 passes, left
+6 violations (`flowL`: 200). Its whole `signoff run` (with `--record`) gives SIGNOFF OPEN
+with 22 groups passing (`runs/signoff_top.rst`): setup -51.3 ps at SS (12 endpoints),
+hold -9.3 ps at SS and -28.6 ps at FF (236 endpoints), 583 slew pins and one capacitance
+pin, port skew 47.4 ps against 45.45 ps at 26 TX registers, one clock pin at 171.8 ps of
+slew, IR 3.36% and 3.85%, and the route's leftovers (6 router violations, 6 deck markers
+in one rule, 3 LVS shorts), every one on the pending list.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
-The routed top of run `flowL` (drawn by
-`flow/scripts/tile_route_image.py` from its GDS): the top's wires on M6 (horizontal) and
+The routed top of run `flowG2` (drawn by `make top-image`,
+`flow/scripts/tile_route_image.py`, from its GDS): the top's wires on M6 (horizontal) and
 M7 (vertical) over the tiles, and the strip.
 
 | target | limit | measured | commit | run |
@@ -85,15 +90,15 @@ M7 (vertical) over the tiles, and the strip.
 | outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, `make check-floorplan` on `flowY` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
 | SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | c2249d5 (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/signoff_top.rst` (chain and floorplan checks on `flowL`) |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowL`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | c2249d5 | `runs/scan_shift.rst`, `runs/signoff_top.rst` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | be05e20 with the defaults of f085c0b (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` (chain and floorplan checks on `flowG2`) |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowG2`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | be05e20 with the defaults of f085c0b | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
-| top clock tree (SS, placement estimate) | 0 ps or better | setup +78.3 ps, hold +9.0 ps after the tree's repair (2,394 hold buffers) | c1b4d47 | `runs/flow_top_eighth.rst` (`flowJ`, whose tree `flowL` uses) |
-| top global route | no overflow | 0 after 17 iterations, 649,867 um; setup -55.3 ps and hold -33.5 ps on the route, setup +80.0 ps after the size pass with its 80 ps margin (the 9.72 um strip: 33 iterations, 781,387 um, -383.6 ps) | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`), `runs/flow_top_sixth.rst` (`flowX`) |
-| top detailed route | no violations | 200 after 15 passes (capped), 196 in the strip at x = 140 to 160 um; open (`flowY`: 173; the 9.72 um strip: 4,877 after nine passes on `flow5`) | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`) |
-| top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -38.1 ps, TNS -0.77 ns (40 endpoints); 176 hold, 370 slew and no capacitance misses; open | c2249d5 | `runs/flow_top_eighth.rst` (`flowL`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 22 groups passing: setup -38.1 ps, hold -48.4 ps (SS) and -31.6 ps (FF), 370 slew pins, clock slew 122.6 ps at one pin, IR 3.36% (VDD) and 3.84% (VSS), 200 router violations, 22 deck markers, 24 LVS shorts; every miss in `signoff/pending` | layout of `flowL` (c2249d5 and the net-name ECO) | `runs/signoff_top.rst` |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowL`): func setup -39.6 ps, shift setup passes, func hold -31.4 ps at FF; worst tile skew 103.1 ps at TT (`flowY`: -147.0 ps, -62.0 ps, 77.0 ps) | c2249d5 | `runs/flat_timing.rst` |
+| top clock tree (SS, placement estimate) | 0 ps or better | setup -0.1 ps, hold +9.4 ps after the tree's repair (745 endpoints, 2,435 hold buffers; `flowL`'s tree: +78.3 ps, +9.0 ps, 2,394) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
+| top global route | no overflow | 0 after 13 iterations, 681,570 um; setup -163.6 ps and hold -24.4 ps on the route, setup +23.4 ps after the size pass, short of its 80 ps margin (`flowL`: 17 iterations, 649,867 um, +80.0 ps) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
+| top detailed route | no violations | 6 after 15 passes (capped), all at x = 141.8 to 142.0 um; open (`flowL`: 200; `flowY`: 173; the 9.72 um strip: 4,877 after nine passes on `flow5`) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
+| top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -51.3 ps, TNS -0.18 ns (12 endpoints); 297 hold, 583 slew and 1 capacitance misses; open (`flowL`: -38.1 ps, 40 endpoints, 176, 370, 0) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 22 groups passing: setup -51.3 ps, hold -9.3 ps (SS) and -28.6 ps (FF), 583 slew pins and 1 capacitance pin, port skew 47.4 ps (45.45 allowed) at 26 registers, clock slew 171.8 ps at one pin, IR 3.36% (VDD) and 3.85% (VSS), 6 router violations, 6 deck markers, 3 LVS shorts; every miss in `signoff/pending` | layout of `flowG2` | `runs/signoff_top.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowG2`): func setup -110.9 ps (63 endpoints), shift setup passes, hold -29.2 ps at FF (234); worst tile skew 92.1 ps at TT (`flowL`: -39.6 ps, -31.4 ps, 103.1 ps) | be05e20 with the defaults of f085c0b | `runs/flat_timing.rst` |
 
 Open items:
 
@@ -102,33 +107,38 @@ Open items:
   timing by 110 ps, and a 7.56 um strip diverged in global placement
   (`runs/flow_top_strip756.rst`, `runs/flow_top_sixth.rst`).
 * The detailed route stops at its cap of 15 passes (`DETAILED_ROUTE_END_ITERATION`,
-  now in the top's configuration): `flowL` left 200 violations, 196 of them in the
-  strip at x = 140 to 160 um, where cells fill 96% of the rows between x = 150 and
-  160 um (`flowY`: 173 at the
-  same place). They cause the routing, deck (22 markers) and LVS (24 shorts) misses.
-  Driver upsizing in the size pass filled those rows to 98% and held the route up
-  (`flowJ`: 9,528 violations after six passes), so it is off. Most hold buffers there
-  serve scan-in hops from the tap accumulators (gated `acc_clk`, clocked about 35 ps
-  before their neighbours on `clk_regs` at FF); buffers in front of the clock gates
-  would not help, since the gated trees' mean arrival matches the register tree's
-  (`runs/flow_top_eighth.rst`).
-* Setup misses by 38.1 ps at SS (39 endpoints, from `u_settings.tap_load` into the tap
-  accumulators), hold by 48.4 ps at SS and 31.6 ps at FF (156 endpoints at FF, scan-in
-  pins of `u_settings` from the reduction), and 370 pins miss the slew limit at SS.
-  Nothing repairs them after the global route: the flow's full repair with a second
-  route (`flowZ`) lengthened the route and missed setup by 450 ps, a second route of
-  the sized database (`flowK`) left an overflow of 58, a hold margin of 40 ps in the
-  tree's repair hit the resizer's buffer limit (`flowJh`), and a timing ECO after the
-  route (`flow/scripts/top_route_eco.tcl`, off unless `IQC_ROUTE_ECO = 1`) made the
-  detailed router take up the whole top again (`runs/flow_top_seventh.rst`,
-  `runs/flow_top_eighth.rst`).
+  in the top's configuration): `flowG2` left 6 violations, all at x = 141.8 to 142.0 um
+  near the loop core region's west edge; they cause the routing, deck (6 markers) and
+  LVS (3 shorts) misses. `flowL`, with the region at 70% and its west end 96-97% full,
+  left 200. Driver upsizing in the size pass filled those rows further and held the
+  route up (`flowJ`: 9,528 violations after six passes), so it is off
+  (`runs/flow_top_eighth.rst`, `runs/flow_top_ninth.rst`).
+* Setup misses by 51.3 ps at SS (12 endpoints, `u_tap_acc.tap_coef` to the tiles' coefficient
+  inputs), hold by 9.3 ps at SS and 28.6 ps at FF (236 endpoints at FF), 583 pins miss
+  the slew limit at SS and one the capacitance limit. Flat timing, which sees each
+  tile's own clock arrival, reads -110.9 ps of setup on the same kind of path: an SDFHx1
+  coefficient register driving 38.6 fF at 496 ps of slew, into tile 3, whose clock
+  comes 35 ps before the launch's (`runs/flat_timing.rst`). The global route's size pass
+  reached +23.4 ps, short of its 80 ps margin: the 60% region lengthened the wire by
+  4.9% on the global route. Nothing repairs these after the global route: the flow's
+  full repair with a second route (`flowZ`, on the 80% region) lengthened the route and
+  missed setup by 450 ps, a second route of the sized database (`flowK`) left an
+  overflow of 58, a hold margin of 40 ps in the tree's repair hit the resizer's buffer
+  limit (`flowJh`), and a timing ECO after the route (`flow/scripts/top_route_eco.tcl`,
+  off unless `IQC_ROUTE_ECO = 1`) made the detailed router take up the whole top again
+  (`runs/flow_top_seventh.rst`, `runs/flow_top_eighth.rst`).
+* Clocks: `u_settings.loop_on` stands in the loop core region, about 100 um from the
+  leaf buffer of its gated clock in the west column, and its clock pin sees 171.8 ps of
+  slew at TT (60 allowed). Port skew misses by 1.9 to 3.0 ps at 26 of the east TX
+  column's registers (passed on `flowL`). Neither was traced further.
 * The capture RAMs' clock chains start from the net just below the root and still
   arrive some 90 ps after their target (about 10 ps before their launch registers at
-  SS); their input hold is left to the hold repair after the tree. In `flowL`'s
-  sign-off four of their `addr_in` pins miss hold at FF (worst -6.6 ps at
-  `u_capture.u_ram_0.u_ram/addr_in[3]`), among the 156 endpoints; none of the history
-  RAM's pins does (the run's per-endpoint table, `timing/func/FF/sta.tsv`).
-* IR drop is 3.36% (VDD) and 3.84% (VSS) against 2.5%, both at a tile's single solver
+  SS); their input hold is left to the hold repair after the tree. In `flowG2`'s
+  sign-off one SRAM pin misses hold at FF, the history RAM's `wd_in[234]` by 0.15 ps,
+  and none of the capture RAMs' (the run's per-endpoint table,
+  `timing/func/FF/sta.tsv`; on `flowL` four capture `addr_in` pins missed, worst
+  -6.6 ps).
+* IR drop is 3.36% (VDD) and 3.85% (VSS) against 2.5%, both at a tile's single solver
   node, which on `flow5` dropped 10 to 14 mV more than the strip's cells beside it
   however wide the straps (`runs/flow_top_fifth.rst`); not read further.
 * The flow takes `scan_en`'s setup out of every repair (commit d367cc1), since both
@@ -145,17 +155,14 @@ Open items:
   (`runs/flow_top_exceptions.rst`).
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
-* `make signoff` has not been run through from a clean checkout. Its sign-off part
-  (`scripts/signoff_all.sh`) ran whole on `flowL`'s layout at d11646e; its build part
-  ran as far as the top's global route on an earlier outline (commit 7a4834b), and the
-  layouts since were built by the same ORFS stages run one by one. `make top-route`
-  refused every route without overflow until c2249d5 (it looked for a report that the
-  router writes only with overflow left), so no build since its gate was added had
-  gone through it; `flowL`'s layout carries the net-name ECO, which the flow at
-  d11646e no longer needs.
-* The top's hand-off views (LEF; Liberty at SS, TT and FF) were written again from
-  `flowL`'s routed top by the recipe of `make top-views` run by hand (its prerequisites
-  were not made); `make handoff` has not been run.
+* `make signoff` ran through once, on a clean clone of d29a5c1 (8 threads, 153
+  minutes; `runs/flow_top_ninth.rst`): both levels to GDS, `make handoff`, the tile's
+  SIGNOFF PASS, the top's SIGNOFF OPEN with `flowL`'s figures (its final netlist and
+  DEF are identical to `flowL`'s), and the own checks, of which flat timing failed. It
+  has not been run on the current defaults; `flowG2` was built by the ORFS stages run
+  one by one with the same settings, and a fresh build was not compared with it.
+* The top's hand-off views (LEF; Liberty at SS, TT and FF) in the build folder were
+  written from `flowG2`'s routed top by the recipe of `make top-views` run by hand.
 
 ## Tools
 
