@@ -243,3 +243,16 @@ floorplan check run again by hand (``build/signoff_all/summary.txt`` before it):
    flat_timing_fails        PASS    102s
    chains_fail              PASS      1s
    floorplan_fails          PASS      1s
+
+Driver upsizing on ``flowG2``'s route (not kept)
+-----------------------------------------------
+
+Driver upsizing in the size pass (``IQC_GRT_SLEW_TARGET`` = 250) had held up
+``flowJ``'s detailed route by filling the strip's fullest rows to 98%. With the strip at
+82% at most, ``flowG4`` (4 threads) ran ``flowG2``'s route and size passes again with it:
+432, 192 and 127 drivers upsized in three rounds (460, 220 and 180 over 250 ps), the
+legalizer moved cells 1,647 um in all (``flowG2``: 18.5 um), and the strip's fill in 10
+um steps stayed as it was. Setup after the pass was the same, +23.4 ps, and the slew and
+capacitance report after it listed 303 violators against ``flowG2``'s 234: the larger
+drivers load the nets before them. It was not taken to a detailed route; slew needs
+buffers planned before the route, not larger drivers after it.
