@@ -69,7 +69,8 @@ Own checks in the same run (``build/signoff_all/summary.txt``)::
 
 Flat timing read -39.6 ps of setup (func, SS) and -31.4 ps of hold (func and shift, FF),
 with 127.6 ps of worst skew between the top's registers and a tile's at SS, as on
-``flowL``. The pictures of this layout are those committed for ``flowL``.
+``flowL``. Its layout is ``flowL``'s, whose routed picture was committed in the last
+record; ``runs/iqc_top_routed.png`` now shows ``flowG2``.
 
 Scan segments ordered on the tree
 ---------------------------------

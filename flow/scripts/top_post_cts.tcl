@@ -10,10 +10,12 @@ source $::env(IQC_FLOW)/top_paths.tcl
 # A clock net of the tree that reaches tiles' clock pins and also a clock
 # buffer or gate spans the tiles, and the global route may take the short
 # branch to the buffer round the far pins: on flowO the net from
-# clkbuf_leaf_0_clk to u_tap_acc's gate chain ran 165 um for a 11 um step,
-# and the gated clock came 90 ps later than on flowL. With IQC_SPLIT_TILE_NETS
-# = 1, such a net's driver gets a twin beside it, on the same input, that
-# drives the net's other loads alone.
+# clkbuf_leaf_0_clk to u_tap_acc's gate chain ran some 165 um for an 11 um
+# step, and the gated clock came 77 ps later at SS than on flowL. With
+# IQC_SPLIT_TILE_NETS = 1, such a net's driver gets a twin beside it, on the
+# same input, that drives the net's other loads alone. Both nets are then
+# lighter than the tree built them, which moves their loads' arrival; that
+# was not measured apart (runs/flow_top_ninth.rst).
 if {$::env(IQC_SPLIT_TILE_NETS)} {
   set split 0
   foreach net [$block getNets] {
