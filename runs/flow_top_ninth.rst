@@ -257,3 +257,42 @@ um steps stayed as it was. Setup after the pass was the same, +23.4 ps, and the 
 capacitance report after it listed 303 violators against ``flowG2``'s 234: the larger
 drivers load the nets before them. It was not taken to a detailed route; slew needs
 buffers planned before the route, not larger drivers after it.
+
+The 60% region alone (``flowG5``)
+---------------------------------
+
+To part the three settings' effects, ``flowG5`` (6 threads) ran ``flowG2``'s placement
+(the 60% region) through the tree and the global route with the scan reorder and the
+net split off (``IQC_SCAN_SKEW_COST`` = 0, ``IQC_SPLIT_TILE_NETS`` = 0). It was not taken
+to a detailed route, so the route's convergence is not parted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``flowG5`` (60% only)
+     - ``flowG2`` (60%, reorder, split)
+   * - tree's repair: endpoints with hold misses, hold buffers
+     - 1,013, 2,827
+     - 745, 2,435
+   * - setup and hold after the tree's repair (placement estimate)
+     - +9.5 ps, +9.4 ps
+     - -0.1 ps, +9.4 ps
+   * - global route: iterations to no overflow, wire
+     - 15, 683,618 um
+     - 13, 681,570 um
+   * - setup and hold on the route
+     - -82.2 ps, -17.4 ps
+     - -163.6 ps, -24.4 ps
+   * - setup after the size pass; slew and capacitance violators listed after it
+     - +65.0 ps; 319
+     - +23.4 ps; 234
+   * - strip fill at x = 140 to 170 um (10 um steps, on the route)
+     - 82, 74, 77, 71%
+     - 82, 74, 77, 70%
+
+The region's size empties the strip by itself. The reorder and the split save 392 hold
+buffers and 85 slew and capacitance violators but cost setup on the route: ``flowG2``'s
+worst path after the size pass ends at a clock gate's enable (a clone of the history's
+gate), where an earlier gate clock leaves less time; that the split made it earlier was
+not traced.

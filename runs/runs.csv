@@ -87,3 +87,4 @@ flowG2,be05e20 with IQC_LOOP_CORE_FILL=0.60 IQC_SCAN_SKEW_COST=2 IQC_SPLIT_TILE_
 signoff_flowG2,layout of flowG2 (signoff --record -j 12),iqc_top,whole signoff run,-51.3 (SS),-179 (SS; 12 endpoints),-9.3 (SS); -28.6 (FF),0,"6 router violations; 6 deck markers; 3 LVS shorts; IR VDD 3.36% VSS 3.85%; 202.06 mW",65079,
 flowG3,f085c0b with IQC_GRT_REPAIR passes (repair and second global route) and a size pass after them (not kept),iqc_top,global route with repair and the size pass,-92.9 (second global route); +3.4 after the size pass,-593 (second global route),-24.3 (after the size pass),0,not run,65079,
 flowG4,beaadcb with IQC_GRT_SLEW_TARGET=250 on flowG2 tree (not kept),iqc_top,global route with the size pass and driver upsizing,+23.4 after the size pass,0 after the size pass,-24.5 (after the size pass),0,not run,65079,
+flowG5,02de851 with IQC_SCAN_SKEW_COST=0 and IQC_SPLIT_TILE_NETS=0 on flowG2 placement (trial),iqc_top,global route with the size pass,-82.2 (global route); +65.0 after the size pass,-100 (global route),-17.4 (global route),0 (15 iterations),not run,65079,
