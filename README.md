@@ -119,8 +119,11 @@ Open items:
   tile's own clock arrival, reads -110.9 ps of setup on the same kind of path: an SDFHx1
   coefficient register driving 38.6 fF at 496 ps of slew, into tile 3, whose clock
   comes 35 ps before the launch's (`runs/flat_timing.rst`). The global route's size pass
-  reached +23.4 ps, short of its 80 ps margin: the 60% region lengthened the wire by
-  4.9% on the global route. Nothing repairs these after the global route: the flow's
+  reached +23.4 ps, short of its 80 ps margin. The 60% region lengthened the wire by
+  4.9% on the global route; with the region alone, without the scan reorder and the
+  net split, the size pass reached +65.0 ps but left 2,827 hold buffers and 319 slew
+  and capacitance violators against 2,435 and 234 (`flowG5`, global route only,
+  `runs/flow_top_ninth.rst`). Nothing repairs these after the global route: the flow's
   full repair with a second route (`flowZ`, on the 80% region) lengthened the route and
   missed setup by 450 ps, a second route of the sized database (`flowK`) left an
   overflow of 58, a hold margin of 40 ps in the tree's repair hit the resizer's buffer
