@@ -38,15 +38,6 @@ proc segment_next {net} {
   return [lindex $found 0]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 proc clock_arrival {inst} {
   set arrival [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/CLK] arrival_max_rise]
   if {![string is double -strict $arrival]} {
