@@ -220,20 +220,21 @@ Own checks on ``flowG2``
 ------------------------
 
 ``scripts/signoff_all.sh`` (8 threads) on ``flowG2``'s layout found the top's floorplan
-check failing on its chain item: on chain 0 the repair had put seven buffers between
-the last flop (``u_feeder.stage1_data[63]``) and the ``scan_out`` buffer, and the check
-looked only eight cells deep for the port. The chain check and the scan shift
-simulation, which walk the same chains without that limit, passed. The limit is now 32
-(``scripts/check_floorplan.tcl``); the check then passes with all 3,574 flops on 8
-chains.
+check failing on its chain item (``8 scan chains from scan_in to scan_out through 3574 of
+3574 flops``, FAIL): on chain 0 the repair had put seven buffers between the last flop
+(``u_feeder.stage1_data[63]``) and the ``scan_out`` buffer, and the check looks at most
+eight cells deep for the port. The chain check and the scan shift simulation, which
+walk the same chains without that limit, passed. The miss stands: the check was run
+once with a limit of 32 and then passed, but that change was taken back, since it
+raised a check's bound after the check had failed. A shorter end for the chain, or a
+chain end placed near its port, is the fix to look for.
 
-The whole script's summary on ``flowG2``, with the limit of 32 in place for the
-floorplan check run again by hand (``build/signoff_all/summary.txt`` before it)::
+The whole script's summary on ``flowG2`` (``build/signoff_all/summary.txt``)::
 
    signoff_iqc_tile         PASS    300s
    signoff_iqc_top          FAIL   1062s
    floorplan_iqc_tile       PASS      1s
-   floorplan_iqc_top        FAIL      5s   (limit 8; PASS with 32, 23 items)
+   floorplan_iqc_top        FAIL      5s   (chain item: scan_out[0] beyond 8 cells)
    chains_iqc_tile          PASS      1s
    chains_iqc_top           PASS      2s
    reset_x                  PASS      1s

@@ -120,12 +120,10 @@ result [expr {$loose_enables == 0}] "scan enable of every scan flop comes from s
 
 # chains, once stitched: the next flop of a chain is the one whose SI a net
 # reaches, through buffers and inverters only, and at the top also through a
-# tile's chain (scan_in[j] to scan_out[j]) and a lockup latch (D to Q). Up to
-# 32 cells deep: on flowG2's routed top the repair put seven buffers between
-# chain 0's last flop and its scan_out buffer, and a limit of 8 failed it.
+# tile's chain (scan_in[j] to scan_out[j]) and a lockup latch (D to Q)
 proc next_in_chain {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set further {}
     foreach current $nets {
       foreach iterm [$current getITerms] {
@@ -154,7 +152,7 @@ proc next_in_chain {net} {
 
 proc reaches_port {net port} {
   set nets [list $net]
-  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set further {}
     foreach current $nets {
       foreach bterm [$current getBTerms] {

@@ -90,7 +90,7 @@ M7 (vertical) over the tiles, and the strip.
 | outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, `make check-floorplan` on `flowY` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
 | SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | be05e20 with the defaults of f085c0b (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` (chain and floorplan checks on `flowG2`) |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | be05e20 with the defaults of f085c0b (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` (chain check on `flowG2`; the floorplan check's chain item fails, see the open items) |
 | scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowG2`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | be05e20 with the defaults of f085c0b | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup -0.1 ps, hold +9.4 ps after the tree's repair (745 endpoints, 2,435 hold buffers; `flowL`'s tree: +78.3 ps, +9.0 ps, 2,394) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
@@ -156,6 +156,10 @@ Open items:
 * The scan flip-flops are mapped in synthesis, not swapped by an odb script as planned,
   because the odb swap dropped the SDC exceptions' register lists
   (`runs/flow_top_exceptions.rst`).
+* The top's floorplan check fails its chain item on `flowG2`: chain 0 has eight
+  buffers between its last flop and the `scan_out` port, and the check looks at most
+  eight cells deep. The chain check and the scan shift pass on the same chains
+  (`runs/flow_top_ninth.rst`).
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
 * `make signoff` ran through once, on a clean clone of d29a5c1 (8 threads, 153
