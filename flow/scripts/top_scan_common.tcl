@@ -16,16 +16,30 @@ proc synchronizer_first_stage {inst} {
 # skew cost, entries are {x y inst arrival}, the start has an arrival too
 # (empty for none), and a hop costs its length plus skew_cost dbu for each ps
 # by which the next register's clock arrives after the current one's, beyond
-# the allowance (ps).
-proc walk {start entries {skew_cost 0} {allowance 0}} {
+# the allowance (ps). With an end point {x y}, a hop also costs as much as it
+# comes nearer to that point, so that the walk takes the registers far from
+# the end first and ends near it: a plain walk from the tile's pin ended
+# chain 0 at the die's north-west corner, 270 um from its scan_out buffer,
+# and the repair put eight buffers on that net (runs/flow_top_tenth.rst).
+proc walk {start entries {skew_cost 0} {allowance 0} {end ""}} {
   lassign $start px py pa
+  lassign $end ex ey
   set order {}
   while {[llength $entries] > 0} {
     set best -1
     set best_distance 0
     set index 0
+    if {$end ne ""} {
+      set here [expr {abs($ex - $px) + abs($ey - $py)}]
+    }
     foreach entry $entries {
       set distance [expr {abs([lindex $entry 0] - $px) + abs([lindex $entry 1] - $py)}]
+      if {$end ne ""} {
+        set closer [expr {$here - abs($ex - [lindex $entry 0]) - abs($ey - [lindex $entry 1])}]
+        if {$closer > 0} {
+          set distance [expr {$distance + $closer}]
+        }
+      }
       if {$skew_cost > 0 && $pa ne ""} {
         set late [expr {[lindex $entry 3] - $pa - $allowance}]
         if {$late > 0} {

@@ -8,7 +8,8 @@
 # column split in two by height, the north half for the north tile (0 to 3)
 # and the south half for the south tile (7 to 4). Each segment is walked from
 # the tile's pin to its nearest register, then on to the nearest register
-# left, and ends at the port's output buffer.
+# left, drawn towards its end (top_scan_common.tcl), and ends at the port's
+# output buffer, which stands in the strip below the port's column.
 #
 # The apb_pclk registers form one more segment at the end of the chain whose
 # column holds the west column (chain 7), behind a latch on clk that opens
@@ -140,9 +141,26 @@ proc place_near {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# the APB segment's registers, and their centre, towards which chain 7's clk
+# segment is drawn
+set apb_entries {}
+set apb_x 0
+set apb_y 0
+foreach inst $apb {
+  lassign [centre $inst] x y
+  lappend apb_entries [list $x $y $inst]
+  set apb_x [expr {$apb_x + $x}]
+  set apb_y [expr {$apb_y + $y}]
+}
+set apb_centre [list [expr {$apb_x / [llength $apb]}] [expr {$apb_y / [llength $apb]}]]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
 set lengths {}
 set clk_net [[$block findBTerm clk] getNet]
 for {set k 0} {$k < $lanes} {incr k} {
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  set end_point [list [lindex [bterm_point $out_port] 0] $middle]
   set tile [$block findInst "u_tile_$k"]
   set tile_out [$tile findITerm "scan_out\[1\]"]
   set previous [$tile_out getNet]
@@ -150,7 +168,11 @@ for {set k 0} {$k < $lanes} {incr k} {
     set previous [odb::dbNet_create $block "tile_scan_out_$k"]
     $tile_out connect $previous
   }
-  set chain [clear_end [walk [iterm_point $tile_out] [lindex $segments $k]]]
+  set clk_end $end_point
+  if {$k == $apb_chain} {
+    set clk_end $apb_centre
+  }
+  set chain [clear_end [walk [iterm_point $tile_out] [lindex $segments $k] 0 0 $clk_end]]
   set previous [thread $chain $previous "scan_top_${k}"]
   set count [llength $chain]
 
@@ -162,18 +184,12 @@ for {set k 0} {$k < $lanes} {incr k} {
     [$latch findITerm CLK] connect $clk_net
     set previous [odb::dbNet_create $block "scan_lockup_${k}_q"]
     [$latch findITerm Q] connect $previous
-    set entries {}
-    foreach inst $apb {
-      lassign [centre $inst] x y
-      lappend entries [list $x $y $inst]
-    }
-    set apb_order [clear_end [walk [centre $latch] $entries]]
+    set apb_order [clear_end [walk [centre $latch] $apb_entries 0 0 $end_point]]
     set previous [thread $apb_order $previous "scan_apb_${k}"]
     incr count [llength $apb_order]
   }
 
   # scan_out was tied low in the RTL: its tie cell becomes the output buffer
-  set out_port [$block findBTerm "scan_out\[$k\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]
@@ -182,7 +198,7 @@ for {set k 0} {$k < $lanes} {incr k} {
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
-  place_near $buffer [bterm_point $out_port]
+  place_near $buffer $end_point
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
 
