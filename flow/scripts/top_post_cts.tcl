@@ -56,6 +56,12 @@ if {$::env(IQC_SPLIT_TILE_NETS)} {
   utl::info FLW 992 "Split $split clock nets that reach tiles."
 }
 
+# register clock pins far from the buffer that drives them
+# (top_clock_reach.tcl); the tree's long branches are left to the ECO on the
+# detailed route, which reads them on the route
+source $::env(IQC_FLOW)/top_clock_reach.tcl
+iqc_reach_far_clock_pins $::env(IQC_CLOCK_REACH) CLK clock_reach
+
 # Leaf buffers of the register tree: buffers whose net reaches register
 # clock pins and which are fed from clk through buffers only
 proc from_clk_through_buffers {net} {
