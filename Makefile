@@ -222,20 +222,31 @@ top-grt: top-cts
 	  done; \
 	fi
 
-# Detailed routing starts only from a global route without overflow.
-# IQC_ROUTE_ECO = 1 stops the router after five passes, repairs the top on the
-# route's extracted parasitics in the same session and routes on
-# (flow/scripts/top_route_eco.tcl). It is off: the router's next pass went from
-# 830 to 48,923 violations after 579 buffers (runs/flow_top_seventh.rst).
-IQC_ROUTE_ECO ?= 0
-TOP_ROUTE_ECO := POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/top_route_eco.tcl DETAILED_ROUTE_END_ITERATION=4
+# Detailed routing starts only from a global route without overflow. Then the
+# ECO on the detailed route (flow/scripts/top_route_eco.tcl): the detailed
+# router's own database is kept as 5_2_route_drt.odb, the ECO's extraction
+# and repair passes read it and its route pass writes 5_2_route.odb, from
+# which the fill and the final stages go on. The ECO runs again after a new
+# detailed route or when its inputs change.
+TOP_ECO_INPUTS := flow/scripts/top_route_eco.tcl flow/scripts/top_clock_reach.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
 
 top-route: top-grt
 	@log=$(TOP_LOGS)/5_1_grt_$(TOP_GRT_LAST_ROUTE).log; \
 	overflow=$$(awk '/GRT-0096/ { final = 1 } final && /^Total / { print $$NF; exit }' $$log 2>/dev/null); \
 	if [ -z "$$overflow" ]; then echo "no final congestion report in $$log: no detailed route"; exit 1; fi; \
 	if [ "$$overflow" != 0 ]; then echo "global route left an overflow of $$overflow: no detailed route"; exit 1; fi
-	$(TOP) route $(if $(filter 1,$(IQC_ROUTE_ECO)),$(TOP_ROUTE_ECO))
+	$(TOP) route
+	$(call clear_changed,$(TOP_RESULTS),eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/5_2_eco.stamp)
+	@cd $(TOP_RESULTS) && \
+	if [ ! -f 5_2_route_drt.odb ] || { [ -f 5_2_eco.stamp ] && [ 5_2_route.odb -nt 5_2_eco.stamp ]; }; then \
+	  cp 5_2_route.odb 5_2_route_drt.odb && rm -f 5_2_eco.stamp; fi
+	@if [ ! -f $(TOP_RESULTS)/5_2_eco.stamp ]; then \
+	  for pass in extract repair route; do \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$$pass IQC_ECO_PASS=$$pass || exit 1; \
+	  done; \
+	  touch $(TOP_RESULTS)/5_2_eco.stamp; \
+	fi
+	$(TOP) route
 
 top-final: top-route
 	$(TOP) finish

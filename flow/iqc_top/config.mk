@@ -97,6 +97,11 @@ export IQC_TOP_SDC = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
 export IQC_SCAN_SKEW_COST ?= 2
 export IQC_SCAN_SKEW_ALLOWANCE ?= -15
 export IQC_SPLIT_TILE_NETS ?= 1
+# a register clock pin (after the tree and in the ECO on the detailed route),
+# and a clock buffer's input (in the ECO), further than these (um) from its
+# net's driving buffer gets a chain of buffers of its own (top_clock_reach.tcl)
+export IQC_CLOCK_REACH ?= 60
+export IQC_CLOCK_BRANCH_REACH ?= 90
 
 # final report and GDS: the tile's layout is merged; the kit's fakerams have
 # no layout
@@ -119,3 +124,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(IQC_FLOW)/top_pre_grt.tcl
 # left 713 (runs/flow_top_seventh.rst). The violations left are sign-off
 # misses and are listed as such.
 export DETAILED_ROUTE_END_ITERATION ?= 14
+
+# ECO on the detailed route (flow/scripts/top_route_eco.tcl): margins (ps) of
+# the repair on the extracted route, the legalizer's reach (um, x and y), the
+# nets that the ECO route routes again (all or changed) and its last pass, the
+# same cap as the first detailed route's
+export IQC_ECO_SLEW_MARGIN ?= 10
+export IQC_ECO_SETUP_MARGIN ?= 10
+export IQC_ECO_HOLD_MARGIN ?= 10
+export IQC_ECO_DISPLACEMENT ?= 500 150
+export IQC_ECO_ROUTE ?= all
+export IQC_ECO_ROUTE_END_ITERATION ?= 14
