@@ -10,9 +10,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common/ports.sdc
 source constraints/top/shift_ports.sdc
+# rst_n is asynchronous to clk in this mode too: bounded to the first stage of
+# its synchronizer, with no hold check, as in func mode
+source constraints/top/resets.sdc
 source constraints/top/crossings_shift.sdc
-
-# rst_n is asynchronous to clk in this mode too and reaches only the first
-# stage of its synchronizer, which absorbs metastability (resets.sdc): no
-# hold check. Its setup bound stays the shift budget of shift_ports.sdc.
-set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta*}]

@@ -10,7 +10,8 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-set compute_inputs [get_ports {rst_n adc_valid adc_data[*] tx_in[*] scan_en scan_in[*]}]
+# rst_n is asynchronous (resets.sdc) and has no input delay, as in func mode
+set compute_inputs [get_ports {adc_valid adc_data[*] tx_in[*] scan_en scan_in[*]}]
 set compute_outputs [get_ports {eq_valid eq_data[*] tx_out[*] scan_out[*]}]
 set_input_delay {*}$compute -max 4000 $compute_inputs
 set_input_delay {*}$compute -min 0 $compute_inputs
