@@ -16,17 +16,19 @@
 # (top_paths.tcl). The chain's stages stand in for the buffer and the long
 # wire that fed the pin. The new buffers are placed but not legalized. With
 # the pin CLK it takes registers' and clock gates' clock pins, with A the
-# inputs of the tree's buffers.
+# inputs of the tree's buffers. The chains' cells are named PREFIX_K_STAGE
+# and their output nets PREFIX_K_STAGE_net: a net named as a cell makes the
+# written netlist declare a wire and a cell of one name, which Yosys refuses
+# (flowR2's first sign-off run, runs/flow_top_tenth.rst).
 #
 # At a reach of 40 um for registers on flowR1's placement it took 85 pins,
 # most of them in the east TX column up to 48 um from their leaf buffers,
 # and the hold repair after the tree added 3,684 buffers (with the scan
 # reorder also drawn to each segment's end, not parted); at 60 um it took 4
 # and the repair added 2,348 (flowG2: 2,435), so registers are reached at
-# 60 um. On flowG2's route, with the placement
-# estimate, chains to the 16 buffer inputs more than 90 um from their drivers
-# brought the latest port register from 32.0 to 26.7 ps after the mean
-# (runs/flow_top_tenth.rst).
+# 60 um. On flowG2's route, with the placement estimate, chains to the 16
+# buffer inputs more than 90 um from their drivers brought the latest port
+# register from 32.0 to 26.7 ps after the mean (runs/flow_top_tenth.rst).
 
 proc iqc_reach_far_clock_pins {reach pin_name prefix} {
   set block [ord::get_db_block]
@@ -73,7 +75,7 @@ proc iqc_reach_far_clock_pins {reach pin_name prefix} {
       set buffer [odb::dbInst_create $block $buffer_master "${prefix}_${index}_$stage"]
       $buffer setLocation $bx $by
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "${prefix}_${index}_$stage"]
+      set net [odb::dbNet_create $block "${prefix}_${index}_${stage}_net"]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $net
