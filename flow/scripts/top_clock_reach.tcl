@@ -72,14 +72,8 @@ proc iqc_reach_far_clock_pins {reach pin_name prefix} {
     set stages [expr {int(ceil(double($length) / $limit))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
       lassign [iqc_path_point $path [expr {round(double($stage) * $length / $stages)}]] bx by
-      set buffer [odb::dbInst_create $block $buffer_master "${prefix}_${index}_$stage"]
-      $buffer setLocation $bx $by
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "${prefix}_${index}_${stage}_net"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $net
-      set previous $net
+      set previous [iqc_clock_repeater $buffer_master "${prefix}_${index}_$stage" \
+        "${prefix}_${index}_${stage}_net" $bx $by $previous]
     }
     $iterm disconnect
     $iterm connect $previous

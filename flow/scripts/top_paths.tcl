@@ -40,3 +40,17 @@ proc iqc_path_point {points distance} {
   }
   return [lindex $points end]
 }
+
+# A clock buffer placed at {x y} (dbu), fed from the net input and driving a
+# clock net of its own; returns that net. The buffer is not legalized.
+proc iqc_clock_repeater {master name net_name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}

@@ -225,14 +225,8 @@ foreach entry $::iqc_ram_clock_pins {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set fraction [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
     lassign [iqc_path_point $path [expr {round($fraction * $length)}]] bx by
-    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_${index}_$stage"]
-    $buffer setLocation $bx $by
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_${index}_$stage"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    set previous $net
+    set previous [iqc_clock_repeater $clock_buffer "sram_clock_buffer_${index}_$stage" \
+      "sram_clock_${index}_$stage" $bx $by $previous]
   }
   $iterm connect $previous
   utl::info FLW 972 "SRAM $name clocked through $stages buffers over [format %.0f [ord::dbu_to_microns $length]] um from net [$input getName] beside [$child getName], aiming at [format %.0f $target] ps (register tree [format %.0f $reference], launch [format %.0f $launch]; predicted [format %.0f $predicted])."
