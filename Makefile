@@ -222,12 +222,17 @@ top-grt: top-cts
 	  done; \
 	fi
 
-# Detailed routing starts only from a global route without overflow. Then the
-# ECO on the detailed route (flow/scripts/top_route_eco.tcl): the detailed
-# router's own database is kept as 5_2_route_drt.odb, the ECO's extraction
-# and repair passes read it and its route pass writes 5_2_route.odb, from
-# which the fill and the final stages go on. The ECO runs again after a new
-# detailed route or when its inputs change.
+# Detailed routing starts only from a global route without overflow. With
+# IQC_ROUTE_ECO = 1, the ECO on the detailed route follows
+# (flow/scripts/top_route_eco.tcl): the detailed router's own database is kept
+# as 5_2_route_drt.odb, the ECO's extraction and repair passes read it and its
+# route pass writes 5_2_route.odb, from which the fill and the final stages go
+# on; it runs again after a new detailed route or when its inputs change. It
+# is off: on flowR1 its repair met setup and hold on the extracted route with
+# 1,290 hold buffers, but the route after it converged far more slowly than
+# the first (5,934 violations after seven passes against 59;
+# runs/flow_top_tenth.rst).
+IQC_ROUTE_ECO ?= 0
 TOP_ECO_INPUTS := flow/scripts/top_route_eco.tcl flow/scripts/top_clock_reach.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
 
 top-route: top-grt
@@ -236,6 +241,7 @@ top-route: top-grt
 	if [ -z "$$overflow" ]; then echo "no final congestion report in $$log: no detailed route"; exit 1; fi; \
 	if [ "$$overflow" != 0 ]; then echo "global route left an overflow of $$overflow: no detailed route"; exit 1; fi
 	$(TOP) route
+ifeq ($(IQC_ROUTE_ECO),1)
 	$(call clear_changed,$(TOP_RESULTS),eco,$(TOP_ECO_INPUTS),$(TOP_RESULTS)/5_2_eco.stamp)
 	@cd $(TOP_RESULTS) && \
 	if [ ! -f 5_2_route_drt.odb ] || { [ -f 5_2_eco.stamp ] && [ 5_2_route.odb -nt 5_2_eco.stamp ]; }; then \
@@ -247,6 +253,7 @@ top-route: top-grt
 	  touch $(TOP_RESULTS)/5_2_eco.stamp; \
 	fi
 	$(TOP) route
+endif
 
 top-final: top-route
 	$(TOP) finish
