@@ -477,3 +477,27 @@ arrives at 428.6 ps against the launch's 463.3 ps. At SS the tiles' registers li
 to +19.3 ps), and the top's own registers spread over 101.5 ps (405.9 to 507.4 ps). The
 worst clock slew is the 171.8 ps at ``u_settings.loop_on`` (typical). The must-fail run
 (a tile's SPEF left out) failed as it should.
+
+Routed top of run ``flowR2``
+----------------------------
+
+``make flat-timing`` on the layout of run ``flowR2`` (commit 3999fdf's defaults, with
+``build/flow/iqc_top`` pointing at it; ``runs/flow_top_tenth.rst``) ends FLAT TIMING
+FAIL::
+
+   mode   corner check    worst ps     total ps  violating  unannotated  tile skew   clk slew verdict
+   func   SS     setup      -117.3      -2790.7         81            0      114.4       45.7 FAIL
+   shift  SS     setup       421.9          0.0          0            0      114.4       45.7 PASS
+   func   FF     hold        -40.0      -2931.7        269            0       94.8       33.4 FAIL
+   shift  FF     hold        -40.0      -2931.3        268            0       94.8       33.4 FAIL
+   func   TT     clock           -            -          -            0       93.3       37.5 PASS
+
+The worst setup paths end again at tile 3's ``coef`` registers (``coef[107]``, -117.3 ps;
+``coef[98]`` and ``coef[99]`` near -90 ps), against -26.8 ps from the sign-off command on
+the tile's Liberty view. At SS the tiles' registers lie from -29.2 ps (tile 7) to
++41.3 ps (tile 4) from the top's mean of 436.5 ps (``flowG2``: -25.6 to +37.9 ps), and the
+top's own registers spread over 122.1 ps (393.1 to 515.2 ps). The worst clock slew fell
+from 171.8 ps to 37.5 ps at TT, since ``u_settings.loop_on``'s clock pin has a chain of
+its own. The first attempt on this layout, before its clock chains' nets were renamed,
+found 10 drivers not fully annotated and failed on them, as the gate should. The
+must-fail run was not run again on this layout.

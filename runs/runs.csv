@@ -88,3 +88,7 @@ signoff_flowG2,layout of flowG2 (signoff --record -j 12),iqc_top,whole signoff r
 flowG3,f085c0b with IQC_GRT_REPAIR passes (repair and second global route) and a size pass after them (not kept),iqc_top,global route with repair and the size pass,-92.9 (second global route); +3.4 after the size pass,-593 (second global route),-24.3 (after the size pass),0,not run,65079,
 flowG4,beaadcb with IQC_GRT_SLEW_TARGET=250 on flowG2 tree (not kept),iqc_top,global route with the size pass and driver upsizing,+23.4 after the size pass,0 after the size pass,-24.5 (after the size pass),0,not run,65079,
 flowG5,02de851 with IQC_SCAN_SKEW_COST=0 and IQC_SPLIT_TILE_NETS=0 on flowG2 placement (trial),iqc_top,global route with the size pass,-82.2 (global route); +65.0 after the size pass,-100 (global route),-17.4 (global route),0 (15 iterations),not run,65079,
+flowR0,flowG2's route with trial versions of the ECO before deee724 (extraction in the repair session; then apart; not kept),iqc_top,ECO on the detailed route (stopped),-51.3 on the extracted route; +0.15 after the ECO's repair (placement estimate of changed nets),-179 (extracted route),-28.2 (extracted route); +10.0 after the repair,not run,"584,026 / 780,193 at 30% of the first ECO pass with the extraction in the session; 28,311 then 10,555, 8,918, 7,227 with it apart (stopped)",65079,
+flowR1,3b7f51e and 3347b23 from flowG2's floorplan (stitch drawn to the chain ends; register clock reach 60 um),iqc_top,detailed route (15 passes); ECO with IQC_ECO_ROUTE=all after it (not converged),-26.8 (extracted route); +24.1 after the ECO's repair (placement estimate of changed nets),-159 (extracted route),-33.3 (extracted route); +10.0 after the ECO's repair,0 (global route),"5 router violations; ECO route 27,821 ... 5,477 after nine passes",65079,
+flowR2,"flowR1's first detailed route taken through fill, final report and GDS with the defaults of 3999fdf (ECO off; its 10 clock chain nets renamed by net_name_eco.tcl)",iqc_top,GDS,-26.8 (SS; flow's final report),-199 (SS; 15 endpoints),-33.3 (flow's final report),0,5 router violations,65079,
+signoff_flowR2,layout of flowR2 (signoff --record -j 12),iqc_top,whole signoff run,-26.8 (SS); output -31.4 (SS),-162 (SS; 13 endpoints),-0.1 (SS); -40.0 (FF),0,"5 router violations; 0 deck markers; 1 LVS short; IR VDD 3.36% VSS 3.85%; 202.16 mW",65079,

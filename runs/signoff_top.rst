@@ -521,3 +521,94 @@ skew, which passed on ``flowL``, misses by 1.9 to 3.0 ps at 26 of the east TX co
 registers, and the clock slew at ``u_settings.loop_on`` rose from 122.6 to 171.8 ps (the
 register stands in the loop core region, about 100 um from its gated clock's leaf
 buffer in the west column). IR is unchanged. Every miss stands in ``signoff/pending``.
+
+Whole run on the routed top of run ``flowR2``
+---------------------------------------------
+
+The layout of run ``flowR2`` (``flowR1``'s placement, tree and first detailed route with
+the flow's defaults of commit 3999fdf: the scan chains' ends drawn towards their ports,
+register clock pins far from their buffer fed by chains of their own, and the shift
+mode's reset constraints of commit 1a539e2; 5 router violations left after 15 passes;
+the ECO on the detailed route off; ``runs/flow_top_tenth.rst``) was judged with
+``build/flow/iqc_top`` pointing at ``flowR2`` (``signoff run signoff/iqc_top.toml
+--record -j 12``). A first run on the same layout, before its clock chains' nets were
+renamed, stopped Yosys in six groups (a wire and a cell of one name) and is not
+recorded; the clocks and drc rows were taken out of ``signoff/pending`` before this run,
+since the first run found nothing failing under them. The pending list carried
+``flowG2``'s reasons during the run and was rewritten for ``flowR2`` afterwards. The run
+ended as below; the reasons in brackets and the notes are left out, and long lines are
+cut::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  design       14 of 14 items passed, 39 s
+   PASS  crossings    8 of 8 items passed, 53 s
+   PASS  bench        14 of 14 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  parasitics   3 of 3 items passed, 78 s
+   OPEN  electrical   1 of 13 items passed, 78 s
+           fail slew/func/SS: 568 pins over; worst _27755_/A 0.564 ns (at most 0.32), _33715_/A1 0.5606 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst place6827/Y 92.31 fF (at most 92.16)
+           fail slew/func/TT: 175 pins over; worst _33715_/A1 0.5616 ns (at most 0.32), _33765_/A1 0.5615 ns (at most 0.32)
+           fail capacitance/func/TT: 1 pins over; worst place6827/Y 92.47 fF (at most 92.16)
+           fail slew/func/FF: 145 pins over; worst _33715_/A1 0.5888 ns (at most 0.32), _33765_/A1 0.5887 ns (at most 0.32)
+           fail capacitance/func/FF: 1 pins over; worst place6827/Y 92.69 fF (at most 92.16)
+           fail slew/shift/SS: 568 pins over; worst _27755_/A 0.564 ns (at most 0.32), _33715_/A1 0.5606 ns (at most 0.32)
+           fail capacitance/shift/SS: 1 pins over; worst place6827/Y 92.31 fF (at most 92.16)
+           fail slew/shift/TT: 175 pins over; worst _33715_/A1 0.5616 ns (at most 0.32), _33765_/A1 0.5615 ns (at most 0.32)
+           fail capacitance/shift/TT: 1 pins over; worst place6827/Y 92.47 fF (at most 92.16)
+           fail slew/shift/FF: 145 pins over; worst _33715_/A1 0.5888 ns (at most 0.32), _33765_/A1 0.5887 ns (at most 0.32)
+           fail capacitance/shift/FF: 1 pins over; worst place6827/Y 92.69 fF (at most 92.16)
+   OPEN  slack        28 of 36 items passed, 79 s
+           fail setup/func/SS: -0.02676 ns (at least 0), u_tap_acc.tap_coef[98]$_DFF_P_/QN to u_tile_3/tap_coef[98]; 13 of 9692 endpoints miss, by 0.1616 ns in all
+           fail output_setup/func/SS: -0.03141 ns (at least 0), u_feeder.eq_data[20]$_DFFE_PP_/QN to eq_data[20]; 3 of 332 endpoints miss, by 0.05192 ns in all
+           fail hold/func/SS: -9.4e-05 ns (at least 0), u_tile_6/grd_adapt to u_reduce.pair_adapt[1]$_SDFF_PN0_/D; 1 of 9690 endpoints miss, by 9.4e-05 ns in all
+           fail hold/func/TT: -0.021907 ns (at least 0), u_tile_6/grd_adapt to u_reduce.pair_adapt[1]$_SDFF_PN0_/D; 86 of 9690 endpoints miss, by 0.5425 ns in all
+           fail hold/func/FF: -0.039954 ns (at least 0), u_tile_6/grd_adapt to u_reduce.pair_adapt[1]$_SDFF_PN0_/D; 281 of 9690 endpoints miss, by 3.023 ns in all
+           fail hold/shift/SS: -9.4e-05 ns (at least 0), u_tile_6/grd_adapt to u_reduce.pair_adapt[1]$_SDFF_PN0_/D; 1 of 9691 endpoints miss, by 9.4e-05 ns in all
+           fail hold/shift/TT: -0.021907 ns (at least 0), u_tile_6/grd_adapt to u_reduce.pair_adapt[1]$_SDFF_PN0_/D; 86 of 9691 endpoints miss, by 0.5425 ns in all
+           fail hold/shift/FF: -0.039954 ns (at least 0), u_tile_6/grd_adapt to u_reduce.pair_adapt[1]$_SDFF_PN0_/D; 281 of 9691 endpoints miss, by 3.023 ns in all
+   PASS  corners      11 of 11 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 89 s
+   PASS  macros       15 of 15 items passed, 100 s
+   PASS  gatesim      20 of 20 items passed, 117 s
+   PASS  power        4 of 4 items passed, 188 s
+   PASS  clocks       16 of 16 items passed, 200 s
+   PASS  constrained  19 of 19 items passed, 201 s
+   PASS  exceptions   3 of 3 items passed, 201 s
+   PASS  sdc          21 of 21 items passed, 202 s
+   PASS  rtl          6 of 6 items passed, 215 s
+   OPEN  ir           0 of 2 items passed, 272 s
+           fail drop/VDD: 3.3631 % (at most 2.5), 23.5 mV at u_tile_4 (318.216, 43.2)
+           fail drop/VSS: 3.8497 % (at most 2.5), 26.9 mV at u_tile_3 (315.984, 139.32)
+   OPEN  routing      4 of 8 items passed, 283 s
+           fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and _16452_ at 141.832 88.020 um
+           fail rules/Metal_Spacing/M6: 3 in .../routing/violations.txt: VSS and grd_terms[99] at 76.980 88.169 um, VSS and net8024 at 141.780 93.379 um, VSS and tap_coef...
+           fail rules/Short/M2: 1 in .../routing/violations.txt: net6291 and net8294 at 141.606 91.917 um
+           fail shorts: 1 shorts: net6291 to net8294 on M2 at 141.606 91.917 um
+   OPEN  lvs          6 of 7 items passed, 344 s
+           fail shorts: 1 shorts: net6291 to net8294
+   PASS  mutants      2 of 2 items passed, 426 s
+   PASS  drc          3 of 3 items passed, 873 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbols_per_cycle=8 bench_loop_latency_cycles=16 synth_cells=21344 die_area_um2=66253 core_area_um2=65079 cell_area_um2=3600.8 wire_length_um=6.2495e+05...
+   SIGNOFF OPEN iqc_top (not signed off): 24 passed; open: routing, ir, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against ``flowG2``: the clocks group passes (``u_settings.loop_on``'s clock pin, 171.8 ps
+of slew on ``flowG2``, is fed by a chain of its own, and port skew is within 45.45 ps),
+and so does the deck (6 markers on ``flowG2``). The router's violations fell from 6 to
+5 and the LVS shorts from 3 to 1, all beside the VSS straps' via stacks. Setup improved
+at its worst endpoint (-26.8 ps against -51.3) but the eq_data outputs miss by 31.4 ps
+(4.5). Hold at SS is -0.1 ps (-9.3), the shift mode's reset path no longer misses, and
+at FF the worst hold is -40.0 ps over 281 endpoints (-28.6 ps over 236). Slew misses
+fell from 583 to 568, and the one capacitance miss from 95.7 to 92.3 fF. IR is
+unchanged.

@@ -59,21 +59,38 @@ layout until this record: its detailed route left 200 violations in the strip at
 and ran every check (`runs/flow_top_ninth.rst`): its top's final netlist and DEF are
 identical to `flowL`'s, and its tile signs off.
 
-The sign-off layout is now run `flowG2` (`runs/flow_top_ninth.rst`): the loop core
-region sized at 60% instead of 70%, the top's scan segments ordered again on the built
-clock tree towards earlier clocks, and the clock nets that reach tiles' clock pins given
-a twin driver for their other loads; these are the flow's defaults since. The strip's
-fullest rows went from 96-97% to 82%, and the detailed route, capped at 15 passes, left
-6 violations (`flowL`: 200). Its whole `signoff run` (with `--record`) gives SIGNOFF OPEN
-with 22 groups passing (`runs/signoff_top.rst`): setup -51.3 ps at SS (12 endpoints),
-hold -9.3 ps at SS and -28.6 ps at FF (236 endpoints), 583 slew pins and one capacitance
-pin, port skew 47.4 ps against 45.45 ps at 26 TX registers, one clock pin at 171.8 ps of
-slew, IR 3.36% and 3.85%, and the route's leftovers (6 router violations, 6 deck markers
-in one rule, 3 LVS shorts), every one on the pending list.
+Run `flowG2` (`runs/flow_top_ninth.rst`) was the sign-off layout until this record: the
+loop core region sized at 60% instead of 70%, the top's scan segments ordered again on
+the built clock tree towards earlier clocks, and the clock nets that reach tiles' clock
+pins given a twin driver for their other loads, the flow's defaults since. Its detailed
+route left 6 violations and its whole `signoff run` gave SIGNOFF OPEN with 22 groups
+passing (setup -51.3 ps, hold -28.6 ps at FF, 583 slew pins, port skew and one clock
+pin's slew missed, 6 deck markers, 3 LVS shorts).
+
+The sign-off layout is now run `flowR2` (`runs/flow_top_tenth.rst`): `flowG2`'s
+synthesis and floorplan, placed and routed again with the scan chains' ends drawn
+towards their `scan_out` ports and register clock pins far from their tree's buffer
+fed by chains of their own (commits 3b7f51e, 3347b23, 3999fdf), and the shift mode's
+reset constraints made those of func mode (commit 1a539e2). Its detailed route, capped
+at 15 passes, left 5 violations. Its whole `signoff run` (with `--record`) gives SIGNOFF
+OPEN with 24 groups passing (`runs/signoff_top.rst`); the clocks group and the deck now
+pass. Open: setup -26.8 ps at SS (13 endpoints) and eq_data output setup -31.4 ps, hold
+-40.0 ps at FF (281 endpoints), 568 slew pins and one capacitance pin (92.3 fF against
+92.16), IR 3.36% and 3.85%, and the route's leftovers (5 router violations, 1 LVS
+short), every one on the pending list. The top's floorplan check passes again, since
+every scan chain now ends at most four buffers from its `scan_out` buffer.
+
+An ECO on the detailed route is now a stage of its own (`flow/scripts/top_route_eco.tcl`,
+`make top-route IQC_ROUTE_ECO=1`), off by default. The ECO tried before failed because
+the route's extraction, run in the router's own session, leaves the wires in a form the
+router reads as shorts (867,727 violations at 30% of a pass); with the extraction in a
+session of its own, the repair met setup and hold on `flowR1`'s extracted route, but the
+route after it converged far more slowly than the first (5,477 violations after nine
+passes, against 266), so no layout here went through it.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: M6 and M7 of the top over the tiles">
 
-The routed top of run `flowG2` (drawn by `make top-image`,
+The routed top of run `flowR2` (drawn by `make top-image`,
 `flow/scripts/tile_route_image.py`, from its GDS): the top's wires on M6 (horizontal) and
 M7 (vertical) over the tiles, and the strip.
 
@@ -90,15 +107,15 @@ M7 (vertical) over the tiles, and the strip.
 | outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, `make check-floorplan` on `flowY` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
 | SLVT share | at most 35% | tile 19.4% synthesized, top 6.8% after the tree | 2ac2a47 | `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops | be05e20 with the defaults of f085c0b (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` (chain check on `flowG2`; the floorplan check's chain item fails, see the open items) |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowG2`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | be05e20 with the defaults of f085c0b | `runs/scan_shift.rst`, `runs/flow_top_ninth.rst` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops, each chain ending at most four buffers from its `scan_out` buffer | 3999fdf (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/flow_top_tenth.rst` (chain and floorplan checks on `flowR2`) |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowR2`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | 3999fdf | `runs/scan_shift.rst`, `runs/flow_top_tenth.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
-| top clock tree (SS, placement estimate) | 0 ps or better | setup -0.1 ps, hold +9.4 ps after the tree's repair (745 endpoints, 2,435 hold buffers; `flowL`'s tree: +78.3 ps, +9.0 ps, 2,394) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
-| top global route | no overflow | 0 after 13 iterations, 681,570 um; setup -163.6 ps and hold -24.4 ps on the route, setup +23.4 ps after the size pass, short of its 80 ps margin (`flowL`: 17 iterations, 649,867 um, +80.0 ps) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
-| top detailed route | no violations | 6 after 15 passes (capped), all at x = 141.8 to 142.0 um; open (`flowL`: 200; `flowY`: 173; the 9.72 um strip: 4,877 after nine passes on `flow5`) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
-| top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -51.3 ps, TNS -0.18 ns (12 endpoints); 297 hold, 583 slew and 1 capacitance misses; open (`flowL`: -38.1 ps, 40 endpoints, 176, 370, 0) | be05e20 with the defaults of f085c0b | `runs/flow_top_ninth.rst` (`flowG2`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 22 groups passing: setup -51.3 ps, hold -9.3 ps (SS) and -28.6 ps (FF), 583 slew pins and 1 capacitance pin, port skew 47.4 ps (45.45 allowed) at 26 registers, clock slew 171.8 ps at one pin, IR 3.36% (VDD) and 3.85% (VSS), 6 router violations, 6 deck markers, 3 LVS shorts; every miss in `signoff/pending` | layout of `flowG2` | `runs/signoff_top.rst` |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowG2`): func setup -110.9 ps (63 endpoints), shift setup passes, hold -29.2 ps at FF (234); worst tile skew 92.1 ps at TT (`flowL`: -39.6 ps, -31.4 ps, 103.1 ps) | be05e20 with the defaults of f085c0b | `runs/flat_timing.rst` |
+| top clock tree (SS, placement estimate) | 0 ps or better | setup +2.2 ps, hold +9.1 ps after the tree's repair (2,348 hold buffers; 4 register clock pins fed by chains of their own; `flowG2`: -0.1 ps, +9.4 ps, 2,435) | 3999fdf | `runs/flow_top_tenth.rst` (`flowR1`) |
+| top global route | no overflow | 0, 680,578 um; setup -176.1 ps and hold -23.7 ps on the route, setup +31.9 ps after the size pass, short of its 80 ps margin (`flowG2`: 681,570 um, +23.4 ps) | 3999fdf | `runs/flow_top_tenth.rst` (`flowR1`) |
+| top detailed route | no violations | 5 after 15 passes (capped), all beside the VSS straps' via stacks; open (`flowG2`: 6; `flowL`: 200; the 9.72 um strip: 4,877 after nine passes on `flow5`) | 3999fdf | `runs/flow_top_tenth.rst` (`flowR1`, `flowR2`) |
+| top setup and hold, flow's final report (scan_en free, no setup check on it) | 0 ps or better | setup -26.8 ps, TNS -0.20 ns (15 endpoints); 257 hold and 568 slew misses, no capacitance miss; open (`flowG2`: -51.3 ps, 12 endpoints, 297, 583, 1) | 3999fdf | `runs/flow_top_tenth.rst` (`flowR2`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 24 groups passing: setup -26.8 ps and output setup -31.4 ps (SS), hold -0.1 ps (SS) and -40.0 ps (FF), 568 slew pins and 1 capacitance pin, IR 3.36% (VDD) and 3.85% (VSS), 5 router violations, 1 LVS short; clocks and the deck pass; every miss in `signoff/pending` | layout of `flowR2` | `runs/signoff_top.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowR2`): func setup -117.3 ps (81 endpoints), shift setup passes, hold -40.0 ps at FF (269); worst tile skew 93.3 ps at TT, clock slew 37.5 ps (`flowG2`: -110.9 ps, -29.2 ps, 92.1 ps, 171.8 ps) | 3999fdf | `runs/flat_timing.rst` |
 
 Open items:
 
@@ -107,37 +124,31 @@ Open items:
   timing by 110 ps, and a 7.56 um strip diverged in global placement
   (`runs/flow_top_strip756.rst`, `runs/flow_top_sixth.rst`).
 * The detailed route stops at its cap of 15 passes (`DETAILED_ROUTE_END_ITERATION`,
-  in the top's configuration): `flowG2` left 6 violations, all at x = 141.8 to 142.0 um
-  near the loop core region's west edge; they cause the routing, deck (6 markers) and
-  LVS (3 shorts) misses. `flowL`, with the region at 70% and its west end 96-97% full,
-  left 200. Driver upsizing in the size pass filled those rows further and held the
-  route up (`flowJ`: 9,528 violations after six passes), so it is off
-  (`runs/flow_top_eighth.rst`, `runs/flow_top_ninth.rst`).
-* Setup misses by 51.3 ps at SS (12 endpoints, `u_tap_acc.tap_coef` to the tiles' coefficient
-  inputs), hold by 9.3 ps at SS and 28.6 ps at FF (236 endpoints at FF), 583 pins miss
-  the slew limit at SS and one the capacitance limit. Flat timing, which sees each
-  tile's own clock arrival, reads -110.9 ps of setup on the same kind of path: an SDFHx1
-  coefficient register driving 38.6 fF at 496 ps of slew, into tile 3, whose clock
-  comes 35 ps before the launch's (`runs/flat_timing.rst`). The global route's size pass
-  reached +23.4 ps, short of its 80 ps margin. The 60% region lengthened the wire by
-  4.9% on the global route; with the region alone, without the scan reorder and the
-  net split, the size pass reached +65.0 ps but left 2,827 hold buffers and 319 slew
-  and capacitance violators against 2,435 and 234 (`flowG5`, global route only,
-  `runs/flow_top_ninth.rst`). Nothing repairs these after the global route: the flow's
-  full repair with a second route (`flowZ`, on the 80% region) lengthened the route and
-  missed setup by 450 ps, a second route of the sized database (`flowK`) left an
-  overflow of 58, a hold margin of 40 ps in the tree's repair hit the resizer's buffer
-  limit (`flowJh`), and a timing ECO after the route (`flow/scripts/top_route_eco.tcl`,
-  off unless `IQC_ROUTE_ECO = 1`) made the detailed router take up the whole top again
-  (`runs/flow_top_seventh.rst`, `runs/flow_top_eighth.rst`).
-* Clocks: `u_settings.loop_on` stands in the loop core region, about 100 um from the
-  leaf buffer of its gated clock in the west column, and its clock pin sees 171.8 ps of
-  slew at TT (60 allowed). Port skew misses by 1.9 to 3.0 ps at 26 of the east TX
-  column's registers (passed on `flowL`). Neither was traced further.
+  in the top's configuration): `flowR2` left 5 violations, all beside the VSS straps'
+  via stacks on M5, four at x = 141.6 to 141.8 um near the loop core region's west edge
+  and one at x = 77.0 um; they cause the routing and LVS (1 short) misses, and the deck
+  passes. `flowG2` left 6 at the same stack. Four more passes on `flowG2`'s route,
+  read back from its database, left the same 6 (`runs/flow_top_tenth.rst`).
+* Setup misses by 26.8 ps at SS (13 endpoints, `u_tap_acc.tap_coef` to tile 3's
+  coefficient inputs) and the eq_data outputs by 31.4 ps; hold by 0.1 ps at SS and
+  40.0 ps at FF (281 endpoints at FF, worst from tile 6's `grd_adapt` output); 568 pins
+  miss the slew limit at SS and one the capacitance limit. Flat timing, which sees each
+  tile's own clock arrival, reads -117.3 ps of setup into tile 3's `coef` registers
+  (`runs/flat_timing.rst`). The global route's size pass reached +31.9 ps, short of its
+  80 ps margin. Nothing repairs these after the global route. The ECO on the detailed
+  route (`flow/scripts/top_route_eco.tcl`, `make top-route IQC_ROUTE_ECO=1`) met setup
+  (+24.1 ps) and hold (+10.0 ps) on `flowR1`'s extracted route, with the changed nets
+  estimated from their placement, but added about 1,700 cells (1,290 of them hold
+  buffers), and its route of the whole top converged far more slowly than the first
+  (5,477 violations after nine passes, against 266), so it is off and no layout here
+  went through it; where its violations stand was not read. Earlier: the flow's full
+  repair with a second route (`flowZ`) missed setup by 450 ps, a second route of the
+  sized database (`flowK`) left an overflow of 58, and a hold margin of 40 ps in the
+  tree's repair hit the resizer's buffer limit (`flowJh`).
 * The capture RAMs' clock chains start from the net just below the root and still
   arrive some 90 ps after their target (about 10 ps before their launch registers at
   SS); their input hold is left to the hold repair after the tree. In `flowG2`'s
-  sign-off one SRAM pin misses hold at FF, the history RAM's `wd_in[234]` by 0.15 ps,
+  sign-off (not read again on `flowR2`) one SRAM pin misses hold at FF, the history RAM's `wd_in[234]` by 0.15 ps,
   and none of the capture RAMs' (the run's per-endpoint table,
   `timing/func/FF/sta.tsv`; on `flowL` four capture `addr_in` pins missed, worst
   -6.6 ps).
@@ -156,20 +167,23 @@ Open items:
 * The scan flip-flops are mapped in synthesis, not swapped by an odb script as planned,
   because the odb swap dropped the SDC exceptions' register lists
   (`runs/flow_top_exceptions.rst`).
-* The top's floorplan check fails its chain item on `flowG2`: chain 0 has eight
-  buffers between its last flop and the `scan_out` port, and the check looks at most
-  eight cells deep. The chain check and the scan shift pass on the same chains
-  (`runs/flow_top_ninth.rst`).
 * The scan shift simulation covers shift only, with no capture, and its must-fail run breaks
   a link in the tile, not inside a tile at the top.
 * `make signoff` ran through once, on a clean clone of d29a5c1 (8 threads, 153
   minutes; `runs/flow_top_ninth.rst`): both levels to GDS, `make handoff`, the tile's
   SIGNOFF PASS, the top's SIGNOFF OPEN with `flowL`'s figures (its final netlist and
   DEF are identical to `flowL`'s), and the own checks, of which flat timing failed. It
-  has not been run on the current defaults; `flowG2` was built by the ORFS stages run
-  one by one with the same settings, and a fresh build was not compared with it.
+  has not been run on the current defaults. `flowR2` was built by the ORFS stages run
+  one by one with the same settings (`flowG2`'s synthesis and floorplan, unchanged
+  since), and its 10 clock chain nets were renamed on the routed database by
+  `flow/scripts/net_name_eco.tcl`, which a rebuild does from the start; a fresh build
+  was not compared with it.
 * The top's hand-off views (LEF; Liberty at SS, TT and FF) in the build folder were
-  written from `flowG2`'s routed top by the recipe of `make top-views` run by hand.
+  written from `flowR2`'s routed top by the recipe of `make top-views` run by hand.
+* Own checks on `flowR2`: the top's floorplan and chain checks, the scan shift and flat
+  timing were run one by one (`runs/flow_top_tenth.rst`); `scripts/signoff_all.sh` as a
+  whole, the tile's checks, the reset-X simulation and the must-fail runs were not run
+  again this session, since the tile, the RTL and those scripts are unchanged.
 
 ## Tools
 
