@@ -194,8 +194,11 @@ chains of ``top_clock_reach.tcl`` named each output net as its buffer, so the wr
 netlist declared a wire and a cell of one name. The script now names the nets
 ``CELL_net`` (commit 3999fdf); ``flowR2``'s routed database had its 10 nets renamed by
 ``flow/scripts/net_name_eco.tcl``, which changes nothing else, and was taken through
-fill, final report and GDS again. A rebuild names the nets so from the start; it was not
-rebuilt to compare.
+fill, final report and GDS again. A rebuild names the nets so from the start. The tree
+stage alone was run again at commit cb83d7a on ``flowR2``'s placement (``flowR3``): its
+``4_cts.odb`` has the same cells, masters and places as ``flowR1``'s (2,348 hold
+buffers, the same four register chains and SRAM chains); the route was not rebuilt to
+compare.
 
 Sign-off and own checks of flowR2
 ---------------------------------
