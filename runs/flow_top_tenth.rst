@@ -177,11 +177,24 @@ The ECO's route of the whole top from the global routes (12 threads, the router'
 database set aside as ``5_2_route_drt.odb``) converged far more slowly than the first
 route of the same placement: 27,821, 15,034, 13,980, 8,080, 6,995, 6,300, 5,934, 5,737
 and 5,477 violations after its first nine passes (the first route: 16,888 down to 266).
-It went on at the lowest priority while the rest below ran and was stopped during its tenth pass, to free the machine for CI. The ECO
-adds about 1,700 cells, most of them hold buffers fitted into the gaps around the held
-cells, and those gaps lie in the strip's fullest rows; where the violations stand was not
-read. ``make top-route`` therefore runs the ECO only with ``IQC_ROUTE_ECO = 1``; it is
-off by default, and no layout of this record went through it.
+It went on at the lowest priority while the rest below ran and was stopped during its
+tenth pass, to free the machine for CI. ``make top-route`` therefore runs the ECO only
+with ``IQC_ROUTE_ECO = 1``; it is off by default, and no layout of this record went
+through it.
+
+Where the ECO's route fails: its route pass was run again on the same ECO database with
+four passes (12 threads; the same 27,821, 15,034, 13,980 and 8,080) so that the router
+wrote its markers, and ``scripts/probes/drc_bins.py`` read them. 4,177 of the 8,080 lie
+at x = 130 to 150 um (2,953 at 140 to 150 um), at the loop core region's west edge,
+and 2,100 more at x = 70 to 120 um; nearly all are in the strip (y = 80 to 100 um), on
+M2, M4 and M3 (shorts and end-of-line rules). The first route's leftovers after its
+sixth pass stood in the same place (373 of 464 at x = 120 to 160 um). The ECO put
+1,449 of its 1,593 new cells in the strip, 592 of them at x = 120 to 200 um and 392 at
+x = 280 to 320 um, and raised the strip's fill (``scripts/probes/strip_density.tcl``)
+at x = 140 to 150 um from 81% to 88%, at 160 to 190 um from 68-74% to 77-81%, and at
+290 to 300 um from 73-74% to 83-84%. So the ECO's cells crowd the rows that were
+already the hardest to route; keeping its buffers out of them, or fixing hold before
+the route, is the next thing to try.
 
 Run flowR2: flowR1 without the ECO
 ----------------------------------
@@ -262,9 +275,10 @@ Left open
 ---------
 
 * The ECO on the detailed route is off: its repair works on the extracted route, but
-  the route after it does not converge in 15 passes. Where its violations stand was
-  not read; fewer hold buffers (a smaller margin, or hold fixed before the route) and
-  room for them in the strip are the next things to try.
+  the route after it does not converge in 15 passes; its violations crowd the strip at
+  the loop core region's west edge, where its cells raised the fill from 81% to 88%.
+  Fewer hold buffers (a smaller margin, or hold fixed before the route) and keeping
+  its cells out of those rows are the next things to try.
 * Setup into tile 3's coefficient inputs, the eq_data outputs, hold at FF (281
   endpoints, worst from tile 6's ``grd_adapt``), 568 slew pins and one capacitance pin.
 * 5 router violations beside the VSS straps' via stacks, one of them an LVS short.

@@ -141,7 +141,9 @@ Open items:
   estimated from their placement, but added about 1,700 cells (1,290 of them hold
   buffers), and its route of the whole top converged far more slowly than the first
   (5,477 violations after nine passes, against 266), so it is off and no layout here
-  went through it; where its violations stand was not read. Earlier: the flow's full
+  went through it. Its violations crowd the strip at the loop core region's west edge
+  (x = 130 to 150 um), where its cells raised the rows' fill from 81% to 88%
+  (`runs/flow_top_tenth.rst`). Earlier: the flow's full
   repair with a second route (`flowZ`) missed setup by 450 ps, a second route of the
   sized database (`flowK`) left an overflow of 58, and a hold margin of 40 ps in the
   tree's repair hit the resizer's buffer limit (`flowJh`).
