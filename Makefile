@@ -230,7 +230,7 @@ top-grt: top-cts
 # on; it runs again after a new detailed route or when its inputs change. It
 # is off: on flowR1 its repair met setup and hold on the extracted route with
 # 1,290 hold buffers, but the route after it converged far more slowly than
-# the first (5,934 violations after seven passes against 59;
+# the first (5,934 violations after seven passes against 395;
 # runs/flow_top_tenth.rst).
 IQC_ROUTE_ECO ?= 0
 TOP_ECO_INPUTS := flow/scripts/top_route_eco.tcl flow/scripts/top_clock_reach.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
