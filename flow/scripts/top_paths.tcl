@@ -44,6 +44,9 @@ proc iqc_path_point {points distance} {
 # A clock buffer placed at {x y} (dbu), fed from the net input and driving a
 # clock net of its own; returns that net. The buffer is not legalized.
 proc iqc_clock_repeater {master name net_name x y input} {
+  if {$master eq "NULL" || $master eq ""} {
+    utl::error FLW 999 "No clock buffer master for $name."
+  }
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
