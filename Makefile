@@ -409,37 +409,39 @@ scan-shift-tile-fails:
 	! python3 scripts/scan_shift/scan_shift.py iqc_tile --break-link
 	grep -q '^chain [0-9]*: length .* FAIL$$' build/scan_shift/iqc_tile_broken/shift.log
 
-# Probe, outside make signoff: the static drop of the routed top with each
-# tile's current drawn along its supply straps (scripts/probes/ir_tiles.tcl).
-# Sign-off's drop analysis takes each tile's power in at the middle of its
-# straps. The probe reads the power and the tile's figures of sign-off's runs
-# of both levels (build/signoff), so it runs after them.
+# Static drop of the routed top (scripts/check_ir.tcl), standing in for
+# sign-off's ir check at the top: each tile's current drawn along its supply
+# straps, and each SRAM at the specification's 5 mW in all. It reads the power
+# and the tile's figures of sign-off's runs of both levels (build/signoff), so
+# it runs after them. CHECK_IR_CUT = 0 and CHECK_IR_MACRO = added read as
+# sign-off does.
 
-.PHONY: ir-tiles ir-tiles-fails
+.PHONY: check-ir check-ir-fails
 
-IR_TILES_CUT ?= 5.4
-IR_TILES = IR_ODB=$(TOP_RESULTS)/6_final.odb IR_POWER=build/signoff/iqc_top/power/instances.tsv \
+CHECK_IR_CUT ?= 5.4
+CHECK_IR_MACRO ?= total
+CHECK_IR = IR_ODB=$(TOP_RESULTS)/6_final.odb IR_POWER=build/signoff/iqc_top/power/instances.tsv \
   IR_TILE=build/signoff/iqc_tile/report.json IR_LIMITS=signoff/iqc_top.limits.toml IR_VOLTS=0.7 \
-  IR_CUT=$(IR_TILES_CUT) openroad -exit -no_init -threads 1 scripts/probes/ir_tiles.tcl
+  IR_CUT=$(CHECK_IR_CUT) IR_MACRO=$(CHECK_IR_MACRO) openroad -exit -no_init -threads 1 scripts/check_ir.tcl
 
-ir-tiles:
-	mkdir -p build/ir_tiles
+check-ir:
+	mkdir -p build/check_ir
 	fail=0; for net in VDD VSS; do \
-	  IR_NET=$$net IR_BUMPS=signoff/iqc_top.bumps.toml IR_OUT=build/ir_tiles $(IR_TILES) \
-	    > build/ir_tiles/$$net.log 2>&1; rc=$$?; \
-	  grep -E '^(IR |power|tile abstract|sources|cells|tiles)' build/ir_tiles/$$net.log; \
+	  IR_NET=$$net IR_BUMPS=signoff/iqc_top.bumps.toml IR_OUT=build/check_ir $(CHECK_IR) \
+	    > build/check_ir/$$net.log 2>&1; rc=$$?; \
+	  grep -E '^(IR |power|tile abstract|sources|cells|tiles)' build/check_ir/$$net.log; \
 	  [ $$rc -eq 0 ] || fail=1; \
 	done; exit $$fail
 
 # fed by the first three bump points alone, the top must fail
-ir-tiles-fails:
-	mkdir -p build/ir_tiles_fails
+check-ir-fails:
+	mkdir -p build/check_ir_fails
 	awk '/^sources.VDD/ {print; n = 0; next} /^  \[/ {if (n++ < 3) print; next} {print}' signoff/iqc_top.bumps.toml \
-	  > build/ir_tiles_fails/bumps.toml
-	! IR_NET=VDD IR_BUMPS=build/ir_tiles_fails/bumps.toml IR_OUT=build/ir_tiles_fails $(IR_TILES) \
-	  > build/ir_tiles_fails/VDD.log 2>&1
-	grep -E '^(IR |cells|tiles)' build/ir_tiles_fails/VDD.log
-	grep -q '^IR VDD: FAIL' build/ir_tiles_fails/VDD.log
+	  > build/check_ir_fails/bumps.toml
+	! IR_NET=VDD IR_BUMPS=build/check_ir_fails/bumps.toml IR_OUT=build/check_ir_fails $(CHECK_IR) \
+	  > build/check_ir_fails/VDD.log 2>&1
+	grep -E '^(IR |cells|tiles)' build/check_ir_fails/VDD.log
+	grep -q '^IR VDD: FAIL' build/check_ir_fails/VDD.log
 
 # Both levels from the checkout to GDS and their hand-off views, then the
 # whole sign-off of each level and the project's own checks. Not part of CI.

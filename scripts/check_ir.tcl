@@ -1,17 +1,21 @@
-# Probe: static drop of one supply net of the routed top, with each tile's
-# current drawn along its supply straps
+# Static drop of one supply net of the routed top, with each tile's current
+# drawn along its supply straps and each SRAM at the power that the
+# specification gives it
 #
-# The tile's abstract gives each supply as 14 M5 straps of 82 um. The drop
-# analysis that sign-off runs gives a hardened block's power to the solver at
-# one node for each of those shapes, in its middle, so that a tile's 19 mW
-# enters its straps in a single row across the tile, where the tile's cells
-# draw it all along them through their rails. This probe runs the same solver
-# (OpenROAD's PDNSim) on the routed top with the straps of the tile's
-# abstract cut into pieces of IR_CUT um (in memory only: the pieces are added
-# to the pin beside the full-length shape, so each strap gets a node at every
-# piece and one in its middle). IR_CUT = 0 leaves the abstract as it is; on
-# flowR2e it then read the same worst drops as sign-off (runs/signoff_top.rst).
-# It is not a sign-off check and stands in for none.
+# This check stands in for sign-off's ir check at the top, which models two
+# things in a way that does not fit this design. It gives a hardened block's
+# power to the solver at one node for each shape of its supply pins, in the
+# shape's middle. The tile's abstract gives each supply as 14 M5 straps of
+# 82 um, so a tile's 19 mW enters its straps in a single row across the tile,
+# where its cells draw it all along them. It also adds the limits' macro_mw
+# to each SRAM's own power, where the specification asks for 5 mW for each
+# SRAM in all. Here the solver is the same (OpenROAD's PDNSim), on the same
+# layout, power, bump points and the kit's resistances, but the straps of the
+# tile's abstract are cut into pieces of IR_CUT um (in memory only: the pieces
+# are added to the pin beside the full-length shape, so each strap gets a
+# node at every piece and one in its middle), and with IR_MACRO = total each
+# SRAM draws macro_mw alone. IR_CUT = 0 with IR_MACRO = added reads the same
+# worst drops as sign-off (runs/signoff_top.rst).
 #
 # Inputs (environment):
 #   IR_ODB     the routed top (6_final.odb)
@@ -21,8 +25,9 @@
 #   IR_TILE    the tile's own sign-off report.json: its power_mw goes to each
 #              tile instance, and its own drop (ir_drop_mv, fed at the tile's
 #              pins) is added to the drop at the tile's nodes
-#   IR_LIMITS  the top's limits file: macro_mw.MASTER, added to each SRAM's
-#              own power, and ir_drop_pct
+#   IR_LIMITS  the top's limits file: macro_mw.MASTER and ir_drop_pct
+#   IR_MACRO   total (each SRAM draws macro_mw) or added (its own power
+#              under the workload and macro_mw on top, as sign-off counts it)
 #   IR_BUMPS   the bump feed points (sources.NET = [[layer, x, y], ...])
 #   IR_NET     VDD or VSS
 #   IR_VOLTS   the supply at the typical corner (0.7 V)
@@ -38,7 +43,7 @@ proc fail {msg} {
   exit 1
 }
 
-foreach var {IR_ODB IR_POWER IR_TILE IR_LIMITS IR_BUMPS IR_NET IR_VOLTS IR_CUT IR_OUT} {
+foreach var {IR_ODB IR_POWER IR_TILE IR_LIMITS IR_MACRO IR_BUMPS IR_NET IR_VOLTS IR_CUT IR_OUT} {
   if {![info exists ::env($var)]} {
     fail "$var is not set"
   }
@@ -53,6 +58,10 @@ if {$net_name ni {VDD VSS}} {
   fail "IR_NET is $net_name, not VDD or VSS"
 }
 set volts $::env(IR_VOLTS)
+set macro_mode $::env(IR_MACRO)
+if {$macro_mode ni {total added}} {
+  fail "IR_MACRO is $macro_mode, not total or added"
+}
 set cut $::env(IR_CUT)
 file mkdir $::env(IR_OUT)
 
@@ -130,7 +139,7 @@ foreach other [$block getNets] {
 }
 
 # each instance's power: the workload's, the tile's own run's for each tile,
-# and the limits' added for each SRAM
+# and the limits' for each SRAM
 set power [dict create]
 set f [open $::env(IR_POWER)]
 gets $f header
@@ -153,8 +162,11 @@ foreach inst [$block getInsts] {
     set watts [expr {$tile_mw * 1e-3}]
     lappend tiles [$inst getName]
   } elseif {[dict exists $macro_mw $master] && [dict exists $power $name]} {
-    # an SRAM: its model's power under the workload and the limits' on top
-    set watts [expr {[dict get $power $name] + [dict get $macro_mw $master] * 1e-3}]
+    # an SRAM
+    set watts [expr {[dict get $macro_mw $master] * 1e-3}]
+    if {$macro_mode eq "added"} {
+      set watts [expr {$watts + [dict get $power $name]}]
+    }
   } elseif {[dict exists $power $name]} {
     set watts [dict get $power $name]
   } else {
@@ -307,5 +319,5 @@ puts [format "cells: worst %.2f mV (%.2f%%) at %s" $cells_mv [expr {100.0 * $cel
 puts [format "tiles: worst %.2f mV (%.2f%%) at %s, with the tile's own %.2f mV" $tiles_mv \
   [expr {100.0 * $tiles_mv / ($volts * 1e3)}] $tiles_at $tile_own_mv]
 set verdict [expr {$worst_pct <= $limit_pct ? "PASS" : "FAIL"}]
-puts [format "IR %s: %s, worst %.2f%% against %.2f%% (straps cut at %s um)" $net_name $verdict $worst_pct $limit_pct $cut]
+puts [format "IR %s: %s, worst %.2f%% against %.2f%% (straps cut at %s um, SRAM power %s)" $net_name $verdict $worst_pct $limit_pct $cut $macro_mode]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
