@@ -154,23 +154,32 @@ export IQC_ECO_ROUTE_END_ITERATION ?= 14
 export IQC_DRC_ECO_HALO ?= 0
 export IQC_DRC_ECO_END_ITERATION ?= 10
 
+# a box (x0 y0 x1 y1 um; empty: none) in which the ECOs on the detailed route
+# add and grow no cell: the strip's rows beside the VSS straps' via stacks
+export IQC_ECO_KEEPOUT ?= 120 80 160 100
+
 # slew ECO on the detailed route by splitting nets (flow/scripts/top_split_eco.tcl):
 # a net over the slew limit with at least this many loads is cut into groups
-# of at most this many, each behind a buffer of this cell
+# of at most this many, each behind a buffer of this cell; the drivers of
+# the other nets over the limit, at most this many with the most pins over
+# it (0: none), get a stronger cell that leaves this margin (ps) under the
+# limit and this much setup slack (ps), or what it had if less
 export IQC_SPLIT_ECO_FANOUT ?= 24
 export IQC_SPLIT_ECO_GROUP ?= 16
 export IQC_SPLIT_ECO_CELL ?= BUFx4f_ASAP7_75t_SL
+export IQC_SIZE_ECO_DRIVERS ?= 30
+export IQC_SIZE_ECO_MARGIN ?= 20
+export IQC_SIZE_ECO_SETUP ?= 10
 
 # hold ECO on the detailed route by delay cells at the endpoints
 # (flow/scripts/top_hold_eco.tcl): the hold
 # slack (ps) that an endpoint is given, the setup slack (ps) that it keeps,
-# the cells tried, in rising order of delay, the legalizer's reach (um) for
-# them, and a box (x0 y0 x1 y1 um; empty: none) whose endpoints are left out
+# the cells tried, in rising order of delay, and the legalizer's reach (um)
+# for them
 export IQC_HOLD_ECO_MARGIN ?= 8
 export IQC_HOLD_ECO_SETUP ?= 10
 export IQC_HOLD_ECO_CELLS ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export IQC_HOLD_ECO_DISPLACEMENT ?= 50 10
-export IQC_HOLD_ECO_KEEPOUT ?= 120 80 160 100
 
 # setup and slew ECO by threshold-voltage swaps on the detailed route
 # (flow/scripts/top_vt_eco.tcl): the setup slack (ps) below which an

@@ -1,5 +1,5 @@
-# Top: procedures shared by the ECOs that add cells on the detailed route
-# (top_split_eco.tcl, top_hold_eco.tcl). They stand apart from top_paths.tcl,
+# Top: procedures shared by the ECOs that add or size cells on the detailed
+# route (top_split_eco.tcl, top_hold_eco.tcl). They stand apart from top_paths.tcl,
 # which the clock tree's stages read too, so that a change here reruns only
 # the post-route stages.
 
@@ -12,7 +12,8 @@ proc iqc_load_extracted_route {} {
 }
 
 # Legalize the given cells alone: every other placed cell is held where it
-# stands, so that its nets keep their wires
+# stands, so that its nets keep their wires, and none goes into the ECOs'
+# keep-out box
 proc iqc_legalize_only {insts displacement} {
   set block [ord::get_db_block]
   set held {}
@@ -22,7 +23,16 @@ proc iqc_legalize_only {insts displacement} {
       lappend held $inst
     }
   }
+  # the ECOs' keep-out box takes no cell: a placement blockage while legalizing
+  set box [iqc_eco_keepout]
+  set blockage ""
+  if {[llength $box]} {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+  }
   detailed_placement -max_displacement $displacement
+  if {$blockage ne ""} {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -41,4 +51,24 @@ proc iqc_drop_wires {names} {
     }
   }
   return $dropped
+}
+
+# The box (x0 y0 x1 y1, database units) of IQC_ECO_KEEPOUT (um; empty for
+# none), where the ECOs add or grow no cell: the detailed router could not
+# clear the strip's rows at x = 130 to 150 um once cells were added there
+# (flowT, flowR2k; runs/flow_top_thirteenth.rst)
+proc iqc_eco_keepout {} {
+  if {![info exists ::env(IQC_ECO_KEEPOUT)] || [llength $::env(IQC_ECO_KEEPOUT)] != 4} {
+    return {}
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap v $::env(IQC_ECO_KEEPOUT) {expr {round($v * $dbu)}}]
+}
+
+proc iqc_in_box {box x y} {
+  if {[llength $box] != 4} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }

@@ -36,9 +36,6 @@ puts "Before the split"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set slew_before [sta::max_slew_violation_count]
-# nets that the split changes are estimated from their placement, the others
-# keep their extracted parasitics
-est::set_parasitics_src placement
 
 # the nets to split: a driver over the slew limit and enough loads
 set nets {}
@@ -60,9 +57,7 @@ dict for {name -} [iqc_slew_drivers] {
     }
   }
 }
-if {[llength $nets] == 0} {
-  utl::error FLW 1016 "No net over the slew limit has $fanout loads or more: nothing to split."
-}
+utl::info FLW 1016 "[llength $nets] nets over the slew limit with $fanout loads or more to split."
 
 # the global router learns the changed nets, on the tiles' global-route
 # abstract as in the global route
@@ -74,6 +69,158 @@ global_route -start_incremental
 set changed {}
 set buffers {}
 set count 0
+
+# The other nets over the limit get a stronger driver of the same kind and
+# threshold voltage: the weakest that brings every pin of the net
+# IQC_SIZE_ECO_MARGIN (ps) under the limit, or else the strongest tried, as
+# long as the cell's pins keep IQC_SIZE_ECO_SETUP (ps) of setup slack (or
+# what they had) and its inputs' nets stay under the limit. This is judged on
+# the extracted parasitics, since the driver's nets are routed again much as
+# they were.
+proc iqc_nets_slew {nets} {
+  set worst 0.0
+  foreach net $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc iqc_cell_setup {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set keepout [iqc_eco_keepout]
+set limit_ps [sta::max_slew_check_limit]
+if {$limit_ps <= 0} {
+  utl::error FLW 1028 "No slew limit to size the drivers against."
+}
+set target_ps [expr {$limit_ps - $::env(IQC_SIZE_ECO_MARGIN)}]
+set setup_ps $::env(IQC_SIZE_ECO_SETUP)
+
+# The drivers in falling order of their nets' pins over the limit, at most
+# IQC_SIZE_ECO_DRIVERS of them: each sized driver's nets are routed again
+# across the strip, and the router clears a few tens of such nets but not
+# hundreds (runs/flow_top_fourteenth.rst). Drivers in the keep-out box, of
+# split nets or of no sizable kind are left as they are.
+set ranked {}
+set boxed 0
+dict for {name -} [iqc_slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {^([A-Z0-9]+?)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  if {[iqc_in_box $keepout $ix $iy]} {
+    incr boxed
+    continue
+  }
+  set over 0
+  set split 0
+  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]] {
+    if {[lsearch -exact $nets [$block findNet [get_full_name $net]]] >= 0} {
+      set split 1
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit_ps} {
+        incr over
+      }
+    }
+  }
+  if {!$split} {
+    lappend ranked [list $over $name]
+  }
+}
+set ranked [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$::env(IQC_SIZE_ECO_DRIVERS) - 1}]]
+
+set sized {}
+set short 0
+foreach entry $ranked {
+  set inst [$block findInst [lindex $entry 1]]
+  set master [[$inst getMaster] getName]
+  regexp {^([A-Z0-9]+?)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive vt
+  lassign [$inst getLocation] ix iy
+  set driver [get_cells [$inst getName]]
+  set out_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+  set in_nets [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  # a cell of several inputs (a flip-flop) gets a buffer at its output
+  # instead, so that only the driven net and the new one are routed again
+  if {[llength $in_nets] > 1} {
+    set out_net [lindex $out_nets 0]
+    set made [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_$vt] 0] -net $out_net \
+      -location [list [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]] \
+      -buffer_name size_eco_[llength $sized] -net_name size_eco_net_[llength $sized]]
+    if {$made eq ""} {
+      utl::error FLW 1029 "insert_buffer made no buffer after [$inst getName]."
+    }
+    set driver $made
+    set inst [sta::sta_to_db_inst $made]
+    set kind BUF
+    set drive 2
+    set master BUFx2_ASAP7_75t_$vt
+    set in_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    set out_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
+  }
+  set candidates {}
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+    if {[regexp "^${kind}x(\\d+)\[a-z\]*_ASAP7_75t_$vt\$" [get_name $lib_cell] -> size] && $size > $drive} {
+      lappend candidates [list $size [get_name $lib_cell] $lib_cell]
+    }
+  }
+  set in_before [iqc_nets_slew $in_nets]
+  set setup_floor [expr {min([iqc_cell_setup $driver], $setup_ps)}]
+  set chosen ""
+  set met 0
+  if {$kind eq "BUF" && [string match size_eco_* [$inst getName]]} {
+    set chosen [lindex [get_lib_cells */$master] 0]
+    set met [expr {[iqc_nets_slew $out_nets] <= $target_ps}]
+  }
+  foreach candidate [expr {$met ? {} : [lsort -integer -index 0 $candidates]}] {
+    replace_cell $driver [lindex $candidate 2]
+    if {[iqc_cell_setup $driver] < $setup_floor ||
+        [iqc_nets_slew $in_nets] > max($in_before, $target_ps)} {
+      break
+    }
+    set chosen [lindex $candidate 2]
+    if {[iqc_nets_slew $out_nets] <= $target_ps} {
+      set met 1
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $driver [lindex [get_lib_cells */$master] 0]
+    continue
+  }
+  replace_cell $driver $chosen
+  if {!$met} {
+    incr short
+  }
+  lappend sized $inst
+  foreach net [concat $out_nets $in_nets] {
+    lappend changed [get_full_name $net]
+  }
+}
+utl::info FLW 1027 "[llength $sized] of [llength $ranked] drivers of nets over the slew limit sized up, $short of them short of [format %.0f $target_ps] ps ($boxed in the keep-out box left as they are)."
+
+# nets that the split changes are estimated from their placement, the others
+# keep their extracted parasitics
+est::set_parasitics_src placement
+
 foreach net $nets {
   set name [$net getName]
   set loads {}
@@ -120,14 +267,17 @@ foreach net $nets {
   utl::info FLW 1018 "$name: [llength $loads] loads in $groups groups, each behind a buffer."
 }
 
-# only the new buffers move: every other cell is held in place
-iqc_legalize_only $buffers {20 5}
+set changed [lsort -unique $changed]
+
+# only the new buffers and the sized cells move: every other cell is held in
+# place
+iqc_legalize_only [concat $buffers $sized] {20 5}
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_split_eco.rpt
 iqc_restore_tile_abstract
 
 iqc_drop_wires $changed
-utl::info FLW 1019 "[llength $nets] nets split by $count buffers; [llength $changed] nets lose their detailed wires ([join $changed {, }])."
+utl::info FLW 1019 "[llength $nets] nets split by $count buffers, [llength $sized] drivers sized; [llength $changed] nets lose their detailed wires."
 
 puts "After the split (changed nets on their placement estimate)"
 report_worst_slack -max -digits 1
