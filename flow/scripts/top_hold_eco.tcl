@@ -10,9 +10,11 @@
 # cell (the first of IQC_HOLD_ECO_CELLS, in rising order of delay, that gives
 # the margin) before that endpoint's pin alone, next to its cell, and keeps it
 # only where the endpoint keeps IQC_HOLD_ECO_SETUP (ps) of setup slack.
-# Endpoints in the box IQC_ECO_KEEPOUT are left out. Only the new cells
-# are legalized; each endpoint's net and the new one get global routes of
-# their own and no detailed wires. Writes 5_2_drc_eco.odb, which the
+# Endpoints in the box IQC_ECO_KEEPOUT are left out: delay cells beyond the
+# box's edges for them (flowR2bh) gave their route more than it cleared
+# (runs/flow_top_fourteenth.rst). Only the new cells are legalized; each
+# endpoint's net and the new one get global routes of their own and no
+# detailed wires. Writes 5_2_drc_eco.odb, which the
 # violations' ECO's route pass (top_drc_eco.tcl, IQC_DRC_ECO_PASS = route)
 # routes.
 #
@@ -58,39 +60,25 @@ proc iqc_pin_slack {pin side} {
   return [expr {[sta::time_ui_sta $slack] * 1e12}]
 }
 
-# An endpoint whose cell stands in the ECOs' keep-out box gets its delay cell
-# just outside the box, at the endpoint's height beyond the nearer of the
-# box's west and east edges, with IQC_HOLD_ECO_BOX_EDGE = 1, and is left out
-# otherwise. The way out and back adds wire, which adds to the delay.
+# endpoints whose cell stands in the ECOs' keep-out box are left out
 set keepout [iqc_eco_keepout]
-set box_edge [expr {[info exists ::env(IQC_HOLD_ECO_BOX_EDGE)] && $::env(IQC_HOLD_ECO_BOX_EDGE) == 1}]
 set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $margin]
 set pins {}
-set places [dict create]
 set skipped 0
-set edged 0
 foreach end $ends {
   set pin [$end pin]
   if {[get_property $pin is_port]} {
     continue
   }
-  set name [get_full_name $pin]
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] ix iy
   if {[iqc_in_box $keepout $ix $iy]} {
-    if {!$box_edge} {
-      incr skipped
-      continue
-    }
-    lassign $keepout kx0 ky0 kx1 ky1
-    set clear [expr {round(0.5 * $dbu)}]
-    set ix [expr {$ix - $kx0 < $kx1 - $ix ? $kx0 - $clear : $kx1 + $clear}]
-    incr edged
+    incr skipped
+    continue
   }
-  dict set places $name [list $ix $iy]
-  lappend pins $name
+  lappend pins [get_full_name $pin]
 }
-utl::info FLW 1022 "[llength $pins] endpoints under $margin_ps ps of hold slack, $edged of them in the keep-out box with the cell beyond its edge ($skipped more in the box left out)."
+utl::info FLW 1022 "[llength $pins] endpoints under $margin_ps ps of hold slack ($skipped more in the keep-out box left out)."
 
 # the global router learns the changed nets, on the tiles' global-route
 # abstract as in the global route
@@ -111,7 +99,8 @@ foreach name $pins {
   }
   set setup [iqc_pin_slack $pin max]
   set net [get_full_name [get_nets -of_objects $pin]]
-  lassign [dict get $places $name] ix iy
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] ix iy
   incr count
   set buffer_name hold_eco_$count
   set made [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
@@ -159,13 +148,6 @@ utl::info FLW 1024 "$kept delay cells kept of $count tried; $short endpoints sti
 
 # only the new cells move: every other cell is held in place
 iqc_legalize_only $buffers $::env(IQC_HOLD_ECO_DISPLACEMENT)
-set inside 0
-foreach buffer $buffers {
-  if {[iqc_in_box $keepout {*}[$buffer getLocation]]} {
-    incr inside
-  }
-}
-utl::info FLW 1026 "$inside delay cells stand in the keep-out box after legalizing."
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
 iqc_restore_tile_abstract
