@@ -107,3 +107,6 @@ flowR2u,"flowR2e's routed database through top_route_eco.tcl with setup and hold
 flowR2b,"flowR2e's routed database through the net-splitting slew ECO of 02a7d3e (3 nets, 11 buffers, 14 nets rerouted), one round of the violations' ECO, the VT ECO (no swap), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+8.2 (SS),0 (setup),-39.9 (FF; 281 endpoints),0,"0 router violations (split route 324, 134, 91, 64, 64, 1, 1, 1, 1, 1; round 49, 5, 3, 3, 0); LVS and deck pass; 333 slew pins at SS (65 TT, 34 FF)",65079,
 flowR2k,"flowR2e's routed database through the hold ECO (flow/scripts/top_hold_eco.tcl, no keep-out box, margin 8 ps: 398 delay cells, 796 nets rerouted), route pass of the violations' ECO (6 threads, 10 passes), then a second route pass (stopped)",iqc_top,ECO route (218 violations left),+8.2 (placement estimate of changed nets),0,-8.0 (flow's corners; placement estimate of changed nets),0,"3,838, 1,193, 984, 630, 566, 480, 354, 311, 267, 218 (all at x = 130 to 150 um); second pass 218, 218, 218 (stopped)",65079,
 flowR2bk,"flowR2b's routed database through the hold ECO of 7807502 (margin 8 ps, keep-out box x 120-160 y 80-100 um: 315 delay cells, 630 nets rerouted), the VT ECO (no swap), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+8.2 (SS),0 (setup),-41.3 (FF; 77 endpoints; flowR2b 281),0,"0 router violations (1,035, 261, 238, 29, 20, 20, 2, 1, 1, 0); LVS and deck pass; 337 slew pins at SS (66 TT, 35 FF); flat timing -71.1 setup and -41.3 hold (80)",65079,
+flowR2bx,"flowR2bk's routed database through the slew ECO of f44bc47 with every driver sized (1 net split by 3 buffers, 140 drivers sized, 357 nets rerouted), route pass (8 threads, 10 passes), then one round of the violations' ECO (stopped)",iqc_top,ECO route (151 violations left; not kept),+15.2 (placement estimate of changed nets),0,-34.5 (flow's fast corner),0,"7,842, 1,625, 1,244, 623, 385, 276, 228, 205, 192, 152 (151 left, all at x = 130 to 150 um); round 1: 3,003, 738, 318, 281, 343, 265 (stopped)",65079,
+flowR2bh,"flowR2bk's routed database through the hold ECO with delay cells beyond the keep-out box's edges (trial option of f44bc47: 89 cells, 178 nets rerouted, each into the box), route pass (8 threads, stopped)",iqc_top,ECO route (stopped in the first pass; not kept),+8.2 (placement estimate of changed nets),0,+1.8 (flow's fast corner; placement estimate of changed nets),0,"23,092 at 70% of the first pass (stopped)",65079,
+flowR2bs,"flowR2bk's routed database through the slew ECO of f44bc47 with at most 30 drivers (1 net split by 3 buffers, 18 BUFx2 after flip-flops, 12 cells sized, 64 nets rerouted), its route (8 threads), the VT ECO (1 driver), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+9.6 (SS),0 (setup),-42.0 (FF; 81 endpoints; flowR2bk 77),0,"0 router violations (2,245, 285, 220, 24, 15, 15, 0); LVS and deck pass; 260 slew pins at SS (53 TT, 27 FF), no capacitance pin; flat timing -71.6 setup and -42.0 hold (81)",65079,

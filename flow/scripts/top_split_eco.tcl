@@ -1,4 +1,5 @@
-# Top: slew ECO on the detailed route by splitting the widest nets
+# Top: slew ECO on the detailed route by splitting the widest nets and
+# sizing the drivers of a few others
 #
 # Most pins over the slew limit on the route stand on a few nets of many
 # loads, each driven from one end of a long row of loads on M2 and M3 (on
@@ -8,10 +9,12 @@
 # each signal net that has a pin over the slew limit and at least
 # IQC_SPLIT_ECO_FANOUT loads, sorts the loads by x, cuts them into groups of at
 # most IQC_SPLIT_ECO_GROUP and gives each group a buffer (IQC_SPLIT_ECO_CELL)
-# at its centre, fed from the net's driver. Only the new buffers are
-# legalized, every other cell keeping its place; the split nets and the new
-# ones get global routes of their own and no detailed wires, and the wires of
-# every other net stay as routed. Writes 5_2_drc_eco.odb, which the
+# at its centre, fed from the net's driver. The drivers of up to
+# IQC_SIZE_ECO_DRIVERS other nets over the limit get a stronger cell (a
+# flip-flop a buffer after it). Only the new and sized cells are legalized,
+# every other cell keeping its place; the changed nets get global routes of
+# their own and no detailed wires, and the wires of every other net stay as
+# routed. Writes 5_2_drc_eco.odb, which the
 # violations' ECO's route pass (top_drc_eco.tcl, IQC_DRC_ECO_PASS = route)
 # then routes, as with its own rip pass: few nets changed converge there
 # (runs/flow_top_twelfth.rst), where a repair of every slew net did not.
