@@ -252,11 +252,14 @@ IQC_POST_ROUTE_ECO ?= 1
 IQC_DRC_ECO_ROUNDS ?= 2
 IQC_DRC_ECO_MOVE ?= 1.0
 # With IQC_SPLIT_ECO = 1 (the default), the nets over the slew limit with many
-# loads are then split behind buffers on the routed database
-# (flow/scripts/top_split_eco.tcl, on the parasitics of the threshold-voltage
-# ECO's extract pass), the changed nets routed by the violations' ECO's route
-# pass, and its leftovers get rounds of their own, before the swaps.
+# loads are then split behind buffers on the routed database and the drivers
+# of a few others sized (flow/scripts/top_split_eco.tcl, on the parasitics of
+# the threshold-voltage ECO's extract pass), the changed nets routed by the
+# violations' ECO's route pass, and its leftovers get rounds of their own,
+# before the swaps. The stage runs IQC_SPLIT_ECO_STEPS times, since the router
+# clears the nets of some 30 sized drivers at a time but not of 140.
 IQC_SPLIT_ECO ?= 1
+IQC_SPLIT_ECO_STEPS ?= 2
 # With IQC_HOLD_ECO = 1 (the default), the endpoints short of hold then get a
 # delay cell each (flow/scripts/top_hold_eco.tcl, outside the keep-out box of
 # the strip's rows at x = 130 to 150 um), routed and cleaned the same way.
@@ -281,16 +284,17 @@ report=$(1); move=0; \
 	  done;
 endef
 
-# An ECO that adds cells on the routed database (flow/scripts/top_$(1)_eco.tcl):
+# An ECO that adds or sizes cells on the routed database
+# (flow/scripts/top_$(1)_eco.tcl), its logs and reports named after $(2):
 # the route's parasitics from the threshold-voltage ECO's extract pass, the
 # ECO, the violations' ECO's route pass on the changed nets, and rounds on
-# what that route leaves (its report kept as 5_route_$(1).rpt)
+# what that route leaves (its report kept as 5_route_$(2).rpt)
 define cell_eco_stage
-$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_$(1)_extract IQC_VT_ECO_PASS=extract || exit 1; \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_$(1)_eco.tcl RUN_LOG_NAME_STEM=5_2_$(1)_eco || exit 1; \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_2_$(1)_route IQC_DRC_ECO_PASS=route || exit 1; \
-	    cp $(TOP_REPORTS)/5_route_drc_eco.rpt $(TOP_REPORTS)/5_route_$(1).rpt; \
-	    $(call drc_eco_rounds,5_route_$(1).rpt,$(1)_)
+$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_extract IQC_VT_ECO_PASS=extract || exit 1; \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_$(1)_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_eco || exit 1; \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_route IQC_DRC_ECO_PASS=route || exit 1; \
+	    cp $(TOP_REPORTS)/5_route_drc_eco.rpt $(TOP_REPORTS)/5_route_$(2).rpt; \
+	    $(call drc_eco_rounds,5_route_$(2).rpt,$(2)_)
 endef
 
 top-route: top-grt
@@ -319,10 +323,12 @@ ifeq ($(IQC_POST_ROUTE_ECO),1)
 	@if [ ! -f $(TOP_RESULTS)/5_2_post_route.stamp ]; then \
 	  $(call drc_eco_rounds,5_route_drc.rpt,) \
 	  if [ "$(IQC_SPLIT_ECO)" = 1 ]; then \
-	    $(call cell_eco_stage,split) \
+	    for step in $$(seq 1 $(IQC_SPLIT_ECO_STEPS)); do \
+	      $(call cell_eco_stage,split,split$${step}) \
+	    done; \
 	  fi; \
 	  if [ "$(IQC_HOLD_ECO)" = 1 ]; then \
-	    $(call cell_eco_stage,hold) \
+	    $(call cell_eco_stage,hold,hold) \
 	  fi; \
 	  for pass in extract swap; do \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco_$$pass IQC_VT_ECO_PASS=$$pass || exit 1; \

@@ -104,3 +104,54 @@ The stronger drivers make some data paths faster, so hold lost a few endpoints.
 Own checks on ``flowR2bs``, one by one: the top's floorplan check, the chain check and
 the scan shift pass; flat timing fails (func setup -71.6 ps over 34 endpoints, hold
 -42.0 ps at FF over 81; ``flowR2bk``: -71.1 ps over 45, -41.3 ps over 80).
+
+A second step: ``flowR2bs2``
+----------------------------
+
+The same stage again on ``flowR2bs``'s routed database (its extract pass; 4 threads):
+no net wide enough to split, 30 more drivers (23 BUFx2 after flip-flops, 7 cells sized),
+60 nets lost their wires. The route (6 threads): 877, 100, 84, 13, 13, 0. The
+threshold-voltage ECO swapped 1 driver; fill, final report and GDS followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``flowR2bs``
+     - ``flowR2bs2``
+   * - slew pins over the limit, SS / TT / FF
+     - 260 / 53 / 27
+     - 182 / 44 / 26
+   * - hold at SS / TT / FF, endpoints (in all at FF)
+     - -4.6 ps (2) / -24.1 ps (33) / -42.0 ps (81, 1.123 ns)
+     - -4.2 ps (3) / -25.0 ps (41) / -42.5 ps (85, 1.306 ns)
+
+Each step took about 78 slew pins away and added a few hold endpoints, since stronger
+drivers make the paths into the crowded rows faster. ``make top-route`` now runs the
+slew stage twice (``IQC_SPLIT_ECO_STEPS = 2``) before the hold stage; ``flowR2bs2`` took
+its two steps after the hold stage, since ``flowR2bk`` had been through it already.
+
+Own checks on ``flowR2bs2``, one by one (``scripts/signoff_all.sh``'s top steps): the
+top's floorplan check (SLVT 8.1% of 27,382 cells), the chain check, the scan shift and
+``make check-ir`` (VDD 1.75%, VSS 2.28%) pass; flat timing fails with func setup
+-74.0 ps over 6 endpoints and hold -42.5 ps at FF over 85 (``flowR2bs``: -71.6 ps over
+34, -42.0 ps over 81).
+
+``make signoff`` at f29316b
+---------------------------
+
+``make signoff NUM_CORES=6`` ran on a clean clone of f29316b (the ECO stages of that
+commit: the violations' ECO, the split ECO without sizing, the hold ECO and the swaps),
+beside the runs above. The tile was built to GDS and its views in 19 minutes (detailed
+route: 0 violations). The top's synthesis, floorplan, placement, tree and global route
+(overflow 0) took 20 minutes, and its detailed route 91 minutes at 6 threads, capped at
+15 passes: 16,754, 6,871, 6,150, 1,122, 605, 468, 426, 318, 281, 253, 146, 59, 57, 35,
+35, as at 2d15cfb (``runs/flow_top_eleventh.rst``). The first round of the violations'
+ECO took the wires of the nets that those 35 name and read 384, 128, 78 and 77 in its
+first four passes; the fourth pass ran 80 minutes, most of it on one thread, and the
+fifth stood at 40% after 40 more. The run was stopped there, 4 hours 20 minutes after
+its start, so that it would not outlast the session: the split and hold stages, the
+swaps, GDS, the hand-off views, the whole sign-off and the own checks of ``make
+signoff`` did not run. The router's leftovers on this placement are the same 35 as
+before, in the same rows, and one round of its ECO does not converge on them the way it
+did on ``flowR2``'s 5.

@@ -110,3 +110,5 @@ flowR2bk,"flowR2b's routed database through the hold ECO of 7807502 (margin 8 ps
 flowR2bx,"flowR2bk's routed database through the slew ECO of f44bc47 with every driver sized (1 net split by 3 buffers, 140 drivers sized, 357 nets rerouted), route pass (8 threads, 10 passes), then one round of the violations' ECO (stopped)",iqc_top,ECO route (151 violations left; not kept),+15.2 (placement estimate of changed nets),0,-34.5 (flow's fast corner),0,"7,842, 1,625, 1,244, 623, 385, 276, 228, 205, 192, 152 (151 left, all at x = 130 to 150 um); round 1: 3,003, 738, 318, 281, 343, 265 (stopped)",65079,
 flowR2bh,"flowR2bk's routed database through the hold ECO with delay cells beyond the keep-out box's edges (trial option of f44bc47: 89 cells, 178 nets rerouted, each into the box), route pass (8 threads, stopped)",iqc_top,ECO route (stopped in the first pass; not kept),+8.2 (placement estimate of changed nets),0,+1.8 (flow's fast corner; placement estimate of changed nets),0,"23,092 at 70% of the first pass (stopped)",65079,
 flowR2bs,"flowR2bk's routed database through the slew ECO of f44bc47 with at most 30 drivers (1 net split by 3 buffers, 18 BUFx2 after flip-flops, 12 cells sized, 64 nets rerouted), its route (8 threads), the VT ECO (1 driver), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+9.6 (SS),0 (setup),-42.0 (FF; 81 endpoints; flowR2bk 77),0,"0 router violations (2,245, 285, 220, 24, 15, 15, 0); LVS and deck pass; 260 slew pins at SS (53 TT, 27 FF), no capacitance pin; flat timing -71.6 setup and -42.0 hold (81)",65079,
+flowR2bs2,"flowR2bs's routed database through a second step of the slew ECO (30 drivers: 23 BUFx2 after flip-flops, 7 cells sized; 60 nets rerouted), its route (6 threads), the VT ECO (1 driver), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+10.9 (SS),0 (setup),-42.5 (FF; 85 endpoints; flowR2bs 81),0,"0 router violations (877, 100, 84, 13, 13, 0); LVS and deck pass; 182 slew pins at SS (44 TT, 26 FF); flat timing -74.0 setup (6) and -42.5 hold (85)",65079,
+make_signoff_f29316b,"make signoff NUM_CORES=6 on a clean clone of f29316b: tile to GDS and views, top through its detailed route and the first round of the violations' ECO; stopped after 4 h 20 min",iqc_top,violations' ECO round 1 (stopped; no GDS),not run,not run,not run,0,"top route 16,754 ... 35, 35 (15 passes, capped); round 1: 384, 128, 78, 77 (fifth pass stopped at 40%)",65079,
