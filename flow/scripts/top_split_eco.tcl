@@ -80,17 +80,21 @@ set count 0
 # what they had) and its inputs' nets stay under the limit. This is judged on
 # the extracted parasitics, since the driver's nets are routed again much as
 # they were.
-proc iqc_nets_slew {nets} {
-  set worst 0.0
+proc iqc_pin_slews {nets} {
+  set slews {}
   foreach net $nets {
     foreach pin [get_pins -quiet -of_objects $net] {
       set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $worst} {
-        set worst $slew
+      if {[string is double -strict $slew]} {
+        lappend slews $slew
       }
     }
   }
-  return $worst
+  return $slews
+}
+
+proc iqc_nets_slew {nets} {
+  return [tcl::mathfunc::max 0.0 {*}[iqc_pin_slews $nets]]
 }
 
 proc iqc_cell_setup {cell} {
@@ -124,7 +128,8 @@ dict for {name -} [iqc_slew_drivers] {
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
-  if {![regexp {^([A-Z0-9]+?)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+?)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
     continue
   }
   lassign [$inst getLocation] ix iy
@@ -132,21 +137,21 @@ dict for {name -} [iqc_slew_drivers] {
     incr boxed
     continue
   }
-  set over 0
+  set out_nets [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
   set split 0
-  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]] {
+  foreach net $out_nets {
     if {[lsearch -exact $nets [$block findNet [get_full_name $net]]] >= 0} {
       set split 1
     }
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $limit_ps} {
-        incr over
-      }
+  }
+  set over 0
+  foreach slew [iqc_pin_slews $out_nets] {
+    if {$slew > $limit_ps} {
+      incr over
     }
   }
   if {!$split} {
-    lappend ranked [list $over $name]
+    lappend ranked [list $over $name $master $kind $drive $vt]
   }
 }
 set ranked [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$::env(IQC_SIZE_ECO_DRIVERS) - 1}]]
@@ -154,9 +159,8 @@ set ranked [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {$::env
 set sized {}
 set short 0
 foreach entry $ranked {
-  set inst [$block findInst [lindex $entry 1]]
-  set master [[$inst getMaster] getName]
-  regexp {^([A-Z0-9]+?)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive vt
+  lassign $entry - name master kind drive vt
+  set inst [$block findInst $name]
   lassign [$inst getLocation] ix iy
   set driver [get_cells [$inst getName]]
   set out_nets [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]]
