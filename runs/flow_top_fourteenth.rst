@@ -155,3 +155,8 @@ swaps, GDS, the hand-off views, the whole sign-off and the own checks of ``make
 signoff`` did not run. The router's leftovers on this placement are the same 35 as
 before, in the same rows, and one round of its ECO does not converge on them the way it
 did on ``flowR2``'s 5.
+
+The slew ECO's sizing was written more plainly afterwards (commit 87e3e1a). Run again
+on ``flowR2bs``'s routed database and parasitics (``flowR2bv``, the ECO pass alone), it
+wrote a database with the same instances, masters and places as the step that made
+``flowR2bs2``.
