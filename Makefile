@@ -36,7 +36,8 @@ TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(SHARED_HOOKS) $(filter f
 # the top's routing-stage scripts are inputs of the route alone
 TOP_ROUTE_HOOKS := flow/scripts/top_pre_grt.tcl flow/scripts/top_global_route.tcl flow/scripts/top_route_eco.tcl \
   flow/scripts/top_drc_eco.tcl flow/scripts/top_vt_eco.tcl flow/scripts/top_split_eco.tcl flow/scripts/top_hold_eco.tcl \
-  flow/scripts/top_eco_procs.tcl flow/scripts/top_final_rc.tcl
+  flow/scripts/top_tileclock_eco.tcl flow/scripts/top_holdswap_eco.tcl flow/scripts/top_eco_procs.tcl \
+  flow/scripts/top_final_rc.tcl
 TOP_INPUTS := flow/common.mk flow/iqc_top/config.mk $(SHARED_HOOKS) $(filter-out $(TOP_ROUTE_HOOKS),$(filter flow/scripts/top_%,$(FLOW_HOOKS))) constraints/top constraints/common
 
 # Results are cleared when the content of their inputs changes, not their
@@ -213,7 +214,7 @@ IQC_GRT_REPAIR ?= 0
 TOP_GRT_LAST_PASSES := $(if $(filter 1,$(IQC_GRT_REPAIR)),repair final,size)
 TOP_GRT_LAST_ROUTE := $(if $(filter 1,$(IQC_GRT_REPAIR)),final,route)
 TOP_GRT_INPUTS := $(filter-out %/top_final_rc.tcl %/top_route_eco.tcl %/top_drc_eco.tcl %/top_vt_eco.tcl %/top_split_eco.tcl \
-  %/top_hold_eco.tcl %/top_eco_procs.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
+  %/top_hold_eco.tcl %/top_tileclock_eco.tcl %/top_holdswap_eco.tcl %/top_eco_procs.tcl,$(TOP_ROUTE_HOOKS)) flow/scripts/top_fastroute.tcl flow/iqc_top/config.mk $(TILE_VIEWS)/iqc_tile.lef
 
 top-grt: top-cts
 	$(call clear_changed,$(TOP_RESULTS),grt,$(TOP_GRT_INPUTS),$(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*)
@@ -264,8 +265,19 @@ IQC_SPLIT_ECO_STEPS ?= 2
 # delay cell each (flow/scripts/top_hold_eco.tcl, outside the keep-out box of
 # the strip's rows at x = 130 to 150 um), routed and cleaned the same way.
 IQC_HOLD_ECO ?= 1
+# With IQC_TILE_CLOCK_ECO = 1 (the default), the clock pins of the tiles named
+# in IQC_TILE_CLOCK_DELAY_TILES then get a chain of delay cells
+# (flow/scripts/top_tileclock_eco.tcl), routed and cleaned like the cell ECOs.
+IQC_TILE_CLOCK_ECO ?= 1
+# With IQC_HOLD_SWAP = 1 (the default), the endpoints still short of hold
+# get slower cells of the same size on their paths, the keep-out box's
+# included, after the clock branches named in IQC_HOLD_SWAP_SLOW_CLOCKS
+# (flow/scripts/top_holdswap_eco.tcl); the route pass checks and mends the
+# route, and rounds clean what it leaves.
+IQC_HOLD_SWAP ?= 1
 TOP_POST_ROUTE_INPUTS := flow/scripts/top_drc_eco.tcl flow/scripts/top_vt_eco.tcl flow/scripts/top_split_eco.tcl \
-  flow/scripts/top_hold_eco.tcl flow/scripts/top_eco_procs.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
+  flow/scripts/top_hold_eco.tcl flow/scripts/top_tileclock_eco.tcl flow/scripts/top_holdswap_eco.tcl \
+  flow/scripts/top_eco_procs.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
 
 # Rounds of the violations' ECO on a route's report ($(1)); each round's
 # report is kept as 5_route_drc_eco_$(2)ROUND.rpt. Stops once a report lists
@@ -333,6 +345,12 @@ ifeq ($(IQC_POST_ROUTE_ECO),1)
 	  for pass in extract swap; do \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco_$$pass IQC_VT_ECO_PASS=$$pass || exit 1; \
 	  done; \
+	  if [ "$(IQC_TILE_CLOCK_ECO)" = 1 ]; then \
+	    $(call cell_eco_stage,tileclock,tileclock) \
+	  fi; \
+	  if [ "$(IQC_HOLD_SWAP)" = 1 ]; then \
+	    $(call cell_eco_stage,holdswap,holdswap) \
+	  fi; \
 	  touch $(TOP_RESULTS)/5_2_post_route.stamp; \
 	fi
 	$(TOP) route

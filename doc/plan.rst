@@ -666,7 +666,11 @@ bump at the points where the M9 straps of its net pass under its pad, on the pad
 centre line, and counts 5 mW for each SRAM.
 
 LVT cells give the flip-flops and the clock buffers. SLVT is used where slack needs
-it, on at most 35% of the cells.
+it, on at most 35% of the cells. On the routed top, the hold ECO gives cells the kit's
+RVT variants, slower at the same size and pins, where hold needs it and setup allows:
+the clock cells of the accumulators' gated branch, and cells on the paths still short
+of hold, launching flip-flops included (``flow/scripts/top_holdswap_eco.tcl``,
+``runs/flow_top_fifteenth.rst``). The specification limits SLVT only.
 
 Sizing parameter
 ----------------

@@ -111,7 +111,8 @@ export IQC_HOLD_CELLS ?=
 
 # final report and GDS: the tile's layout is merged; the kit's fakerams have
 # no layout
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/iqc_tile/results/asap7/iqc_tile/base/6_final.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export PRE_FINAL_REPORT_TCL = $(IQC_FLOW)/top_final_rc.tcl
 
@@ -188,3 +189,35 @@ export IQC_HOLD_ECO_DISPLACEMENT ?= 50 10
 export IQC_VT_ECO_SETUP_MARGIN ?= 15
 export IQC_VT_ECO_HOLD_GUARD ?= 5
 export IQC_VT_ECO_ROUNDS ?= 8
+
+# clock ECO on the detailed route (flow/scripts/top_tileclock_eco.tcl): the
+# tiles, on one clock net, whose clock pins get a chain of delay cells (empty:
+# none), the chain's cell and length, and the legalizer's reach (um) for it.
+# u_tile_6's outputs reach registers behind a late branch of the register
+# tree, and the paths out of tiles 1 and 6 keep 148 ps of setup slack at SS
+# and those into them 91 ps of hold slack at FF (runs/flow_top_fifteenth.rst)
+export IQC_TILE_CLOCK_DELAY_TILES ?= u_tile_1 u_tile_6
+export IQC_TILE_CLOCK_DELAY_CELL ?= BUFx12_ASAP7_75t_L
+export IQC_TILE_CLOCK_DELAY_COUNT ?= 3
+export IQC_TILE_CLOCK_DELAY_DISPLACEMENT ?= 20 5
+
+# hold ECO by cells swapped in place on the detailed route
+# (flow/scripts/top_holdswap_eco.tcl): the hold slack (ps) that an endpoint
+# is given and the setup slack (ps) that a swapped cell's pins keep; the
+# kit's regular-threshold views, which this stage and the final report read
+export IQC_HOLD_SWAP_MARGIN ?= 10
+export IQC_HOLD_SWAP_SETUP ?= 15
+# clock cells whose branches go to the regular threshold voltage first, to
+# delay their registers' clocks: the accumulators' gate, whose branch arrives
+# some 80 ps before the coefficient registers that its registers feed
+# (runs/flow_top_fifteenth.rst)
+export IQC_HOLD_SWAP_SLOW_CLOCKS ?= u_tap_acc.u_clock_gate.u_icg
+export IQC_RVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# the filler placement fills each threshold voltage's rows with its own
+# fillers (DPL-0050 with no regular-threshold fillers in the list); the kit's
+# configuration adds the SLVT ones
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix R,$(FILL_CELLS_T))
+IQC_RVT_LIBS = AO_RVT_%_nldm_211120.lib.gz INVBUF_RVT_%_nldm_220122.lib.gz OA_RVT_%_nldm_211120.lib.gz \
+  SEQ_RVT_%_nldm_220123.lib SIMPLE_RVT_%_nldm_211120.lib.gz
+export IQC_RVT_SLOW_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,SS,$(IQC_RVT_LIBS)))
+export IQC_RVT_FAST_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst %,FF,$(IQC_RVT_LIBS)))

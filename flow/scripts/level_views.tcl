@@ -9,9 +9,13 @@ set views $::env(VIEWS)
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "iqc_tile"}]
 set libs [dict get {slow SS typical TT fast FF} $corner]
 
-foreach vt {LVT SLVT} {
+# regular threshold too, for the top's hold ECO; the kit's later fast-corner
+# copy of one regular-threshold library is left out
+foreach vt {RVT LVT SLVT} {
   foreach lib [lsort [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${vt}_${libs}_nldm_2*.lib*]] {
-    read_liberty $lib
+    if {![string match *_250407.lib* $lib]} {
+      read_liberty $lib
+    }
   }
 }
 

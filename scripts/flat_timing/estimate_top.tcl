@@ -1,7 +1,7 @@
 # Netlist and placement estimate of the top from one of its databases
 
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT SLVT} {
+foreach vt {RVT LVT SLVT} {
   foreach lib [lsort [glob $nldm/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
     read_liberty $lib
   }

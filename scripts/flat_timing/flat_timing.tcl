@@ -31,11 +31,17 @@ proc ps {seconds} {
 
 # inputs
 set cell_libs {}
-foreach vt {LVT SLVT} {
-  lappend cell_libs {*}[lsort [glob -nocomplain $nldm/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
+# regular threshold too: the top's hold ECO swaps cells to it; the kit's
+# later fast-corner copy of one regular-threshold library is left out
+foreach vt {RVT LVT SLVT} {
+  foreach lib [lsort [glob -nocomplain $nldm/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    if {![string match *_250407.lib* $lib]} {
+      lappend cell_libs $lib
+    }
+  }
 }
-if {[llength $cell_libs] != 10} {
-  error "expected 10 cell libraries for $corner, found [llength $cell_libs]"
+if {[llength $cell_libs] != 15} {
+  error "expected 15 cell libraries for $corner, found [llength $cell_libs]"
 }
 set ram_libs {}
 foreach ram $rams {
