@@ -112,3 +112,7 @@ flowR2bh,"flowR2bk's routed database through the hold ECO with delay cells beyon
 flowR2bs,"flowR2bk's routed database through the slew ECO of f44bc47 with at most 30 drivers (1 net split by 3 buffers, 18 BUFx2 after flip-flops, 12 cells sized, 64 nets rerouted), its route (8 threads), the VT ECO (1 driver), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+9.6 (SS),0 (setup),-42.0 (FF; 81 endpoints; flowR2bk 77),0,"0 router violations (2,245, 285, 220, 24, 15, 15, 0); LVS and deck pass; 260 slew pins at SS (53 TT, 27 FF), no capacitance pin; flat timing -71.6 setup and -42.0 hold (81)",65079,
 flowR2bs2,"flowR2bs's routed database through a second step of the slew ECO (30 drivers: 23 BUFx2 after flip-flops, 7 cells sized; 60 nets rerouted), its route (6 threads), the VT ECO (1 driver), fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+10.9 (SS),0 (setup),-42.5 (FF; 85 endpoints; flowR2bs 81),0,"0 router violations (877, 100, 84, 13, 13, 0); LVS and deck pass; 182 slew pins at SS (44 TT, 26 FF); flat timing -74.0 setup (6) and -42.5 hold (85)",65079,
 make_signoff_f29316b,"make signoff NUM_CORES=6 on a clean clone of f29316b: tile to GDS and views, top through its detailed route and the first round of the violations' ECO; stopped after 4 h 20 min",iqc_top,violations' ECO round 1 (stopped; no GDS),not run,not run,not run,0,"top route 16,754 ... 35, 35 (15 passes, capped); round 1: 384, 128, 78, 77 (fifth pass stopped at 40%)",65079,
+flowR2bw,"flowR2bs2's routed database through the first form of the swaps in place (data paths only: 351 cells, 123 of them to hold buffers), route pass (8 threads, stopped for flowR2bz)",iqc_top,ECO route (stopped in its second pass; not kept),+19.8 (flow's slow corner),0,-32.7 (flow's fast corner; 32 endpoints),0,7 after the first pass (stopped),65079,
+flowR2bz,"flowR2bs2's routed database through the swaps in place of f63f089 (the accumulators' gated branch: 44 clock cells to RVT; then 222 cells, 68 to hold buffers), route pass (8 threads), fill, final report and GDS",iqc_top,GDS; signoff --only slack electrical,+17.7 (SS),0 (setup),-39.4 (FF; 16 endpoints; TT 7; SS 1),0,"0 router violations (7, 4, 4, 0); 182 slew pins at SS (44 TT, 26 FF)",65079,
+flowR2bt,"flowR2bs2's routed database through the tiles' clock ECO of f63f089 (three BUFx12 before the clock pins of u_tile_1 and u_tile_6; route 6 threads), then the swaps in place (44 clock cells and 201 cells, 68 to hold buffers; route 8 threads), fill, final report and GDS (the GDS merge again with the RVT LEF); sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+17.7 (SS),0 (setup),-16.7 (FF; 5 endpoints; TT 1; SS 1; flowR2bs2 85),0,"0 router violations (clock chain 22, 0; swaps 4, 4, 4, 0); LVS and deck pass; 182 slew pins at SS (44 TT, 26 FF); flat timing -74.0 setup (6) and -16.7 hold (6)",65079,
+flowR2bca,"flowR2bs2's routed database with clkbuf_4_3__f_clk_regs and its dummy load moved to the centroid of its leaves (probe script, not committed), route pass (6 threads, stopped)",iqc_top,ECO route (stopped in its first pass; not kept),not read,not read,not read,0,53 at 60% of the first pass (stopped),65079,

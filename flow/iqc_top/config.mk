@@ -12,8 +12,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
 TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/iqc_tile/views
 RAMS = fakeram_256x128 fakeram7_64x256
 export SYNTH_BLACKBOXES = iqc_tile $(RAMS)
+# and the kit's RVT cells, which the hold ECO on the detailed route swaps in
+# (the GDS merge places each cell by its LEF)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/iqc_tile.lef \
-  $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+  $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(IQC_RVT_LEF)
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/iqc_tile_slow.lib \
   $(foreach ram,$(RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/iqc_tile_slow.lib \
