@@ -258,9 +258,10 @@ IQC_DRC_ECO_MOVE ?= 1.0
 # the threshold-voltage ECO's extract pass), the changed nets routed by the
 # violations' ECO's route pass, and its leftovers get rounds of their own,
 # before the swaps. The stage runs IQC_SPLIT_ECO_STEPS times, since the router
-# clears the nets of some 30 sized drivers at a time but not of 140.
+# clears the nets of some 30 sized drivers at a time but not of 140; the
+# sign-off layout took three steps (flowR2b3, runs/flow_top_fifteenth.rst).
 IQC_SPLIT_ECO ?= 1
-IQC_SPLIT_ECO_STEPS ?= 2
+IQC_SPLIT_ECO_STEPS ?= 3
 # With IQC_HOLD_ECO = 1 (the default), the endpoints short of hold then get a
 # delay cell each (flow/scripts/top_hold_eco.tcl, outside the keep-out box of
 # the strip's rows at x = 130 to 150 um), routed and cleaned the same way.

@@ -170,3 +170,80 @@ on ``flowR2bs2``, and hold -16.7 ps at FF over 6 (worst tile skew 85.2 ps at TT,
 slew 38.5 ps). The hand-off views were written by the recipe of ``make top-views`` by
 hand. The picture ``runs/iqc_top_routed.png`` drawn again from ``flowR2bt``'s GDS came out
 the same as ``flowR2bs2``'s: the ECOs changed no wire on M6 or M7 that the picture shows.
+
+A third slew step first: ``flowR2b3``
+-------------------------------------
+
+``flowR2bs2``'s routed database through the stages of ``make top-route`` from the slew
+stage on, by hand (``build/s20/stage.sh``, the recipe of ``cell_eco_stage``), at 6
+threads:
+
+* a third step of the slew ECO (its extract pass first): 29 of 30 drivers sized, 16 of
+  them short of 300 ps (21 more in the keep-out box left as they are), 58 nets lost
+  their wires; 182 -> 150 pins over the limit on the estimate. Its route: 1,377, 112,
+  83, 44, 42, 38, 38, 0.
+* A fourth step's ECO ran after it by a slip of the script that was to stop the chain
+  there (29 drivers, 58 nets); its route was stopped before it wrote anything, and the
+  next stage read the third step's routed database, so the fourth step is not in the
+  layout.
+* the threshold-voltage ECO: no setup swap, 3 slew drivers to SLVT (149 -> 146 pins).
+* the tiles' clock ECO (cells at x = 160.0 to 160.2 um; tiles' clock at the slow corner
+  308.3 ps; hold misses 68, worst -27.9 ps); its route: 22, 0.
+* the swaps: the accumulators' branch (44 clock cells; hold misses' total -1,056.7 ->
+  -166.2 ps, setup +18.9 ps unchanged), then 204 cells (69 to hold buffers, 78 buffers
+  kept their kind for their vias); flow's timer: 6 hold misses, worst -15.7 ps, total
+  -34.3 ps, 146 slew pins. Their route: 4, 4, 4, 0.
+* fill, final report and GDS (the GDS merge with the RVT LEF: no cell without its LEF).
+
+``signoff run --only slack,electrical`` on it read slew pins 146 / 38 / 20 at SS / TT /
+FF against ``flowR2bt``'s 182 / 44 / 26, and the same hold (5 endpoints at FF, -16.7 ps,
+37.0 ps in all; 1 at TT; 1 at SS), so ``flowR2bt`` gave way to it as the sign-off
+layout. ``make top-route`` now runs the slew stage three times (``IQC_SPLIT_ECO_STEPS =
+3``), as this layout did.
+
+Whole ``signoff run --record`` of ``flowR2b3`` (10 threads, ``runs/signoff_top.rst``):
+SIGNOFF OPEN, 26 groups passing, open ir, slack and electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``flowR2bt``
+     - ``flowR2b3``
+   * - hold at SS / TT / FF, endpoints (in all at FF)
+     - -2.5 ps (1) / -3.7 ps (1) / -16.7 ps (5, 0.0367 ns)
+     - -2.6 ps (1) / -3.7 ps (1) / -16.7 ps (5, 0.0370 ns)
+   * - setup at SS
+     - +17.7 ps
+     - +17.6 ps
+   * - slew pins over the limit, SS / TT / FF
+     - 182 / 44 / 26
+     - 146 / 38 / 20
+   * - router violations, LVS, deck
+     - 0, pass, pass
+     - 0, pass, pass
+   * - cell area, power
+     - 3,636.1 um2, 202.26 mW
+     - 3,643.2 um2, 202.33 mW
+
+Own checks on ``flowR2b3``, one by one (``build/s20/own_top.sh``): the top's floorplan
+check (SLVT 8.0% of 27,388 cells), the chain check, the scan shift and ``make check-ir``
+(VDD 1.75%, VSS 2.28%) pass; flat timing fails with func setup -74.0 ps over 7
+endpoints (216.7 ps in all) and hold -16.7 ps at FF over 6 (40.4 ps in all; TT: 1
+endpoint, -3.7 ps); worst tile skew 85.3 ps at TT, clock slew 38.8 ps. The hand-off
+views were written by the recipe of ``make top-views`` by hand, and
+``runs/iqc_top_routed.png`` was drawn again from its GDS. ``build/flow/iqc_top`` points at
+``flowR2b3``.
+
+What is left
+------------
+
+* Hold: the five endpoints at FF and one each at TT and SS above. The branch
+  ``clknet_4_3``'s long route is their common cause; a new placement that gives the
+  strip's rows at x = 120 to 160 um room would let the tree's repair or delay cells
+  reach them.
+* Slew: 146 pins at SS; more 30-driver steps can follow, and the 21 drivers in the
+  keep-out box are left as they are.
+* ``make signoff`` has not run the new stages; ``flowR2b3`` was made stage by stage.
+  The tiles' clock ECO names its tiles (``IQC_TILE_CLOCK_DELAY_TILES``) and stops
+  (FLW-1042) if a rebuilt tree puts their clock pins on different nets.
