@@ -1,5 +1,5 @@
 # Top: procedures shared by the ECOs that add or size cells on the detailed
-# route (top_split_eco.tcl, top_hold_eco.tcl). They stand apart from top_paths.tcl,
+# route (top_split_eco.tcl, top_hold_eco.tcl, top_tileclock_eco.tcl). They stand apart from top_paths.tcl,
 # which the clock tree's stages read too, so that a change here reruns only
 # the post-route stages.
 
@@ -9,6 +9,16 @@ proc iqc_load_extracted_route {} {
   load_design 5_2_route.odb 5_1_grt.sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/5_2_route.spef
+}
+
+# The first library cell of a setting's name; the setting and the message
+# number name the miss
+proc iqc_lib_cell {name setting id} {
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    utl::error FLW $id "$setting: no cell $name."
+  }
+  return [lindex $cells 0]
 }
 
 # Legalize the given cells alone: every other placed cell is held where it
@@ -71,4 +81,19 @@ proc iqc_in_box {box x y} {
   }
   lassign $box x0 y0 x1 y1
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# The end of an ECO that adds or moves cells between global_route
+# -start_incremental and here: the cells legalized alone (iqc_legalize_only),
+# the incremental global route finished (its congestion report named after
+# the ECO), the tiles given their own abstract back, and the wires of the
+# changed nets taken away; returns those nets, each once
+proc iqc_eco_route_changed {insts displacement eco changed} {
+  iqc_legalize_only $insts $displacement
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco}_eco.rpt
+  iqc_restore_tile_abstract
+  set changed [lsort -unique $changed]
+  iqc_drop_wires $changed
+  return $changed
 }

@@ -37,11 +37,7 @@ set setup_ps $::env(IQC_HOLD_ECO_SETUP)
 set margin [sta::time_sta_ui [expr {$margin_ps * 1e-12}]]
 set cells {}
 foreach name $::env(IQC_HOLD_ECO_CELLS) {
-  set cell [get_lib_cells -quiet */$name]
-  if {[llength $cell] == 0} {
-    utl::error FLW 1021 "IQC_HOLD_ECO_CELLS: no cell $name."
-  }
-  lappend cells [lindex $cell 0]
+  lappend cells [iqc_lib_cell $name IQC_HOLD_ECO_CELLS 1021]
 }
 
 puts "Before the hold ECO"
@@ -147,13 +143,7 @@ foreach name $pins {
 utl::info FLW 1024 "$kept delay cells kept of $count tried; $short endpoints still under the margin."
 
 # only the new cells move: every other cell is held in place
-iqc_legalize_only $buffers $::env(IQC_HOLD_ECO_DISPLACEMENT)
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
-iqc_restore_tile_abstract
-
-set changed [lsort -unique $changed]
-iqc_drop_wires $changed
+set changed [iqc_eco_route_changed $buffers $::env(IQC_HOLD_ECO_DISPLACEMENT) hold $changed]
 utl::info FLW 1025 "[llength $changed] nets lose their detailed wires."
 puts "After the hold ECO (changed nets on their placement estimate)"
 report_worst_slack -max -digits 1

@@ -29,11 +29,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout $::env(IQC_SPLIT_ECO_FANOUT)
 set group_size $::env(IQC_SPLIT_ECO_GROUP)
-set cell [get_lib_cells -quiet */$::env(IQC_SPLIT_ECO_CELL)]
-if {[llength $cell] == 0} {
-  utl::error FLW 1015 "IQC_SPLIT_ECO_CELL: no cell $::env(IQC_SPLIT_ECO_CELL)."
-}
-set cell [lindex $cell 0]
+set cell [iqc_lib_cell $::env(IQC_SPLIT_ECO_CELL) IQC_SPLIT_ECO_CELL 1015]
 
 puts "Before the split"
 report_worst_slack -max -digits 1
@@ -278,12 +274,7 @@ set changed [lsort -unique $changed]
 
 # only the new buffers and the sized cells move: every other cell is held in
 # place
-iqc_legalize_only [concat $buffers $sized] {20 5}
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_split_eco.rpt
-iqc_restore_tile_abstract
-
-iqc_drop_wires $changed
+set changed [iqc_eco_route_changed [concat $buffers $sized] {20 5} split $changed]
 utl::info FLW 1019 "[llength $nets] nets split by $count buffers, [llength $sized] drivers sized; [llength $changed] nets lose their detailed wires."
 
 puts "After the split (changed nets on their placement estimate)"

@@ -29,11 +29,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set iqc_tiles $::env(IQC_TILE_CLOCK_DELAY_TILES)
 set iqc_chain_length $::env(IQC_TILE_CLOCK_DELAY_COUNT)
-set iqc_delay_cell [get_lib_cells -quiet */$::env(IQC_TILE_CLOCK_DELAY_CELL)]
-if {[llength $iqc_delay_cell] == 0} {
-  utl::error FLW 1040 "IQC_TILE_CLOCK_DELAY_CELL: no cell $::env(IQC_TILE_CLOCK_DELAY_CELL)."
-}
-set iqc_delay_cell [lindex $iqc_delay_cell 0]
+set iqc_delay_cell [iqc_lib_cell $::env(IQC_TILE_CLOCK_DELAY_CELL) IQC_TILE_CLOCK_DELAY_CELL 1040]
 
 proc iqc_tile_clock_timing {when tiles} {
   puts "Timing $when"
@@ -104,13 +100,7 @@ for {set i 1} {$i <= $iqc_chain_length} {incr i} {
 }
 utl::info FLW 1044 "[llength $made] cells of [get_name $iqc_delay_cell] put before the clock pins of $iqc_tiles."
 
-iqc_legalize_only $made $::env(IQC_TILE_CLOCK_DELAY_DISPLACEMENT)
-global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_tileclock_eco.rpt
-iqc_restore_tile_abstract
-
-set changed [lsort -unique $changed]
-iqc_drop_wires $changed
+set changed [iqc_eco_route_changed $made $::env(IQC_TILE_CLOCK_DELAY_DISPLACEMENT) tileclock $changed]
 utl::info FLW 1045 "[llength $changed] nets lose their detailed wires: $changed"
 foreach inst $made {
   puts "[$inst getName] at [lmap v [$inst getLocation] {expr {$v / double($dbu)}}]"
