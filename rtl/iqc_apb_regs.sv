@@ -3,7 +3,10 @@
 // pready is low. Settings reach the compute side only through the settings
 // transfer, which carries every register at once, and memory windows through
 // the memory transfer, so writes wait while a transfer is busy and window reads
-// wait for the previous acknowledge to drop.
+// wait for the previous acknowledge to drop. Each transfer flips its tag, and
+// only the acknowledge line of that tag completes it, so an acknowledge that a
+// compute reset made the clk side repeat for the last transfer is never taken
+// for the next one.
 module iqc_apb_regs
   import iqc_pkg::*;
 (
@@ -25,7 +28,8 @@ module iqc_apb_regs
 
   // settings transfer
   output logic                      req,
-  input  logic                      ack,
+  output logic                      req_tag,
+  input  logic [1:0]                ack,
   output logic [14:0]               ctrl,
   output logic [15:0]               hist_interval,
   output logic [NCO_W-1:0]          freq_init,
@@ -34,7 +38,8 @@ module iqc_apb_regs
 
   // memory transfer
   output logic                      mem_req,
-  input  logic                      mem_ack,
+  output logic                      mem_tag,
+  input  logic [1:0]                mem_ack,
   output logic                      mem_history,
   output logic                      mem_pointer,
   output logic [8:0]                mem_word,
@@ -66,8 +71,10 @@ module iqc_apb_regs
   logic        hit_control_bank;
   logic        hit_readable;
 
-  logic        ack_sync;
-  logic        mem_ack_sync;
+  logic [1:0]  ack_sync;
+  logic [1:0]  mem_ack_sync;
+  logic        ack_own;
+  logic        mem_ack_own;
   logic        loaded_sync;
   logic        capture_busy_sync;
   logic        capture_done_sync;
@@ -118,18 +125,32 @@ module iqc_apb_regs
   assign hit_readable = hit_id | hit_control_bank | hit_command | hit_status | hit_tap_init;
 
   // synchronizers from the compute side
-  iqc_sync u_ack_sync (
+  iqc_sync u_ack0_sync (
     .clk      (apb_pclk),
     .rst_n    (rst_n),
-    .async_in (ack),
-    .sync_out (ack_sync)
+    .async_in (ack[0]),
+    .sync_out (ack_sync[0])
   );
 
-  iqc_sync u_mem_ack_sync (
+  iqc_sync u_ack1_sync (
     .clk      (apb_pclk),
     .rst_n    (rst_n),
-    .async_in (mem_ack),
-    .sync_out (mem_ack_sync)
+    .async_in (ack[1]),
+    .sync_out (ack_sync[1])
+  );
+
+  iqc_sync u_mem_ack0_sync (
+    .clk      (apb_pclk),
+    .rst_n    (rst_n),
+    .async_in (mem_ack[0]),
+    .sync_out (mem_ack_sync[0])
+  );
+
+  iqc_sync u_mem_ack1_sync (
+    .clk      (apb_pclk),
+    .rst_n    (rst_n),
+    .async_in (mem_ack[1]),
+    .sync_out (mem_ack_sync[1])
   );
 
   iqc_sync u_loaded_sync (
@@ -161,12 +182,13 @@ module iqc_apb_regs
   );
 
   assign access = apb_psel & apb_penable & !apb_pready;
-  assign busy = req | ack_sync;
+  assign busy = req | (|ack_sync);
+  assign ack_own = ack_sync[req_tag];
 
   // COMMAND writes and the settings transfer
   assign command_refuse = access & apb_pwrite & hit_command & !command_started & !loaded_sync;
   assign command_start = access & apb_pwrite & hit_command & !command_started & loaded_sync & !busy;
-  assign command_done = access & apb_pwrite & hit_command & command_started & ack_sync;
+  assign command_done = access & apb_pwrite & hit_command & command_started & ack_own;
 
   // After a compute reset the loaded flag is clear, and we repeat a transfer
   // without commands until it sets. The loaded synchronizer needs two edges
@@ -177,14 +199,16 @@ module iqc_apb_regs
     if (!rst_n) begin
       reset_age <= '0;
       req <= 1'b0;
+      req_tag <= 1'b0;
       command_started <= 1'b0;
       command <= '0;
     end else begin
       reset_age <= {reset_age[0], 1'b1};
-      if (req & ack_sync) begin
+      if (req & ack_own) begin
         req <= 1'b0;
       end else if (command_start | auto_start) begin
         req <= 1'b1;
+        req_tag <= !req_tag;
       end
       if (command_start) begin
         command_started <= 1'b1;
@@ -202,16 +226,19 @@ module iqc_apb_regs
   assign window_read = access & !apb_pwrite & hit_window;
   assign window_refuse = window_read & !mem_req &
                          (!loaded_sync | (hit_capture & capture_busy_sync) | (!hit_capture & !frozen_sync));
-  assign window_start = window_read & !mem_req & !window_refuse & !mem_ack_sync;
-  assign window_done = window_read & mem_req & mem_ack_sync;
+  assign mem_ack_own = mem_ack_sync[mem_tag];
+  assign window_start = window_read & !mem_req & !window_refuse & !(|mem_ack_sync);
+  assign window_done = window_read & mem_req & mem_ack_own;
 
   always_ff @(posedge apb_pclk) begin
     if (!rst_n) begin
       mem_req <= 1'b0;
-    end else if (mem_req & mem_ack_sync) begin
+      mem_tag <= 1'b0;
+    end else if (mem_req & mem_ack_own) begin
       mem_req <= 1'b0;
     end else if (window_start) begin
       mem_req <= 1'b1;
+      mem_tag <= !mem_tag;
     end
   end
 

@@ -12,7 +12,8 @@ module iqc_settings
 
   // transfer from the APB domain
   input  logic                      req,
-  output logic                      ack,
+  input  logic                      req_tag,
+  output logic [1:0]                ack,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [14:0]               apb_ctrl,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -50,6 +51,7 @@ module iqc_settings
     .clk       (clk),
     .rst_n     (rst_n),
     .req_async (req),
+    .tag_async (req_tag),
     .accept    (accept),
     .finish    (),
     .ack       (ack)

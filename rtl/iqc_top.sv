@@ -75,7 +75,8 @@ module iqc_top
 
   // settings
   logic                                req;
-  logic                                ack;
+  logic                                req_tag;
+  logic [1:0]                          ack;
   logic [14:0]                         apb_ctrl;
   logic [15:0]                         apb_hist_interval;
   logic [NCO_W-1:0]                    apb_freq_init;
@@ -105,7 +106,8 @@ module iqc_top
   logic [15:0]                         hist_seq_number;
   logic [255:0]                        history_data;
   logic                                mem_req;
-  logic                                mem_ack;
+  logic                                mem_tag;
+  logic [1:0]                          mem_ack;
   logic                                mem_accept;
   logic                                mem_finish;
   logic                                mem_history;
@@ -419,6 +421,7 @@ module iqc_top
     .apb_pready     (apb_pready),
     .apb_pslverr    (apb_pslverr),
     .req            (req),
+    .req_tag        (req_tag),
     .ack            (ack),
     .ctrl           (apb_ctrl),
     .hist_interval  (apb_hist_interval),
@@ -426,6 +429,7 @@ module iqc_top
     .tap_init       (apb_tap_init),
     .command        (apb_command),
     .mem_req        (mem_req),
+    .mem_tag        (mem_tag),
     .mem_ack        (mem_ack),
     .mem_history    (mem_history),
     .mem_pointer    (mem_pointer),
@@ -443,6 +447,7 @@ module iqc_top
     .rst_n             (top_rst_n),
     .scan_en           (scan_en),
     .req               (req),
+    .req_tag           (req_tag),
     .ack               (ack),
     .apb_ctrl          (apb_ctrl),
     .apb_hist_interval (apb_hist_interval),
@@ -504,6 +509,7 @@ module iqc_top
     .clk       (clk),
     .rst_n     (top_rst_n),
     .req_async (mem_req),
+    .tag_async (mem_tag),
     .accept    (mem_accept),
     .finish    (mem_finish),
     .ack       (mem_ack)

@@ -73,14 +73,14 @@ reason = "four-phase handshakes and slow status levels between apb_pclk and clk 
 # settings copied while the request holds the APB registers stable
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.mode", "u_apb_regs.mu", "u_apb_regs.kp", "u_apb_regs.ki", "u_apb_regs.hist_interval", "u_apb_regs.freq_init", "u_apb_regs.tap_init", "u_apb_regs.command"]
-reason = "the copies load through a clock gate opened by the synchronized request; writes to these registers wait while a transfer is busy"
+from = ["u_apb_regs.mode", "u_apb_regs.mu", "u_apb_regs.kp", "u_apb_regs.ki", "u_apb_regs.hist_interval", "u_apb_regs.freq_init", "u_apb_regs.tap_init", "u_apb_regs.command", "u_apb_regs.req_tag"]
+reason = "the copies and the request's tag load at the edge that accepts the synchronized request, through a clock gate it opens for the copies; writes to these registers wait while a transfer is busy, and the tag changes only when a request is raised"
 
 # window address held while the memory request is set
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.mem_word", "u_apb_regs.mem_slice", "u_apb_regs.mem_pointer", "u_apb_regs.mem_history"]
-reason = "the clk side takes the held address only at the edge that accepts the synchronized memory request"
+from = ["u_apb_regs.mem_word", "u_apb_regs.mem_slice", "u_apb_regs.mem_pointer", "u_apb_regs.mem_history", "u_apb_regs.mem_tag"]
+reason = "the clk side takes the held address and the request's tag only at the edge that accepts the synchronized memory request"
 
 # read data held while the memory acknowledge is set
 [[crossing]]

@@ -15,8 +15,9 @@ set_max_delay $bound -ignore_clock_latency -from [get_clocks apb_pclk] -to $sett
 set_false_path -hold -from [get_clocks apb_pclk] -to $settings
 
 # Memory handshake, APB to clk: the request into its synchronizer, and the
-# window address, held while the request is up, into the read registers.
-set memory_read [get_cells {u_mem_handshake.u_req_sync.meta* read_history* read_pointer* read_slice* u_capture.ram_ce* u_capture.ram_addr* u_capture.read_bank* u_history.ram_ce* u_history.ram_addr*}]
+# window address and the request's tag, held while the request is up, into the
+# read registers.
+set memory_read [get_cells {u_mem_handshake.u_req_sync.meta* u_mem_handshake.tag* read_history* read_pointer* read_slice* u_capture.ram_ce* u_capture.ram_addr* u_capture.read_bank* u_history.ram_ce* u_history.ram_addr*}]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks apb_pclk] -to $memory_read
 # held or synchronized, so no hold check
 set_false_path -hold -from [get_clocks apb_pclk] -to $memory_read

@@ -20,7 +20,7 @@ proc data_inputs {cells} {
 }
 
 # APB to clk: settings copies, memory request and window address
-set apb_to_clk [data_inputs [get_cells {u_settings.* u_mem_handshake.u_req_sync.meta* read_history* read_pointer* read_slice* u_capture.ram_ce* u_capture.ram_addr* u_capture.read_bank* u_history.ram_ce* u_history.ram_addr*}]]
+set apb_to_clk [data_inputs [get_cells {u_settings.* u_mem_handshake.u_req_sync.meta* u_mem_handshake.tag* read_history* read_pointer* read_slice* u_capture.ram_ce* u_capture.ram_addr* u_capture.read_bank* u_history.ram_ce* u_history.ram_addr*}]]
 set_max_delay $bound -ignore_clock_latency -from [get_clocks apb_pclk] -to $apb_to_clk
 # not captured while scan_en is 1, so no hold check
 set_false_path -hold -from [get_clocks apb_pclk] -to $apb_to_clk
