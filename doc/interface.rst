@@ -279,6 +279,8 @@ Register map
      -
      - [5:0] next write pointer, [31:16] next sequence number
 
+Bits that no field names read 0 and ignore writes.
+
 Any other address, a write to a read-only address, and a read of an address that
 only ``COMMAND`` accepts answer with ``apb_pslverr`` and read data 0, except that a
 read of ``COMMAND`` returns 0 without error.
@@ -287,7 +289,9 @@ Register writes and the settings transfer
 -----------------------------------------
 
 The settings transfer is busy from the edge at which it starts until the synchronized
-acknowledge has returned to zero (``STATUS`` bit 4).
+acknowledge has returned to zero on both of its lines (``STATUS`` bit 4). Each
+transfer carries a new tag, and only the acknowledge line of that tag answers it
+(specification, Settings and commands).
 
 * A write to ``CTRL``, ``HIST_INTERVAL``, ``FREQ_INIT`` or ``TAP_INIT`` while the
   transfer is busy waits until it is not, then completes. So the registers are
@@ -296,20 +300,22 @@ acknowledge has returned to zero (``STATUS`` bit 4).
   an error and does nothing.
 * Otherwise a ``COMMAND`` write waits until the transfer is not busy, then starts a
   transfer that carries all registers and bits [3:1] of the write data, and completes
-  (``apb_pready`` set) at the edge at which the synchronized acknowledge is first
+  (``apb_pready`` set) at the edge at which its own synchronized acknowledge is first
   seen. Its commands have then acted. Bit 0 needs no action of its own: every
   ``COMMAND`` write applies the registers.
 * While the synchronized loaded flag is clear, the transfer is not busy and the
   ``apb_pclk`` reset ended at least two edges before, the APB side starts a transfer
   with no command bits. This repeats until the flag is set.
+* Every other access completes at the edge that decides it, except window reads,
+  which follow the memory handshake.
 
 Memory windows
 --------------
 
 A window read is passed to the ``clk`` side by the memory handshake. It waits while
-an earlier memory acknowledge is still set, starts by setting the request with the
-held address, and completes at the edge at which the synchronized acknowledge is
-first seen, with the read data. The ``clk`` side reads the RAM in three edges: RAM
+an earlier memory acknowledge is still set on either line, starts by setting the
+request with the held address and a new tag, and completes at the edge at which the
+synchronized acknowledge of that tag is first seen, with the read data. The ``clk`` side reads the RAM in three edges: RAM
 inputs registered, RAM read, data register and acknowledge.
 
 .. list-table::
@@ -326,15 +332,19 @@ inputs registered, RAM read, data register and acknowledge.
    * - a capture start, while a capture window read is in flight
      - cannot happen: the APB is serial and ``COMMAND`` is the only way to start
    * - a snapshot, while a history read is in flight
-     - cannot happen: reads are accepted only while frozen, and the freeze bit
-       changes only by a ``COMMAND`` write
+     - cannot happen: reads are accepted only while frozen, the freeze bit changes
+       only by a transfer, and a read restarted after a compute reset completes
+       before the repeated transfer applies
    * - a compute reset, while a window read is in flight
-     - the ``clk`` side restarts the read when the reset ends and the read completes
+     - the ``clk`` side restarts the read when the reset ends and the read completes.
+       A capture or history window returns its word. A ``HIST_PTR`` read whose
+       acknowledge had already risen can return, bit by bit, the pointer from before
+       or after the reset, because the restarted read reloads the data register
+       while the APB side may still be taking it
    * - a compute reset, while a transfer is in flight
      - the transfer is applied again when the reset ends, commands included
-   * - a register write during a compute reset
-     - waits, because the repeated transfer is busy, and completes after the
-       reset ends and that transfer is acknowledged
+   * - a register write during or just after a compute reset
+     - waits while the repeated transfer is busy, then completes
    * - an APB reset, while a transfer or read is in flight
      - the bus access is abandoned; the ``clk`` side finishes and drops its
        acknowledge when it sees the request clear
@@ -347,4 +357,5 @@ First cycle after a reset
   ``COMMAND`` write in those edges answers with an error.
 * After ``rst_n`` ends, ``adc_valid`` is ignored and window reads and ``COMMAND``
   writes answer with an error until the repeated transfer has set the loaded flag.
-  Register accesses are not affected.
+  Register reads are not affected, and a register write waits while the repeated
+  transfer is busy.

@@ -310,7 +310,8 @@ are applied one edge earlier, where the final reduction registers its sums, with
 only an add and, for the taps, the saturation.
 
 Each tap has four 24-bit accumulators (``a``, ``b``, ``c``, ``d``). With the reduced
-term ``G`` of the same part and the step shift ``mu`` (0 to 7)::
+term ``G`` of the same part (``a`` takes ``lin_re``, ``b`` ``lin_im``, ``c`` ``img_re``
+and ``d`` ``img_im``) and the step shift ``mu`` (0 to 7)::
 
    on a tap load command:         acc = init << 12
    else if reduced adapt is set:  acc = sat(acc - (G << mu), 24)
@@ -395,15 +396,25 @@ register, ``HIST_INTERVAL``, ``FREQ_INIT`` and every ``TAP_INIT``, plus the comm
 bits of a ``COMMAND`` write. The APB registers stay stable while a transfer is in
 flight, because writes to them wait (see the interface description).
 
-The ``clk`` side of the transfer, with ``req_s`` the synchronized request:
+The request carries a tag bit, held with it, which the APB side flips each time it
+raises a new request. The acknowledge has two lines, one for each tag value. The
+``clk`` side of the transfer, with ``req_s`` the synchronized request:
 
-1. At the edge ``e`` at which ``req_s`` is set and the acknowledge and the apply
-   state are clear, the copies load, the settings-loaded flag is set and the command
-   bits load into a one-cycle command register.
+1. At the edge ``e`` at which ``req_s`` is set and both acknowledge lines and the
+   apply state are clear, the copies and the tag load, the settings-loaded flag is
+   set and the command bits load into a one-cycle command register.
 2. At ``e+1`` the commands act: tap load, frequency load, capture start.
-3. At ``e+2`` the acknowledge is set.
-4. At the first edge with ``req_s`` clear and the acknowledge set, the acknowledge
-   clears.
+3. At ``e+2`` the acknowledge line of the tag is set.
+4. At the first edge with ``req_s`` clear, a set acknowledge line clears.
+
+The APB side completes a transfer only on the synchronized line of its own tag, and
+either line keeps the transfer busy. The tag is needed because a compute reset
+clears the acknowledge while the request can still be up. The ``clk`` side then
+accepts the same request again after the reset and acknowledges it a second time,
+and that second acknowledge can arrive after the APB side has completed the
+transfer on the first one and raised the next request. It arrives on the old tag's
+line, so it cannot complete the next transfer. The memory handshake uses the same
+tag and two lines.
 
 The tiles' ``cfg_qam16`` and ``cfg_adapt`` are driven from the copies, so every
 tile's configuration register loads the change at ``e+1``, and the top's loop
@@ -424,8 +435,8 @@ History
 With ``HIST_INTERVAL = N`` not zero and the freeze bit clear, a counter counts valid
 vectors in the ADC input register and triggers a snapshot at every ``N``-th: at a
 valid vector with the count plus one at least ``N``, the count returns to zero and a
-snapshot is taken, otherwise it counts up. At the
-trigger edge the snapshot register loads the coefficient register (the value
+snapshot is taken, otherwise it counts up. Otherwise, with ``N`` zero or the
+freeze bit set, the count holds. At the trigger edge the snapshot register loads the coefficient register (the value
 driving ``tap_coef``), ``F``, ``P`` and the sequence number as they stand before
 that edge, the sequence number and the write
 pointer increment, and at the next edge the RAM writes the word at the old pointer.
@@ -447,7 +458,11 @@ The 64 words form a ring.
 
 At ``TAPS = 3`` bits 144 to 191 are zero and the other fields keep their places. At
 ``TAPS = 5`` a snapshot needs 304 bits and takes two consecutive words, so the ring
-holds 32 snapshots.
+holds 32 snapshots. The first word, at the old pointer, holds taps 0 to 3, ``F``,
+``P`` and the sequence number in the places of the table, and the second holds tap 4
+in bits 47:0, the rest zero. The pointer advances by two. A trigger at the edge that
+issues the second word is dropped and the count goes on, so at ``N = 1`` snapshots
+are two valid vectors apart.
 
 With the freeze bit set no snapshot is triggered. The frozen status bit sets one
 edge after the freeze bit is applied and no RAM write is pending, so a set status
@@ -482,7 +497,13 @@ Clock domains
      - two-flop synchronizers, one each
 
 Every synchronizer is ``iqc_sync``: two flip-flops in the destination domain, reset
-to zero by the destination domain's reset.
+to zero by the destination domain's reset. A change reaches the destination's logic
+at the third destination edge after it: the two flip-flops take it at the first two,
+and the logic acts on it at the third. That is the edge at which a synchronized
+signal is set or first seen.
+
+Both clocks run continuously at these periods, and the crossings are designed for
+this ratio only.
 
 Resets
 ~~~~~~
@@ -494,7 +515,8 @@ register beside each tile and the tile's own register at its ``rst_n`` pin. The
 top's own logic takes the synchronized reset through two registers as well, so the
 top and every tile enter and leave reset at the same edge. A vector or a gradient in
 flight when the reset comes is then dropped everywhere at once, and none leaves the
-pipeline after the reset has ended.
+pipeline after the reset has ended. The collectors have no reset, so at the first
+reset edge ``eq_data`` can change once while ``eq_valid`` is low.
 
 Reset reaches the control state, the valid bits and the loop state, and no other
 data register.
@@ -557,8 +579,8 @@ need no order, because the other domain's side of each handshake is then defined
 The four-state reset simulation found this case.
 
 After the compute reset ends, ``adc_valid`` is ignored until the repeated transfer
-has set the loaded flag. In the testbench's timing this takes about three
-``apb_pclk`` periods.
+has set the loaded flag. After a compute reset alone this takes at most four
+``apb_pclk`` periods from ``rst_n`` rising.
 
 Clock gating, scan and Vt
 -------------------------
