@@ -436,11 +436,11 @@ With ``HIST_INTERVAL = N`` not zero and the freeze bit clear, a counter counts v
 vectors in the ADC input register and triggers a snapshot at every ``N``-th: at a
 valid vector with the count plus one at least ``N``, the count returns to zero and a
 snapshot is taken, otherwise it counts up. Otherwise, with ``N`` zero or the
-freeze bit set, the count holds. At the trigger edge the snapshot register loads the coefficient register (the value
-driving ``tap_coef``), ``F``, ``P`` and the sequence number as they stand before
-that edge, the sequence number and the write
-pointer increment, and at the next edge the RAM writes the word at the old pointer.
-The 64 words form a ring.
+freeze bit set, the count holds. At the trigger edge the snapshot register loads the
+coefficient register (the value driving ``tap_coef``), ``F``, ``P`` and the sequence
+number as they stand before that edge, the sequence number and the write pointer
+increment, and at the next edge the RAM writes the word at the old pointer. The 64
+words form a ring.
 
 .. list-table::
    :header-rows: 1
@@ -733,10 +733,14 @@ Floorplan and outline budget
 
 The RTL is frozen at commit 255881f, and the outline below is fixed from the areas
 measured on it. Later RTL changes need a reason from a report, a review or a failing
-test. One has been made since: the half-sum stage of the reduction (see Reduction),
-for the routed top's setup miss on the final reduction's paths (run record "Top: the
-strip's detours, the new floorplan to GDS, and make signoff", What the runs of this
-record point to). It adds 344 registers to the strip and leaves the tile as it was.
+test. Two have been made since. The half-sum stage of the reduction (see Reduction)
+was added for the routed top's setup miss on the final reduction's paths (run record
+"Top: the strip's detours, the new floorplan to GDS, and make signoff", What the runs
+of this record point to). It adds 344 registers to the strip and leaves the tile as
+it was. The handshakes' tag bit and second acknowledge line (see Settings and
+commands, commit 00e339a) mend a transfer that completed on an acknowledge that a
+compute reset had made the ``clk`` side repeat for the transfer before it. It adds
+ten registers to the top and leaves the tile as it was.
 
 The floorplan follows the architecture plan. Two rows of four tiles face each other
 across a central strip that holds the top's logic, the south row is placed R180 so
