@@ -25,7 +25,8 @@ TILE_VIEWS := $(BUILD)/iqc_tile/views
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-place tile-views tile-check
 .PHONY: top-synth top-floorplan top-place
-.PHONY: check-floorplan check-floorplan-fails ci-flow clean-tile clean-top images report-tile report-top
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-top-early
+.PHONY: check-floorplan-fails check-floorplan-fails-top-early ci-flow clean-tile clean-top images report-tile report-top
 
 # ORFS tracks files, not settings: a change to a level's settings, hooks or
 # constraints clears that level's floorplan and placement so they run again
@@ -479,21 +480,55 @@ signoff: handoff
 # Checks
 
 CHECK_FLOORPLAN = openroad -exit -no_init scripts/check_floorplan.tcl
+BROKEN := $(BUILD)/broken
 
-check-floorplan:
+# Floorplan and scan targets of both levels once placed. Without the top's
+# placed database the check cannot run, so it fails.
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile:
 	LEVEL=iqc_tile ODB=$(TILE_RESULTS)/3_3_place_gp.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN)
-	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  LEVEL=iqc_top ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN); \
-	else echo "UNCHECKED  iqc_top: no placed database in $(TOP_RESULTS)"; fi
+
+check-floorplan-top:
+	@[ -f $(TOP_RESULTS)/3_place.odb ] || { echo "FAIL  iqc_top: no placed database $(TOP_RESULTS)/3_place.odb"; exit 1; }
+	LEVEL=iqc_top ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN)
+
+# The top as its floorplan stage leaves it, which is as far as CI takes the
+# top. The scan chains, the cells in the keep-outs and the loop core's
+# registers need places and are listed as not checked.
+check-floorplan-top-early: top-synth
+	$(MAKE) --no-print-directory top-floorplan
+	STAGE=floorplan LEVEL=iqc_top ODB=$(TOP_RESULTS)/2_floorplan.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN)
 
 # The same check on a tile whose pins and outline have been damaged on purpose
 check-floorplan-fails:
-	mkdir -p $(BUILD)/broken
-	BROKEN_FROM=$(TILE_RESULTS)/3_3_place_gp.odb BROKEN_TO=$(BUILD)/broken/iqc_tile.odb \
+	mkdir -p $(BROKEN)
+	rm -f $(BROKEN)/iqc_tile.odb
+	BROKEN_FROM=$(TILE_RESULTS)/3_3_place_gp.odb BROKEN_TO=$(BROKEN)/iqc_tile.odb \
 	  openroad -exit -no_init scripts/break_floorplan.tcl
-	! LEVEL=iqc_tile ODB=$(BUILD)/broken/iqc_tile.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN)
+	! LEVEL=iqc_tile ODB=$(BROKEN)/iqc_tile.odb CONFIG=flow/iqc_tile/config.mk $(CHECK_FLOORPLAN) 2>&1 | tee $(BROKEN)/iqc_tile.log
+	grep -q '^FAIL  clk ' $(BROKEN)/iqc_tile.log
+	grep -q '^FAIL  .* neighbour bits at matching heights' $(BROKEN)/iqc_tile.log
+	grep -q '^check_floorplan iqc_tile: ' $(BROKEN)/iqc_tile.log
 
-ci-flow: tile-check check-floorplan check-floorplan-fails
+# The top's check on a copy of $(1) at stage $(2), named $(3), whose east
+# keep-out gained a row, whose east TX stage lost a flop to the strip and
+# whose history RAM lost its mirror
+define check_broken_top
+	mkdir -p $(BROKEN)
+	rm -f $(BROKEN)/$(3).odb
+	BROKEN_FROM=$(1) BROKEN_TO=$(BROKEN)/$(3).odb openroad -exit -no_init scripts/break_floorplan.tcl
+	! STAGE=$(2) LEVEL=iqc_top ODB=$(BROKEN)/$(3).odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN) 2>&1 | tee $(BROKEN)/$(3).log
+	grep -q '^FAIL  .* keep-outs ' $(BROKEN)/$(3).log
+	grep -q '^FAIL  .* TX flops fixed' $(BROKEN)/$(3).log
+	grep -q '^FAIL  history RAM' $(BROKEN)/$(3).log
+	grep -q '^check_floorplan iqc_top: ' $(BROKEN)/$(3).log
+endef
+
+check-floorplan-fails-top-early: check-floorplan-top-early
+	$(call check_broken_top,$(TOP_RESULTS)/2_floorplan.odb,floorplan,iqc_top_floorplan)
+
+ci-flow: tile-check check-floorplan-tile check-floorplan-fails check-floorplan-top-early check-floorplan-fails-top-early
 
 clean-tile:
 	rm -rf $(BUILD)/iqc_tile
@@ -517,16 +552,12 @@ images:
 	  $(PYTHON_EXE) flow/scripts/layout_image.py $(BUILD)/$$level/placement.boxes runs/$${level}_placed.png || exit 1; \
 	done
 
-# The top's check on a copy whose east keep-out gained a row and whose east
-# TX stage lost a flop to the strip
+# The top's check on a broken copy of its placed database
 
 .PHONY: check-floorplan-fails-top
 
 check-floorplan-fails-top:
-	mkdir -p $(BUILD)/broken
-	BROKEN_FROM=$(TOP_RESULTS)/3_place.odb BROKEN_TO=$(BUILD)/broken/iqc_top.odb \
-	  openroad -exit -no_init scripts/break_floorplan.tcl
-	! LEVEL=iqc_top ODB=$(BUILD)/broken/iqc_top.odb CONFIG=flow/iqc_top/config.mk $(CHECK_FLOORPLAN)
+	$(call check_broken_top,$(TOP_RESULTS)/3_place.odb,placed,iqc_top)
 
 # Continuous integration, the README's test command
 

@@ -1,8 +1,9 @@
 # A deliberately broken copy of a placed database, to show that
 # check_floorplan.tcl fails on it. In the tile, clk leaves the loop edge and
 # one bit of nbr_out leaves the height of its nbr_in twin. In the top, a row
-# crosses the east keep-out and one flop of the east TX stage leaves its
-# column for the strip, unfixed.
+# crosses the east keep-out, one flop of the east TX stage leaves its column
+# for the strip, unfixed, and the history RAM loses its mirror. The top's
+# break serves its floorplan and its placed database alike.
 
 read_db $::env(BROKEN_FROM)
 set block [ord::get_db_block]
@@ -44,6 +45,15 @@ if {[llength $tiles] == 0} {
       $inst setPlacementStatus PLACED
       $inst setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
       break
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setOrient R0
+      $inst setPlacementStatus $status
     }
   }
 }

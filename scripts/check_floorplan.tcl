@@ -1,10 +1,16 @@
-# Floorplan and scan targets of a placed database and its flow settings
+# Floorplan and scan targets of a database and its flow settings
 #
 # openroad -exit -no_init scripts/check_floorplan.tcl, with LEVEL (iqc_tile or
-# iqc_top), ODB and CONFIG (the level's config.mk) in the environment.
+# iqc_top), ODB and CONFIG (the level's config.mk) in the environment. STAGE
+# is placed (the default) or floorplan, for the floorplan stage's database,
+# on which the items that need places are listed as not checked.
 
 set level $::env(LEVEL)
 set config $::env(CONFIG)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {floorplan placed}} {
+  error "STAGE is floorplan or placed, not $stage"
+}
 read_db $::env(ODB)
 
 set block [ord::get_db_block]
@@ -58,6 +64,7 @@ set slvt 0
 set flops {}
 set plain_flops {}
 set macros {}
+set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -71,6 +78,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL $name]} {
     incr slvt
@@ -80,6 +90,13 @@ foreach inst [$block getInsts] {
   } elseif {[string match DFF* $name] || [string match SDF* $name]} {
     lappend plain_flops $inst
   }
+}
+
+# places: before global placement only the fixed cells have one
+if {$stage eq "placed"} {
+  result [expr {$unplaced == 0}] "every cell placed ($unplaced of $cells not)"
+} else {
+  puts "      floorplan stage: $unplaced of $cells cells not placed yet"
 }
 
 # Vt mix, both levels
@@ -179,8 +196,10 @@ for {set k 0} {$k < $chain_count} {incr k} {
     incr stitched
   }
 }
-if {$stitched == 0} {
-  unchecked "scan chains: not stitched yet ($chain_count expected)"
+if {$stage eq "floorplan"} {
+  unchecked "scan chains: stitched after global placement ($chain_count expected)"
+} elseif {$stitched == 0} {
+  result 0 "scan chains: none stitched ($chain_count expected)"
 } else {
   set visited 0
   set chain_faults 0
@@ -286,8 +305,13 @@ proc check_layers {signal_top supply_top} {
 if {$level eq "iqc_tile"} {
   # outline from 60% of the scan netlist, grown by the placer's repairs
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  result [expr {$utilization >= 55.0 && $utilization <= 70.0}] \
-    [format "tile utilization %.1f%% (planned 60%% at the scan netlist, 55 to 70%% placed)" $utilization]
+  if {$stage eq "placed"} {
+    result [expr {$utilization >= 55.0 && $utilization <= 70.0}] \
+      [format "tile utilization %.1f%% (planned 60%% at the scan netlist, 55 to 70%% placed)" $utilization]
+  } else {
+    result [expr {$utilization >= 58.0 && $utilization <= 62.0}] \
+      [format "tile utilization %.1f%% (planned 60%% at the scan netlist, 58 to 62%% before placement)" $utilization]
+  }
 
   foreach pattern {clk rst_n smp_* phs_lane* tap_coef* cfg_* grd_* out_* scan_*} {
     check_side $pattern south
@@ -326,8 +350,13 @@ if {$level eq "iqc_top"} {
     set placeable [expr {$placeable + [um [$box dx]] * [um [$box dy]]}]
   }
   set utilization [expr {100.0 * $cell_area / $placeable}]
-  result [expr {$utilization >= 50.0 && $utilization <= 70.0}] \
-    [format "top utilization %.1f%% of %.0f um2 (planned 48.8%% at the scan netlist, 50 to 70%% placed)" $utilization $placeable]
+  if {$stage eq "placed"} {
+    result [expr {$utilization >= 50.0 && $utilization <= 70.0}] \
+      [format "top utilization %.1f%% of %.0f um2 (planned 48.8%% at the scan netlist, 50 to 70%% placed)" $utilization $placeable]
+  } else {
+    result [expr {$utilization >= 47.0 && $utilization <= 51.0}] \
+      [format "top utilization %.1f%% of %.0f um2 (planned 48.8%% at the scan netlist, 47 to 51%% before placement)" $utilization $placeable]
+  }
 
   set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
   result [expr {$aspect >= 1.8 && $aspect <= 2.2}] [format "die %.1f by %.1f um, %.2f to 1" [um [$die dx]] [um [$die dy]] $aspect]
@@ -424,10 +453,12 @@ if {$level eq "iqc_top"} {
     }
   }
   set inside 0
+  set placed_cells 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
     }
+    incr placed_cells
     set box [$inst getBBox]
     foreach area $keep_outs {
       if {[overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$area] > 0} {
@@ -438,33 +469,72 @@ if {$level eq "iqc_top"} {
   }
   set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
   result [expr {[llength $keep_outs] >= 9 && $row_area == 0 && $inside == 0}] \
-    [format "%d keep-outs (channels and east margin, %.0f um2): %.1f um2 of rows and %d cells inside" \
-      [llength $keep_outs] [expr {$keep_out_area / $dbu_area}] [expr {$row_area / $dbu_area}] $inside]
+    [format "%d keep-outs (channels and east margin, %.0f um2): %.1f um2 of rows and %d of %d placed cells inside" \
+      [llength $keep_outs] [expr {$keep_out_area / $dbu_area}] [expr {$row_area / $dbu_area}] $inside $placed_cells]
+  if {$stage eq "floorplan"} {
+    unchecked "keep-outs: the $unplaced cells that global placement places"
+  }
 
   # loop core: its registers in the strip, around the middle of the tile rows
-  set loop_x {}
-  set outside_strip 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} {
-      continue
-    }
-    set name [$inst getName]
-    if {![regexp {^(u_tap_acc|u_nco|u_loop_filter|u_reduce\.(steps|integral|proportional))} $name]} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend loop_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMin] < $strip_y0 || [$box yMax] > $strip_y1} {
-      incr outside_strip
-    }
-  }
-  set loop_x [lsort -integer $loop_x]
-  set middle [lindex $loop_x [expr {[llength $loop_x] / 2}]]
   set third [expr {($margin_x0 - $west_x1) / 3}]
-  result [expr {[llength $loop_x] > 0 && $middle >= $west_x1 + $third && $middle <= $margin_x0 - $third &&
-                $outside_strip <= [llength $loop_x] / 10}] \
-    [format "loop core: %d registers, median x %.1f um (middle third %.1f to %.1f), %d outside the strip" \
-      [llength $loop_x] [um $middle] [um [expr {$west_x1 + $third}]] [um [expr {$margin_x0 - $third}]] $outside_strip]
+  if {$stage eq "floorplan"} {
+    # before placement, the region that steers them there, holding every
+    # register of the core but the step registers
+    set region [$block findRegion loop_core]
+    set group [$block findGroup loop_core]
+    set members {}
+    if {$group ne "NULL"} {
+      set members [lmap inst [$group getInsts] {$inst getName}]
+    }
+    set registers 0
+    set left_out 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential] ||
+          ![regexp {^(u_tap_acc|u_nco|u_loop_filter|u_reduce\.(integral|proportional))} [$inst getName]]} {
+        continue
+      }
+      incr registers
+      if {[$inst getName] ni $members} {
+        incr left_out
+      }
+    }
+    set boxes [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+    if {[llength $boxes] == 1} {
+      set box [lindex $boxes 0]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      result [expr {$middle >= $west_x1 + $third && $middle <= $margin_x0 - $third &&
+                    [$box yMin] >= $strip_y0 && [$box yMax] <= $strip_y1 && $registers > 0 && $left_out == 0}] \
+        [format "loop core region: x %.1f to %.1f um, middle %.1f (middle third %.1f to %.1f), y %.1f to %.1f (strip %.1f to %.1f), %d of %d registers" \
+          [um [$box xMin]] [um [$box xMax]] [um $middle] [um [expr {$west_x1 + $third}]] [um [expr {$margin_x0 - $third}]] \
+          [um [$box yMin]] [um [$box yMax]] [um $strip_y0] [um $strip_y1] [expr {$registers - $left_out}] $registers]
+    } else {
+      result 0 "loop core region: [llength $boxes] boxes (one expected)"
+    }
+    unchecked "loop core: its registers' places, which global placement gives"
+  } else {
+    set loop_x {}
+    set outside_strip 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set name [$inst getName]
+      if {![regexp {^(u_tap_acc|u_nco|u_loop_filter|u_reduce\.(steps|integral|proportional))} $name]} {
+        continue
+      }
+      set box [$inst getBBox]
+      lappend loop_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMin] < $strip_y0 || [$box yMax] > $strip_y1} {
+        incr outside_strip
+      }
+    }
+    set loop_x [lsort -integer $loop_x]
+    set middle [lindex $loop_x [expr {[llength $loop_x] / 2}]]
+    result [expr {[llength $loop_x] > 0 && $middle >= $west_x1 + $third && $middle <= $margin_x0 - $third &&
+                  $outside_strip <= [llength $loop_x] / 10}] \
+      [format "loop core: %d registers, median x %.1f um (middle third %.1f to %.1f), %d outside the strip" \
+        [llength $loop_x] [um $middle] [um [expr {$west_x1 + $third}]] [um [expr {$margin_x0 - $third}]] $outside_strip]
+  }
 
   # TX stages: the east register in the east margin, the west one in the west column, both fixed
   set misplaced {}
