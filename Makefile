@@ -31,7 +31,7 @@ TILE_VIEWS := $(BUILD)/iqc_tile/views
 # ORFS tracks files, not settings: a change to a level's settings, hooks or
 # constraints clears that level's floorplan and placement so they run again
 # (clear_changed below)
-FLOW_HOOKS := $(filter-out %/check_placed.tcl %/level_views.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
+FLOW_HOOKS := $(filter-out %/check_placed.tcl %/level_views.tcl %/handoff_sdc.tcl %/report_placed.tcl %/dump_placement.tcl,$(wildcard flow/scripts/*.tcl))
 SHARED_HOOKS := $(filter-out flow/scripts/tile_% flow/scripts/top_% flow/scripts/scan_%,$(FLOW_HOOKS))
 TILE_INPUTS := flow/common.mk flow/iqc_tile/config.mk $(SHARED_HOOKS) $(filter flow/scripts/tile_% flow/scripts/scan_%,$(FLOW_HOOKS)) constraints/tile constraints/common
 # the top's routing-stage scripts are inputs of the route alone
@@ -372,14 +372,15 @@ top-chain-check-fails:
 	! CHAIN_BREAK=1 CHAIN_ODB=$(TOP_RESULTS)/$(CHAIN_STAGE).odb openroad -exit -no_init scripts/check_chains.tcl
 
 # Hand-off views of both levels: GDS, LEF, Liberty at SS and FF, netlist,
-# SPEF and the final SDC. The top's LEF and Liberty are its abstract for the
-# chip's top level.
+# SPEF and an SDC for each mode. The top's LEF and Liberty are its abstract
+# for the chip's top level.
 
 .PHONY: top-views handoff
 
 TOP_VIEWS := $(BUILD)/iqc_top/views
 RAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_sdc
 
 top-views: top-final
 	mkdir -p $(TOP_VIEWS)
@@ -390,17 +391,34 @@ top-views: top-final
 	  2>&1 | tee $(TOP_VIEWS)/$$corner.log || exit 1; \
 	done
 
+# The flow's 6_final.sdc is not handed off, since the flow's hooks free
+# scan_en in it. Each mode's committed SDC is read on the final database at
+# SS as sign-off reads it and written flat (flow/scripts/handoff_sdc.tcl). A
+# session on the final netlist then reads that file alone and must time the
+# same clocks, scan_en value, input arrivals, endpoint slacks and check_setup.
 handoff: tile-routed-views top-views
+	mkdir -p $(HANDOFF_WORK)
 	for level in iqc_tile iqc_top; do \
 	  results=$(BUILD)/$$level/results/asap7/$$level/base; views=$(BUILD)/$$level/views; \
-	  mkdir -p $(HANDOFF)/$$level && \
+	  mkdir -p $(HANDOFF)/$$level && rm -f $(HANDOFF)/$$level/$$level.sdc && \
 	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp $$results/6_final.sdc $(HANDOFF)/$$level/$$level.sdc && \
 	  cp $$views/$$level.lef $(HANDOFF)/$$level/$$level.lef && \
 	  cp $$views/$${level}_slow.lib $(HANDOFF)/$$level/$${level}_ss.lib && \
 	  cp $$views/$${level}_fast.lib $(HANDOFF)/$$level/$${level}_ff.lib || exit 1; \
+	  libs=""; \
+	  [ $$level = iqc_top ] && libs="$(TILE_VIEWS)/iqc_tile_slow.lib $(RAM_LIB)/fakeram_256x128.lib $(RAM_LIB)/fakeram7_64x256.lib"; \
+	  for mode in func shift; do \
+	    session="FLOW_HOME=$(FLOW_HOME) LEVEL=$$level MODE=$$mode CORNER_NAME=slow SPEF=$$results/6_final.spef \
+	      HANDOFF_SDC=$(HANDOFF)/$$level/$${level}_$$mode.sdc HANDOFF_WORK=$(HANDOFF_WORK)"; \
+	    env $$session EXTRA_LIBS="$$libs" HANDOFF_STEP=write ODB=$$results/6_final.odb \
+	      openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/handoff_sdc.tcl \
+	      2>&1 | tee $(HANDOFF_WORK)/$${level}_$${mode}_write.log || exit 1; \
+	    env $$session EXTRA_LIBS="$$libs" HANDOFF_STEP=check NETLIST=$$results/6_final.v \
+	      sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/handoff_sdc.tcl \
+	      2>&1 | tee $(HANDOFF_WORK)/$${level}_$${mode}_check.log || exit 1; \
+	  done; \
 	done
 	ls -l $(HANDOFF)/*
 
