@@ -50,6 +50,7 @@ step flat_timing make --no-print-directory flat-timing
 step flat_timing_fails make --no-print-directory flat-timing-fails
 step chains_fail make --no-print-directory tile-chain-check-fails CHAIN_STAGE=6_final
 step floorplan_fails make --no-print-directory check-floorplan-fails
+step floorplan_fails_top make --no-print-directory check-floorplan-fails-top
 step ir_iqc_top make --no-print-directory check-ir
 step ir_fails make --no-print-directory check-ir-fails
 
