@@ -262,7 +262,9 @@ class ComputeDomain:
 
         # settings handshake
         self.req_sync = [0, 0]
-        self.ack = 0
+        self.tag = 0
+        self.ack = (0, 0)
+        self.acknowledges = []
         self.apply_state = 0
         self.command = 0
         self.loaded = 0
@@ -271,7 +273,9 @@ class ComputeDomain:
 
         # memory handshake
         self.mreq_sync = [0, 0]
-        self.mack = 0
+        self.mem_tag = 0
+        self.mack = (0, 0)
+        self.memory_acknowledges = []
         self.mem_state = 0
         self.mem_target = None
         self.read_data = 0
@@ -444,7 +448,7 @@ class ComputeDomain:
         """One clk edge. line = (rst_n, adc_valid, adc_data, adc_lanes, tx_in), and
         apb holds the APB domain's crossing signals from before the edge."""
         rst_n, adc_valid, adc_data, adc_lanes, tx_in = line
-        apb_req, apb_command, apb_settings, apb_mreq, apb_maddr = apb
+        apb_req, apb_tag, apb_command, apb_settings, apb_mreq, apb_mtag, apb_maddr = apb
         # the top's logic takes the same two stages as the tiles
         top_reset = self.reset_pin == 0
         tile_reset = self.reset_pin == 0
@@ -481,9 +485,9 @@ class ComputeDomain:
         # memory read data, from the RAM outputs before the edge
         mreq_s = self.mreq_sync[1]
         mem_state = self.mem_state
-        mem_start = mreq_s and not self.mack and mem_state == 0
-        if self.mack and not mreq_s:
-            self.mack = 0
+        mem_start = mreq_s and not any(self.mack) and mem_state == 0
+        if not mreq_s:
+            self.mack = (0, 0)
         if mem_state == 1:
             self.mem_state = 2
         elif mem_state == 2:
@@ -498,11 +502,13 @@ class ComputeDomain:
                 self.read_data = None
             else:
                 self.read_data = (word_value >> (32 * slot)) & 0xFFFFFFFF
-            self.mack = 1
+            self.mack = raised(self.mem_tag)
+            self.memory_acknowledges.append((edge, self.mem_tag))
             self.mem_state = 0
         elif mem_start:
             self.mem_state = 1
             self.mem_target = decode_window(apb_maddr)
+            self.mem_tag = apb_mtag
             self.events.append(('mem_start', edge))
         self.mreq_sync = [apb_mreq, self.mreq_sync[0]]
 
@@ -635,17 +641,19 @@ class ComputeDomain:
         req_s = self.req_sync[1]
         apply_state = self.apply_state
         ack = self.ack
-        if ack and not req_s:
-            self.ack = 0
+        if any(ack) and not req_s:
+            self.ack = (0, 0)
             self.events.append(('ack_clear', edge))
         self.command = 0
         if apply_state == 1:
             self.apply_state = 2
         elif apply_state == 2:
-            self.ack = 1
+            self.ack = raised(self.tag)
+            self.acknowledges.append((edge, self.tag))
             self.apply_state = 0
             self.events.append(('ack', edge))
-        elif req_s and not ack:
+        elif req_s and not any(ack):
+            self.tag = apb_tag
             self.settings = apb_settings.copy()
             self.fields = ctrl_fields(self.settings.ctrl)
             self.loaded = 1
@@ -690,10 +698,12 @@ class ComputeDomain:
         self.loaded = 0
         self.command = 0
         self.apply_state = 0
-        self.ack = 0
+        self.tag = 0
+        self.ack = (0, 0)
         self.req_sync = [0, 0]
         self.mreq_sync = [0, 0]
-        self.mack = 0
+        self.mem_tag = 0
+        self.mack = (0, 0)
         self.mem_state = 0
         self.cap_busy = 0
         self.cap_done = 0
@@ -706,6 +716,11 @@ class ComputeDomain:
         self.hist_frozen = 0
         self.hist_ce = 0
         self.hist_we = 0
+
+
+def raised(line):
+    """Acknowledge lines with only the line of this tag set."""
+    return (0, 1) if line else (1, 0)
 
 
 def decode_window(addr):
@@ -726,19 +741,22 @@ class ApbDomain:
         self.reset_sync = [0, 0]
         self.reset_ended = [0, 0]
         self.events = []
+        self.requests = []
         self.clear()
 
     def clear(self):
         self.settings = Settings()
         self.req = 0
+        self.req_tag = 0
         self.command = 0
-        self.ack_sync = [0, 0]
+        self.ack_sync = [[0, 0], [0, 0]]
         self.loaded_sync = [0, 0]
         self.busy_sync = [0, 0]
         self.done_sync = [0, 0]
         self.frozen_sync = [0, 0]
-        self.mack_sync = [0, 0]
+        self.mack_sync = [[0, 0], [0, 0]]
         self.mreq = 0
+        self.mtag = 0
         self.maddr = 0
         self.pready = 0
         self.prdata = 0
@@ -747,11 +765,14 @@ class ApbDomain:
         self.read_wait = 0
 
     def crossing(self):
-        return self.req, self.command, self.settings, self.mreq, self.maddr
+        return self.req, self.req_tag, self.command, self.settings, self.mreq, self.mtag, self.maddr
+
+    def busy(self):
+        return int(self.req or self.ack_sync[0][1] or self.ack_sync[1][1])
 
     def status(self):
         return (self.loaded_sync[1] | (self.busy_sync[1] << 1) | (self.done_sync[1] << 2)
-                | (self.frozen_sync[1] << 3) | ((self.req | self.ack_sync[1]) << 4))
+                | (self.frozen_sync[1] << 3) | (self.busy() << 4))
 
     def read_register(self, addr):
         settings = self.settings
@@ -793,10 +814,12 @@ class ApbDomain:
             self.reset_ended = [0, 0]
             return
 
-        ack_s = self.ack_sync[1]
+        # only the line of the request's own tag completes it
+        ack_own = self.ack_sync[self.req_tag][1]
+        mack_own = self.mack_sync[self.mtag][1]
+        mack_any = self.mack_sync[0][1] or self.mack_sync[1][1]
         loaded_s = self.loaded_sync[1]
-        mack_s = self.mack_sync[1]
-        busy = self.req or ack_s
+        busy = self.busy()
         access = psel and penable and not self.pready
         result = None
 
@@ -806,7 +829,7 @@ class ApbDomain:
             self.pslverr = 0
 
         # settings transfer
-        if self.req and ack_s:
+        if self.req and ack_own:
             self.req = 0
             self.events.append(('req_clear', edge))
             if self.command_wait:
@@ -817,9 +840,10 @@ class ApbDomain:
         if access and not self.command_wait and result is None:
             addr = paddr & 0xFFFC
             if self.read_wait:
-                if mack_s:
+                if mack_own:
                     self.mreq = 0
                     self.read_wait = 0
+                    self.events.append(('mem_req_clear', edge))
                     result = (read_data, 0)
             elif pwrite:
                 if addr in (ADDR_CTRL, ADDR_HIST_INTERVAL, ADDR_FREQ_INIT) or \
@@ -832,8 +856,10 @@ class ApbDomain:
                         result = (0, 1)
                     elif not busy:
                         self.req = 1
+                        self.req_tag ^= 1
                         self.command = (pwdata >> 1) & 7
                         self.command_wait = 1
+                        self.requests.append((edge, self.req_tag))
                         self.events.append(('req', edge))
                 else:
                     result = (0, 1)
@@ -849,27 +875,31 @@ class ApbDomain:
                         refused = not loaded_s or not self.frozen_sync[1]
                     if refused:
                         result = (0, 1)
-                    elif not mack_s:
+                    elif not mack_any:
                         self.mreq = 1
+                        self.mtag ^= 1
                         self.maddr = addr
                         self.read_wait = 1
+                        self.events.append(('mem_req', edge))
 
         # repeated transfer while the loaded flag is clear
         if not busy and not loaded_s and self.reset_ended[1] and not self.req:
             self.req = 1
+            self.req_tag ^= 1
             self.command = 0
+            self.requests.append((edge, self.req_tag))
             self.events.append(('auto_req', edge))
 
         if result is not None:
             self.pready = 1
             self.prdata, self.pslverr = result
 
-        self.ack_sync = [ack, self.ack_sync[0]]
+        self.ack_sync = [[ack[line], self.ack_sync[line][0]] for line in (0, 1)]
         self.loaded_sync = [loaded, self.loaded_sync[0]]
         self.busy_sync = [cap_busy, self.busy_sync[0]]
         self.done_sync = [cap_done, self.done_sync[0]]
         self.frozen_sync = [frozen, self.frozen_sync[0]]
-        self.mack_sync = [mack, self.mack_sync[0]]
+        self.mack_sync = [[mack[line], self.mack_sync[line][0]] for line in (0, 1)]
         self.reset_ended = [1, self.reset_ended[0]]
 
 
