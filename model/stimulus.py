@@ -145,7 +145,10 @@ class Builder:
 
     def probe(self):
         """An independent copy to look ahead with."""
-        return copy.deepcopy(self)
+        # Lines and expected outputs are only ever appended, so the copy shares
+        # the past ones and keeps the deep copy short in long runs.
+        memo = {id(self.lines): list(self.lines), id(self.sim.expect): list(self.sim.expect)}
+        return copy.deepcopy(self, memo)
 
     @property
     def edge(self):
