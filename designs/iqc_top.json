@@ -73,7 +73,8 @@
       "+test=capture",
       "+test=history",
       "+test=tracking",
-      "+test=tx"
+      "+test=tx",
+      "+test=handshake"
     ]
   },
   "macros": [

@@ -11,7 +11,7 @@ import numpy as np
 from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT,
                        ADDR_HIST_INTERVAL, ADDR_HIST_PTR, ADDR_HISTORY, ADDR_ID,
                        ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, LANES, MASK24, TAPS,
-                       apb_time, signed)
+                       apb_time, clk_time, signed)
 from stimulus import Builder, RandomBus, Receiver, Stream, Traffic
 
 CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -804,6 +804,192 @@ def run_tx():
     return save('tx', b), {}
 
 
+# A compute reset that cuts an acknowledge after the APB side's first
+# synchronizer flop has taken it, with the next access right behind
+CUT_TAP = 0x210
+PASS_TAP = 0x400
+CUT_ROUNDS = 11
+
+# apb_pclk edge m falls (23 + m) mod 909 ps after a clk edge, so the edges line
+# up at m = 886 and again 909 edges later. The handshake run keeps its bus and
+# both handshakes idle within 116 edges of the first and ends before the
+# second, so that no crossing is sampled within 116 ps of a change.
+ALIGNED_EDGE = 886
+QUIET_EDGES = 116
+
+
+def line_from(time_ps):
+    """First clk.hex line driven at or after a time."""
+    return -(-(time_ps - 100 - CLK_FIRST_PS) // CLK_PERIOD_PS) + 1
+
+
+def seen_edge(clk_edge):
+    """apb_pclk edge at which a change at a clk edge is first seen."""
+    return apb_edge_after(clk_time(clk_edge)) + 2
+
+
+def cut_edges(rise):
+    """clk edges from the first flop's edge to the next apb_pclk edge."""
+    flop = apb_edge_after(clk_time(rise))
+    edges = [k for k in range(clk_edge_after(flop), clk_edge_after(flop + 1))
+             if clk_time(k) < apb_time(flop + 1)]
+    assert len(edges) >= CUT_ROUNDS
+    return flop, edges[:CUT_ROUNDS]
+
+
+def transfer_count(b):
+    return sum(1 for op in b.ops if op[0] in (1, 2))
+
+
+def own_acknowledge(b, request):
+    """The settings acknowledge that answers a request: the first to rise after it."""
+    compute = b.sim.compute
+    edge = min(k for k, _ in compute.acknowledges if clk_time(k) > apb_time(request))
+    tag = dict(b.sim.apb.requests)[request]
+    assert (edge, tag) in compute.acknowledges, 'acknowledge on the wrong line'
+    return edge
+
+
+def settings_cut(b, index, second, second_reset=None):
+    """COMMAND A (apply) and COMMAND B right behind it, with A decided at P0. The
+    compute reset puts the top's logic in reset at edge index of A's cut window.
+    second_reset adds a reset of 13 lines (11.8 ns) from 2.5 ns before P0 + 6
+    ('fixed') or before B's own request ('own')."""
+    now = b.flush()
+    probe = b.probe()
+    known = len(probe.sim.compute.acknowledges)
+    probe.write(ADDR_COMMAND, command())
+    probe.write(ADDR_COMMAND, second)
+    probe.flush()
+    flop, edges = cut_edges(probe.sim.compute.acknowledges[known][0])
+    cut = edges[index]
+    b.reset_clk(cut - TOP_RESET_DELAY, 2)
+
+    if second_reset == 'fixed':
+        b.reset_clk(line_from(apb_time(now + 2 + 6) - 2500), 13)
+    elif second_reset == 'own':
+        probe = b.probe()
+        probe.write(ADDR_COMMAND, command())
+        probe.write(ADDR_COMMAND, second)
+        probe.flush()
+        requests = [edge for name, edge in probe.sim.apb.events if name == 'req' and edge >= now]
+        b.reset_clk(line_from(apb_time(requests[1]) - 2500), 13)
+
+    first = transfer_count(b)
+    b.write(ADDR_COMMAND, command())
+    b.write(ADDR_COMMAND, second)
+    b.flush_to(b.edge + 160)
+    records = b.sim.master.records
+    assert records[first][2] == 0
+    requests = [edge for name, edge in b.sim.apb.events if name == 'req' and edge >= now]
+    assert requests[0] == now + 2 and flop == now + 3
+    answer = records[first + 1]
+    if answer[2] == 0:
+        own = own_acknowledge(b, requests[1])
+        assert answer[0] == seen_edge(own) + 1, 'B completed away from its own acknowledge'
+    return answer
+
+
+def tap_round(b, control, index, second_reset):
+    """Tap load B behind A with two compute resets, then the newest snapshot read
+    back with the history frozen."""
+    answer = settings_cut(b, index, command(tap=1), second_reset)
+    tap = b.sim.compute.coef_reg[0]
+    assert tap == (CUT_TAP if answer[2] == 0 else PASS_TAP), 'B answered OKAY and did nothing'
+
+    configure(b, control | ctrl(freeze=1))
+    b.read(ADDR_HIST_PTR)
+    b.flush()
+    pointer = b.sim.compute.hist_ptr
+    snapshot = transfer_count(b)
+    b.read(history_addr((pointer - 1) % 64, 0))
+    b.write(ADDR_CTRL, control)
+    b.flush()
+    assert b.sim.master.records[snapshot][1] & 0xFFF == tap
+    return answer, tap
+
+
+def capture_word(b, word, slot):
+    value = b.sim.compute.cap_ram[word >> 8][word & 0xFF]
+    return (value >> (32 * slot)) & 0xFFFFFFFF
+
+
+def read_cut(b, index, first, second, gap):
+    """Capture window read R1 whose acknowledge the reset cuts, and R2 of another
+    word behind it after gap idle edges, read again right after its answer."""
+    now = b.flush()
+    probe = b.probe()
+    known = len(probe.sim.compute.memory_acknowledges)
+    probe.read(capture_addr(*first))
+    probe.flush()
+    flop, edges = cut_edges(probe.sim.compute.memory_acknowledges[known][0])
+    b.reset_clk(edges[index] - TOP_RESET_DELAY, 2)
+
+    records = transfer_count(b)
+    b.read(capture_addr(*first))
+    if gap:
+        b.idle_apb(gap)
+    b.read(capture_addr(*second))
+    b.read(capture_addr(*second))
+    b.flush_to(b.edge + 60)
+    assert flop == now + 3
+    own, other = capture_word(b, *first), capture_word(b, *second)
+    assert own != other
+    answers = b.sim.master.records[records:records + 3]
+    assert answers[0][1:] == (own, 0)
+    assert answers[1][1:] in ((other, 0), (0, 1)), 'R2 returned another word'
+    assert answers[2][1:] == (other, 0)
+    return answers[1][2]
+
+
+def run_handshake():
+    """A compute reset that cuts the settings acknowledge of one COMMAND with the
+    next right behind it, with one reset and with two, and the same cut on a
+    capture window read."""
+    b = Builder()
+    stream = qam_stream(1101)
+    start(b)
+    control = ctrl(qam16=1, mu=2)
+    b.write(tap_addr(0, 0), CUT_TAP)
+    configure(b, control, freq_init=1906, interval=4, freq=1, capture=1)
+    b.flush()
+    b.traffic = Traffic(stream)
+    b.flush_to(b.edge + 620)
+    assert b.sim.compute.cap_done
+    figures = {'tap_refused': 0, 'read_refused': 0}
+
+    # one reset, B a tap and frequency load
+    for index in range(CUT_ROUNDS):
+        settings_cut(b, index, command(tap=1, freq=1))
+
+    # Two resets, B a tap load alone. With the second reset fixed at P0 + 6, B
+    # can still be waiting behind the repeated transfer when the loaded flag
+    # clears, and is then refused. The next round's COMMAND A applies the
+    # unfrozen CTRL.
+    for index in range(CUT_ROUNDS):
+        answer, tap = tap_round(b, control, index, 'fixed')
+        figures['tap_refused'] += answer[2]
+
+    assert b.flush() < ALIGNED_EDGE - QUIET_EDGES
+    align_apb(b, ALIGNED_EDGE + QUIET_EDGES)
+    for index in range(CUT_ROUNDS):
+        answer, tap = tap_round(b, control, index, 'own')
+        assert answer[2] == 0 and tap == CUT_TAP
+
+    # window reads
+    for gap in (0, 1):
+        for index in range(CUT_ROUNDS // 2, CUT_ROUNDS):
+            first = ((37 * index + 11) % 512, index % 4)
+            second = ((first[0] + 275) % 512, (index + 1) % 4)
+            figures['read_refused'] += read_cut(b, index, first, second, gap)
+
+    b.read(ADDR_STATUS)
+    b.flush()
+    assert b.sim.apb_edge < ALIGNED_EDGE + 909 - QUIET_EDGES
+    b.finish()
+    return save('handshake', b), figures
+
+
 RUNS = {
     'workload': run_workload,
     'qpsk': run_qpsk,
@@ -815,6 +1001,7 @@ RUNS = {
     'history': run_history,
     'tracking': run_tracking,
     'tx': run_tx,
+    'handshake': run_handshake,
 }
 
 
