@@ -6,10 +6,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from iqc_model import (ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT, ADDR_ID, ADDR_STATUS,
-                       ADDR_TAP_INIT, ID_VALUE, SINE_TABLE, Simulation, derotate,
-                       fir_sums, output_round, pack_adc, sat, sine_cosine, slicer,
-                       phase_error, gradient_terms)
+from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT, ADDR_ID,
+                       ADDR_STATUS, ADDR_TAP_INIT, ID_VALUE, SINE_TABLE, ApbDomain,
+                       ComputeDomain, Settings, Simulation, derotate, fir_sums,
+                       output_round, pack_adc, sat, sine_cosine, slicer, phase_error,
+                       gradient_terms)
 
 
 FIRST = 300
@@ -150,6 +151,101 @@ def test_power_on_handshake():
     assert sim.apb.events[2] == ('req', 18)
     assert ('apply', 204) in sim.compute.events and ('ack', 206) in sim.compute.events
     assert records[4] == (22, 0, 0)
+
+
+def apb_edges(apb, first, last, bus, acknowledges, memory=(0, 0), read_data=0):
+    """Steps the APB domain alone over edges first to last with the given bus and
+    acknowledge lines, loaded set and the capture idle."""
+    for edge in range(first, last + 1):
+        apb.step(bus, (acknowledges, 1, 0, 0, 0, memory, read_data), edge)
+
+
+def test_tag_rule_settings():
+    # The APB logic leaves reset at edge 2 and sees loaded at edge 4, where the
+    # COMMAND write raises the request with tag 1.
+    apb = ApbDomain()
+    idle = (1, 0, 0, 0, 0, 0)
+    write = (1, 1, 1, 1, ADDR_COMMAND, 0x1)
+    apb_edges(apb, 0, 3, idle, (0, 0))
+    apb_edges(apb, 4, 4, write, (0, 0))
+    assert apb.requests == [(4, 1)]
+
+    # A repeated acknowledge of the last transfer arrives on line 0 at edges 5
+    # to 7. Line 0 is seen at edge 7 and completes nothing.
+    apb_edges(apb, 5, 7, write, (1, 0))
+    assert apb.req and not apb.pready
+
+    # Its own line 1 rises before edge 8, so it is seen at edge 10, where the
+    # request drops and apb_pready sets.
+    apb_edges(apb, 8, 9, write, (0, 1))
+    assert apb.req and not apb.pready
+    apb_edges(apb, 10, 10, write, (0, 1))
+    assert not apb.req and apb.pready and apb.events[-1] == ('req_clear', 10)
+
+    # Line 1 clears before edge 11 and is seen clear at edge 13, so the next
+    # COMMAND, in its access phase from edge 12, starts at 13 with tag 0.
+    apb_edges(apb, 11, 11, (1, 1, 0, 1, ADDR_COMMAND, 0x1), (0, 0))
+    apb_edges(apb, 12, 12, write, (0, 0))
+    assert apb.requests == [(4, 1)]
+    apb_edges(apb, 13, 13, write, (0, 0))
+    assert apb.requests == [(4, 1), (13, 0)]
+
+
+def test_tag_rule_memory():
+    # A capture window read waits while either memory line is seen set: line 0
+    # is set before edges 2 and 3 and seen clear again at edge 6, where the
+    # read starts with tag 1.
+    apb = ApbDomain()
+    idle = (1, 0, 0, 0, 0, 0)
+    read = (1, 1, 1, 0, ADDR_CAPTURE + 16 * 5 + 4, 0)
+    apb_edges(apb, 0, 1, idle, (0, 0))
+    apb_edges(apb, 2, 3, idle, (0, 0), memory=(1, 0))
+    apb_edges(apb, 4, 5, read, (0, 0))
+    assert not apb.mreq
+    apb_edges(apb, 6, 6, read, (0, 0))
+    assert apb.mreq and apb.mtag == 1 and apb.events[-1] == ('mem_req', 6)
+
+    # Line 0 again (a read restarted after a compute reset) does not complete
+    # it. Line 1 from edge 9 is seen at edge 11 and returns the held word.
+    apb_edges(apb, 7, 8, read, (0, 0), memory=(1, 0), read_data=0xDEAD)
+    apb_edges(apb, 9, 10, read, (0, 0), memory=(0, 1), read_data=0x1234)
+    assert apb.mreq and not apb.pready
+    apb_edges(apb, 11, 11, read, (0, 0), memory=(0, 1), read_data=0x1234)
+    assert not apb.mreq and apb.pready and apb.prdata == 0x1234
+
+
+def test_tag_rule_compute():
+    # rst_n low on lines 0 to 5 keeps the top's logic in reset to edge 9. The
+    # request with tag 1 is up from edge 12, the synchronizer shows it at 14,
+    # where the copies load, and line 1 rises at 16.
+    compute = ComputeDomain()
+    settings = Settings()
+
+    def edges(first, last, rst_n, req):
+        for k in range(first, last + 1):
+            compute.step((rst_n, 0, 0, [(0, 0)] * 8, 0), (req, 1, 0, settings, 0, 0, 0))
+
+    edges(0, 5, 0, 0)
+    edges(6, 11, 1, 0)
+    assert [edge for name, edge in compute.events if name == 'top_reset'][-1] == 9
+    edges(12, 16, 1, 1)
+    assert ('apply', 14) in compute.events and compute.acknowledges == [(16, 1)]
+    assert compute.ack == (0, 1)
+
+    # A reset with the request still up: rst_n low on lines 20 and 21 puts the
+    # logic in reset at edges 24 and 25 and clears the line. The request is
+    # accepted again at 28 and answered on line 1 again at 30.
+    edges(17, 19, 1, 1)
+    edges(20, 21, 0, 1)
+    edges(22, 25, 1, 1)
+    assert compute.ack == (0, 0)
+    edges(26, 30, 1, 1)
+    assert ('apply', 28) in compute.events and compute.acknowledges == [(16, 1), (30, 1)]
+
+    # The request drops before edge 31, the synchronizer shows it at 33, and the
+    # line clears there.
+    edges(31, 33, 1, 0)
+    assert compute.ack == (0, 0) and compute.events[-1] == ('ack_clear', 33)
 
 
 def slicer_error_rms(expect, first, last):
