@@ -145,6 +145,18 @@ Runs
      - carrier tracking with adaptation off
    * - ``tx``
      - the TX bus latency
+   * - ``handshake``
+     - a compute reset that cuts a settings or window read acknowledge after the
+       APB side has taken it, with the next ``COMMAND`` or read right behind it,
+       and a second reset while that ``COMMAND`` waits or is in flight
+
+In ``handshake`` the second ``COMMAND`` must complete at the third APB edge after
+its own acknowledge rises, and a tap load answered OKAY must show in ``eq_data`` and
+in the snapshot read back. Its window reads return their own words, but they do not
+test the memory handshake's tag. A read right behind a cut one is refused while the
+loaded flag is clear, and the repeated acknowledge has gone before a later read can
+start, so no bench with this APB master can reach the case that the tag guards
+against.
 
 The loop latency is measured at the ports. The workload perturbs one vector with
 adaptation off and the carrier loop on, and later one with the carrier loop off and
