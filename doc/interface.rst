@@ -343,6 +343,9 @@ inputs registered, RAM read, data register and acknowledge.
        while the APB side may still be taking it
    * - a compute reset, while a transfer is in flight
      - the transfer is applied again when the reset ends, commands included
+   * - a compute reset, while a ``COMMAND`` write waits for a busy transfer
+     - the write answers with an error once the synchronized loaded flag is
+       clear, and its commands do not act
    * - a register write during or just after a compute reset
      - waits while the repeated transfer is busy, then completes
    * - an APB reset, while a transfer or read is in flight
