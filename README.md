@@ -124,14 +124,23 @@ Icarus Verilog, Python 3 with NumPy, and KLayout. The test command, which CI run
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's
 flow through global placement with its gate on unconstrained endpoints, unmatched SDC
-names, macro legality and supply connections, the floorplan check and its run on a broken
-layout, `signoff run --early` on the placed tile and the synthesized top, the model's own
-tests and the four-state reset simulation. On this machine it takes 10 to 16 minutes with
-eight cores.
+names, macro legality and supply connections, the tile's floorplan check and its run on a
+broken layout, `signoff run --early` on the placed tile and the synthesized top, the
+model's own tests and the four-state reset simulation. CI also runs the top's floorplan
+stage and checks that database and the top's flow settings (`make
+check-floorplan-top-early`): pin sides, the places and orientations of the tiles and
+SRAMs, channel widths, keep-outs without rows, the loop core's placement region, the
+fixed TX stages, signal and supply layers, and the starting utilization. The scan chains,
+the cells in the keep-outs and the loop core's registers are placed only later in the
+flow, so CI reports them as not checked, and a damaged copy of the floorplan must fail
+the same check. The full check (`make check-floorplan`) needs the top's placed database
+and fails without it. On this machine CI takes 12 to 18 minutes with eight cores.
 
 `make signoff`, outside CI, builds both levels from the checkout to GDS and their hand-off
-views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each level,
-the top's LEF and Liberty being its abstract), then runs the whole `signoff run` of each level
+views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist and SPEF of each level, the
+top's LEF and Liberty being its abstract, and an SDC for each level in the func and shift
+modes, written flat from the committed constraints as sign-off reads them and read back
+alone on the final netlist), then runs the whole `signoff run` of each level
 and the project's own checks (`scripts/signoff_all.sh`): the floorplan and scan check, the
 chain walk, the scan shift simulation, flat timing of the whole hierarchy with its clock
 report across levels, the four-state reset simulation and the top's static drop
