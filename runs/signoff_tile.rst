@@ -71,3 +71,18 @@ cycles, and the tile's run inside ``scripts/signoff_all.sh`` failed only its
 power 19.086 mW) and passed::
 
     SIGNOFF PASS iqc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The tile rebuilt on a new machine
+---------------------------------
+
+This machine started with an empty build folder, so ``make tile-routed-views
+NUM_CORES=8`` rebuilt the tile from the checkout (commit 00e339a, whose tile inputs are
+those of 6926703) to GDS and its three views in 47 minutes beside other work; its
+detailed route ended with no violation. ``signoff run signoff/iqc_tile.toml -j 4`` on it
+(without ``--record``) ended::
+
+    SIGNOFF PASS iqc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with the figures of the recorded run: setup +10.3 ps, hold +7.1 ps, 8,216 timed
+endpoints, power 19.086 mW, cell area 3,743.2 um2, wire 116.1 mm, and the record check
+passing all 16 of its items against ``runs/signoff.csv``.
