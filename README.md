@@ -16,9 +16,11 @@ the two rows of tiles, and the west column with the SRAMs.
 ## Status
 
 The specification, the bit-exact model, the RTL, the testbench and the constraints are in
-place. The RTL is frozen at commit 255881f, with one change since, the half-sum stage of
-the reduction (commit 5ff46df, loop latency 16 of 18), made for the routed top's timing
-(`doc/plan.rst`, Floorplan and outline budget).
+place. The RTL is frozen at commit 255881f, with two changes since: the half-sum stage of
+the reduction (commit 5ff46df, loop latency 16 of 18), made for the routed top's timing,
+and the handshakes' tag bit (commit 00e339a), which keeps a transfer from completing on
+an acknowledge that a compute reset made the `clk` side repeat for the transfer before it
+(`doc/plan.rst`, Floorplan and outline budget; `runs/flow_top_sixteenth.rst`).
 
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole
 `signoff run` gives SIGNOFF PASS (`runs/signoff_tile.rst`).
@@ -38,8 +40,8 @@ clocks pass, and every miss stands in `signoff/pending`. The design is not signe
 |---|---|---|---|---|
 | sustained throughput (`bench_symbols_per_cycle`) | at least 8 | 8 | 6926703 | `runs/signoff_tile.rst` |
 | loop latency (`bench_loop_latency_cycles`) | at most 18 | 16 since the half-sum stage (15 before) | 5ff46df (6926703) | top bench group, `runs/flow_top_fifth.rst` (`runs/signoff_tile.rst`) |
-| coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 98.1% | 77eb1b7 | `runs/function.rst` |
-| mutants caught, all and control | 85% and 70% | tile 93.3% and 95%, top 100% and 100% | 77eb1b7 | `runs/function.rst` |
+| coverage, lines and branches | 90% | tile 100% and 100%, top 99.6% and 98.1% (474 of 476 lines, 155 of 158 branches with the `handshake` run) | 77eb1b7 (top 530171c) | `runs/function.rst`, `runs/flow_top_sixteenth.rst` |
+| mutants caught, all and control | 85% and 70% | tile 93.3% and 95%, top 100% and 100% (30 of 30, 20 of 20) | 77eb1b7 (top 530171c) | `runs/function.rst`, `runs/flow_top_sixteenth.rst` |
 | tile size (logic cells, `TAPS = 3`) | estimate 27,000 | 28,140 | 02236a5 | `runs/flow_first_synthesis.rst` |
 | top's own size (logic cells) | estimate 18,000 | 19,843 | 255881f | `runs/flow_first_synthesis.rst` |
 | tile starting utilization | 60% | 60.1% | 08d2db7 | `runs/flow_tile_placed.rst` |
@@ -134,7 +136,8 @@ fixed TX stages, signal and supply layers, and the starting utilization. The sca
 the cells in the keep-outs and the loop core's registers are placed only later in the
 flow, so CI reports them as not checked, and a damaged copy of the floorplan must fail
 the same check. The full check (`make check-floorplan`) needs the top's placed database
-and fails without it. On this machine CI takes 12 to 18 minutes with eight cores.
+and fails without it. On this machine CI took 22 minutes with eight cores on a clean
+clone of commit bdfeb84, beside a detailed route of the top.
 
 `make signoff`, outside CI, builds both levels from the checkout to GDS and their hand-off
 views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist and SPEF of each level, the
