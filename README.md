@@ -35,6 +35,12 @@ each, a chain of delay cells before the clock pins of tiles 1 and 6, and slower 
 of the same size swapped in where hold needs them). Its whole `signoff run` gives SIGNOFF OPEN
 with 26 groups passing (`runs/signoff_top.rst`); routing, LVS, the deck, setup and the
 clocks pass, and every miss stands in `signoff/pending`. The design is not signed off.
+That layout carries the RTL of commit 8fd9627, from before the handshakes' tag, and its
+database is not on this machine. The tagged RTL has been taken by `make` through
+synthesis, placement, the tree and the global route (no overflow) and twelve passes of
+detailed routing, down to 92 violations, where the run was stopped (run `flowW`,
+`runs/flow_top_sixteenth.rst`). So the top's layout figures in the table below are of
+`flowR2b3`, and the tagged RTL has no routed, signed-off top yet.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -61,6 +67,20 @@ clocks pass, and every miss stands in `signoff/pending`. The design is not signe
 | flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowR2b3`): func setup -74.0 ps (7 endpoints), shift setup passes, hold -16.7 ps at FF (6 endpoints, 40.4 ps in all); worst tile skew 85.3 ps at TT, clock slew 38.8 ps (`flowR2bt`: -74.0 ps over 6, hold -16.7 ps over 6; `flowR2bs2`: -74.0 ps over 6, hold -42.5 ps over 85; `flowR2bk`: -71.1 ps over 45, hold -41.3 ps over 80; `flowR2`: -117.3 ps) | f63f089 on `flowR2`'s route | `runs/flow_top_fifteenth.rst`, `runs/flat_timing.rst` |
 
 Open items:
+
+* The tagged RTL's top: its detailed route (`flowW`) was stopped in its 13th pass, which
+  ran over 100 minutes on one thread at 92 violations. The ECO stages on the routed
+  database, the GDS, the hand-off views, the whole sign-off, flat timing and the own
+  checks on the routed top have not run on this RTL. The rows of `signoff/pending` are
+  keyed by the items that fail (`iqc_top:slack:hold/*`, `iqc_top:electrical:slew/*`) but
+  still give `flowR2b3`'s figures, and the keys have not yet been through a sign-off run.
+* The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
+  window reads cannot reach the case that the memory handshake's tag guards against: a
+  read right behind a cut one is refused while the loaded flag is clear. Two mutants
+  made by hand outside sign-off's draw pass every run (a window read that completes on
+  either memory line, and a transfer busy on its own line only). A `HIST_PTR` read cut
+  by a compute reset can return a mix of the pointer from before and after the reset
+  (`doc/interface.rst`, Memory windows); no run reaches it (`runs/flow_top_sixteenth.rst`).
 
 * Hold: 5 endpoints miss at FF, by 16.7 ps at worst and 37.0 ps in all (1 at TT,
   -3.7 ps; 1 at SS, -2.6 ps), down from 85 on `flowR2bs2`. The tiles' clock ECO and the
