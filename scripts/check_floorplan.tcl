@@ -15,20 +15,8 @@ read_db $::env(ODB)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set failed 0
-set passed 0
+source scripts/check_result.tcl
 set unchecked 0
-
-proc result {ok what} {
-  global failed passed
-  if {$ok} {
-    puts "PASS  $what"
-    incr passed
-  } else {
-    puts "FAIL  $what"
-    incr failed
-  }
-}
 
 proc unchecked {what} {
   global unchecked

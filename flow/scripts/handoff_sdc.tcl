@@ -11,18 +11,7 @@ set work $::env(HANDOFF_WORK)
 set facts_file $work/${level}_$mode.facts
 file mkdir $work/liberty
 
-set failed 0
-set passed 0
-proc result {ok what} {
-  global failed passed
-  if {$ok} {
-    puts "PASS  $what"
-    incr passed
-  } else {
-    puts "FAIL  $what"
-    incr failed
-  }
-}
+source scripts/check_result.tcl
 
 # libraries of the corner, as sign-off loads them
 if {$step eq "write"} {
