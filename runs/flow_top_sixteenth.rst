@@ -108,14 +108,14 @@ tile of ``runs/signoff_tile.rst`` (section "The tile rebuilt on a new machine").
        parasitics, +80.2 ps after the size pass (105 cells resized, 71 of them to
        another Vt), hold -26.9 ps
    * - detailed route (12 threads)
-     - 17,254, 6,145, 5,596, 1,168, 723, 551, 429, 350, 278, 180, 133 and 92 violations
-       after passes 0 to 11, much as at f29316b (16,754 ... 146, 59 after passes 0 to
-       11)
+     - 17,254, 6,145, 5,596, 1,168, 723, 551, 429, 350, 278, 180, 133, 92 and 38
+       violations after passes 0 to 12, much as at f29316b (16,754 ... 146, 59, 57 after
+       passes 0 to 12)
 
 The first passes took 20 to 28 minutes each and the later ones 5 to 10. The 13th pass
-(the router's "12th guides tiles iteration") then ran on one thread, with no progress
-line after "Completing 10% with 92 violations", for over 100 minutes. The run was stopped
-there, so that the session's work could land: the ECO stages on the routed database,
+(the router's "12th guides tiles iteration") ran 66 minutes, most of them on one thread
+with no progress line after "Completing 10% with 92 violations", and left 38. The run
+was stopped in the 14th pass, so that the session's work could land: the ECO stages on the routed database,
 the fill and GDS, the hand-off views, the whole sign-off of the top, flat timing and
 the own checks on the routed top did not run on this RTL. The global route
 (5_1_grt.odb) is the stage to restart from.

@@ -118,4 +118,4 @@ flowR2bt,"flowR2bs2's routed database through the tiles' clock ECO of f63f089 (t
 flowR2bca,"flowR2bs2's routed database with clkbuf_4_3__f_clk_regs and its dummy load moved to the centroid of its leaves (probe script, not committed), route pass (6 threads, stopped)",iqc_top,ECO route (stopped in its first pass; not kept),not read,not read,not read,0,53 at 60% of the first pass (stopped),65079,
 flowR2b3,"flowR2bs2's routed database through a third step of the slew ECO (29 drivers sized, 58 nets; route 6 threads), the VT ECO (3 drivers), the tiles' clock ECO and the swaps in place of f63f089 (44 clock cells and 204 cells, 69 to hold buffers), each route at 6 threads, fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+17.6 (SS),0 (setup),-16.7 (FF; 5 endpoints; TT 1; SS 1; flowR2bt 5),0,"0 router violations (slew step 1,377, 112, 83, 44, 42, 38, 38, 0; clock chain 22, 0; swaps 4, 4, 4, 0); LVS and deck pass; 146 slew pins at SS (38 TT, 20 FF)",65079,
 flowW_tile,"make tile-routed-views NUM_CORES=8 at 00e339a (tile inputs of 6926703) on a new machine, then signoff run signoff/iqc_tile.toml -j 4",iqc_tile,"GDS and views; whole signoff run (SIGNOFF PASS, 27 checks)",+10.3,0,+7.1,0,"0 (route), deck passes",6010,
-flowW,"make top-grt NUM_CORES=10, then make top-final NUM_CORES=12, on a new machine at 00e339a (the handshakes' tag; flow inputs unchanged through cfe4818): synthesis, floorplan, placement, tree, global route and size pass, detailed route",iqc_top,detailed route (stopped in its 13th pass; no GDS),+80.2 after the global route's size pass (-84.8 before it),0.0,-26.9 (global route estimate),0,"detailed route 17,254, 6,145, 5,596, 1,168, 723, 551, 429, 350, 278, 180, 133, 92 after 12 passes; the 13th ran over 100 minutes on one thread and was stopped",,"21,357 synthesized (3,584 flops)"
+flowW,"make top-grt NUM_CORES=10, then make top-final NUM_CORES=12, on a new machine at 00e339a (the handshakes' tag; flow inputs unchanged through cfe4818): synthesis, floorplan, placement, tree, global route and size pass, detailed route",iqc_top,detailed route (stopped in its 14th pass; no GDS),+80.2 after the global route's size pass (-84.8 before it),0.0,-26.9 (global route estimate),0,"detailed route 17,254, 6,145, 5,596, 1,168, 723, 551, 429, 350, 278, 180, 133, 92, 38 after 13 passes (the 13th 66 minutes, mostly on one thread); stopped in the 14th",,"21,357 synthesized (3,584 flops)"

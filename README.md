@@ -37,8 +37,8 @@ with 26 groups passing (`runs/signoff_top.rst`); routing, LVS, the deck, setup a
 clocks pass, and every miss stands in `signoff/pending`. The design is not signed off.
 That layout carries the RTL of commit 8fd9627, from before the handshakes' tag, and its
 database is not on this machine. The tagged RTL has been taken by `make` through
-synthesis, placement, the tree and the global route (no overflow) and twelve passes of
-detailed routing, down to 92 violations, where the run was stopped (run `flowW`,
+synthesis, placement, the tree and the global route (no overflow) and thirteen passes of
+detailed routing, down to 38 violations, and was stopped in the 14th (run `flowW`,
 `runs/flow_top_sixteenth.rst`). So the top's layout figures in the table below are of
 `flowR2b3`, and the tagged RTL has no routed, signed-off top yet.
 
@@ -68,8 +68,8 @@ detailed routing, down to 92 violations, where the run was stopped (run `flowW`,
 
 Open items:
 
-* The tagged RTL's top: its detailed route (`flowW`) was stopped in its 13th pass, which
-  ran over 100 minutes on one thread at 92 violations. The ECO stages on the routed
+* The tagged RTL's top: its detailed route (`flowW`) was stopped in its 14th pass, at 38
+  violations; the 13th had run 66 minutes, mostly on one thread. The ECO stages on the routed
   database, the GDS, the hand-off views, the whole sign-off, flat timing and the own
   checks on the routed top have not run on this RTL. The rows of `signoff/pending` are
   keyed by the items that fail (`iqc_top:slack:hold/*`, `iqc_top:electrical:slew/*`) but
