@@ -23,7 +23,8 @@ an acknowledge that a compute reset made the `clk` side repeat for the transfer 
 (`doc/plan.rst`, Floorplan and outline budget; `runs/flow_top_sixteenth.rst`).
 
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole
-`signoff run` gives SIGNOFF PASS (`runs/signoff_tile.rst`).
+`signoff run` gives SIGNOFF PASS (`runs/signoff_tile.rst`), again on a rebuild from the
+checkout at commit 00e339a, with the recorded figures.
 
 The top is built on an 11.88 um strip on a die of 362.988 by 182.52 um and starts at
 48.8%, so the 54% of the plan is not met (`doc/plan.rst`, Top outline). Its sign-off
