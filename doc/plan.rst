@@ -917,10 +917,15 @@ congestion iterations, and none within 50.
 Even with room in the strip, the placer pulls the loop core towards the settings
 copies in the west column. Its nets to the tiles span the whole strip wherever the
 driver stands, so only its two-pin nets to the settings decide. The loop core is
-therefore held at the strip centre during global placement by a region of 104.4 by
-11.88 um in the middle of the tile rows, sized at 70%. On the 11.88 um strip, the
-global route had 46 congested gcells after ten iterations at 70% against 105 at 80%,
-and 125 slew and capacitance misses after its size pass against 598. On the 9.72 um
+therefore held at the strip centre during global placement by a region of 133.2 by
+11.88 um in the middle of the tile rows, sized for its cells at 55%. The placer packs
+the region's west end, which faces the west column, and the repairs fill it further.
+There the strip's bottom rows lie over a tile's densest pins. At 60% those rows at
+x = 140 to 160 um were 90 to 104% full after the clock tree, and nearly all of the
+detailed route's last violations stood there; at 55% they are 51 to 69% full (run
+record "Top: the loop core at 55%"). On the 11.88 um strip, the global route had 46
+congested gcells after ten iterations at 70% against 105 at 80%, and 125 slew and
+capacitance misses after its size pass against 598. On the 9.72 um
 strip 80% had been the better fill (290 and 295 congested gcells at 80%, 1,217 and
 1,541 at 70%, and 897 at 60%). The region holds the tap accumulators, the
 coefficient register, the loop filter, the NCO and lane phase registers, the loop

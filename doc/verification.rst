@@ -156,7 +156,9 @@ in the snapshot read back. Its window reads return their own words, but they do 
 test the memory handshake's tag. A read right behind a cut one is refused while the
 loaded flag is clear, and the repeated acknowledge has gone before a later read can
 start, so no bench with this APB master can reach the case that the tag guards
-against.
+against. Two mutants of ``iqc_apb_regs`` made by hand, outside sign-off's draw, also
+pass every run: a window read that completes on either memory acknowledge line, and a
+transfer that is busy on its own acknowledge line only. They are listed misses.
 
 The loop latency is measured at the ports. The workload perturbs one vector with
 adaptation off and the carrier loop on, and later one with the carrier loop off and

@@ -57,11 +57,14 @@ export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(IQC_FLOW)/top_pdn.tcl
 
 # TX stages fixed after the taps; loop core region for global placement only,
-# at 60%: at 70% the repairs filled its west end to 96-97% and the detailed
+# at 55%: at 70% the repairs filled its west end to 96-97% and the detailed
 # route left 200 violations there (flowL); at 60% it left 6 (flowG2,
-# runs/flow_top_ninth.rst)
+# runs/flow_top_ninth.rst), but with the tagged RTL its west end's bottom rows,
+# over a tile's densest pins, reached 90 to 104% after the tree and the route
+# left nearly every violation there (flowW); at 55% they stand at 51 to 69%
+# (flowX, runs/flow_top_seventeenth.rst)
 export POST_TAPCELL_TCL = $(IQC_FLOW)/top_tx_stages.tcl
-export IQC_LOOP_CORE_FILL = 0.60
+export IQC_LOOP_CORE_FILL = 0.55
 export PRE_RESIZE_TCL = $(IQC_FLOW)/top_release_region.tcl
 
 # global route's size pass (flow/scripts/top_global_route.tcl): setup margin
