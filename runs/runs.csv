@@ -119,3 +119,6 @@ flowR2bca,"flowR2bs2's routed database with clkbuf_4_3__f_clk_regs and its dummy
 flowR2b3,"flowR2bs2's routed database through a third step of the slew ECO (29 drivers sized, 58 nets; route 6 threads), the VT ECO (3 drivers), the tiles' clock ECO and the swaps in place of f63f089 (44 clock cells and 204 cells, 69 to hold buffers), each route at 6 threads, fill, final report and GDS; sign-off layout",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF OPEN: ir slack electrical) and own checks,+17.6 (SS),0 (setup),-16.7 (FF; 5 endpoints; TT 1; SS 1; flowR2bt 5),0,"0 router violations (slew step 1,377, 112, 83, 44, 42, 38, 38, 0; clock chain 22, 0; swaps 4, 4, 4, 0); LVS and deck pass; 146 slew pins at SS (38 TT, 20 FF)",65079,
 flowW_tile,"make tile-routed-views NUM_CORES=8 at 00e339a (tile inputs of 6926703) on a new machine, then signoff run signoff/iqc_tile.toml -j 4",iqc_tile,"GDS and views; whole signoff run (SIGNOFF PASS, 27 checks)",+10.3,0,+7.1,0,"0 (route), deck passes",6010,
 flowW,"make top-grt NUM_CORES=10, then make top-final NUM_CORES=12, on a new machine at 00e339a (the handshakes' tag; flow inputs unchanged through cfe4818): synthesis, floorplan, placement, tree, global route and size pass, detailed route",iqc_top,detailed route (stopped in its 14th pass; no GDS),+80.2 after the global route's size pass (-84.8 before it),0.0,-26.9 (global route estimate),0,"detailed route 17,254, 6,145, 5,596, 1,168, 723, 551, 429, 350, 278, 180, 133, 92, 38 after 13 passes (the 13th 66 minutes, mostly on one thread); stopped in the 14th",,"21,357 synthesized (3,584 flops)"
+flowW2,"flowW's global route at 00e339a, make top-route NUM_CORES=12 IQC_POST_ROUTE_ECO=0 again on the same machine (the same 17,254 and 6,145 violations after passes 0 and 1); paused in pass 2 and ended once flowX's route was ahead",iqc_top,detailed route (stopped in pass 2; not kept),+80.2 after the global route's size pass,0.0,-26.9 (global route estimate),0,"17,254, 6,145 after passes 0 and 1",65079,
+flowX,"flowW's synthesis (00e339a) with the loop core region at 55% (IQC_LOOP_CORE_FILL=0.55, committed in aeb3675): make top-cts and top-grt at 3 threads, top-route at 14 threads with IQC_POST_ROUTE_ECO=0, top-final at 4 threads",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF FAIL: routing drc lvs slack electrical; open: ir) and own checks,-29.9 (SS output setup; -24.8 register setup),-115.4 (flat timing func SS),-15.0 (FF; 41 endpoints; TT 3),0,"3 router violations after 15 passes (17,332 ... 52, 52, 4, 4, 3); 2 shorts to VDD; 211 slew pins at SS, 1 capacitance pin; flat timing -24.8 setup (12) and -15.7 hold (43)",65079,"21,357 synthesized; 26,394 placed"
+flowXe,"flowX's route through the first round of the violations' ECO (make top-route IQC_POST_ROUTE_ECO=1 IQC_DRC_ECO_ROUNDS=2 with the cell ECOs off, 14 threads; the second round stopped at 18, 1, 26), then the threshold-voltage ECO's extract and swap passes (83 cells to SLVT for setup, 70 slew drivers) and make top-final at 14 threads; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+4.9 (SS),0 (setup),-15.0 (FF; 41 endpoints; TT 3),0,"1 router violation (first ECO round 71, 15, 13, 7, 7, 3, 3, 2, 2; report 1); 1 short to VDD; 161 slew pins at SS (22 TT, 7 FF), 1 capacitance pin",65079,"26,394 placed"
