@@ -9,7 +9,7 @@ and three SRAMs.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: two rows of four lane tiles, the strip between them, the SRAMs in the west column">
 
-The routed top of run `flowR2b3` (drawn by `make top-image` from its GDS): the top's
+The routed top of run `flowXe` (drawn by `make top-image` from its GDS): the top's
 wires on M6 (horizontal) and M7 (vertical) over the eight lane tiles, the strip between
 the two rows of tiles, and the west column with the SRAMs.
 
@@ -27,21 +27,23 @@ The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whol
 checkout at commit 00e339a, with the recorded figures.
 
 The top is built on an 11.88 um strip on a die of 362.988 by 182.52 um and starts at
-48.8%, so the 54% of the plan is not met (`doc/plan.rst`, Top outline). Its sign-off
-layout is run `flowR2b3` (`runs/flow_top_fifteenth.rst`): the detailed route of `flowR2`
-taken through the ECO stages of `make top-route` on the routed database (the route's
-leftovers, splitting the widest slew nets, a delay cell before each endpoint short of
-hold, threshold-voltage swaps, three steps of stronger drivers for some 30 slew nets
-each, a chain of delay cells before the clock pins of tiles 1 and 6, and slower cells
-of the same size swapped in where hold needs them). Its whole `signoff run` gives SIGNOFF OPEN
-with 26 groups passing (`runs/signoff_top.rst`); routing, LVS, the deck, setup and the
-clocks pass, and every miss stands in `signoff/pending`. The design is not signed off.
-That layout carries the RTL of commit 8fd9627, from before the handshakes' tag, and its
-database is not on this machine. The tagged RTL has been taken by `make` through
-synthesis, placement, the tree and the global route (no overflow) and thirteen passes of
-detailed routing, down to 38 violations, and was stopped in the 14th (run `flowW`,
-`runs/flow_top_sixteenth.rst`). So the top's layout figures in the table below are of
-`flowR2b3`, and the tagged RTL has no routed, signed-off top yet.
+48.8%, so the 54% of the plan is not met (`doc/plan.rst`, Top outline). Its layout on
+the tagged RTL is run `flowXe` (`runs/flow_top_seventeenth.rst`): `make` from synthesis
+through the detailed route with the loop core region at 55% (commit aeb3675), then one
+round of the route's violations' ECO and the threshold-voltage ECO on the routed
+database, fill and GDS. Its whole `signoff run` with `--record` gives SIGNOFF FAIL
+(`runs/signoff_top.rst`): setup, the clocks, the deck's other rules and 22 groups
+pass; the route keeps one short to VDD (so routing, LVS and the deck fail), one
+capacitance pin is over its limit, hold misses at FF and TT, 161 pins miss the slew
+limit at SS, and one shift-mode output misses hold by 0.2 ps. Its levels check failed
+and its power and drop counted the tiles at 0 W, since `make handoff` had written the
+tile's GDS anew before the run; those three checks run again on the tile GDS that the
+tile's run judged give levels PASS and sign-off's drop of 3.36% and 3.85%. The hold,
+slew and drop misses stand in `signoff/pending`; the others are failures. The design is not signed
+off. The ECO stages that took the layout before the tag to 5 hold endpoints and 146
+slew pins (split nets, stronger drivers, delay cells, the tiles' clock chain and slower
+cells swapped in place; `flowR2b3` at commit f63f089, `runs/flow_top_fifteenth.rst`)
+stay in `make top-route` but did not run on this layout, for lack of time.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -55,26 +57,26 @@ detailed routing, down to 38 violations, and was stopped in the 14th (run `flowW
 | top starting utilization (own cells over placeable rows) | 54% | 48.8% with the 11.88 um strip, missed (the 9.72 um strip started at 53.1%, 56.0% with the half-sum stage, and did not route) | f275f9d | `runs/flow_top_sixth.rst`, `doc/plan.rst` (Top outline) |
 | outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, `make check-floorplan` on `flowY` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
-| SLVT share | at most 35% | tile 19.4% synthesized, top 8.0% of the routed top's 27,388 cells (6.8% after the tree) | f63f089 (tile 2ac2a47) | floorplan check on `flowR2b3` (`runs/flow_top_fifteenth.rst`), `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,375 or 2,376 a chain through the tiles, all 3,574 top flops, each chain ending at most four buffers from its `scan_out` buffer | 3999fdf (tile 2ac2a47) | `runs/scan_shift.rst`, `runs/flow_top_tenth.rst` (chain and floorplan checks on `flowR2`; both pass again on `flowR2e`, `flowR2b`, `flowR2bk`, `flowR2bs`, `flowR2bs2`, `flowR2bt` and `flowR2b3`, `runs/flow_top_twelfth.rst`, `runs/flow_top_thirteenth.rst`, `runs/flow_top_fourteenth.rst`, `runs/flow_top_fifteenth.rst`) |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowR2b3` and `flowR2bt`, with RVT cells, as on `flowR2`, `flowR2e`, `flowR2b`, `flowR2bk`, `flowR2bs` and `flowR2bs2`): pass, 8 chains of 2,375 or 2,376 (4,816 shift cycles) | 3999fdf, f63f089 | `runs/scan_shift.rst`, `runs/flow_top_tenth.rst`, `runs/flow_top_fifteenth.rst` |
+| SLVT share | at most 35% | tile 19.4% synthesized, top 7.1% of the routed top's 26,394 cells (6.4% after placement) | aeb3675 (tile 2ac2a47) | floorplan check on `flowXe` (`runs/flow_top_seventeenth.rst`), `make check-floorplan` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,377 a chain through the tiles, all 3,584 top flops | 00e339a (tile 2ac2a47) | `runs/scan_shift.rst`, chain and floorplan checks on `flowX` and `flowXe` (`runs/flow_top_seventeenth.rst`) |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowX` and `flowXe`): pass, 8 chains of 2,377 (4,818 shift cycles) | 00e339a, aeb3675 | `runs/scan_shift.rst`, `runs/flow_top_seventeenth.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
-| top clock tree (SS, placement estimate) | 0 ps or better | setup +2.2 ps, hold +9.1 ps after the tree's repair (2,348 hold buffers; 4 register clock pins fed by chains of their own; `flowG2`: -0.1 ps, +9.4 ps, 2,435) | 3999fdf | `runs/flow_top_tenth.rst` (`flowR1`) |
-| top global route | no overflow | 0, 680,578 um; setup -176.1 ps and hold -23.7 ps on the route, setup +31.9 ps after the size pass, short of its 80 ps margin (`flowG2`: 681,570 um, +23.4 ps) | 3999fdf | `runs/flow_top_tenth.rst` (`flowR1`) |
-| top detailed route | no violations | 0 after the violations' ECO (`flowR2`'s route: 5 after 15 passes, capped; first round 2, second round 0), 0 again after the split nets' route and one round (`flowR2b`) after the hold cells' route (`flowR2bk`, 10 passes) after each step of the slew ECO's 30 drivers (`flowR2bs`, 7 passes; `flowR2bs2`, 6 passes), and after a third slew step (`flowR2b3`: 8 passes), the tiles' clock chain (22, 0) and the swaps (4, 4, 4, 0), as on `flowR2bt`; closed (`flowG2`: 6; `flowL`: 200; the 9.72 um strip: 4,877 after nine passes on `flow5`) | 2e4ede3, 02a7d3e, 7807502, f44bc47 and f63f089 on `flowR2`'s route | `runs/flow_top_twelfth.rst` (`flowR2d`, `flowR2e`), `runs/flow_top_thirteenth.rst` (`flowR2b`, `flowR2bk`), `runs/flow_top_fourteenth.rst` (`flowR2bs`, `flowR2bs2`), `runs/flow_top_fifteenth.rst` (`flowR2bt`, `flowR2b3`) |
-| top setup and hold, flow's timer on the extracted route after the ECOs (scan_en free, no setup check on it) | 0 ps or better | setup +18.9 ps, no endpoint missing; hold -15.7 ps at the flow's fast corner after the swaps (6 endpoints, TNS -34.3 ps; `flowR2bt` -33.9 ps; `flowR2bs2` -35.7 ps over 78, TNS -1,247 ps, all in the strip's rows at x = 120 to 160 um); 146 slew pins; open (`flowR2bk`: 337 slew pins; `flowR2` before the swaps: -26.8 ps, 15 endpoints, 563) | f63f089 on `flowR2`'s route | `runs/flow_top_fifteenth.rst` (`flowR2b3`, `flowR2bt`), `runs/flow_top_fourteenth.rst` (`flowR2bs2`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF OPEN with 26 groups passing: setup met (+17.6 ps at SS), hold -2.6 ps (SS, 1 endpoint), -3.7 ps (TT, 1) and -16.7 ps (FF, 5, 37.0 ps in all), 146 slew pins at SS (38 TT, 20 FF), no capacitance pin, IR 3.36% (VDD) and 3.85% (VSS) in sign-off's model; routing, LVS, the deck and clocks pass; every miss in `signoff/pending` (`flowR2bt`: the same hold, 182 slew pins; `flowR2bs2`: 85 hold endpoints at FF, -42.5 ps; `flowR2bk`: 77, 337 slew pins and 1 capacitance pin) | layout of `flowR2b3` (f63f089) | `runs/signoff_top.rst` |
-| top static IR drop, own check standing in for sign-off's ir (tiles' straps cut at 5.4 um, each SRAM at 5 mW) | 2.5% a rail (3% shared with the tile's 0.5%) | VDD 1.75%, VSS 2.28% on `flowR2b3` (1.75% and 2.28% on `flowR2bt`, `flowR2bs2`, `flowR2bs` and `flowR2bk`) (sign-off's model: 3.36% and 3.85% at the tiles' nodes, a 'tool:' row) | 31b8d50 | `runs/signoff_top.rst` |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowR2b3`): func setup -74.0 ps (7 endpoints), shift setup passes, hold -16.7 ps at FF (6 endpoints, 40.4 ps in all); worst tile skew 85.3 ps at TT, clock slew 38.8 ps (`flowR2bt`: -74.0 ps over 6, hold -16.7 ps over 6; `flowR2bs2`: -74.0 ps over 6, hold -42.5 ps over 85; `flowR2bk`: -71.1 ps over 45, hold -41.3 ps over 80; `flowR2`: -117.3 ps) | f63f089 on `flowR2`'s route | `runs/flow_top_fifteenth.rst`, `runs/flat_timing.rst` |
+| top clock tree (SS, placement estimate) | 0 ps or better | setup +11.5 ps, hold +9.3 ps after the tree's repair (1,898 hold buffers; `flowW` at 60%: +49.7 ps, +10.1 ps, 2,461) | aeb3675 | `runs/flow_top_seventeenth.rst` (`flowX`) |
+| top global route | no overflow | 0, 675,427 um; setup -134.5 ps and hold -7.3 ps on the route, setup +36.5 ps after the size pass, short of its 80 ps margin (`flowW`: 677,281 um, +80.2 ps, hold -26.9 ps) | aeb3675 | `runs/flow_top_seventeenth.rst` (`flowX`) |
+| top detailed route | no violations | 1 left, missed: 3 after the router's 15 passes (`flowX`; `flowW` at 60%: 38 after 13), then 1 after a round of the violations' ECO (`flowXe`); the second round, which moves cells, did not converge (18, 1, 26) and was stopped. All stand at x = 136.5 um over a tile's densest pins. (Before the tag: 0 after the ECOs on `flowR2`'s route, `runs/flow_top_twelfth.rst` to `runs/flow_top_fifteenth.rst`.) | aeb3675 | `runs/flow_top_seventeenth.rst` |
+| top setup and hold, flow's timer on the extracted route after the ECOs (scan_en free, no setup check on it) | 0 ps or better | setup +4.9 ps after the threshold-voltage ECO (83 cells to SLVT; -24.8 ps over 8 endpoints before it, `flowX`); hold -11.3 ps at the flow's fast corner (34 endpoints, TNS -191.8 ps); 161 slew pins and 1 capacitance pin; open | aeb3675 | `runs/flow_top_seventeenth.rst` (`flowXe`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF FAIL: setup met at every corner (+4.9 ps at SS), hold -15.0 ps (FF, 41 endpoints, 241.6 ps in all) and -2.4 ps (TT, 3), output hold in shift -0.2 ps (1), 161 slew pins at SS (22 TT, 7 FF), 1 capacitance pin (51.7 fF against 46.08), one router violation left (`grd_terms[842]` shorted to VDD on M4), so routing, LVS and the deck (M4.AUX.3, 2 markers there) fail; the whole run's power, ir and levels read the tiles at 0 W, because `make handoff` had rewritten the tile's GDS before it, and a run of those three checks on the tile GDS that the tile's run judged gives levels PASS and 201.49 mW; IR 3.36% (VDD) and 3.85% (VSS) in sign-off's model, a 'tool:' row; the clocks pass (`flowX`, the route's own database: setup -24.8 ps, output setup -29.9 ps, 211 slew pins, 3 router violations) | layout of `flowXe` (aeb3675) | `runs/signoff_top.rst` |
+| top static IR drop, own check standing in for sign-off's ir (tiles' straps cut at 5.4 um, each SRAM at 5 mW) | 2.5% a rail (3% shared with the tile's 0.5%) | VDD 1.66%, VSS 2.25% on `flowXe` (`flowR2b3`: 1.75% and 2.28%); `make check-ir-fails` fails as it must (sign-off's model: 3.36% and 3.85% at the tiles' nodes, a 'tool:' row) | aeb3675 | `runs/flow_top_seventeenth.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowXe`): setup passes in both modes (func +4.9 ps at SS), hold -15.7 ps at FF (43 endpoints in func, 44 in shift, 237.0 ps in all); worst skew between the top's registers and a tile's 110.1 ps at SS, clock slew 56.9 ps at TT (`flowX`: func setup -24.8 ps over 12 endpoints; `flowR2b3`: -74.0 ps over 7, hold -16.7 ps over 6) | aeb3675 | `runs/flow_top_seventeenth.rst`, `runs/flat_timing.rst` |
 
 Open items:
 
-* The tagged RTL's top: its detailed route (`flowW`) was stopped in its 14th pass, at 38
-  violations; the 13th had run 66 minutes, mostly on one thread. The ECO stages on the routed
-  database, the GDS, the hand-off views, the whole sign-off, flat timing and the own
-  checks on the routed top have not run on this RTL. The rows of `signoff/pending` are
-  keyed by the items that fail (`iqc_top:slack:hold/*`, `iqc_top:electrical:slew/*`) but
-  still give `flowR2b3`'s figures, and the keys have not yet been through a sign-off run.
+* The route of `flowXe` keeps one short of `grd_terms[842]` to VDD on M4 (x = 136.52 um,
+  y = 88.28 um), over the densest pins of `u_tile_6`'s edge at the loop core region's
+  west end; routing, LVS and the deck fail on it. The violations' ECO's second round,
+  which moves cells, did not converge there. One capacitance pin
+  (`u_reduce.pair_terms[75]`, 51.7 fF against 46.08) and one shift-mode output hold
+  endpoint (`scan_out[7]`, -0.2 ps) fail too; they are failures, not pending rows.
 * The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
   window reads cannot reach the case that the memory handshake's tag guards against: a
   read right behind a cut one is refused while the loaded flag is clear. Two mutants
@@ -83,23 +85,16 @@ Open items:
   by a compute reset can return a mix of the pointer from before and after the reset
   (`doc/interface.rst`, Memory windows); no run reaches it (`runs/flow_top_sixteenth.rst`).
 
-* Hold: 5 endpoints miss at FF, by 16.7 ps at worst and 37.0 ps in all (1 at TT,
-  -3.7 ps; 1 at SS, -2.6 ps), down from 85 on `flowR2bs2`. The tiles' clock ECO and the
-  swaps in place (`runs/flow_top_fifteenth.rst`) cleared the rest without adding a cell
-  in the strip's crowded rows at x = 120 to 160 um. Four of the five are captured behind
-  the register tree's branch `clknet_4_3__leaf_clk_regs`, whose long route makes its
-  clock some 25 ps later than the strip's other branches, and no cell left on their
-  paths could be swapped within the ECO's setup, slew and via guards. That branch can
-  come earlier by only about 28 ps before a capture at 28.9 ps of setup slack misses.
-* The swaps put the kit's RVT cells in the design (the accumulators' gated clock branch
-  and about 200 cells on hold paths), which the plan's threshold-voltage mix did not
-  foresee; the specification limits SLVT only (`doc/plan.rst`).
-* Slew: 146 pins over the limit at SS (38 at TT, 20 at FF). Most are loads of long nets
-  driven by small buffers and SDFHx1 flip-flops. Stronger drivers would clear most of
-  them (a probe on `flowR2bk`'s extracted route left 31 of 337), but most of the nets
-  cross the same rows: 30 drivers at a time route clean (`flowR2bs`, `flowR2bs2`,
-  `flowR2b3`), 140 did not, and the drivers in the keep-out box are left as they are
-  (`runs/flow_top_fourteenth.rst`, `runs/flow_top_fifteenth.rst`).
+* Hold: 41 endpoints miss at FF, by 15.0 ps at worst and 241.6 ps in all (3 at TT,
+  -2.4 ps), worst from `u_tile_1/grd_adapt` to `u_reduce.pair_adapt[1]`. The delay
+  cells, the tiles' clock chain and the swaps in place, which took the layout before the
+  tag from 85 endpoints to 5 (`runs/flow_top_fifteenth.rst`), did not run on `flowXe`.
+* The swaps in place put the kit's RVT cells in the layout before the tag, which the
+  plan's threshold-voltage mix did not foresee; `flowXe` has none from them.
+* Slew: 161 pins over the limit at SS (22 at TT, 7 at FF) after the threshold-voltage
+  ECO's 70 drivers. The slew ECO's steps of about 30 stronger drivers each, which took
+  the layout before the tag from 337 pins to 146, did not run on `flowXe`; 140 drivers
+  at once did not route in the strip's crowded rows (`runs/flow_top_fourteenth.rst`).
 * IR drop: sign-off reads 3.36% (VDD) and 3.85% (VSS) at the tiles' nodes; its model
   takes each tile's current in at the middle of its straps and adds 5 mW to each SRAM's
   own power, where the specification gives each SRAM 5 mW in all. The row is a 'tool:'
@@ -110,11 +105,16 @@ Open items:
   7.56 um strip diverged in global placement (`runs/flow_top_strip756.rst`,
   `runs/flow_top_sixth.rst`).
 * Flat timing of the whole hierarchy, which sees each tile's own clock arrival, fails
-  on `flowR2b3`: func setup -74.0 ps (7 endpoints; 6 on `flowR2bs2` and `flowR2bt`) and hold
-  -16.7 ps at FF (6 endpoints). The top's floorplan and chain checks, the scan shift and
-  `make check-ir` pass; these own checks ran one by one on `flowR2b3`
-  (`runs/flow_top_fifteenth.rst`), and the hand-off views of `flowR2b3` were written
-  by the recipe of `make top-views` run by hand.
+  on `flowXe`: hold -15.7 ps at FF (43 endpoints in func, 44 in shift), while setup passes in both modes (func +4.9 ps at SS). The top's floorplan and chain checks, the scan shift, `make check-ir` and the hand-off SDC checks (`make handoff`) pass on
+  `flowXe`; these own checks and the hand-off views ran one by one, not through
+  `make signoff` (`runs/flow_top_seventeenth.rst`).
+* `make handoff` runs the tile's `finish` stage again, which writes the tile's GDS anew
+  with new time stamps. The tile's sign-off run then no longer matches that GDS, and a
+  top run made after it counts the tiles at 0 W: on `flowXe` the whole run's power, ir
+  and levels read so (48.8 mW), and a run of those three checks alone, on the tile GDS
+  that the tile's run judged, gives 201.49 mW, the drop above and levels PASS
+  (`runs/signoff_top.rst`). Run the top's sign-off before `make handoff`, or the tile's
+  again after it, as `make signoff` does.
 * The capture RAMs' clock chains start from the net just below the root and arrive some
   90 ps after their target; their input hold is left to the hold repair. The per-pin
   SRAM hold was last read on `flowG2` (the history RAM's `wd_in[234]` missed by 0.15 ps
@@ -128,9 +128,12 @@ Open items:
   tile and the top's detailed route (35 violations after 15 passes, as before) and was
   stopped after 4 hours 20 minutes in the first round of the violations' ECO, whose
   passes no longer converged (384, 128, 78, 77); the later stages, the whole sign-off and
-  the own checks did not run (`runs/flow_top_fourteenth.rst`). `flowR2b3` was made
-  stage by stage from `flowR2`'s route, and is not what `make signoff` gives; the tiles'
-  clock ECO and the swaps have not run inside `make top-route`.
+  the own checks did not run (`runs/flow_top_fourteenth.rst`). `flowXe` was made by
+  `make` through the detailed route and its first ECO round, then by the
+  threshold-voltage ECO's passes and `make top-final` run by hand; `make signoff` with
+  its defaults would run the second ECO round, which did not converge on this route,
+  and the cell ECOs. The tiles' clock ECO and the swaps have not run inside
+  `make top-route`.
 * The scan shift simulation covers shift only, with no capture, and its must-fail run
   breaks a link in the tile, not inside a tile at the top. The scan flip-flops are mapped
   in synthesis, not swapped by an odb script as planned (`runs/flow_top_exceptions.rst`).
@@ -157,8 +160,8 @@ fixed TX stages, signal and supply layers, and the starting utilization. The sca
 the cells in the keep-outs and the loop core's registers are placed only later in the
 flow, so CI reports them as not checked, and a damaged copy of the floorplan must fail
 the same check. The full check (`make check-floorplan`) needs the top's placed database
-and fails without it. On this machine CI took 22 minutes with eight cores on a clean
-clone of commit bdfeb84, beside a detailed route of the top.
+and fails without it. On this machine CI took 22 minutes with ten cores on a clean
+clone of commit aeb3675, beside a detailed route of the top.
 
 `make signoff`, outside CI, builds both levels from the checkout to GDS and their hand-off
 views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist and SPEF of each level, the
