@@ -38,8 +38,10 @@ capacitance pin is over its limit, hold misses at FF and TT, 161 pins miss the s
 limit at SS, and one shift-mode output misses hold by 0.2 ps. Its levels check failed
 and its power and drop counted the tiles at 0 W, since `make handoff` had written the
 tile's GDS anew before the run; those three checks run again on the tile GDS that the
-tile's run judged give levels PASS and sign-off's drop of 3.36% and 3.85%. The hold,
-slew and drop misses stand in `signoff/pending`; the others are failures. The design is not signed
+tile's run judged give levels PASS and sign-off's drop of 3.36% and 3.85%. Every miss
+of the whole run but the levels check stands in `signoff/pending` with its figure. A
+run of electrical, slack, routing and LVS with those rows reads OPEN on each; the
+deck's row has not been through a run. The design is not signed
 off. The ECO stages that took the layout before the tag to 5 hold endpoints and 146
 slew pins (split nets, stronger drivers, delay cells, the tiles' clock chain and slower
 cells swapped in place; `flowR2b3` at commit f63f089, `runs/flow_top_fifteenth.rst`)
@@ -76,7 +78,7 @@ Open items:
   west end; routing, LVS and the deck fail on it. The violations' ECO's second round,
   which moves cells, did not converge there. One capacitance pin
   (`u_reduce.pair_terms[75]`, 51.7 fF against 46.08) and one shift-mode output hold
-  endpoint (`scan_out[7]`, -0.2 ps) fail too; they are failures, not pending rows.
+  endpoint (`scan_out[7]`, -0.2 ps) fail too; each has its row in `signoff/pending`.
 * The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
   window reads cannot reach the case that the memory handshake's tag guards against: a
   read right behind a cut one is refused while the loaded flag is clear. Two mutants
