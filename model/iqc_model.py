@@ -485,7 +485,9 @@ class ComputeDomain:
         # memory read data, from the RAM outputs before the edge
         mreq_s = self.mreq_sync[1]
         mem_state = self.mem_state
-        mem_start = mreq_s and not any(self.mack) and mem_state == 0
+        mem_start = mreq_s and not any(self.mack) and mem_state == 0 and not top_reset
+        # a compute reset keeps a set acknowledge while the request stays up
+        kept_mack = self.mack if mreq_s else (0, 0)
         if not mreq_s:
             self.mack = (0, 0)
         if mem_state == 1:
@@ -502,8 +504,9 @@ class ComputeDomain:
                 self.read_data = None
             else:
                 self.read_data = (word_value >> (32 * slot)) & 0xFFFFFFFF
-            self.mack = raised(self.mem_tag)
-            self.memory_acknowledges.append((edge, self.mem_tag))
+            if not top_reset:
+                self.mack = raised(self.mem_tag)
+                self.memory_acknowledges.append((edge, self.mem_tag))
             self.mem_state = 0
         elif mem_start:
             self.mem_state = 1
@@ -669,6 +672,7 @@ class ComputeDomain:
 
         if top_reset:
             self.apply_reset()
+            self.mack = kept_mack
             self.events.append(('top_reset', edge))
         if tile_reset:
             self.events.append(('tile_reset', edge))
@@ -701,9 +705,7 @@ class ComputeDomain:
         self.tag = 0
         self.ack = (0, 0)
         self.req_sync = [0, 0]
-        self.mreq_sync = [0, 0]
         self.mem_tag = 0
-        self.mack = (0, 0)
         self.mem_state = 0
         self.cap_busy = 0
         self.cap_done = 0

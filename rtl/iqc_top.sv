@@ -127,7 +127,8 @@ module iqc_top
   // Both resets are synchronized in their own domain. The compute reset takes
   // one more register beside each tile, and the tile registers it again at its
   // pin. The top's own logic takes the same two stages, so that the top and all
-  // tiles enter and leave reset at one edge and nothing in flight survives it.
+  // tiles enter and leave reset at one edge. Of what is in flight, only a
+  // memory read whose acknowledge is set survives it (memory reads below).
   // The eight tile copies are kept apart in synthesis.
   iqc_reset_sync u_reset_sync (
     .clk         (clk),
@@ -504,8 +505,12 @@ module iqc_top
 
   // Memory reads for the APB windows. The request and the held address come
   // from the APB domain; the read data stays in its register while the
-  // acknowledge is set, which is when the APB side samples it.
-  iqc_handshake u_mem_handshake (
+  // acknowledge is set, which is when the APB side samples it. A compute reset
+  // keeps a set acknowledge until the request drops, so the register loads
+  // once for each request and the APB side never takes it while it changes.
+  iqc_handshake #(
+    .KEEP_ACK (1'b1)
+  ) u_mem_handshake (
     .clk       (clk),
     .rst_n     (top_rst_n),
     .req_async (mem_req),
