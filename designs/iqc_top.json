@@ -74,7 +74,8 @@
       "+test=history",
       "+test=tracking",
       "+test=tx",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=pointer_cut"
     ]
   },
   "macros": [

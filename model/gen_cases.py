@@ -990,6 +990,90 @@ def run_handshake():
     return save('handshake', b), figures
 
 
+# A HIST_PTR read whose acknowledge both APB synchronizer flops have taken, cut
+# by a compute reset with rst_n low from 150 ps before clk edge c1 for two
+# periods and 100 ps: the top's logic is in reset at c1 + 4 and c1 + 5, and an
+# answered read that the clk side took up again would load the data register
+# at c1 + 10. POINTER_SHIFTS place c1 + 10 relative to the first clk edge after
+# P3, the edge at which the read completes (-1: the last edge before it).
+POINTER_SHIFTS = (-2, -1, 0, 1)
+
+
+def pointer_value(compute):
+    return (compute.hist_seq << 16) | compute.hist_ptr
+
+
+def refreeze(b, control):
+    """Snapshots for a while, then the history frozen again with a new pointer."""
+    configure(b, control)
+    b.flush_to(b.edge + 150)
+    configure(b, control | ctrl(freeze=1))
+    b.read(ADDR_STATUS)
+    b.flush()
+    compute = b.sim.compute
+    assert compute.hist_frozen and compute.hist_ptr != 0
+    return pointer_value(compute)
+
+
+def pointer_cut(b, control, shift=None, cut_before_ack=None):
+    """HIST_PTR read cut by a compute reset: c1 + 10 at shift from the first clk
+    edge after P3, or the top's logic in reset from cut_before_ack edges before
+    the acknowledge would rise. Returns the read's record."""
+    before = refreeze(b, control)
+    now = b.flush()
+    probe = b.probe()
+    known = len(probe.sim.compute.memory_acknowledges)
+    probe.read(ADDR_HIST_PTR)
+    probe.flush()
+    rise = probe.sim.compute.memory_acknowledges[known][0]
+    flop = apb_edge_after(clk_time(rise))
+    complete = flop + 2
+    if cut_before_ack is None:
+        c1 = clk_edge_after(complete) + shift - 10
+        assert clk_time(c1 + TOP_RESET_DELAY) > apb_time(flop + 1), 'cut before both flops took it'
+    else:
+        c1 = rise - cut_before_ack - TOP_RESET_DELAY
+    b.reset_clk(c1, 2)
+
+    first = transfer_count(b)
+    reads = len(b.sim.apb.read_samples)
+    b.read(ADDR_HIST_PTR)
+    b.flush_to(b.edge + 200)
+    answer = b.sim.master.records[first]
+    samples = b.sim.apb.read_samples[reads]
+    assert answer[2] == 0 and answer[1] == samples[-1][1]
+    assert all(data == answer[1] for _, data in samples), \
+        'read data changed between the first sample of the acknowledge and the completion'
+    if cut_before_ack is None:
+        assert flop == now + 3
+        assert answer[0] == complete + 1 and answer[1] == before, 'the answered read was not kept'
+    else:
+        assert answer[1] != before, 'the restarted read returned the word from before the reset'
+    return answer
+
+
+def run_pointer_cut():
+    """HIST_PTR reads whose acknowledge a compute reset cuts after both APB
+    synchronizer flops took it, with the clk edge at which a restarted read would
+    load the data register on either side of the completing edge, and reads cut
+    before their acknowledge rose."""
+    b = Builder()
+    stream = qam_stream(1201)
+    start(b)
+    control = ctrl(qam16=1, mu=2)
+    configure(b, control, interval=3)
+    b.flush()
+    b.traffic = Traffic(stream)
+    b.flush_to(b.edge + 100)
+    for shift in POINTER_SHIFTS:
+        pointer_cut(b, control, shift=shift)
+    for early in (0, 1):
+        pointer_cut(b, control, cut_before_ack=early)
+    b.read(ADDR_STATUS)
+    b.finish()
+    return save('pointer_cut', b), {'reads': len(POINTER_SHIFTS) + 2}
+
+
 RUNS = {
     'workload': run_workload,
     'qpsk': run_qpsk,
@@ -1002,6 +1086,7 @@ RUNS = {
     'tracking': run_tracking,
     'tx': run_tx,
     'handshake': run_handshake,
+    'pointer_cut': run_pointer_cut,
 }
 
 

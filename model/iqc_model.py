@@ -744,6 +744,10 @@ class ApbDomain:
         self.reset_ended = [0, 0]
         self.events = []
         self.requests = []
+        # each completed window read: (edge, read data) at every edge from the
+        # one at which the first flop of its own line took the acknowledge
+        # to the one that completes it
+        self.read_samples = []
         self.clear()
 
     def clear(self):
@@ -765,6 +769,7 @@ class ApbDomain:
         self.pslverr = 0
         self.command_wait = 0
         self.read_wait = 0
+        self.read_seen = None
 
     def crossing(self):
         return self.req, self.req_tag, self.command, self.settings, self.mreq, self.mtag, self.maddr
@@ -846,6 +851,8 @@ class ApbDomain:
                     self.mreq = 0
                     self.read_wait = 0
                     self.events.append(('mem_req_clear', edge))
+                    self.read_samples.append((self.read_seen or []) + [(edge, read_data)])
+                    self.read_seen = None
                     result = (read_data, 0)
             elif pwrite:
                 if addr in (ADDR_CTRL, ADDR_HIST_INTERVAL, ADDR_FREQ_INIT) or \
@@ -901,6 +908,8 @@ class ApbDomain:
         self.busy_sync = [cap_busy, self.busy_sync[0]]
         self.done_sync = [cap_done, self.done_sync[0]]
         self.frozen_sync = [frozen, self.frozen_sync[0]]
+        if self.read_wait and (mack[self.mtag] or self.read_seen is not None):
+            self.read_seen = (self.read_seen or []) + [(edge, read_data)]
         self.mack_sync = [[mack[line], self.mack_sync[line][0]] for line in (0, 1)]
         self.reset_ended = [1, self.reset_ended[0]]
 

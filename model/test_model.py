@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT, ADDR_ID,
+from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT, ADDR_HIST_PTR, ADDR_ID,
                        ADDR_STATUS, ADDR_TAP_INIT, ID_VALUE, SINE_TABLE, ApbDomain,
                        ComputeDomain, Settings, Simulation, derotate, fir_sums,
                        output_round, pack_adc, sat, sine_cosine, slicer, phase_error,
@@ -205,8 +205,7 @@ def test_tag_rule_memory():
     apb_edges(apb, 6, 6, read, (0, 0))
     assert apb.mreq and apb.mtag == 1 and apb.events[-1] == ('mem_req', 6)
 
-    # Line 0 again (a read restarted after a compute reset) does not complete
-    # it. Line 1 from edge 9 is seen at edge 11 and returns the held word.
+    # Line 0 again (the line of the read before) does not complete it. Line 1 from edge 9 is seen at edge 11 and returns the held word.
     apb_edges(apb, 7, 8, read, (0, 0), memory=(1, 0), read_data=0xDEAD)
     apb_edges(apb, 9, 10, read, (0, 0), memory=(0, 1), read_data=0x1234)
     assert apb.mreq and not apb.pready
@@ -246,6 +245,50 @@ def test_tag_rule_compute():
     # line clears there.
     edges(31, 33, 1, 0)
     assert compute.ack == (0, 0) and compute.events[-1] == ('ack_clear', 33)
+
+
+def test_memory_ack_kept_compute():
+    # rst_n low on lines 0 to 5 keeps the top's logic in reset to edge 9. A
+    # HIST_PTR read with tag 1 is up from edge 12, the synchronizer shows it at
+    # 14, and line 1 rises at 16 with the pointer and sequence number.
+    compute = ComputeDomain()
+    settings = Settings()
+
+    def edges(first, last, rst_n, mreq, mtag=1):
+        for k in range(first, last + 1):
+            compute.step((rst_n, 0, 0, [(0, 0)] * 8, 0),
+                         (0, 0, 0, settings, mreq, mtag, ADDR_HIST_PTR))
+
+    edges(0, 5, 0, 0)
+    edges(6, 11, 1, 0)
+    compute.hist_ptr, compute.hist_seq = 5, 2
+    edges(12, 16, 1, 1)
+    assert compute.memory_acknowledges == [(16, 1)] and compute.read_data == 0x20005
+
+    # A reset with the read answered: the logic is in reset at edges 24 and 25,
+    # which clear the pointer, and line 1 stays set with the word from before.
+    # The read is not taken up again.
+    edges(17, 19, 1, 1)
+    edges(20, 21, 0, 1)
+    edges(22, 30, 1, 1)
+    assert compute.mack == (0, 1) and compute.hist_ptr == 0
+    assert compute.memory_acknowledges == [(16, 1)] and compute.read_data == 0x20005
+    assert [edge for name, edge in compute.events if name == 'mem_start'] == [14]
+
+    # The request drops before edge 31 and the synchronizer shows it at 33,
+    # where the line clears.
+    edges(31, 33, 1, 0)
+    assert compute.mack == (0, 0)
+
+    # A read with tag 0 is up from edge 40 and taken at 42, and the logic is in
+    # reset at 44, the edge that would raise line 0: the read is taken again
+    # at 46 and answered at 48 with the pointer after the reset.
+    edges(34, 39, 1, 0, 0)
+    edges(40, 41, 0, 1, 0)
+    edges(42, 48, 1, 1, 0)
+    assert [edge for name, edge in compute.events if name == 'mem_start'] == [14, 42, 46]
+    assert compute.memory_acknowledges == [(16, 1), (48, 0)] and compute.mack == (1, 0)
+    assert compute.read_data == 0
 
 
 def slicer_error_rms(expect, first, last):
