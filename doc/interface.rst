@@ -336,11 +336,12 @@ inputs registered, RAM read, data register and acknowledge.
        only by a transfer, and a read restarted after a compute reset completes
        before the repeated transfer applies
    * - a compute reset, while a window read is in flight
-     - the ``clk`` side restarts the read when the reset ends and the read completes.
-       A capture or history window returns its word. A ``HIST_PTR`` read whose
-       acknowledge had already risen can return, bit by bit, the pointer from before
-       or after the reset, because the restarted read reloads the data register
-       while the APB side may still be taking it
+     - if the read's acknowledge has risen, it stays set until the request drops, and
+       the read completes at the edge at which it is first seen, with the word read
+       before the reset (for ``HIST_PTR``, the pointer and sequence number from
+       before it). Otherwise the ``clk`` side takes the read up again when the reset
+       ends and the read completes with the word read after the reset. Either way
+       the read data register holds from the acknowledge until the read completes
    * - a compute reset, while a transfer is in flight
      - the transfer is applied again when the reset ends, commands included
    * - a compute reset, while a ``COMMAND`` write waits for a busy transfer

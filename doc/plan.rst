@@ -414,7 +414,11 @@ accepts the same request again after the reset and acknowledges it a second time
 and that second acknowledge can arrive after the APB side has completed the
 transfer on the first one and raised the next request. It arrives on the old tag's
 line, so it cannot complete the next transfer. The memory handshake uses the same
-tag and two lines.
+tag and two lines, but a compute reset keeps a set memory acknowledge line until the
+request drops, and the memory request's synchronizer runs through the reset. A window
+read that was answered is therefore never answered again, and its read data register,
+which loads at the answering edge, holds until the APB side has completed the read. A
+read that was not answered yet when the reset came is accepted again after it.
 
 The tiles' ``cfg_qam16`` and ``cfg_adapt`` are driven from the copies, so every
 tile's configuration register loads the change at ``e+1``, and the top's loop
@@ -733,14 +737,18 @@ Floorplan and outline budget
 
 The RTL is frozen at commit 255881f, and the outline below is fixed from the areas
 measured on it. Later RTL changes need a reason from a report, a review or a failing
-test. Two have been made since. The half-sum stage of the reduction (see Reduction)
+test. Three have been made since. The half-sum stage of the reduction (see Reduction)
 was added for the routed top's setup miss on the final reduction's paths (run record
 "Top: the strip's detours, the new floorplan to GDS, and make signoff", What the runs
 of this record point to). It adds 344 registers to the strip and leaves the tile as
 it was. The handshakes' tag bit and second acknowledge line (see Settings and
 commands, commit 00e339a) mend a transfer that completed on an acknowledge that a
 compute reset had made the ``clk`` side repeat for the transfer before it. It adds
-ten registers to the top and leaves the tile as it was.
+ten registers to the top and leaves the tile as it was. The memory acknowledge that
+a compute reset keeps (see Settings and commands, commit 2a9a00b) mends a ``HIST_PTR``
+read whose read data register the ``clk`` side reloaded, for the same read taken up
+again after the reset, at the edge at which the APB side took it. It adds no register
+and leaves the tile as it was.
 
 The floorplan follows the architecture plan. Two rows of four tiles face each other
 across a central strip that holds the top's logic, the south row is placed R180 so

@@ -149,14 +149,28 @@ Runs
      - a compute reset that cuts a settings or window read acknowledge after the
        APB side has taken it, with the next ``COMMAND`` or read right behind it,
        and a second reset while that ``COMMAND`` waits or is in flight
+   * - ``pointer_cut``
+     - a compute reset that cuts a ``HIST_PTR`` read after both APB synchronizer
+       flops have taken its acknowledge, with the edge at which a read taken up
+       again would load the read data on either side of the completing edge, and
+       before the acknowledge rises
 
 In ``handshake`` the second ``COMMAND`` must complete at the third APB edge after
 its own acknowledge rises, and a tap load answered OKAY must show in ``eq_data`` and
 in the snapshot read back. Its window reads return their own words, but they do not
-test the memory handshake's tag. A read right behind a cut one is refused while the
-loaded flag is clear, and the repeated acknowledge has gone before a later read can
-start, so no bench with this APB master can reach the case that the tag guards
-against. Two mutants of ``iqc_apb_regs`` made by hand, outside sign-off's draw, also
+test the memory handshake's tag. A compute reset keeps a set memory acknowledge, so
+the clk side answers no read twice, and the read right behind is refused while the
+loaded flag is clear. No bench with this APB master reaches the case that the tag
+guards against.
+
+In ``pointer_cut`` a read whose acknowledge had risen must complete at P3 with
+the pointer from before the reset. The bench cannot see the read data register,
+since a bench does not reach inside the design, so the generator checks on the
+model that the read data hold from the APB side's first sample of the acknowledge
+to the completion. On the RTL before the memory acknowledge was kept through a
+compute reset, the two rounds with the reload before the completing edge return 0.
+
+Two mutants of ``iqc_apb_regs`` made by hand, outside sign-off's draw, also
 pass every run: a window read that completes on either memory acknowledge line, and a
 transfer that is busy on its own acknowledge line only. They are listed misses.
 

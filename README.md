@@ -16,11 +16,14 @@ the two rows of tiles, and the west column with the SRAMs.
 ## Status
 
 The specification, the bit-exact model, the RTL, the testbench and the constraints are in
-place. The RTL is frozen at commit 255881f, with two changes since: the half-sum stage of
-the reduction (commit 5ff46df, loop latency 16 of 18), made for the routed top's timing,
-and the handshakes' tag bit (commit 00e339a), which keeps a transfer from completing on
-an acknowledge that a compute reset made the `clk` side repeat for the transfer before it
-(`doc/plan.rst`, Floorplan and outline budget; `runs/flow_top_sixteenth.rst`).
+place. The RTL is frozen at commit 255881f, with three changes since: the half-sum stage
+of the reduction (commit 5ff46df, loop latency 16 of 18), made for the routed top's
+timing; the handshakes' tag bit (commit 00e339a), which keeps a transfer from completing
+on an acknowledge that a compute reset made the `clk` side repeat for the transfer before
+it (`runs/flow_top_sixteenth.rst`); and the memory acknowledge that a compute reset keeps
+(commit 2a9a00b), so that a window read's data register never reloads while the APB side
+can take it (bench run `pointer_cut`). The plan's section Floorplan and outline budget
+lists them.
 
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole
 `signoff run` gives SIGNOFF PASS (`runs/signoff_tile.rst`), again on a rebuild from the
@@ -81,11 +84,10 @@ Open items:
   endpoint (`scan_out[7]`, -0.2 ps) fail too; each has its row in `signoff/pending`.
 * The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
   window reads cannot reach the case that the memory handshake's tag guards against: a
-  read right behind a cut one is refused while the loaded flag is clear. Two mutants
-  made by hand outside sign-off's draw pass every run (a window read that completes on
-  either memory line, and a transfer busy on its own line only). A `HIST_PTR` read cut
-  by a compute reset can return a mix of the pointer from before and after the reset
-  (`doc/interface.rst`, Memory windows); no run reaches it (`runs/flow_top_sixteenth.rst`).
+  compute reset keeps a set memory acknowledge, so no read is answered twice, and a
+  read right behind is refused while the loaded flag is clear. Two mutants made by hand
+  outside sign-off's draw pass every run (a window read that completes on either memory
+  line, and a transfer busy on its own line only).
 
 * Hold: 41 endpoints miss at FF, by 15.0 ps at worst and 241.6 ps in all (3 at TT,
   -2.4 ps), worst from `u_tile_1/grd_adapt` to `u_reduce.pair_adapt[1]`. The delay
