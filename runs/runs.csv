@@ -122,3 +122,5 @@ flowW,"make top-grt NUM_CORES=10, then make top-final NUM_CORES=12, on a new mac
 flowW2,"flowW's global route at 00e339a, make top-route NUM_CORES=12 IQC_POST_ROUTE_ECO=0 again on the same machine (the same 17,254 and 6,145 violations after passes 0 and 1); paused in pass 2 and ended once flowX's route was ahead",iqc_top,detailed route (stopped in pass 2; not kept),+80.2 after the global route's size pass,0.0,-26.9 (global route estimate),0,"17,254, 6,145 after passes 0 and 1",65079,
 flowX,"flowW's synthesis (00e339a) with the loop core region at 55% (IQC_LOOP_CORE_FILL=0.55, committed in aeb3675): make top-cts and top-grt at 3 threads, top-route at 14 threads with IQC_POST_ROUTE_ECO=0, top-final at 4 threads",iqc_top,GDS and views; whole signoff run with --record (SIGNOFF FAIL: routing drc lvs slack electrical; open: ir) and own checks,-29.9 (SS output setup; -24.8 register setup),-115.4 (flat timing func SS),-15.0 (FF; 41 endpoints; TT 3),0,"3 router violations after 15 passes (17,332 ... 52, 52, 4, 4, 3); 2 shorts to VDD; 211 slew pins at SS, 1 capacitance pin; flat timing -24.8 setup (12) and -15.7 hold (43)",65079,"21,357 synthesized; 26,394 placed"
 flowXe,"flowX's route through the first round of the violations' ECO (make top-route IQC_POST_ROUTE_ECO=1 IQC_DRC_ECO_ROUNDS=2 with the cell ECOs off, 14 threads; the second round stopped at 18, 1, 26), then the threshold-voltage ECO's extract and swap passes (83 cells to SLVT for setup, 70 slew drivers) and make top-final at 14 threads; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+4.9 (SS),0 (setup),-15.0 (FF; 41 endpoints; TT 3),0,"1 router violation (first ECO round 71, 15, 13, 7, 7, 3, 3, 2, 2; report 1); 1 short to VDD; 161 slew pins at SS (22 TT, 7 FF), 1 capacitance pin",65079,"26,394 placed"
+flowY,"2a9a00b (RTL with the kept memory acknowledge) with aeb3675's flow settings: make top-synth and top-grt at 12 threads, make top-final at 14 threads into the post-route ECOs, stopped in the eighth pass of the first round of the violations' ECO (193, 20, 17, 16, 16, 7, 7) before it wrote anything",iqc_top,detailed route (the router's own database kept),+80.2 after the global route's size pass,0.0,-26.5 (global route estimate),0,"7 router violations after 15 passes (17,228, 6,449, 5,943, 974, 501, 378, 339, 224, 206, 156, 55, 34, 23, 23, 7), all at x = 136.0 to 136.8 um by the M5 VDD strap",65079,"21,362 synthesized"
+flowYe,"flowY's detailed route through the threshold-voltage ECO's extract and swap passes (224 cells to SLVT for setup, 64 slew drivers; 14 threads) and make top-final NUM_CORES=14 IQC_POST_ROUTE_ECO=0; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+4.2 (flow final report; sign-off SS setup met),0 (setup),"-34.8 (FF; 433 endpoints; TT 104, SS 3)",0,"7 router violations (4 shorts, 3 spacings); 143 slew pins at SS (4 TT, 17 FF), 1 capacitance pin; clock port skew 60.1 ps (34 registers) and clock slew 69.0 ps at TT; flat timing setup +4.2, hold -37.7 (416)",65079,"26,938 placed"

@@ -86,3 +86,12 @@ detailed route ended with no violation. ``signoff run signoff/iqc_tile.toml -j 4
 with the figures of the recorded run: setup +10.3 ps, hold +7.1 ps, 8,216 timed
 endpoints, power 19.086 mW, cell area 3,743.2 um2, wire 116.1 mm, and the record check
 passing all 16 of its items against ``runs/signoff.csv``.
+
+Run again on the current RTL
+----------------------------
+
+The top's RTL changed (commit 2a9a00b, the kept memory acknowledge), and the tile's
+whole run counts every RTL file, since the top's bench tests the tile where it stands.
+``signoff run signoff/iqc_tile.toml --record -j 12`` on the same tile layout (commit
+83383a0's tree): SIGNOFF PASS, 26 checks passed, every figure in ``runs/signoff.csv``
+as recorded before (setup +10.3 ps, hold +7.1 ps, 19.086 mW).
