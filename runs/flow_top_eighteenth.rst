@@ -169,8 +169,11 @@ under ``rtl/`` as an input of the tile's synthesis, so after the change to the t
 it started the tile again from synthesis. It had rewritten the tile's synthesis,
 floorplan and placement results and was in the tree stage when it was stopped; nothing
 from the tree on was written, and the tile's final database, GDS (the same SHA-256) and
-views are the ones its sign-off judged. The hand-off SDC checks did not run on
-``flowYe``.
+views are the ones its sign-off judged. The hand-off was then run as ``make handoff``'s
+recipe alone (a script in the build folder's notes, the same commands without the
+prerequisites, 2 threads), after the tile's run: both levels' files copied, and the
+hand-off SDC checks pass in both modes at both levels, 7 of 7 each (tile 4,277 endpoint
+slacks, top 10,308).
 
 What the runs point to
 ----------------------

@@ -119,9 +119,9 @@ Open items:
 * Flat timing of the whole hierarchy, which sees each tile's own clock arrival, fails
   on `flowYe`: hold -37.7 ps at FF (416 endpoints in each mode), while setup passes in
   both modes (func +4.2 ps at SS). The top's floorplan and chain checks, the scan shift,
-  and `make check-ir` pass on `flowYe`; these own checks and the top's views ran one by
-  one, not through `make signoff`, and the hand-off did not run on it
-  (`runs/flow_top_eighteenth.rst`).
+  `make check-ir` and the hand-off SDC checks pass on `flowYe`; these own checks, the
+  top's views and the hand-off ran one by one, not through `make signoff`, the hand-off
+  as `make handoff`'s recipe without its prerequisites (`runs/flow_top_eighteenth.rst`).
 * `make handoff` runs the tile's flow through `make tile-routed-views`, and ORFS
   takes every file under `rtl/` as an input of the tile's synthesis, since the tile's
   synthesis reads them all. After a change to the top's RTL alone it therefore starts
@@ -130,7 +130,7 @@ Open items:
   from the tree on was written, so the tile's final database, GDS and views are the
   ones its sign-off judged. The next `make` of the tile will run its tree and route
   again from that placement; ORFS's tile inputs should be narrowed to the tile's own
-  files. The hand-off SDC checks did not run on `flowYe`. A top run made after a rewrite of
+  files. On `flowYe` the hand-off then ran as the recipe alone, by hand. A top run made after a rewrite of
   the tile's GDS counts the tiles at 0 W (`flowXe`, `runs/signoff_top.rst`): run the
   top's sign-off before `make handoff`, or the tile's again after it.
 * The capture RAMs' clock chains start from the net just below the root and arrive some
