@@ -20,7 +20,8 @@ picoseconds from that reload. The bench run ``pointer_cut`` (commit 7d67aa3) pla
 that reload two and one ``clk`` edges before the completing edge, on the first edge
 after it and one later. On the RTL before the change it fails twice, in the two
 placements before the completing edge (``signoff run --only bench`` in a work tree
-with the RTL of commit 2a9a00b's parent and the new cases)::
+with the RTL of commit 2a9a00b's parent and the new cases; the ``resets`` run fails
+there too, since the change moved one of its reads by an edge)::
 
    MISMATCH pointer_cut: transfer 8 ( read 0x8800), expected edge 63 data 006b002b err 0, got edge 63 data 00000000 err 0
    MISMATCH pointer_cut: transfer 14 ( read 0x8800), expected edge 108 data 00330033 err 0, got edge 108 data 00000000 err 0
@@ -28,8 +29,9 @@ with the RTL of commit 2a9a00b's parent and the new cases)::
 On the changed RTL every run passes: ``signoff run signoff/iqc_top.toml --only
 lock,design,bench,coverage,mutants -j 4`` gives bench 16 of 16, line coverage 99.6%
 (474 of 476), branch coverage 98.1% (157 of 160) and mutants 30 of 30 and 20 of 20
-caught; ``--only gatesim`` on the new synthesis netlist passes its 12 items (the
-final netlist's item waited for the layout); the four-state reset check passes, and
+caught; ``--only gatesim`` on the new synthesis netlist passes its 12 items for that
+netlist, and its item for the final netlist could not run before the layout existed
+(the whole run below passes all 24); the four-state reset check passes, and
 the model checks pass 13 of 13. The generator's check that the read data hold from
 the APB side's first sample of the acknowledge to the completion fails on a copy of
 the model before the change, and so does the model check
