@@ -96,9 +96,11 @@ in this session, the make chain was stopped in that round's eighth pass, before 
 route pass wrote anything, so ``5_2_route.odb`` stayed the detailed router's own
 database. Then, as ``flow/scripts/top_vt_eco.tcl``'s two passes run in ``make
 top-route``, the threshold-voltage ECO (ORFS's ``run`` target at 14 threads) and
-``make top-final NUM_CORES=14 IQC_POST_ROUTE_ECO=0`` (fill, final report, GDS); the
-script is kept in the build folder's notes, not in the tree. This is what ``make
-top-route`` gives with ``IQC_DRC_ECO_ROUNDS`` = 0 and the cell ECOs off.
+``make top-final NUM_CORES=14 IQC_POST_ROUTE_ECO=0`` (fill, final report, GDS). The
+chain of these commands was a script in the build folder, not in the tree; ``make
+top-final`` with ``IQC_DRC_ECO_ROUNDS`` = 0 and ``IQC_SPLIT_ECO``, ``IQC_HOLD_ECO``,
+``IQC_TILE_CLOCK_ECO`` and ``IQC_HOLD_SWAP`` = 0 runs the same stages from the committed
+files.
 
 * On the route's extracted parasitics before the swaps: setup -40.2 ps (19 endpoints),
   hold -29.7 ps (422 endpoints).
@@ -110,10 +112,11 @@ top-route`` gives with ``IQC_DRC_ECO_ROUNDS`` = 0 and the cell ECOs off.
 * ``make check-floorplan``'s script on ``6_final.odb``: 24 of 24 pass, SLVT 7.2% of
   26,938 cells. The chain walk finds 8 chains through all 3,584 scan flip-flops.
 
-The hold misses are the cost of the stages that did not run. The tree's repair met hold
-on the placement's estimate with 2,374 hold buffers (``flowX``: 1,898), and the route
-moved the fast corner's hold to -27 ps over 422 endpoints (``flowX``: -6.6 ps on the
-global route, 34 endpoints after the route). The delay-cell, tiles' clock and
+The hold misses are left for the stages that did not run. The tree's repair met hold
+on the placement's estimate with 2,374 hold buffers (``flowX``: 1,898); the global
+route read -26.5 ps and the detailed route's extraction -29.7 ps over 422 endpoints
+(``flowX``: -6.6 ps on the global route, -11.3 ps over 34 in ``flowXe``'s final
+report). The delay-cell, tiles' clock and
 swap-in-place ECOs, which took the layout before the tag from 85 hold endpoints to 5,
 stay in ``make top-route`` and did not run here.
 
