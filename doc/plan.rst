@@ -530,7 +530,8 @@ data register.
 
    * - state
      - reset value
-   * - every valid bit, the ring flag, command register, acknowledges, requests
+   * - every valid bit, the ring flag, command register, acknowledges (a compute reset
+       keeps a set memory acknowledge until its request drops), requests
      - 0
    * - ``P``, ``F``, ``Pr``, ``S``
      - 0
