@@ -105,9 +105,9 @@ export IQC_TOP_SDC = $(PROJECT_ROOT)/constraints/iqc_top_func.sdc
 export IQC_SCAN_SKEW_COST ?= 2
 export IQC_SCAN_SKEW_ALLOWANCE ?= -15
 export IQC_SPLIT_TILE_NETS ?= 1
-# a register clock pin (after the tree and in the ECO on the detailed route),
-# and a clock buffer's input (in the ECO), further than these (um) from its
-# net's driving buffer gets a chain of buffers of its own (top_clock_reach.tcl)
+# a register clock pin and a clock buffer's input (after the tree and in the
+# ECO on the detailed route) further than these (um) from its net's driving
+# buffer gets a chain of buffers of its own (top_clock_reach.tcl)
 export IQC_CLOCK_REACH ?= 60
 export IQC_CLOCK_BRANCH_REACH ?= 90
 # cells that the hold repairs (after the tree and in the ECO) may use besides

@@ -11,7 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The strip's M5 straps stand in the gaps that u_tile_6 leaves between its
+# loop-edge pins for its own straps, 0.072 um clear of the pins on each side.
+# That tile's pins face the loop core's densest rows. At an offset of 0.300,
+# each pair stood 0.24 um further west, over one of the tile's pins or with
+# one in the slot between VSS and VDD. The detailed route left its last
+# violations over those pins at x = 136.5 um, at three placements.
+# The other tiles' gaps fall elsewhere in the pitch, since the tiles are
+# not placed at multiples of 5.4 um.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.540
 
 # M8 at the pitch of the M5 straps puts a pair of each net across every strip
 # of rows, however thin. M9 carries the bumps' current down to it. Both layers

@@ -56,10 +56,17 @@ if {$::env(IQC_SPLIT_TILE_NETS)} {
   utl::info FLW 992 "Split $split clock nets that reach tiles."
 }
 
-# register clock pins far from the buffer that drives them
-# (top_clock_reach.tcl); the tree's long branches are left to the ECO on the
-# detailed route, which reads them on the route
+# The tree's buffers far from the buffer that drives them, then register
+# clock pins far from theirs (top_clock_reach.tcl). On flowY's tree, level-4
+# buffers in the west column drove leaf buffers in the strip up to 114 um
+# away, and the eq_data registers behind those leaves came up to 60.1 ps
+# after the mean arrival at SS in sign-off, against 45.45 ps. On that tree's
+# placement estimate the chains took the latest port register from 50.5 to
+# 40.6 ps after the mean and left none over the limit; chains that start one
+# level further up left 24 over, since the tree's upper nets then carry
+# more load (runs/flow_top_nineteenth.rst).
 source $::env(IQC_FLOW)/top_clock_reach.tcl
+iqc_reach_far_clock_pins $::env(IQC_CLOCK_BRANCH_REACH) A clock_branch_reach
 iqc_reach_far_clock_pins $::env(IQC_CLOCK_REACH) CLK clock_reach
 
 # Leaf buffers of the register tree: buffers whose net reaches register
