@@ -253,15 +253,19 @@ IQC_POST_ROUTE_ECO ?= 1
 # violation's nets that stand within IQC_DRC_ECO_MOVE um of it (the first: 0)
 IQC_DRC_ECO_ROUNDS ?= 2
 IQC_DRC_ECO_MOVE ?= 1.0
-# With IQC_SPLIT_ECO = 1 (the default), the nets over the slew limit with many
-# loads are then split behind buffers on the routed database and the drivers
-# of a few others sized (flow/scripts/top_split_eco.tcl, on the parasitics of
-# the threshold-voltage ECO's extract pass), the changed nets routed by the
+# With IQC_SPLIT_ECO = 1, the nets over the slew limit with many loads are
+# then split behind buffers on the routed database and the drivers of a few
+# others sized (flow/scripts/top_split_eco.tcl, on the parasitics of the
+# threshold-voltage ECO's extract pass), the changed nets routed by the
 # violations' ECO's route pass, and its leftovers get rounds of their own,
 # before the swaps. The stage runs IQC_SPLIT_ECO_STEPS times, since the router
-# clears the nets of some 30 sized drivers at a time but not of 140; the
-# sign-off layout took three steps (flowR2b3, runs/flow_top_fifteenth.rst).
-IQC_SPLIT_ECO ?= 1
+# clears the nets of some 30 sized drivers at a time but not of 140. It is
+# off: the threshold-voltage ECO's drivers alone kept the layout of the
+# current RTL within the slew target (143 pins at SS, runs/flow_top_eighteenth.rst),
+# and each step costs a route pass and its rounds. The layout before the
+# handshakes' tag took three steps (flowR2b3 at commit f63f089,
+# runs/flow_top_fifteenth.rst).
+IQC_SPLIT_ECO ?= 0
 IQC_SPLIT_ECO_STEPS ?= 3
 # With IQC_HOLD_ECO = 1 (the default), the endpoints short of hold then get a
 # delay cell each (flow/scripts/top_hold_eco.tcl, outside the keep-out box of
@@ -281,6 +285,22 @@ TOP_POST_ROUTE_INPUTS := flow/scripts/top_drc_eco.tcl flow/scripts/top_vt_eco.tc
   flow/scripts/top_hold_eco.tcl flow/scripts/top_tileclock_eco.tcl flow/scripts/top_holdswap_eco.tcl \
   flow/scripts/top_eco_procs.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
 
+# The violations' ECO's route pass, its log named $(1). The router can stop
+# on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch (flowZ's first round: u_reduce.steps[137]/SE, on a scan-enable net
+# 13 um from the nearest violation). The pass then runs again on the same database with the
+# wires of those pins' nets taken away as well (the pins are listed in
+# 5_route_drc_eco_pins.txt, which top_drc_eco.tcl reads), up to three times.
+define drc_eco_route
+pins_file=$(TOP_REPORTS)/5_route_drc_eco_pins.txt; rm -f $$pins_file; \
+	    for attempt in 1 2 3 4; do \
+	      $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_eco.tcl RUN_LOG_NAME_STEM=$(1) IQC_DRC_ECO_PASS=route && break; \
+	      pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(1).log); \
+	      { [ -n "$$pins" ] && [ $$attempt -lt 4 ]; } || exit 1; \
+	      echo "$$pins" >> $$pins_file; cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1)_$$attempt.log; \
+	    done;
+endef
+
 # Rounds of the violations' ECO on a route's report ($(1)); each round's
 # report is kept as 5_route_drc_eco_$(2)ROUND.rpt. Stops once a report lists
 # no violation; what the last round leaves stands for sign-off's routing check.
@@ -289,10 +309,9 @@ report=$(1); move=0; \
 	  for round in $$(seq 1 $(IQC_DRC_ECO_ROUNDS)); do \
 	    [ -f $(TOP_REPORTS)/$$report ] || { echo "no detailed-route report $$report"; exit 1; }; \
 	    grep -q '^violation type' $(TOP_REPORTS)/$$report || break; \
-	    for pass in rip route; do \
-	      $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_2_drc_eco_$(2)$${round}_$$pass \
-	        IQC_DRC_ECO_PASS=$$pass IQC_DRC_ECO_REPORT=$$report IQC_DRC_ECO_MOVE=$$move || exit 1; \
-	    done; \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_2_drc_eco_$(2)$${round}_rip \
+	      IQC_DRC_ECO_PASS=rip IQC_DRC_ECO_REPORT=$$report IQC_DRC_ECO_MOVE=$$move || exit 1; \
+	    $(call drc_eco_route,5_2_drc_eco_$(2)$${round}_route) \
 	    cp $(TOP_REPORTS)/5_route_drc_eco.rpt $(TOP_REPORTS)/5_route_drc_eco_$(2)$$round.rpt; \
 	    report=5_route_drc_eco_$(2)$$round.rpt; move=$(IQC_DRC_ECO_MOVE); \
 	  done;
@@ -306,7 +325,7 @@ endef
 define cell_eco_stage
 $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_extract IQC_VT_ECO_PASS=extract || exit 1; \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_$(1)_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_eco || exit 1; \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_drc_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_route IQC_DRC_ECO_PASS=route || exit 1; \
+	    $(call drc_eco_route,5_2_$(2)_route) \
 	    cp $(TOP_REPORTS)/5_route_drc_eco.rpt $(TOP_REPORTS)/5_route_$(2).rpt; \
 	    $(call drc_eco_rounds,5_route_$(2).rpt,$(2)_)
 endef

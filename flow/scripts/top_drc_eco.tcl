@@ -30,6 +30,35 @@ if {$pass ni {rip route}} {
 
 if {$pass eq "route"} {
   load_design 5_2_drc_eco.odb 5_1_grt.sdc
+  # pins on which a route pass of this database stopped without an access
+  # point (DRT-1231, listed by make's drc_eco_route): their nets lose their
+  # wires too
+  set pins_file $::env(REPORTS_DIR)/5_route_drc_eco_pins.txt
+  if {[file exists $pins_file]} {
+    set block [ord::get_db_block]
+    set f [open $pins_file]
+    while {[gets $f pin] >= 0} {
+      set pin [string trim $pin]
+      if {$pin eq ""} {
+        continue
+      }
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 1046 "Pin $pin of $pins_file: no such instance."
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 1047 "Pin $pin of $pins_file: no such pin or no net on it."
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      utl::info FLW 1048 "Pin $pin had no access point: net [$net getName] loses its wires."
+    }
+    close $f
+  }
   # the router's settings of the first detailed route (the flow's
   # detail_route.tcl), with this stage's last pass
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
