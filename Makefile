@@ -253,20 +253,21 @@ IQC_POST_ROUTE_ECO ?= 1
 # violation's nets that stand within IQC_DRC_ECO_MOVE um of it (the first: 0)
 IQC_DRC_ECO_ROUNDS ?= 2
 IQC_DRC_ECO_MOVE ?= 1.0
-# With IQC_SPLIT_ECO = 1, the nets over the slew limit with many loads are
-# then split behind buffers on the routed database and the drivers of a few
-# others sized (flow/scripts/top_split_eco.tcl, on the parasitics of the
-# threshold-voltage ECO's extract pass), the changed nets routed by the
-# violations' ECO's route pass, and its leftovers get rounds of their own,
-# before the swaps. The stage runs IQC_SPLIT_ECO_STEPS times, since the router
-# clears the nets of some 30 sized drivers at a time but not of 140. It is
-# off: the threshold-voltage ECO's drivers alone kept the layout of the
-# current RTL within the slew target (143 pins at SS, runs/flow_top_eighteenth.rst),
-# and each step costs a route pass and its rounds. The layout before the
-# handshakes' tag took three steps (flowR2b3 at commit f63f089,
-# runs/flow_top_fifteenth.rst).
-IQC_SPLIT_ECO ?= 0
-IQC_SPLIT_ECO_STEPS ?= 3
+# With IQC_SPLIT_ECO = 1 (the default), the nets over the slew limit with
+# many loads are then split behind buffers on the routed database and the
+# drivers of a few others sized (flow/scripts/top_split_eco.tcl, on the
+# parasitics of the threshold-voltage ECO's extract pass), the changed nets
+# routed by the violations' ECO's route pass, and its leftovers get rounds of
+# their own. The stage runs IQC_SPLIT_ECO_STEPS times (each step some 30
+# sized drivers, since the router clears their nets but not those of 140). It runs
+# after the delay cells and the threshold-voltage swaps, whose cells it
+# counts (on flowZ 493 delay cells and 91 swapped drivers left 189 pins over
+# the limit, 18 of them on one net of 59 loads), and before the tiles' clock
+# chain and the swaps in place, which mend the hold that its stronger
+# drivers take. The layout before the handshakes' tag took three steps before
+# the delay cells (flowR2b3 at commit f63f089, runs/flow_top_fifteenth.rst).
+IQC_SPLIT_ECO ?= 1
+IQC_SPLIT_ECO_STEPS ?= 1
 # With IQC_HOLD_ECO = 1 (the default), the endpoints short of hold then get a
 # delay cell each (flow/scripts/top_hold_eco.tcl, outside the keep-out box of
 # the strip's rows at x = 130 to 150 um), routed and cleaned the same way.
@@ -355,17 +356,17 @@ ifeq ($(IQC_POST_ROUTE_ECO),1)
 	  rm -f 5_2_post_route.stamp; fi
 	@if [ ! -f $(TOP_RESULTS)/5_2_post_route.stamp ]; then \
 	  $(call drc_eco_rounds,5_route_drc.rpt,) \
-	  if [ "$(IQC_SPLIT_ECO)" = 1 ]; then \
-	    for step in $$(seq 1 $(IQC_SPLIT_ECO_STEPS)); do \
-	      $(call cell_eco_stage,split,split$${step}) \
-	    done; \
-	  fi; \
 	  if [ "$(IQC_HOLD_ECO)" = 1 ]; then \
 	    $(call cell_eco_stage,hold,hold) \
 	  fi; \
 	  for pass in extract swap; do \
 	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco_$$pass IQC_VT_ECO_PASS=$$pass || exit 1; \
 	  done; \
+	  if [ "$(IQC_SPLIT_ECO)" = 1 ]; then \
+	    for step in $$(seq 1 $(IQC_SPLIT_ECO_STEPS)); do \
+	      $(call cell_eco_stage,split,split$${step}) \
+	    done; \
+	  fi; \
 	  if [ "$(IQC_TILE_CLOCK_ECO)" = 1 ]; then \
 	    $(call cell_eco_stage,tileclock,tileclock) \
 	  fi; \
