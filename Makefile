@@ -261,7 +261,7 @@ IQC_DRC_ECO_MOVE ?= 1.0
 # their own. The stage runs IQC_SPLIT_ECO_STEPS times (each step some 30
 # sized drivers, since the router clears their nets but not those of 140). It runs
 # after the delay cells and the threshold-voltage swaps, whose cells it
-# counts (on flowZ 493 delay cells and 91 swapped drivers left 189 pins over
+# counts (on flowAA 493 delay cells and 91 swapped drivers left 189 pins over
 # the limit, 18 of them on one net of 59 loads), and before the tiles' clock
 # chain and the swaps in place, which mend the hold that its stronger
 # drivers take. The layout before the handshakes' tag took three steps before
@@ -282,13 +282,19 @@ IQC_TILE_CLOCK_ECO ?= 1
 # (flow/scripts/top_holdswap_eco.tcl); the route pass checks and mends the
 # route, and rounds clean what it leaves.
 IQC_HOLD_SWAP ?= 1
+# With IQC_HOLD_ECO_LAST = 1 (the default), the delay cells' stage runs once
+# more after the swaps in place, for the endpoints they leave: one delay cell
+# an endpoint did not bring every endpoint to the margin (flowAA: one left
+# after the first stage, u_history.ram_wdata[219] at -26.8 ps after the
+# swaps, behind a clock leaf whose input sees 200 ps of slew at FF).
+IQC_HOLD_ECO_LAST ?= 1
 TOP_POST_ROUTE_INPUTS := flow/scripts/top_drc_eco.tcl flow/scripts/top_vt_eco.tcl flow/scripts/top_split_eco.tcl \
   flow/scripts/top_hold_eco.tcl flow/scripts/top_tileclock_eco.tcl flow/scripts/top_holdswap_eco.tcl \
   flow/scripts/top_eco_procs.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
 
 # The violations' ECO's route pass, its log named $(1). The router can stop
 # on a pin without an access point (DRT-1231) on a net that the ECO did not
-# touch (flowZ's first round: u_reduce.steps[137]/SE, on a scan-enable net
+# touch (flowAA's first round: u_reduce.steps[137]/SE, on a scan-enable net
 # 13 um from the nearest violation). The pass then runs again on the same database with the
 # wires of those pins' nets taken away as well (the pins are listed in
 # 5_route_drc_eco_pins.txt, which top_drc_eco.tcl reads), up to three times.
@@ -372,6 +378,9 @@ ifeq ($(IQC_POST_ROUTE_ECO),1)
 	  fi; \
 	  if [ "$(IQC_HOLD_SWAP)" = 1 ]; then \
 	    $(call cell_eco_stage,holdswap,holdswap) \
+	  fi; \
+	  if [ "$(IQC_HOLD_ECO_LAST)" = 1 ]; then \
+	    $(call cell_eco_stage,hold,holdlast) \
 	  fi; \
 	  touch $(TOP_RESULTS)/5_2_post_route.stamp; \
 	fi
