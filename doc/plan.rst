@@ -981,6 +981,10 @@ wide as the deck allows at that pitch (1 um between straps whose edges are 1 um 
 more, and straps no wider than 2 um), since the static drop of the first grid (0.8 um on M8, 1.6 um at
 10.8 um on M9) was 6.4% against the 2.5% that the top may take. With these straps it
 is 3.8% on a layout whose detailed route ran one pass, its peaks on the tiles.
+The strip's M5 straps stand in the gaps that ``u_tile_6`` leaves between its
+loop-edge pins for its own straps, so that their via stacks stand clear of that
+tile's pins, which face the loop core's densest rows; the other tiles' gaps fall
+elsewhere in the 5.4 um pitch.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -124,3 +124,6 @@ flowX,"flowW's synthesis (00e339a) with the loop core region at 55% (IQC_LOOP_CO
 flowXe,"flowX's route through the first round of the violations' ECO (make top-route IQC_POST_ROUTE_ECO=1 IQC_DRC_ECO_ROUNDS=2 with the cell ECOs off, 14 threads; the second round stopped at 18, 1, 26), then the threshold-voltage ECO's extract and swap passes (83 cells to SLVT for setup, 70 slew drivers) and make top-final at 14 threads; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+4.9 (SS),0 (setup),-15.0 (FF; 41 endpoints; TT 3),0,"1 router violation (first ECO round 71, 15, 13, 7, 7, 3, 3, 2, 2; report 1); 1 short to VDD; 161 slew pins at SS (22 TT, 7 FF), 1 capacitance pin",65079,"26,394 placed"
 flowY,"2a9a00b (RTL with the kept memory acknowledge) with aeb3675's flow settings: make top-synth and top-grt at 12 threads, make top-final at 14 threads into the post-route ECOs, stopped in the eighth pass of the first round of the violations' ECO (193, 20, 17, 16, 16, 7, 7) before it wrote anything",iqc_top,detailed route (the router's own database kept),+80.2 after the global route's size pass,0.0,-26.5 (global route estimate),0,"7 router violations after 15 passes (17,228, 6,449, 5,943, 974, 501, 378, 339, 224, 206, 156, 55, 34, 23, 23, 7), all at x = 136.0 to 136.8 um by the M5 VDD strap",65079,"21,362 synthesized"
 flowYe,"flowY's detailed route through the threshold-voltage ECO's extract and swap passes (224 cells to SLVT for setup, 64 slew drivers; 14 threads) and make top-final NUM_CORES=14 IQC_POST_ROUTE_ECO=0; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+4.2 (flow final report; sign-off SS setup met),0 (setup),"-34.8 (FF; 433 endpoints; TT 104, SS 3)",0,"7 router violations (4 shorts, 3 spacings); 143 slew pins at SS (4 TT, 17 FF), 1 capacitance pin; clock port skew 60.1 ps (34 registers) and clock slew 69.0 ps at TT; flat timing setup +4.2, hold -37.7 (416)",65079,"26,938 placed"
+flowAA_tile,"fa0e745 (tile inputs of 6926703): make tile-routed-views NUM_CORES=8 from an empty build folder on a new machine, then signoff run signoff/iqc_tile.toml --record -j 3 (again -j 4 after make handoff streamed the GDS again)",iqc_tile,"GDS and views; whole signoff run (SIGNOFF PASS, 26 checks, twice)",+10.3,0,+7.1,0,"0 (route), deck passes",6010,
+flowAA,"fa0e745 (strip straps at M5 offset 0.540 um in u_tile_6's pin gaps; the tree's far buffers on chains of their own): make top-synth and top-grt at 12 threads, make top-final at 14 threads through the detailed route",iqc_top,detailed route,+80.1 after the global route's size pass (-228.5 on the route),0.0,-25.9 (global route estimate),0 (9 extra iterations),"8 router violations after 15 passes (17,123, 7,014, 6,354, 1,508, 815, 406, 315, 237, 126, 112, 57, 50, 43, 43, 8), all spacings to the straps' via stacks, no short",65079,"20,673 logic cells synthesized"
+flowAAe,"flowAA's detailed route through the post-route stages of 7bf2e5b at 14 threads: the violations' ECO (one round: 193, 21, 23, 17, 17, 0 after a DRT-1231 retry), 493 delay cells, threshold-voltage swaps (87 for setup, 91 slew drivers), one split step, the tiles' clock chain, swaps in place (328 cells, 42 clock cells to RVT), a last delay-cell stage (2 cells); the stages from the split step on resumed from the database saved after the swaps; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+16.0 (sign-off SS); +14.8 (flow final report),0 (setup),"-27.1 (FF; 1 endpoint; TT -0.8 over 1, SS -4.8 over 1)",0,"0 router violations; routing, LVS, deck and clocks pass; 85 slew pins at SS (4 TT, 1 FF), 1 capacitance pin (23.09 fF against 23.04); flat timing setup +17.3, hold -27.1 (1)",65079,"27,485 placed"

@@ -9,7 +9,7 @@ and three SRAMs.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: two rows of four lane tiles, the strip between them, the SRAMs in the west column">
 
-The routed top of run `flowYe` (drawn by `make top-image` from its GDS): the top's
+The routed top of run `flowAAe` (drawn by `make top-image` from its GDS): the top's
 wires on M6 (horizontal) and M7 (vertical) over the eight lane tiles, the strip between
 the two rows of tiles, and the west column with the SRAMs.
 
@@ -27,29 +27,29 @@ lists them.
 
 The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whole
 `signoff run` gives SIGNOFF PASS (`runs/signoff_tile.rst`), again on a rebuild from the
-checkout at commit 00e339a, with the recorded figures, and on the current RTL (commit
-83383a0's tree, the same tile layout), which the top's levels check needs after a change
-to the top's RTL.
+checkout at commit fa0e745 on a new machine (`make tile-routed-views NUM_CORES=8`), with
+every recorded figure the same, and once more after `make handoff` had streamed its GDS
+again (`runs/flow_top_nineteenth.rst`).
 
 The top is built on an 11.88 um strip on a die of 362.988 by 182.52 um and starts at
 48.8%, so the 54% of the plan is not met (`doc/plan.rst`, Top outline). Its layout on
-the current RTL (with the kept memory acknowledge, commit 2a9a00b) is run `flowYe`
-(`runs/flow_top_eighteenth.rst`): `make` from synthesis through the detailed route with
-the loop core region at 55% (commit aeb3675), then the threshold-voltage ECO on the
-router's own database, fill and GDS. Its whole `signoff run` with `--record` gives
-SIGNOFF FAIL (`runs/signoff_top.rst`): setup at every corner, the bench, coverage,
-mutants, equivalence, crossings, the SDC checks and power pass, and levels passes once
-the tile's run was made again on the current RTL; the route keeps seven violations at
-one spot (x = 136.0 to 136.8 um, under the M5 VDD strap at x = 136.5 um over the
-densest pins of `u_tile_6`'s edge), so routing, LVS and the deck (M4.AUX.3 and M4.S.1,
-two markers each) fail; hold misses at every corner (433 endpoints at FF, -34.8 ps), 143 pins
-miss the slew limit at SS and one pin its capacitance limit, and the clock misses its
-port skew limit at 34 port registers and its slew limit at one pin at TT. Each miss
-stands in `signoff/pending` with its figure and what limits it. The design is not signed
-off. The ECO stages that took the layout before the tag to 5 hold endpoints and 146
-slew pins (split nets, stronger drivers, delay cells, the tiles' clock chain and slower
-cells swapped in place; `flowR2b3` at commit f63f089, `runs/flow_top_fifteenth.rst`)
-stay in `make top-route` but did not run on this layout, for lack of time.
+the current RTL is run `flowAAe` (`runs/flow_top_nineteenth.rst`): `make` from synthesis
+with the flow of commit 7bf2e5b, whose strip straps stand in the gaps between
+`u_tile_6`'s loop-edge pins (M5 offset 0.540 um), then the post-route ECOs (the
+violations' ECO, delay cells, threshold-voltage swaps, one split step, the tiles' clock
+chain, swaps in place and a last delay-cell stage), fill and GDS. Its whole `signoff run`
+with `--record` gives SIGNOFF FAIL (`runs/signoff_top.rst`). The route has no
+violations, and routing, LVS, the deck and the clocks' port skew and slew pass; those
+groups failed only on the pending rows of the layout before, under which nothing failed
+any more, and the rows are removed. The bench, gatesim, coverage, mutants, equivalence,
+crossings, the SDC checks, power and levels pass. Setup passes at every corner; hold misses at one endpoint a corner
+(-27.1 ps at FF, -0.8 ps at TT, -4.8 ps at SS), 85 pins miss the slew limit at SS (4 at
+TT, 1 at FF) and one pin its capacitance limit by 0.05 fF. Each miss stands in
+`signoff/pending` with its figure and what limits it. The design is not signed off.
+Against the figures stated before the RTL's two last changes (`flowR2b3`, commit f63f089:
+hold -16.7 ps over 5 endpoints at FF, -3.7 ps over 1 at TT, -2.6 ps over 1 at SS; 146,
+38 and 20 slew pins; no capacitance pin), slew and the TT hold are better, and the FF and
+SS hold and the capacitance pin are worse.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -61,77 +61,76 @@ stay in `make top-route` but did not run on this layout, for lack of time.
 | top's own size (logic cells) | estimate 18,000 | 19,843 | 255881f | `runs/flow_first_synthesis.rst` |
 | tile starting utilization | 60% | 60.1% | 08d2db7 | `runs/flow_tile_placed.rst` |
 | top starting utilization (own cells over placeable rows) | 54% | 48.8% with the 11.88 um strip, missed (the 9.72 um strip started at 53.1%, 56.0% with the half-sum stage, and did not route) | f275f9d | `runs/flow_top_sixth.rst`, `doc/plan.rst` (Top outline) |
-| outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, `make check-floorplan` on `flowY` |
+| outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, floorplan check on `flowAAe` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
-| SLVT share | at most 35% | tile 19.4% synthesized, top 7.2% of the routed top's 26,938 cells | 2a9a00b (tile 2ac2a47) | floorplan check on `flowYe` (`runs/flow_top_eighteenth.rst`), `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,377 a chain through the tiles, all 3,584 top flops | 2a9a00b (tile 2ac2a47) | `runs/scan_shift.rst`, chain and floorplan checks on `flowYe` (`runs/flow_top_eighteenth.rst`) |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowYe`): pass, 8 chains of 2,377 (4,818 shift cycles) | 00e339a, 2a9a00b | `runs/scan_shift.rst`, `runs/flow_top_eighteenth.rst` |
-| tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks (record written again for loop latency 16); setup +10.3 ps, hold +7.1 ps, IR 0.30% | layout of 6926703, run at f275f9d | `runs/signoff_tile.rst` |
-| top clock tree (SS, placement estimate) | 0 ps or better | setup +38.9 ps, hold +9.7 ps after the tree's repair (2,374 hold buffers; `flowX` on the tagged RTL: +11.5 ps, +9.3 ps, 1,898) | 2a9a00b | `runs/flow_top_eighteenth.rst` (`flowY`) |
-| top global route | no overflow | 0, 675,196 um; setup -57.3 ps and hold -27.2 ps on the route, setup +80.2 ps after the size pass, hold -26.5 ps | 2a9a00b | `runs/flow_top_eighteenth.rst` (`flowY`) |
-| top detailed route | no violations | 7 left, missed: 7 after the router's 15 passes (`flowY`; `flowX` 3 and `flowW` 38 at other placements); a round of the violations' ECO read 193, 20, 17, 16, 16, 7, 7 and was stopped for time. All stand at x = 136.0 to 136.8 um, where the M5 VDD strap at x = 136.5 um drops a via stack to every rail over a tile's densest pins. (Before the tag: 0 after the ECOs on `flowR2`'s route, `runs/flow_top_twelfth.rst` to `runs/flow_top_fifteenth.rst`.) | 2a9a00b | `runs/flow_top_eighteenth.rst` |
-| top setup and hold, flow's timer on the extracted route after the ECOs (scan_en free, no setup check on it) | 0 ps or better | setup +4.2 ps after the threshold-voltage ECO (224 cells to SLVT; -40.2 ps over 19 endpoints before it); hold -29.7 ps at the flow's fast corner (422 endpoints); 143 slew pins, no capacitance pin; open | 2a9a00b | `runs/flow_top_eighteenth.rst` (`flowYe`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF FAIL, 21 groups passing: setup met at every corner in both modes, power 201.76 mW; hold -34.8 ps (FF, 433 endpoints, 5.155 ns in all), -19.1 ps (TT, 104) and -4.2 ps (SS, 3); 143 slew pins at SS (4 TT, 17 FF), 1 capacitance pin (23.7 fF against 23.04); clock port skew 60.1 ps against 45.45 (34 of 553 port registers) and clock slew 69.0 ps at TT (1 pin); seven router violations at x = 136.5 um, so routing, LVS and the deck (M4.AUX.3 and M4.S.1) fail; IR 3.36% (VDD) and 3.85% (VSS) in sign-off's model, a 'tool:' row; levels failed because the tile's whole run predates the RTL change, and passes after the tile's run made again on the same layout (SIGNOFF PASS, figures as recorded); the output hold row of `flowXe` was stale (nothing failed under it) and is removed | layout of `flowYe` (2a9a00b) | `runs/signoff_top.rst` |
-| top static IR drop, own check standing in for sign-off's ir (tiles' straps cut at 5.4 um, each SRAM at 5 mW) | 2.5% a rail (3% shared with the tile's 0.5%) | VDD 1.71%, VSS 2.22% on `flowYe` (`flowXe`: 1.66% and 2.25%); fed by three bumps it fails at 53.08% as it must (sign-off's model: 3.36% and 3.85% at the tiles' nodes, a 'tool:' row) | 2a9a00b | `runs/flow_top_eighteenth.rst` |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowYe`): setup passes in both modes (func +4.2 ps at SS), hold -37.7 ps at FF (416 endpoints in each mode, 4,975.6 ps in all); worst skew between the top's registers and a tile's 149.7 ps at SS (110.1 ps at TT), clock slew 69.0 ps at TT (`flowXe`: hold -15.7 ps over 43) | 2a9a00b | `runs/flow_top_eighteenth.rst`, `runs/flat_timing.rst` |
+| SLVT share | at most 35% | tile 19.4% synthesized, top 6.4% of the routed top's 27,485 cells | 7bf2e5b (tile 2ac2a47) | floorplan check on `flowAAe` (`runs/flow_top_nineteenth.rst`), `make check-floorplan` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,377 a chain through the tiles, all 3,584 top flops | 7bf2e5b (tile 2ac2a47) | `runs/scan_shift.rst`, chain and floorplan checks on `flowAAe` (`runs/flow_top_nineteenth.rst`) |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowAAe`): pass, 8 chains of 2,377 (4,818 shift cycles) | 00e339a, 7bf2e5b | `runs/scan_shift.rst`, `runs/flow_top_nineteenth.rst` |
+| tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30%; every figure the same on the rebuild from the checkout on a new machine | layout of 6926703, rebuilt at fa0e745 | `runs/signoff_tile.rst`, `runs/flow_top_nineteenth.rst` |
+| top clock tree (SS, placement estimate) | 0 ps or better | setup +13.0 ps, hold +9.6 ps after the tree's repair (2,587 hold buffers); port registers within 18.9 ps of their mean (limit 45.45) on the global route's placement estimate | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAA`) |
+| top global route | no overflow | 0, 655,865 um; setup -228.5 ps and hold -25.4 ps on the route, setup +80.1 ps after the size pass, hold -25.9 ps | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAA`) |
+| top detailed route | no violations | 0: 8 spacings after the router's 15 passes (none a short; `flowY` left 7 with 4 shorts under the strap at x = 136.5 um), 0 after one round of the violations' ECO (193, 21, 23, 17, 17, 0), and 0 after each later ECO's route pass | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAA`, `flowAAe`) |
+| top setup and hold, flow's timer on the extracted route after the ECOs (scan_en free, no setup check on it) | 0 ps or better | setup +14.8 ps; hold -26.8 ps at the flow's fast corner (3 endpoints); 85 slew pins, no capacitance pin | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAAe`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF FAIL, 22 groups passing: setup +16.0 ps at every corner in both modes, power 201.39 mW; routing, LVS, the deck and the clocks (port skew, slew) pass, failing only on the previous layout's pending rows, now removed; hold -27.1 ps (FF, 1 endpoint), -0.8 ps (TT, 1) and -4.8 ps (SS, 1); 85 slew pins at SS (4 TT, 1 FF); 1 capacitance pin (`hold_eco_19911057/Y`, 23.09 fF against 23.04); IR 3.36% (VDD) and 3.85% (VSS) in sign-off's model, a 'tool:' row | layout of `flowAAe` (7bf2e5b) | `runs/signoff_top.rst` |
+| top static IR drop, own check standing in for sign-off's ir (tiles' straps cut at 5.4 um, each SRAM at 5 mW) | 2.5% a rail (3% shared with the tile's 0.5%) | VDD 1.76%, VSS 2.37% on `flowAAe` (`flowYe`: 1.71% and 2.22%); fed by three bumps it fails at 52.94% as it must (sign-off's model: 3.36% and 3.85% at the tiles' nodes, a 'tool:' row) | 7bf2e5b | `runs/flow_top_nineteenth.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowAAe`): setup passes in both modes (func +17.3 ps at SS), hold -27.1 ps at FF (1 endpoint in each mode); worst skew between the top's registers and a tile's 106.0 ps at SS (71.4 ps at TT), clock slew 35.4 ps at TT | 7bf2e5b | `runs/flow_top_nineteenth.rst`, `runs/flat_timing.rst` |
 
 Open items:
 
-* The route of `flowYe` keeps seven violations (four shorts, three spacings) at
-  x = 136.0 to 136.8 um, y = 87.3 to 88.9 um, where the M5 VDD strap at x = 136.5 um runs
-  through the strip's rows and drops a via stack to every VDD rail over the densest pins
-  of `u_tile_6`'s edge. `flowX` and `flowW`, at other placements, left their last
-  violations at the same spot, so the strap, not the loop core's cells, is the cause;
-  moving or thinning the strip's straps there is the next attempt. Routing, LVS and the
-  deck fail on it. One capacitance pin (`_37099_/Y`, 23.7 fF against 23.04) fails too;
-  each has its row in `signoff/pending`.
+* Hold: one endpoint a corner misses on `flowAAe`, -27.1 ps at FF and -0.8 ps at TT
+  (`u_tap_acc.gen_acc[5].acc[8]` to `u_history.ram_wdata[219]/SI`, a scan hop) and
+  -4.8 ps at SS (`u_history.ram_wdata[227]` to `u_settings.loop_on/SI`). Both endpoints
+  stand in the ECOs' keep-out box of the strip's rows (x = 120 to 160 um), which the
+  delay-cell stages leave out, and `ram_wdata[219]` is clocked through a leaf whose input
+  net runs 73 um and sees 200 ps of slew at FF. The last delay-cell stage, after the
+  swaps in place, timed the swaps' RVT cells without their Liberty, since the stages'
+  common loader (`iqc_load_extracted_route`) does not read it, and read that endpoint
+  at +7.0 ps. The figures stated before the RTL's last two changes (`flowR2b3`) were
+  -16.7 ps over 5 endpoints at FF, -3.7 ps over 1 at TT and -2.6 ps over 1 at SS: the FF
+  and SS worst figures of `flowAAe` are worse. A trial with that loader reading the RVT
+  Liberty and the last stage taking the box's endpoints (12 delay cells, two of them
+  still short) read 322 router violations after its first pass and was stopped for
+  time; neither change is in the flow (`runs/flow_top_nineteenth.rst`).
+* Capacitance: one pin, `hold_eco_19911057/Y` at 23.09 fF against 23.04, an HB1xp67
+  delay cell before the capture RAM's `wd_in[76]` on the die's west edge. The delay-cell
+  stage does not read a cell's capacitance limit, and the flow's final report reads no
+  pin over it; the layout before the RTL's last two changes had none.
+* Slew: 85 pins over the limit at SS (4 at TT, 1 at FF) after the threshold-voltage
+  ECO's 91 drivers and one split step (189 pins before that step). More split steps of
+  about 30 drivers each are the next attempt; 140 drivers at once did not route in the
+  strip's crowded rows (`runs/flow_top_fourteenth.rst`).
 * The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
   window reads cannot reach the case that the memory handshake's tag guards against: a
   compute reset keeps a set memory acknowledge, so no read is answered twice, and a
   read right behind is refused while the loaded flag is clear. Two mutants made by hand
   outside sign-off's draw pass every run (a window read that completes on either memory
   line, and a transfer busy on its own line only).
-
-* Hold: 433 endpoints miss at FF, by 34.8 ps at worst and 5.155 ns in all (104 at TT,
-  3 at SS), worst from `u_tile_1/out_data[7]` to `u_feeder.eq_data[27]`. The route moved
-  the fast corner's hold from +9.7 ps after the tree to -29.7 ps over 422 endpoints. The
-  delay cells, the tiles' clock chain and the swaps in place, which took the layout
-  before the tag from 85 endpoints to 5 (`runs/flow_top_fifteenth.rst`), did not run on
-  `flowYe`.
-* The clock: 34 of 553 port registers of `clk` miss the port skew limit (60.1 ps against
-  45.45 at SS, worst `u_feeder.eq_data[133]`) and one clock pin misses the slew limit at
-  TT (`u_nco.phs_lane[1]`, 69.0 ps against 60); `flowXe` passed both. Not analysed yet.
-* The swaps in place put the kit's RVT cells in the layout before the tag, which the
-  plan's threshold-voltage mix did not foresee; `flowYe` has none from them.
-* Slew: 143 pins over the limit at SS (4 at TT, 17 at FF) after the threshold-voltage
-  ECO's 64 drivers. The slew ECO's steps of about 30 stronger drivers each, which took
-  the layout before the tag from 337 pins to 146, did not run on `flowYe`; 140 drivers
-  at once did not route in the strip's crowded rows (`runs/flow_top_fourteenth.rst`).
+* The swaps in place put the kit's RVT cells in the layout (42 clock cells and part of
+  328 swapped cells on `flowAAe`), which the plan's threshold-voltage mix did not
+  foresee.
 * IR drop: sign-off reads 3.36% (VDD) and 3.85% (VSS) at the tiles' nodes; its model
   takes each tile's current in at the middle of its straps and adds 5 mW to each SRAM's
   own power, where the specification gives each SRAM 5 mW in all. The row is a 'tool:'
-  row, and the own check `make check-ir` stands in: VDD 1.71% and VSS 2.22% against
-  2.5% on `flowYe` (`runs/flow_top_eighteenth.rst`).
+  row, and the own check `make check-ir` stands in: VDD 1.76% and VSS 2.37% against
+  2.5% on `flowAAe` (`runs/flow_top_nineteenth.rst`).
 * The top starts at 48.8%, not 54%: the 9.72 um strip (53.1%, 56.0% with the half-sum
   stage) did not route, a 5.4 um strip (57.5%) missed placed timing by 110 ps, and a
   7.56 um strip diverged in global placement (`runs/flow_top_strip756.rst`,
   `runs/flow_top_sixth.rst`).
 * Flat timing of the whole hierarchy, which sees each tile's own clock arrival, fails
-  on `flowYe`: hold -37.7 ps at FF (416 endpoints in each mode), while setup passes in
-  both modes (func +4.2 ps at SS). The top's floorplan and chain checks, the scan shift,
-  `make check-ir` and the hand-off SDC checks pass on `flowYe`; these own checks, the
-  top's views and the hand-off ran one by one, not through `make signoff`, the hand-off
-  as `make handoff`'s recipe without its prerequisites (`runs/flow_top_eighteenth.rst`).
-* `make handoff` runs the tile's flow through `make tile-routed-views`, and ORFS
-  takes every file under `rtl/` as an input of the tile's synthesis, since the tile's
-  synthesis reads them all. After a change to the top's RTL alone it therefore starts
-  the tile again from synthesis: on `flowYe` it rewrote the tile's synthesis,
-  floorplan and placement results and was stopped in the tree stage, before anything
-  from the tree on was written, so the tile's final database, GDS and views are the
-  ones its sign-off judged. The next `make` of the tile will run its tree and route
-  again from that placement; ORFS's tile inputs should be narrowed to the tile's own
-  files. On `flowYe` the hand-off then ran as the recipe alone, by hand. A top run made after a rewrite of
-  the tile's GDS counts the tiles at 0 W (`flowXe`, `runs/signoff_top.rst`): run the
+  on `flowAAe` on the same hold endpoint: -27.1 ps at FF (1 endpoint in each mode),
+  while setup passes in both modes (func +17.3 ps at SS). The top's floorplan (24 of
+  24) and chain checks, the scan shift, `make check-ir` and the hand-off SDC checks (7
+  of 7 in each mode at each level) pass on `flowAAe`; these own checks and `make
+  handoff` ran one by one, not through `make signoff` (`runs/flow_top_nineteenth.rst`).
+* `make handoff` streams each level's GDS again even when nothing it derives from
+  changed (ORFS's finish stage; the same DEF, new bytes), and ORFS takes every file
+  under `rtl/` as an input of the tile's synthesis, so after a change to the top's RTL
+  alone it starts the tile again from synthesis; ORFS's tile inputs should be narrowed to
+  the tile's own files. On `flowAAe` it ran while the top's whole run was in its deck,
+  after that run had cut its windows from the GDS; the tile's whole run was then made
+  again on the new GDS (SIGNOFF PASS, the same figures). A top run made after a rewrite
+  of the tile's GDS counts the tiles at 0 W (`flowXe`, `runs/signoff_top.rst`): run the
   top's sign-off before `make handoff`, or the tile's again after it.
 * The capture RAMs' clock chains start from the net just below the root and arrive some
   90 ps after their target; their input hold is left to the hold repair. The per-pin
@@ -142,16 +141,10 @@ Open items:
 * The final reduction's adders sit at the strip's west end, not at its centre (`flowA`,
   `runs/flow_top_fifth.rst`).
 * `make signoff` last ran whole on a clean clone of 2d15cfb (`runs/flow_top_eleventh.rst`),
-  before the ECO stages on the routed database. On a clean clone of f29316b it built the
-  tile and the top's detailed route (35 violations after 15 passes, as before) and was
-  stopped after 4 hours 20 minutes in the first round of the violations' ECO, whose
-  passes no longer converged (384, 128, 78, 77); the later stages, the whole sign-off and
-  the own checks did not run (`runs/flow_top_fourteenth.rst`). `make signoff` with
-  its defaults would run the second ECO round, which did not converge on `flowX`'s
-  route, and the cell ECOs. `flowYe` was made by `make` through the detailed route, with
-  the first ECO round stopped for time before it wrote anything, then by the
-  threshold-voltage ECO's passes and `make top-final` run by hand. The tiles' clock ECO and the swaps have not run inside
-  `make top-route`.
+  before the ECO stages on the routed database. `flowAAe` was made by `make top-synth`,
+  `make top-grt` and `make top-final` from an empty build folder, with the chain of
+  post-route stages resumed by hand from a saved database after the stage order was
+  changed (`runs/flow_top_nineteenth.rst`); the whole chain has not run in one `make`.
 * The scan shift simulation covers shift only, with no capture, and its must-fail run
   breaks a link in the tile, not inside a tile at the top. The scan flip-flops are mapped
   in synthesis, not swapped by an odb script as planned (`runs/flow_top_exceptions.rst`).
