@@ -183,7 +183,8 @@ and the ir row's own-check figures brought up to date. ``signoff run
 signoff/iqc_top.toml --only slack,clocks,electrical,routing,lvs -j 6`` and ``--only
 drc -j 4``, each with its own output folder, then read the new rows: routing 6 of 6,
 LVS 7 of 7 and clocks 16 of 16 pass, slack and electrical are OPEN on their rows
-(SIGNOFF PARTIAL).
+(SIGNOFF PARTIAL); the deck passes 3 of 3 (2,204 s, on the GDS that ``make
+handoff`` had streamed again, below).
 
 While the whole run was in its deck, ``make handoff NUM_CORES=4`` ran (after the run
 had cut the deck's windows from the GDS and passed power and levels). It did not start
