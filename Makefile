@@ -270,7 +270,7 @@ IQC_SPLIT_ECO ?= 1
 IQC_SPLIT_ECO_STEPS ?= 1
 # With IQC_HOLD_ECO = 1 (the default), the endpoints short of hold then get a
 # delay cell each (flow/scripts/top_hold_eco.tcl, outside the keep-out box of
-# the strip's rows at x = 130 to 150 um), routed and cleaned the same way.
+# the strip's rows, IQC_ECO_KEEPOUT), routed and cleaned the same way.
 IQC_HOLD_ECO ?= 1
 # With IQC_TILE_CLOCK_ECO = 1 (the default), the clock pins of the tiles named
 # in IQC_TILE_CLOCK_DELAY_TILES then get a chain of delay cells
@@ -283,10 +283,11 @@ IQC_TILE_CLOCK_ECO ?= 1
 # route, and rounds clean what it leaves.
 IQC_HOLD_SWAP ?= 1
 # With IQC_HOLD_ECO_LAST = 1 (the default), the delay cells' stage runs once
-# more after the swaps in place, for the endpoints they leave: one delay cell
-# an endpoint did not bring every endpoint to the margin (flowAA: one left
-# after the first stage, u_history.ram_wdata[219] at -26.8 ps after the
-# swaps, behind a clock leaf whose input sees 200 ps of slew at FF).
+# more after the swaps in place, for the endpoints outside the keep-out box
+# that they leave. On flowAA it added two cells; it reads the swaps' RVT cells
+# without their Liberty (iqc_load_extracted_route does not read it), so it
+# took the worst endpoint, u_history.ram_wdata[219] in the box at -27 ps in
+# sign-off, for +7.0 ps (runs/flow_top_nineteenth.rst).
 IQC_HOLD_ECO_LAST ?= 1
 TOP_POST_ROUTE_INPUTS := flow/scripts/top_drc_eco.tcl flow/scripts/top_vt_eco.tcl flow/scripts/top_split_eco.tcl \
   flow/scripts/top_hold_eco.tcl flow/scripts/top_tileclock_eco.tcl flow/scripts/top_holdswap_eco.tcl \
