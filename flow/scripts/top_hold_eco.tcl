@@ -18,8 +18,8 @@
 # violations' ECO's route pass (top_drc_eco.tcl, IQC_DRC_ECO_PASS = route)
 # routes.
 #
-# make top-route runs it after the split ECO (IQC_HOLD_ECO = 1). On flowR2e,
-# with no box, its 398 cells left 218 router violations in the strip's rows at
+# make top-route runs it after the violations' ECO (IQC_HOLD_ECO = 1), and
+# once more after the swaps in place (IQC_HOLD_ECO_LAST). On flowR2e, with no box, its 398 cells left 218 router violations in the strip's rows at
 # x = 130 to 150 um; with the box, on flowR2b, 315 cells routed clean in 10
 # passes (runs/flow_top_thirteenth.rst).
 
