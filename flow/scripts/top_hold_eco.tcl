@@ -19,7 +19,8 @@
 # routes.
 #
 # make top-route runs it after the violations' ECO (IQC_HOLD_ECO = 1), and
-# once more after the swaps in place (IQC_HOLD_ECO_LAST). On flowR2e, with no box, its 398 cells left 218 router violations in the strip's rows at
+# once more after the swaps in place (IQC_HOLD_ECO_LAST). On flowR2e, with
+# no box, its 398 cells left 218 router violations in the strip's rows at
 # x = 130 to 150 um; with the box, on flowR2b, 315 cells routed clean in 10
 # passes (runs/flow_top_thirteenth.rst).
 
