@@ -246,7 +246,9 @@ TOP_ECO_INPUTS := flow/scripts/top_route_eco.tcl flow/scripts/top_clock_reach.tc
 # taking the wires of the nets they name away and routing those nets again
 # (flow/scripts/top_drc_eco.tcl; no round runs once a report lists none), and
 # setup and slew by threshold-voltage swaps alone (flow/scripts/top_vt_eco.tcl).
-# They run again after a new detailed route or when their inputs change.
+# They run again after a new detailed route or when their inputs change,
+# from the detailed route's own database, which the first of them keeps as
+# 5_2_route_base.odb (a new detailed route's log, 5_2_route.log, is newer).
 IQC_POST_ROUTE_ECO ?= 1
 # Rounds of the violations' ECO: each reads the report of the route before it
 # (IQC_DRC_ECO_REPORT), and the rounds after the first move the cells on a
@@ -283,12 +285,15 @@ IQC_TILE_CLOCK_ECO ?= 1
 # route, and rounds clean what it leaves.
 IQC_HOLD_SWAP ?= 1
 # With IQC_HOLD_ECO_LAST = 1 (the default), the delay cells' stage runs once
-# more after the swaps in place, for the endpoints outside the keep-out box
-# that they leave. On flowAA it added two cells; it reads the swaps' RVT cells
-# without their Liberty (iqc_load_extracted_route does not read it), so it
-# took the worst endpoint, u_history.ram_wdata[219] in the box at -27 ps in
-# sign-off, for +7.0 ps (runs/flow_top_nineteenth.rst).
+# more after the swaps in place, for the endpoints that they leave, and for
+# those in the keep-out box that miss hold (IQC_HOLD_ECO_BOX_MARGIN = 0): on
+# flowAAe the worst two, at -27.1 ps (FF) and -4.8 ps (SS), stood in the box
+# (runs/flow_top_nineteenth.rst).
 IQC_HOLD_ECO_LAST ?= 1
+# The share of a delay cell's output capacitance limit that the net it drives
+# may take in the delay cells' stages: the stage's timer read flowAAe's one
+# pin over its limit (23.09 fF against 23.04 in sign-off) as under it
+export IQC_HOLD_ECO_LOAD_FRACTION ?= 0.85
 TOP_POST_ROUTE_INPUTS := flow/scripts/top_drc_eco.tcl flow/scripts/top_vt_eco.tcl flow/scripts/top_split_eco.tcl \
   flow/scripts/top_hold_eco.tcl flow/scripts/top_tileclock_eco.tcl flow/scripts/top_holdswap_eco.tcl \
   flow/scripts/top_eco_procs.tcl flow/scripts/top_paths.tcl flow/iqc_top/config.mk
@@ -328,11 +333,12 @@ endef
 # An ECO that adds or sizes cells on the routed database
 # (flow/scripts/top_$(1)_eco.tcl), its logs and reports named after $(2):
 # the route's parasitics from the threshold-voltage ECO's extract pass, the
-# ECO, the violations' ECO's route pass on the changed nets, and rounds on
-# what that route leaves (its report kept as 5_route_$(2).rpt)
+# ECO (with the settings $(3)), the violations' ECO's route pass on the
+# changed nets, and rounds on what that route leaves (its report kept as
+# 5_route_$(2).rpt)
 define cell_eco_stage
 $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_vt_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_extract IQC_VT_ECO_PASS=extract || exit 1; \
-	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_$(1)_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_eco || exit 1; \
+	    $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_$(1)_eco.tcl RUN_LOG_NAME_STEM=5_2_$(2)_eco $(3) || exit 1; \
 	    $(call drc_eco_route,5_2_$(2)_route) \
 	    cp $(TOP_REPORTS)/5_route_drc_eco.rpt $(TOP_REPORTS)/5_route_$(2).rpt; \
 	    $(call drc_eco_rounds,5_route_$(2).rpt,$(2)_)
@@ -361,6 +367,14 @@ ifeq ($(IQC_POST_ROUTE_ECO),1)
 	$(call clear_changed,$(TOP_RESULTS),postroute,$(TOP_POST_ROUTE_INPUTS),$(TOP_RESULTS)/5_2_post_route.stamp)
 	@cd $(TOP_RESULTS) && if [ -f 5_2_post_route.stamp ] && [ 5_2_route.odb -nt 5_2_post_route.stamp ]; then \
 	  rm -f 5_2_post_route.stamp; fi
+	@cd $(TOP_RESULTS) && if [ ! -f 5_2_post_route.stamp ]; then \
+	  if [ -f 5_2_route_base.odb ] && [ ! $(CURDIR)/$(TOP_LOGS)/5_2_route.log -nt 5_2_route_base.odb ]; then \
+	    echo "post-route stages: starting again from the detailed route's database (5_2_route_base.odb)"; \
+	    cp 5_2_route_base.odb 5_2_route.odb; \
+	  else \
+	    cp 5_2_route.odb 5_2_route_base.odb; \
+	  fi; \
+	fi
 	@if [ ! -f $(TOP_RESULTS)/5_2_post_route.stamp ]; then \
 	  $(call drc_eco_rounds,5_route_drc.rpt,) \
 	  if [ "$(IQC_HOLD_ECO)" = 1 ]; then \
@@ -381,7 +395,7 @@ ifeq ($(IQC_POST_ROUTE_ECO),1)
 	    $(call cell_eco_stage,holdswap,holdswap) \
 	  fi; \
 	  if [ "$(IQC_HOLD_ECO_LAST)" = 1 ]; then \
-	    $(call cell_eco_stage,hold,holdlast) \
+	    $(call cell_eco_stage,hold,holdlast,IQC_HOLD_ECO_BOX_MARGIN=0) \
 	  fi; \
 	  touch $(TOP_RESULTS)/5_2_post_route.stamp; \
 	fi

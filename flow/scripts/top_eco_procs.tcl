@@ -7,8 +7,39 @@
 # threshold-voltage ECO's extract pass), for the ECOs on the detailed route
 proc iqc_load_extracted_route {} {
   load_design 5_2_route.odb 5_1_grt.sdc
+  iqc_read_rvt_liberty
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/5_2_route.spef
+}
+
+# The kit's regular-threshold Liberty at each corner, read once: with
+# always = 1, or when the design holds any of its cells. The swaps in place
+# (top_holdswap_eco.tcl) bring them in, and the flow's corners do not list
+# them; a stage after the swaps that timed without them read flowAA's worst
+# hold endpoint at +7.0 ps, where the final report and sign-off read -27 ps
+# (runs/flow_top_nineteenth.rst).
+proc iqc_read_rvt_liberty {{always 0}} {
+  if {[llength [get_lib_cells -quiet */*_ASAP7_75t_R]] > 0} {
+    return
+  }
+  set needed $always
+  if {!$needed} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+        set needed 1
+        break
+      }
+    }
+  }
+  if {!$needed} {
+    return
+  }
+  foreach lib $::env(IQC_RVT_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(IQC_RVT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
 }
 
 # The first library cell of a setting's name; the setting and the message

@@ -7,23 +7,7 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The hold ECO on the detailed route (top_holdswap_eco.tcl) swaps cells to
-# the kit's regular-threshold variants, whose Liberty the flow's corners do
-# not list: read them at each corner when the design has any
-if {[llength [get_lib_cells -quiet */*_ASAP7_75t_R]] == 0} {
-  set iqc_rvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
-      set iqc_rvt 1
-      break
-    }
-  }
-  if {$iqc_rvt} {
-    foreach lib $::env(IQC_RVT_SLOW_LIBS) {
-      read_liberty -corner slow $lib
-    }
-    foreach lib $::env(IQC_RVT_FAST_LIBS) {
-      read_liberty -corner fast $lib
-    }
-  }
-}
+# The kit's regular-threshold Liberty, which the swaps in place bring in
+# (iqc_read_rvt_liberty, top_eco_procs.tcl)
+source $::env(IQC_FLOW)/top_eco_procs.tcl
+iqc_read_rvt_liberty

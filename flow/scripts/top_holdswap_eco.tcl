@@ -35,12 +35,7 @@ iqc_load_extracted_route
 if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
   read_lef $::env(IQC_RVT_LEF)
 }
-foreach lib $::env(IQC_RVT_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(IQC_RVT_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+iqc_read_rvt_liberty 1
 
 set block [ord::get_db_block]
 set margin_ps $::env(IQC_HOLD_SWAP_MARGIN)
