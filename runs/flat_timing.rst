@@ -501,3 +501,25 @@ from 171.8 ps to 37.5 ps at TT, since ``u_settings.loop_on``'s clock pin has a c
 its own. The first attempt on this layout, before its clock chains' nets were renamed,
 found 10 drivers not fully annotated and failed on them, as the gate should. The
 must-fail run was not run again on this layout.
+
+Routed top of run ``flowAB``
+----------------------------
+
+``make flat-timing`` (3 threads) on the layout of run ``flowAB`` (the post-route stages
+of commit edc92de on ``flowAA``'s detailed route; ``runs/flow_top_twentieth.rst``) ends
+FLAT TIMING FAIL::
+
+   mode   corner check    worst ps     total ps  violating  unannotated  tile skew   clk slew verdict
+   func   SS     setup        15.4          0.0          0            0      106.0       41.8 PASS
+   shift  SS     setup       445.4          0.0          0            0      106.0       41.8 PASS
+   func   FF     hold         -0.1         -0.1          1            0       51.9       32.5 FAIL
+   shift  FF     hold         -0.1         -0.1          1            0       51.9       32.5 FAIL
+   func   TT     clock           -            -          -            0       71.4       35.5 PASS
+
+The one hold miss runs from ``u_tile_7``'s ``u_gradient.grd_terms[110]`` through the
+tile's output buffer, an AND2, an XOR2 and the delay cell ``hold_eco_13410992``
+(HB2xp67) to ``u_reduce.pair_terms[121]/D``: launch clock 234.6 ps, capture 317.3 ps
+at FF. At FF the tiles' registers lie from -10.9 ps (``u_tile_7``) to +13.6 ps
+(``u_tile_0``) from the mean of the top's registers, 264.9 ps. Sign-off, which times the
+tiles by their Liberty views, reads hold met at FF (+4.5 ps). The worst clock slew is
+35.5 ps at TT.

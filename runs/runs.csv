@@ -127,3 +127,4 @@ flowYe,"flowY's detailed route through the threshold-voltage ECO's extract and s
 flowAA_tile,"fa0e745 (tile inputs of 6926703): make tile-routed-views NUM_CORES=8 from an empty build folder on a new machine, then signoff run signoff/iqc_tile.toml --record -j 3 (again -j 4 after make handoff streamed the GDS again)",iqc_tile,"GDS and views; whole signoff run (SIGNOFF PASS, 26 checks, twice)",+10.3,0,+7.1,0,"0 (route), deck passes",6010,
 flowAA,"fa0e745 (strip straps at M5 offset 0.540 um in u_tile_6's pin gaps; the tree's far buffers on chains of their own): make top-synth and top-grt at 12 threads, make top-final at 14 threads through the detailed route",iqc_top,detailed route,+80.1 after the global route's size pass (-228.5 on the route),0.0,-25.9 (global route estimate),0 (9 extra iterations),"8 router violations after 15 passes (17,123, 7,014, 6,354, 1,508, 815, 406, 315, 237, 126, 112, 57, 50, 43, 43, 8), all spacings to the straps' via stacks, no short",65079,"20,673 logic cells synthesized"
 flowAAe,"flowAA's detailed route through the post-route stages of 7bf2e5b at 14 threads: the violations' ECO (one round: 193, 21, 23, 17, 17, 0 after a DRT-1231 retry), 493 delay cells, threshold-voltage swaps (87 for setup, 91 slew drivers), one split step, the tiles' clock chain, swaps in place (328 cells, 42 clock cells to RVT), a last delay-cell stage (2 cells); the stages from the split step on resumed from the database saved after the swaps; sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+16.0 (sign-off SS); +14.8 (flow final report),0 (setup),"-27.1 (FF; 1 endpoint; TT -0.8 over 1, SS -4.8 over 1)",0,"0 router violations; routing, LVS, deck and clocks pass; 85 slew pins at SS (4 TT, 1 FF), 1 capacitance pin (23.09 fF against 23.04); flat timing setup +17.3, hold -27.1 (1)",65079,"27,485 placed"
+flowAB,"flowAA's detailed route through the post-route stages of edc92de at 12 threads, in three steps by hand with make's stage macros: the violations' ECO (one round: 172, 21, 23, 17, 17, 0 after a DRT-1231 retry), 493 delay cells at their pins, threshold-voltage swaps (87 for setup, 77 slew drivers), one split step, the tiles' clock chain, swaps in place (301 cells, 42 clock cells to RVT), a last delay-cell stage (12 cells, two of them for the keep-out box's hold misses); sign-off layout",iqc_top,GDS and views; whole signoff run with --record and own checks,+15.4 (sign-off SS); +14.66 (flow final report),0 (setup),"+4.5 (sign-off FF; TT +15.1, SS +25.1)",0,"0 router violations; routing, LVS, deck and clocks pass; 75 slew pins at SS (4 TT, 1 FF), no capacitance pin; flat timing setup +15.4, hold -0.1 (1)",65079,"27,496 placed"

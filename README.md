@@ -9,7 +9,7 @@ and three SRAMs.
 
 <img src="runs/iqc_top_routed.png" width="640" alt="routed top: two rows of four lane tiles, the strip between them, the SRAMs in the west column">
 
-The routed top of run `flowAAe` (drawn by `make top-image` from its GDS): the top's
+The routed top of run `flowAB` (drawn by `make top-image` from its GDS): the top's
 wires on M6 (horizontal) and M7 (vertical) over the eight lane tiles, the strip between
 the two rows of tiles, and the west column with the SRAMs.
 
@@ -29,27 +29,30 @@ The lane tile is stitched, clock-treed, routed and streamed to GDS, and its whol
 `signoff run` gives SIGNOFF PASS (`runs/signoff_tile.rst`), again on a rebuild from the
 checkout at commit fa0e745 on a new machine (`make tile-routed-views NUM_CORES=8`), with
 every recorded figure the same, and once more after `make handoff` had streamed its GDS
-again (`runs/flow_top_nineteenth.rst`).
+again (`runs/flow_top_nineteenth.rst`, `runs/flow_top_twentieth.rst`).
 
 The top is built on an 11.88 um strip on a die of 362.988 by 182.52 um and starts at
 48.8%, so the 54% of the plan is not met (`doc/plan.rst`, Top outline). Its layout on
-the current RTL is run `flowAAe` (`runs/flow_top_nineteenth.rst`): `make` from synthesis
-with the flow of commit 7bf2e5b, whose strip straps stand in the gaps between
-`u_tile_6`'s loop-edge pins (M5 offset 0.540 um), then the post-route ECOs (the
-violations' ECO, delay cells, threshold-voltage swaps, one split step, the tiles' clock
-chain, swaps in place and a last delay-cell stage), fill and GDS. Its whole `signoff run`
-with `--record` gives SIGNOFF FAIL (`runs/signoff_top.rst`). The route has no
-violations, and routing, LVS, the deck and the clocks' port skew and slew pass; those
-groups failed only on the pending rows of the layout before, under which nothing failed
-any more, and the rows are removed. The bench, gatesim, coverage, mutants, equivalence,
-crossings, the SDC checks, power and levels pass. Setup passes at every corner; hold misses at one endpoint a corner
-(-27.1 ps at FF, -0.8 ps at TT, -4.8 ps at SS), 85 pins miss the slew limit at SS (4 at
-TT, 1 at FF) and one pin its capacitance limit by 0.05 fF. Each miss stands in
-`signoff/pending` with its figure and what limits it. The design is not signed off.
-Against the figures stated before the RTL's two last changes (`flowR2b3`, commit f63f089:
-hold -16.7 ps over 5 endpoints at FF, -3.7 ps over 1 at TT, -2.6 ps over 1 at SS; 146,
-38 and 20 slew pins; no capacitance pin), slew and the TT hold are better, and the FF and
-SS hold and the capacitance pin are worse.
+the current RTL is run `flowAB` (`runs/flow_top_twentieth.rst`): the detailed route of
+`flowAA` (`runs/flow_top_nineteenth.rst`; `make` from synthesis with the flow of commit
+7bf2e5b, whose strip straps stand in the gaps between `u_tile_6`'s loop-edge pins, M5
+offset 0.540 um), then the post-route stages of commit edc92de (the violations' ECO,
+delay cells, threshold-voltage swaps, one split step, the tiles' clock chain, swaps in
+place and a last delay-cell stage that also takes the keep-out box's hold misses), fill
+and GDS. Its whole `signoff run` with `--record` gives SIGNOFF FAIL
+(`runs/signoff_top.rst`). The route has no violations; routing, LVS, the deck, the
+clocks' port skew and slew, the bench, gatesim, coverage, mutants, equivalence,
+crossings, the SDC checks, power and levels pass. Setup and hold pass at every corner
+in both modes, and no pin is over its capacitance limit; hold and capacitance failed
+only on the pending rows of the layout before, under which nothing failed, and those
+rows are removed. 75 pins miss the slew limit at SS (4 at TT, 1 at FF), and sign-off's
+drop analysis stays a 'tool:' row. Each miss stands in `signoff/pending` with its figure
+and what limits it. The design is not signed off. Flat timing of the whole hierarchy,
+an own check, misses hold by 0.1 ps at one endpoint at FF. Against the figures stated
+before the RTL's two last changes (`flowR2b3`, commit f63f089: hold -16.7 ps over 5
+endpoints at FF, -3.7 ps over 1 at TT, -2.6 ps over 1 at SS, flat timing's hold -16.7 ps
+over 6; 146, 38 and 20 slew pins; no capacitance pin), every one of these items is as
+good or better.
 
 | target | limit | measured | commit | run |
 |---|---|---|---|---|
@@ -61,44 +64,36 @@ SS hold and the capacitance pin are worse.
 | top's own size (logic cells) | estimate 18,000 | 19,843 | 255881f | `runs/flow_first_synthesis.rst` |
 | tile starting utilization | 60% | 60.1% | 08d2db7 | `runs/flow_tile_placed.rst` |
 | top starting utilization (own cells over placeable rows) | 54% | 48.8% with the 11.88 um strip, missed (the 9.72 um strip started at 53.1%, 56.0% with the half-sum stage, and did not route) | f275f9d | `runs/flow_top_sixth.rst`, `doc/plan.rst` (Top outline) |
-| outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, floorplan check on `flowAAe` |
+| outline | about 2:1 | 1.99 (362.988 x 182.52 um; core 2.001) | f275f9d | `runs/flow_top_sixth.rst`, floorplan check on `flowAB` |
 | channels between tiles | at most 12 um, routing only | 3.24 um, no rows | 1c8330e | `make check-floorplan` |
-| SLVT share | at most 35% | tile 19.4% synthesized, top 6.4% of the routed top's 27,485 cells | 7bf2e5b (tile 2ac2a47) | floorplan check on `flowAAe` (`runs/flow_top_nineteenth.rst`), `make check-floorplan` |
-| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,377 a chain through the tiles, all 3,584 top flops | 7bf2e5b (tile 2ac2a47) | `runs/scan_shift.rst`, chain and floorplan checks on `flowAAe` (`runs/flow_top_nineteenth.rst`) |
-| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowAAe`): pass, 8 chains of 2,377 (4,818 shift cycles) | 00e339a, 7bf2e5b | `runs/scan_shift.rst`, `runs/flow_top_nineteenth.rst` |
+| SLVT share | at most 35% | tile 19.4% synthesized, top 6.3% of the routed top's 27,496 cells | edc92de (tile 2ac2a47) | floorplan check on `flowAB` (`runs/flow_top_twentieth.rst`), `make check-floorplan` |
+| scan chains (tile 2, top 8 through the tiles) | every flop on a chain | tile 964 + 965; top 2,377 a chain through the tiles, all 3,584 top flops | edc92de (tile 2ac2a47) | `runs/scan_shift.rst`, chain and floorplan checks on `flowAB` (`runs/flow_top_twentieth.rst`) |
+| scan shift simulation | every chain shifts at its length | tile routed: pass; top routed (`flowAB`): pass, 8 chains of 2,377 (4,818 shift cycles) | 00e339a, edc92de | `runs/scan_shift.rst`, `runs/flow_top_twentieth.rst` |
 | tile sign-off (timing in both modes at every corner, IR share 0.5%, DRC, LVS, gatesim) | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +10.3 ps, hold +7.1 ps, IR 0.30%; every figure the same on the rebuild from the checkout on a new machine | layout of 6926703, rebuilt at fa0e745 | `runs/signoff_tile.rst`, `runs/flow_top_nineteenth.rst` |
 | top clock tree (SS, placement estimate) | 0 ps or better | setup +13.0 ps, hold +9.6 ps after the tree's repair (2,587 hold buffers); port registers within 18.9 ps of their mean (limit 45.45) on the global route's placement estimate | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAA`) |
 | top global route | no overflow | 0, 655,865 um; setup -228.5 ps and hold -25.4 ps on the route, setup +80.1 ps after the size pass, hold -25.9 ps | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAA`) |
-| top detailed route | no violations | 0: 8 spacings after the router's 15 passes (none a short; `flowY` left 7 with 4 shorts under the strap at x = 136.5 um), 0 after one round of the violations' ECO (193, 21, 23, 17, 17, 0), and 0 after each later ECO's route pass | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAA`, `flowAAe`) |
-| top setup and hold, flow's timer on the extracted route after the ECOs (scan_en free, no setup check on it) | 0 ps or better | setup +14.8 ps; hold -26.8 ps at the flow's fast corner (3 endpoints); 85 slew pins, no capacitance pin | 7bf2e5b | `runs/flow_top_nineteenth.rst` (`flowAAe`) |
-| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF FAIL, 22 groups passing: setup +16.0 ps at every corner in both modes, power 201.39 mW; routing, LVS, the deck and the clocks (port skew, slew) pass, failing only on the previous layout's pending rows, now removed; hold -27.1 ps (FF, 1 endpoint), -0.8 ps (TT, 1) and -4.8 ps (SS, 1); 85 slew pins at SS (4 TT, 1 FF); 1 capacitance pin (`hold_eco_19911057/Y`, 23.09 fF against 23.04); IR 3.36% (VDD) and 3.85% (VSS) in sign-off's model, a 'tool:' row | layout of `flowAAe` (7bf2e5b) | `runs/signoff_top.rst` |
-| top static IR drop, own check standing in for sign-off's ir (tiles' straps cut at 5.4 um, each SRAM at 5 mW) | 2.5% a rail (3% shared with the tile's 0.5%) | VDD 1.76%, VSS 2.37% on `flowAAe` (`flowYe`: 1.71% and 2.22%); fed by three bumps it fails at 52.94% as it must (sign-off's model: 3.36% and 3.85% at the tiles' nodes, a 'tool:' row) | 7bf2e5b | `runs/flow_top_nineteenth.rst` |
-| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowAAe`): setup passes in both modes (func +17.3 ps at SS), hold -27.1 ps at FF (1 endpoint in each mode); worst skew between the top's registers and a tile's 106.0 ps at SS (71.4 ps at TT), clock slew 35.4 ps at TT | 7bf2e5b | `runs/flow_top_nineteenth.rst`, `runs/flat_timing.rst` |
+| top detailed route | no violations | 0: 8 spacings after the router's 15 passes (none a short; `flowY` left 7 with 4 shorts under the strap at x = 136.5 um), 0 after one round of the violations' ECO (172, 21, 23, 17, 17, 0 on `flowAB`), and 0 after each later ECO's route pass | 7bf2e5b, post-route edc92de | `runs/flow_top_nineteenth.rst` (`flowAA`), `runs/flow_top_twentieth.rst` (`flowAB`) |
+| top setup and hold, flow's timer on the extracted route after the ECOs (scan_en free, no setup check on it) | 0 ps or better | setup +14.66 ps; no hold violation; 75 slew pins, no capacitance pin (the nearest 1.5 fF under its limit) | edc92de | `runs/flow_top_twentieth.rst` (`flowAB`) |
+| top sign-off (clock, hold at FF, IR share 2.5%, DRC, LVS) | SIGNOFF PASS | whole run with `--record`, SIGNOFF FAIL, 26 groups passing: setup +15.4 ps and hold +4.5 ps (FF), +15.1 ps (TT), +25.1 ps (SS) at every corner in both modes, no capacitance pin, power 201.13 mW; routing, LVS, the deck and the clocks pass; hold and capacitance failed only on the previous layout's pending rows, now removed; 75 slew pins at SS (4 TT, 1 FF); IR 3.36% (VDD) and 3.85% (VSS) in sign-off's model, a 'tool:' row | layout of `flowAB` (edc92de) | `runs/signoff_top.rst` |
+| top static IR drop, own check standing in for sign-off's ir (tiles' straps cut at 5.4 um, each SRAM at 5 mW) | 2.5% a rail (3% shared with the tile's 0.5%) | VDD 1.56%, VSS 2.18% on `flowAB` (`flowAAe`: 1.76% and 2.37%); fed by three bumps it fails at 52.90% as it must (sign-off's model: 3.36% and 3.85% at the tiles' nodes, a 'tool:' row) | edc92de | `runs/flow_top_twentieth.rst` |
+| flat timing of both levels (SS setup, FF hold, both modes) | 0 ps or better | routed top (`flowAB`): setup passes in both modes (func +15.4 ps at SS), hold -0.1 ps at FF (1 endpoint in each mode, missed); worst skew between the top's registers and a tile's 106.0 ps at SS (71.4 ps at TT), clock slew 35.5 ps at TT | edc92de | `runs/flow_top_twentieth.rst`, `runs/flat_timing.rst` |
 
 Open items:
 
-* Hold: one endpoint a corner misses on `flowAAe`, -27.1 ps at FF and -0.8 ps at TT
-  (`u_tap_acc.gen_acc[5].acc[8]` to `u_history.ram_wdata[219]/SI`, a scan hop) and
-  -4.8 ps at SS (`u_history.ram_wdata[227]` to `u_settings.loop_on/SI`). Both endpoints
-  stand in the ECOs' keep-out box of the strip's rows (x = 120 to 160 um), which the
-  delay-cell stages leave out, and `ram_wdata[219]` is clocked through a leaf whose input
-  net runs 73 um and sees 200 ps of slew at FF. The last delay-cell stage, after the
-  swaps in place, timed the swaps' RVT cells without their Liberty, since the stages'
-  common loader (`iqc_load_extracted_route`) does not read it, and read that endpoint
-  at +7.0 ps. The figures stated before the RTL's last two changes (`flowR2b3`) were
-  -16.7 ps over 5 endpoints at FF, -3.7 ps over 1 at TT and -2.6 ps over 1 at SS: the FF
-  and SS worst figures of `flowAAe` are worse. A trial with that loader reading the RVT
-  Liberty and the last stage taking the box's endpoints (12 delay cells, two of them
-  still short) read 322 router violations after its first pass and was stopped for
-  time; neither change is in the flow (`runs/flow_top_nineteenth.rst`).
-* Capacitance: one pin, `hold_eco_19911057/Y` at 23.09 fF against 23.04, an HB1xp67
-  delay cell before the capture RAM's `wd_in[76]` on the die's west edge. The delay-cell
-  stage does not read a cell's capacitance limit, and the flow's final report reads no
-  pin over it; the layout before the RTL's last two changes had none.
-* Slew: 85 pins over the limit at SS (4 at TT, 1 at FF) after the threshold-voltage
-  ECO's 91 drivers and one split step (189 pins before that step). More split steps of
-  about 30 drivers each are the next attempt; 140 drivers at once did not route in the
-  strip's crowded rows (`runs/flow_top_fourteenth.rst`).
+* Slew: 75 pins over the limit at SS (4 at TT, 1 at FF) on `flowAB`, after the
+  threshold-voltage ECO's 77 drivers and one split step (182 pins before that step).
+  More split steps of about 30 drivers each are the next attempt; 140 drivers at once
+  did not route in the strip's crowded rows (`runs/flow_top_fourteenth.rst`).
+* Flat timing's hold: -0.1 ps at FF at one endpoint in each mode on `flowAB`
+  (`u_tile_7`'s `u_gradient.grd_terms[110]` to `u_reduce.pair_terms[121]/D`), where
+  sign-off, which times the tiles by their views, reads hold met (+4.5 ps at FF). Flat
+  timing sees `u_tile_7`'s registers clocked 10.9 ps before the mean of the top's. The
+  delay-cell stages give each endpoint 8 ps of margin on the views, which this endpoint
+  had lost by the end of the chain; the miss is listed, not mended.
+* The last delay-cell stage's placement estimate read `u_settings.loop_on/SI` worse
+  after its delay cell (-2.8 to -6.1 ps), since it gives the long net into the cell less
+  delay than its routed wire has; the extracted route and sign-off read it met. The
+  stage keeps a cell whatever that estimate says.
 * The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
   window reads cannot reach the case that the memory handshake's tag guards against: a
   compute reset keeps a set memory acknowledge, so no read is answered twice, and a
@@ -106,30 +101,27 @@ Open items:
   outside sign-off's draw pass every run (a window read that completes on either memory
   line, and a transfer busy on its own line only).
 * The swaps in place put the kit's RVT cells in the layout (42 clock cells and part of
-  328 swapped cells on `flowAAe`), which the plan's threshold-voltage mix did not
+  301 swapped cells on `flowAB`), which the plan's threshold-voltage mix did not
   foresee.
 * IR drop: sign-off reads 3.36% (VDD) and 3.85% (VSS) at the tiles' nodes; its model
   takes each tile's current in at the middle of its straps and adds 5 mW to each SRAM's
   own power, where the specification gives each SRAM 5 mW in all. The row is a 'tool:'
-  row, and the own check `make check-ir` stands in: VDD 1.76% and VSS 2.37% against
-  2.5% on `flowAAe` (`runs/flow_top_nineteenth.rst`).
+  row, and the own check `make check-ir` stands in: VDD 1.56% and VSS 2.18% against
+  2.5% on `flowAB` (`runs/flow_top_twentieth.rst`).
 * The top starts at 48.8%, not 54%: the 9.72 um strip (53.1%, 56.0% with the half-sum
   stage) did not route, a 5.4 um strip (57.5%) missed placed timing by 110 ps, and a
   7.56 um strip diverged in global placement (`runs/flow_top_strip756.rst`,
   `runs/flow_top_sixth.rst`).
-* Flat timing of the whole hierarchy, which sees each tile's own clock arrival, fails
-  on `flowAAe` on the same hold endpoint: -27.1 ps at FF (1 endpoint in each mode),
-  while setup passes in both modes (func +17.3 ps at SS). The top's floorplan (24 of
-  24) and chain checks, the scan shift, `make check-ir` and the hand-off SDC checks (7
-  of 7 in each mode at each level) pass on `flowAAe`; these own checks and `make
-  handoff` ran one by one, not through `make signoff` (`runs/flow_top_nineteenth.rst`).
+* The top's floorplan (24 of 24) and chain checks, the scan shift, `make check-ir` and
+  the hand-off SDC checks pass on `flowAB`, and flat timing fails on the endpoint above;
+  these own checks and `make handoff` ran one by one, not through `make signoff`
+  (`runs/flow_top_twentieth.rst`).
 * `make handoff` streams each level's GDS again even when nothing it derives from
   changed (ORFS's finish stage; the same DEF, new bytes), and ORFS takes every file
   under `rtl/` as an input of the tile's synthesis, so after a change to the top's RTL
   alone it starts the tile again from synthesis; ORFS's tile inputs should be narrowed to
-  the tile's own files. On `flowAAe` it ran while the top's whole run was in its deck,
-  after that run had cut its windows from the GDS; the tile's whole run was then made
-  again on the new GDS (SIGNOFF PASS, the same figures). A top run made after a rewrite
+  the tile's own files. On `flowAB` it ran after the top's whole run; the tile's whole
+  run was then made again on the new GDS (SIGNOFF PASS, the same figures). A top run made after a rewrite
   of the tile's GDS counts the tiles at 0 W (`flowXe`, `runs/signoff_top.rst`): run the
   top's sign-off before `make handoff`, or the tile's again after it.
 * The capture RAMs' clock chains start from the net just below the root and arrive some
@@ -141,10 +133,11 @@ Open items:
 * The final reduction's adders sit at the strip's west end, not at its centre (`flowA`,
   `runs/flow_top_fifth.rst`).
 * `make signoff` last ran whole on a clean clone of 2d15cfb (`runs/flow_top_eleventh.rst`),
-  before the ECO stages on the routed database. `flowAAe` was made by `make top-synth`,
-  `make top-grt` and `make top-final` from an empty build folder, with the chain of
-  post-route stages resumed by hand from a saved database after the stage order was
-  changed (`runs/flow_top_nineteenth.rst`); the whole chain has not run in one `make`.
+  before the ECO stages on the routed database. `flowAB` takes `flowAA`'s detailed route
+  (made by `make top-synth`, `make top-grt` and `make top-final` from an empty build
+  folder) and runs the post-route stages of commit edc92de in three steps by hand, with
+  make's own stage macros in `make top-route`'s order (`runs/flow_top_twentieth.rst`);
+  the whole chain has not run in one `make`.
 * The scan shift simulation covers shift only, with no capture, and its must-fail run
   breaks a link in the tile, not inside a tile at the top. The scan flip-flops are mapped
   in synthesis, not swapped by an odb script as planned (`runs/flow_top_exceptions.rst`).
