@@ -88,12 +88,12 @@ Open items:
   (`u_tile_7`'s `u_gradient.grd_terms[110]` to `u_reduce.pair_terms[121]/D`), where
   sign-off, which times the tiles by their views, reads hold met (+4.5 ps at FF). Flat
   timing sees `u_tile_7`'s registers clocked 10.9 ps before the mean of the top's. The
-  delay-cell stages give each endpoint 8 ps of margin on the views, which this endpoint
-  had lost by the end of the chain; the miss is listed, not mended.
+  endpoint has a delay cell from the first delay-cell stage, and the stages time on the
+  tiles' views; the miss is listed, not mended.
 * The last delay-cell stage's placement estimate read `u_settings.loop_on/SI` worse
   after its delay cell (-2.8 to -6.1 ps), since it gives the long net into the cell less
-  delay than its routed wire has; the extracted route and sign-off read it met. The
-  stage keeps a cell whatever that estimate says.
+  delay than its routed wire has; sign-off reads it met, as the trial's extracted route
+  did. The stage keeps a cell whatever that estimate says.
 * The bench's `handshake` run fails on the RTL before the tag and passes on it, but its
   window reads cannot reach the case that the memory handshake's tag guards against: a
   compute reset keeps a set memory acknowledge, so no read is answered twice, and a
