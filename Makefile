@@ -640,3 +640,11 @@ ci-early: tile-gpl top-synth
 ci-checks:
 	python3 model/test_model.py
 	scripts/check_reset_x.sh $(CI)/reset_x
+	python3 scripts/check_taps5.py $(CI)/taps5 --jobs $(NUM_CORES)
+
+# iqc_top built at TAPS = 5 against the model's five-tap history run, and the
+# one-line faults of scripts/taps5/faults.tsv that only that build can show
+.PHONY: check-taps5
+
+check-taps5:
+	python3 scripts/check_taps5.py build/taps5 --jobs $(NUM_CORES)

@@ -207,3 +207,63 @@ At the tile three survivors are left, and no better test can catch them:
 
 The tile is tested where it stands, so its neighbour inputs carry only the values
 that another tile's derotator can produce.
+
+Five taps
+---------
+
+The bench's runs, and sign-off's coverage and mutants, work on the RTL at the
+chosen ``TAPS = 3``. There a history snapshot fits one RAM word, and the code of
+``iqc_history`` that issues a snapshot's second word (``gen_two_words``) is not
+elaborated, so no output of that design can show a fault in it, and sign-off does
+not count code that parameters switch off. ``make check-taps5``, which the test
+command runs, covers that code at ``TAPS = 5`` (``scripts/check_taps5.py``):
+
+* the model at five taps (``IQC_TAPS=5``) writes the run ``history`` again, and it
+  must equal ``tests/cases_taps5/history``;
+* the top's bench, built in Verilator on the RTL of the design description with a
+  copy of ``iqc_pkg`` whose ``TAPS`` is 5, plays that run and must pass. It
+  compares every output as in the other runs, so the five-tap datapath, ring and
+  tap accumulators are compared too, but only over this run;
+* each one-line fault of ``scripts/taps5/faults.tsv``, put into a copy of its file,
+  must make the same run fail.
+
+Beside the RTL it uses the history RAM's own model, the kit's capture RAM model with
+its write corrected to replace the word, and the behavioural clock gate of the
+four-state reset check. The run and its generator checks are described in the
+model's README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in ``iqc_history``
+     - first mismatch of the five-tap run
+   * - the second-word flag's reset condition inverted, ``if (!(!rst_n))``
+     - the flag stays clear, so the RAM's write enable holds after the first
+       snapshot and the frozen bit never sets: ``STATUS`` after the freeze reads
+       0x1, not 0x9
+   * - the second-word flag stuck at 0
+     - the same
+   * - a trigger at the second word's edge not dropped
+     - ``HIST_PTR`` reads 0x00d30026, not 0x006a0014
+   * - the second word issued on the edge after a second word
+     - the second word of the newest snapshot reads 0
+   * - the two words of a snapshot swapped
+     - slice 0 of the newest snapshot's first word reads tap 4
+   * - the top bit of tap 4 lost from the second word
+     - slice 1 of the second word reads 0x00007f30, not 0x0000ff30
+   * - the top bit of tap 3 lost from the first word
+     - slice 5 of the first word reads 0x7fe00000, not 0xffe00000
+   * - the write pointer advanced by one word a snapshot
+     - ``HIST_PTR`` reads 0x006a002a, not 0x006a0014
+
+One fault of that code changes no output, and so is not in the list: the
+second-word flag's reset value set to 1. The flag is then set only during the
+compute reset. The RAM's write enable, reset by the same reset, is 0 then and at
+the first edge after it, where the flag loads 0 again. So while the flag is set
+no word is written, whichever half it selects, and it blocks no trigger, since a
+trigger is blocked only while the write enable is set. The five-tap check with
+this fault alone reports it as not caught and fails, as a check must on a fault
+it misses.
+
+Only the history run is made at five taps. No other run, no gate-level
+simulation and no layout exist at that value.

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the testbench's case files, tests/cases/RUN/, from the model."""
+"""Writes the testbench's case files, tests/cases/RUN/, from the model.
+
+With IQC_TAPS=5 in the environment the model runs at five taps, and the
+generator writes that configuration's runs into tests/cases_taps5/RUN/.
+"""
 
 import argparse
 import os
@@ -10,12 +14,13 @@ import numpy as np
 
 from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT,
                        ADDR_HIST_INTERVAL, ADDR_HIST_PTR, ADDR_HISTORY, ADDR_ID,
-                       ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, LANES, MASK24, TAPS,
-                       apb_time, clk_time, signed)
+                       ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, COEF_FIELD_W,
+                       HISTORY_WORDS, ID_VALUE, LANES, MASK24, SNAPSHOT_WORDS, TAPS, apb_time,
+                       clk_time, pack_coef, signed)
 from stimulus import Builder, RandomBus, Receiver, Stream, Traffic
 
 CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                      '..', 'tests', 'cases'))
+                                      '..', 'tests', 'cases' if TAPS == 3 else 'cases_taps%d' % TAPS))
 LATENCY = 11
 TRACKING_TAPS = {(0, 0): 0x400, (0, 2): 7, (0, 3): 9}
 
@@ -1074,6 +1079,146 @@ def run_pointer_cut():
     return save('pointer_cut', b), {'reads': len(POINTER_SHIFTS) + 2}
 
 
+# Five taps: taps 0 to 3 fill a history word's coefficient field and tap 4 goes
+# into a second word. Small values beside the unit tap keep the loop settled.
+FIVE_TAPS = {(0, 0): 0x400, (0, 2): 7, (0, 3): 9, (1, 1): -5, (2, 0): 3, (3, 3): -2,
+             (4, 0): 11, (4, 1): -6, (4, 2): 4, (4, 3): -13}
+
+
+def tap_field(taps):
+    """Coefficients in the layout of tap_coef, written out from the specification:
+    part p of tap k in bits 48k+12p+11 to 48k+12p."""
+    word = 0
+    for (tap, part), value in taps.items():
+        word |= (value & 0xFFF) << (48 * tap + 12 * part)
+    return word
+
+
+def transfer(b, addr):
+    """Reads addr and returns the index of its record in the master's list."""
+    index = sum(1 for op in b.ops if op[0] in (1, 2))
+    b.read(addr)
+    return index
+
+
+def read_words(b, words):
+    """Reads every slot of the history words given; returns their record indices."""
+    return {(word % HISTORY_WORDS, slot): transfer(b, history_addr(word % HISTORY_WORDS, slot))
+            for word in words for slot in range(8)}
+
+
+def word_value(b, indices, word):
+    value = 0
+    for slot in range(8):
+        edge, data, err = b.sim.master.records[indices[(word % HISTORY_WORDS, slot)]]
+        assert err == 0, 'history word %d slot %d was refused' % (word, slot)
+        value |= data << (32 * slot)
+    return value
+
+
+def snapshot_edges(b, first, last):
+    return [edge for name, edge in b.sim.compute.events
+            if name == 'snapshot' and first <= edge <= last]
+
+
+def run_history_five():
+    """Five taps: snapshots of two words at N = 1 with traffic at full rate, the
+    ring wrapped, reads refused while not frozen, freeze and reads of both words,
+    then adaptation with bubbles at N = 3, a second freeze, and N = 0."""
+    assert TAPS == 5 and SNAPSHOT_WORDS == 2 and COEF_FIELD_W == 192
+    b = Builder()
+    stream = qpsk_stream(1301)
+    rng = np.random.default_rng(1302)
+    start(b)
+    configure(b, ctrl(loop=1, kp=KP, ki=KI), freq_init=1700, taps=FIVE_TAPS, interval=1,
+              tap=1, freq=1)
+    id_read = transfer(b, ADDR_ID)
+    b.flush()
+    loaded = tap_field(FIVE_TAPS)
+    first = b.edge
+    b.traffic = Traffic(stream)
+
+    refused = transfer(b, history_addr(0, 0))
+    b.read(ADDR_HIST_PTR)
+    b.flush_to(b.edge + 150)
+
+    # At N = 1 with a valid vector at every edge, the edge after each trigger
+    # issues the second word and drops its own trigger.
+    edges = snapshot_edges(b, first, b.edge)
+    assert len(edges) > 40 and all(later - earlier == 2 for earlier, later in zip(edges, edges[1:])), \
+        'snapshots at N = 1 are not two valid vectors apart'
+
+    configure(b, ctrl(loop=1, kp=KP, ki=KI, freeze=1))
+    status = transfer(b, ADDR_STATUS)
+    pointer = transfer(b, ADDR_HIST_PTR)
+    b.flush()
+    ptr = b.sim.compute.hist_ptr
+    seq = b.sim.compute.hist_seq
+    assert seq > HISTORY_WORDS // 2, 'the ring of 32 snapshots has not wrapped'
+    newest = read_words(b, (ptr - 2, ptr - 1))
+    oldest = read_words(b, (ptr, ptr + 1))
+    b.read(history_addr(0, 7))
+    b.read(history_addr(63, 1))
+    b.idle_apb(1)
+    b.flush()
+
+    records = b.sim.master.records
+    assert records[id_read][1] == ID_VALUE == 0x49510005
+    assert records[refused][2] == 1, 'a history read while not frozen was not refused'
+    assert records[status][1] & 8, 'frozen status not set'
+    assert records[pointer][1] == (seq << 16) | ptr and ptr == (2 * seq) % HISTORY_WORDS, \
+        'the pointer does not advance by two a snapshot'
+    for base, number in ((ptr - 2, seq - 1), (ptr, seq - HISTORY_WORDS // 2)):
+        first_word = word_value(b, newest if base == ptr - 2 else oldest, base)
+        second_word = word_value(b, newest if base == ptr - 2 else oldest, base + 1)
+        assert first_word & ((1 << 192) - 1) == loaded & ((1 << 192) - 1), 'taps 0 to 3'
+        assert first_word >> 240 == number & 0xFFFF, 'sequence number'
+        assert second_word == loaded >> 192, 'the second word is not tap 4 with the rest zero'
+        assert second_word != 0
+
+    # adaptation with bubbles and a longer interval
+    b.write(ADDR_HIST_INTERVAL, 3)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI))
+    b.flush()
+    b.traffic = Traffic(stream, lambda n: (n * 40503) % 5 != 0, rng)
+    b.read(ADDR_STATUS)
+    b.read(ADDR_HIST_PTR)
+    b.flush_to(b.edge + 300)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI, freeze=1))
+    status = transfer(b, ADDR_STATUS)
+    pointer = transfer(b, ADDR_HIST_PTR)
+    b.flush()
+    ptr = b.sim.compute.hist_ptr
+    seq = b.sim.compute.hist_seq
+    newest = read_words(b, (ptr - 2, ptr - 1, ptr - 4, ptr - 3))
+    b.idle_apb(1)
+    b.flush()
+    assert records[status][1] & 8, 'frozen status not set'
+    assert records[pointer][1] == (seq << 16) | ptr and ptr == (2 * seq) % HISTORY_WORDS
+    for base in (ptr - 2, ptr - 4):
+        second_word = word_value(b, newest, base + 1)
+        assert second_word >> 48 == 0, 'the second word holds more than tap 4'
+    assert word_value(b, newest, ptr - 1) != loaded >> 192, 'tap 4 did not adapt'
+
+    # interval 0 stops snapshots without the freeze bit
+    b.write(ADDR_HIST_INTERVAL, 0)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI))
+    b.read(ADDR_HIST_PTR)
+    b.flush_to(b.edge + 150)
+    configure(b, ctrl(adapt=1, mu=0, loop=1, kp=KP, ki=KI, freeze=1))
+    b.read(ADDR_STATUS)
+    pointer = transfer(b, ADDR_HIST_PTR)
+    b.read(history_addr(ptr - 1, 0))
+    b.finish()
+    assert len(records) == sum(1 for op in b.ops if op[0] in (1, 2))
+    assert records[pointer][1] == (seq << 16) | ptr, 'a snapshot was taken at N = 0'
+    return save('history', b), {'snapshots': b.sim.compute.hist_seq}
+
+
+RUNS_FIVE = {
+    'history': run_history_five,
+}
+
 RUNS = {
     'workload': run_workload,
     'qpsk': run_qpsk,
@@ -1091,13 +1236,20 @@ RUNS = {
 
 
 def main():
+    global CASES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
+    parser.add_argument('--out', help='folder to write the runs into (default: %s)' % CASES)
     args = parser.parse_args()
+    if args.out:
+        CASES = args.out
     total = 0
-    for name in args.runs or list(RUNS):
+    runs = RUNS if TAPS == 3 else RUNS_FIVE if TAPS == 5 else {}
+    if not runs:
+        parser.error('there are no runs at TAPS = %d' % TAPS)
+    for name in args.runs or list(runs):
         began = time.time()
-        edges, figures = RUNS[name]()
+        edges, figures = runs[name]()
         total += edges
         text = ' '.join('%s=%s' % item for item in figures.items())
         print('%-12s %6d clk edges  %5.1f s  %s' % (name, edges, time.time() - began, text))

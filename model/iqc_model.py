@@ -1,4 +1,7 @@
-"""Cycle-accurate, bit-exact model of iqc_top at the TAPS of iqc_pkg (3).
+"""Cycle-accurate, bit-exact model of iqc_top.
+
+The tap count is that of iqc_pkg, TAPS = 3, unless the environment variable
+IQC_TAPS gives another value within the specification's range (3 to 5).
 
 Both clock domains are stepped in time order at the bench's edge times. Each
 domain computes its next state from its own registers and from a snapshot of
@@ -7,8 +10,11 @@ on the same time sample the values from before both.
 """
 
 import math
+import os
 
-TAPS = 3
+TAPS = int(os.environ.get('IQC_TAPS', '3'))
+if not 3 <= TAPS <= 5:
+    raise ValueError('IQC_TAPS is %d, outside 3 to 5' % TAPS)
 LANES = 8
 PARTS = 4 * TAPS
 RING = TAPS - 1
@@ -21,6 +27,13 @@ APB_PERIOD_PS = 10000
 
 CAPTURE_WORDS = 512
 HISTORY_WORDS = 64
+
+# history word: coefficient field, F, P and the sequence number; beyond four
+# taps a snapshot takes a second word, which holds the taps that the field leaves
+HISTORY_WORD_W = 256
+HISTORY_WORD_MASK = (1 << HISTORY_WORD_W) - 1
+COEF_FIELD_W = HISTORY_WORD_W - 2 * 24 - 16
+SNAPSHOT_WORDS = 2 if 4 * 12 * TAPS > COEF_FIELD_W else 1
 
 # APB register map
 ADDR_ID = 0x0000
@@ -180,6 +193,12 @@ def pack_eq(outputs):
     return data
 
 
+def snapshot_word(snapshot, second):
+    """The word of a snapshot that a RAM write takes: the first, or the second of
+    a long snapshot."""
+    return (snapshot >> (HISTORY_WORD_W * second)) & HISTORY_WORD_MASK
+
+
 def pack_coef(coef):
     word = 0
     for i, value in enumerate(coef):
@@ -337,6 +356,7 @@ class ComputeDomain:
         self.hist_seq = 0
         self.hist_frozen = 0
         self.snapshot = None
+        self.hist_second = 0
         self.hist_ce = 0
         self.hist_we = 0
         self.hist_addr = 0
@@ -519,26 +539,37 @@ class ComputeDomain:
         if self.hist_ce:
             self.hist_dout = self.hist_ram[self.hist_addr]
             if self.hist_we:
-                self.hist_ram[self.hist_addr] = self.snapshot
+                self.hist_ram[self.hist_addr] = snapshot_word(self.snapshot, self.hist_second)
         write_pending = self.hist_ce and self.hist_we
+        # a long snapshot's second word issues at the edge after its first, and a
+        # trigger at that edge is dropped while the count goes on
+        second_write = SNAPSHOT_WORDS == 2 and self.hist_we and not self.hist_second
+        next_addr = (self.hist_addr + 1) % HISTORY_WORDS
         self.hist_ce = 0
         self.hist_we = 0
         freeze = fields['freeze']
         interval = self.settings.hist_interval
         if self.adc_valid and interval and not freeze:
             count = self.hist_count + 1
-            if count >= interval:
-                self.snapshot = (pack_coef(self.coef_reg) | (self.freq << 192)
-                                 | (self.phase << 216) | (self.hist_seq << 240))
+            if count >= interval and not second_write:
+                coefs = pack_coef(self.coef_reg)
+                first = ((coefs & ((1 << COEF_FIELD_W) - 1)) | (self.freq << 192)
+                         | (self.phase << 216) | (self.hist_seq << 240))
+                self.snapshot = first | ((coefs >> COEF_FIELD_W) << HISTORY_WORD_W)
                 self.hist_ce = 1
                 self.hist_we = 1
                 self.hist_addr = self.hist_ptr
                 self.hist_seq = (self.hist_seq + 1) & 0xFFFF
-                self.hist_ptr = (self.hist_ptr + 1) % HISTORY_WORDS
+                self.hist_ptr = (self.hist_ptr + SNAPSHOT_WORDS) % HISTORY_WORDS
                 self.hist_count = 0
                 self.events.append(('snapshot', edge))
             else:
-                self.hist_count = count
+                self.hist_count = count & 0xFFFF
+        if second_write:
+            self.hist_ce = 1
+            self.hist_we = 1
+            self.hist_addr = next_addr
+        self.hist_second = int(second_write)
         if not freeze:
             self.hist_frozen = 0
         elif not write_pending:
@@ -716,6 +747,7 @@ class ComputeDomain:
         self.hist_ptr = 0
         self.hist_seq = 0
         self.hist_frozen = 0
+        self.hist_second = 0
         self.hist_ce = 0
         self.hist_we = 0
 

@@ -2,6 +2,7 @@
 """Hand-worked checks of the model against the specification."""
 
 import os
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -10,7 +11,7 @@ from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT, AD
                        ADDR_STATUS, ADDR_TAP_INIT, ID_VALUE, SINE_TABLE, ApbDomain,
                        ComputeDomain, Settings, Simulation, derotate, fir_sums,
                        output_round, pack_adc, sat, sine_cosine, slicer, phase_error,
-                       gradient_terms)
+                       gradient_terms, ctrl_fields)
 
 
 FIRST = 300
@@ -291,6 +292,65 @@ def test_memory_ack_kept_compute():
     assert compute.read_data == 0
 
 
+def test_history_five_taps():
+    # The checks of five_tap_history run in a model built at TAPS = 5.
+    result = subprocess.run([sys.executable, os.path.abspath(__file__), 'five'],
+                            env=dict(os.environ, IQC_TAPS='5'), capture_output=True, text=True)
+    assert result.returncode == 0, (result.stdout + result.stderr).strip()
+
+
+def five_tap_history():
+    """At TAPS = 5 a snapshot takes two words: taps 0 to 3, F, P and the sequence
+    number in the first, tap 4 in bits 47:0 of the second, the pointer steps by
+    two, and a trigger at the edge that issues the second word is dropped."""
+    from iqc_model import SNAPSHOT_WORDS, TAPS
+    assert TAPS == 5 and SNAPSHOT_WORDS == 2
+    # tap k part p = 16 k + p + 1, tap 4 part 3 negative
+    coef = [16 * k + p + 1 for k in range(5) for p in range(4)]
+    coef[19] = -3
+    taps_low = sum((value & 0xFFF) << (12 * i) for i, value in enumerate(coef[:16]))
+    tap_four = sum((value & 0xFFF) << (12 * p) for p, value in enumerate(coef[16:]))
+
+    def domain(freeze_from):
+        # rst_n low on lines 0 to 5 keeps the top's logic in reset to edge 9;
+        # N = 1 and the coefficients are set before edge 12, and lines 12 to 19
+        # carry valid vectors, which the ADC input register shows at 13 to 20.
+        compute = ComputeDomain()
+        settings = Settings()
+        for k in range(40):
+            if k == 12:
+                compute.settings.hist_interval = 1
+                compute.loaded = 1
+                compute.acc = [value << 12 for value in coef]
+            if k == freeze_from:
+                compute.fields = ctrl_fields(8)
+            valid = 1 if 12 <= k <= 19 else 0
+            compute.step((0 if k <= 5 else 1, valid, 0, [(0, 0)] * 8, 0),
+                         (0, 0, 0, settings, 0, 0, 0))
+            if k >= 12:
+                frozen.setdefault(freeze_from, []).append((k, compute.hist_frozen))
+        return compute
+
+    frozen = {}
+    # Triggers at 13, 15, 17 and 19: the edges 14, 16, 18 and 20 issue second
+    # words and drop their own triggers, and 21 writes the last second word.
+    compute = domain(None)
+    assert [edge for name, edge in compute.events if name == 'snapshot'] == [13, 15, 17, 19]
+    assert compute.hist_ptr == 8 and compute.hist_seq == 4
+    for number in range(4):
+        first, second = compute.hist_ram[2 * number], compute.hist_ram[2 * number + 1]
+        assert first & ((1 << 192) - 1) == taps_low and first >> 240 == number
+        assert second == tap_four
+    assert compute.hist_ram[8] is None
+
+    # Freeze applied at edge 14, after the trigger at 13: 14 and 15 write the two
+    # words, so frozen sets at 16, and no trigger follows.
+    compute = domain(14)
+    assert [edge for name, edge in compute.events if name == 'snapshot'] == [13]
+    assert [k for k, value in frozen[14] if value] == list(range(16, 40))
+    assert compute.hist_ram[1] == tap_four and compute.hist_ptr == 2
+
+
 def slicer_error_rms(expect, first, last):
     levels = (-192, -64, 64, 192)
     total, count = 0, 0
@@ -352,4 +412,7 @@ def main():
 
 
 if __name__ == '__main__':
+    if sys.argv[1:] == ['five']:
+        five_tap_history()
+        sys.exit(0)
     sys.exit(main())

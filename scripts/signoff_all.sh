@@ -43,6 +43,7 @@ step floorplan_iqc_top env LEVEL=iqc_top ODB=$top/6_final.odb CONFIG=flow/iqc_to
 step chains_iqc_tile env CHAIN_ODB=$tile/6_final.odb openroad -exit -no_init scripts/check_chains.tcl
 step chains_iqc_top env CHAIN_ODB=$top/6_final.odb openroad -exit -no_init scripts/check_chains.tcl
 step reset_x scripts/check_reset_x.sh "$out/reset_x"
+step taps5 python3 scripts/check_taps5.py "$out/taps5" --jobs "$jobs"
 step scan_shift_iqc_tile make --no-print-directory scan-shift-tile
 step scan_shift_iqc_top make --no-print-directory scan-shift-top
 step scan_shift_fails make --no-print-directory scan-shift-tile-fails

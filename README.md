@@ -100,6 +100,12 @@ Open items:
   read right behind is refused while the loaded flag is clear. Two mutants made by hand
   outside sign-off's draw pass every run (a window read that completes on either memory
   line, and a transfer busy on its own line only).
+* Sign-off's bench, coverage and mutants see the RTL at `TAPS = 3` only, where the code
+  that writes a history snapshot's second word is not elaborated. The five-tap check
+  (`make check-taps5`, `runs/taps5.rst`) plays one run, `history`, on the RTL built at
+  `TAPS = 5` and catches all 8 one-line faults of its list in that code; one more such
+  fault (the second-word flag's reset value) changes no output (`doc/verification.rst`,
+  Five taps). No other run, gate-level simulation or layout exists at five taps.
 * The swaps in place put the kit's RVT cells in the layout (42 clock cells and part of
   301 swapped cells on `flowAB`), which the plan's threshold-voltage mix did not
   foresee.
@@ -156,7 +162,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, 
 flow through global placement with its gate on unconstrained endpoints, unmatched SDC
 names, macro legality and supply connections, the tile's floorplan check and its run on a
 broken layout, `signoff run --early` on the placed tile and the synthesized top, the
-model's own tests and the four-state reset simulation. CI also runs the top's floorplan
+model's own tests, the four-state reset simulation and the five-tap check (`make
+check-taps5`: the top built at `TAPS = 5` plays the model's five-tap history run, the
+only run in which a snapshot takes two RAM words, and each one-line fault of
+`scripts/taps5/faults.tsv` must make it fail). CI also runs the top's floorplan
 stage and checks that database and the top's flow settings (`make
 check-floorplan-top-early`): pin sides, the places and orientations of the tiles and
 SRAMs, channel widths, keep-outs without rows, the loop core's placement region, the
@@ -174,7 +183,7 @@ modes, written flat from the committed constraints as sign-off reads them and re
 alone on the final netlist), then runs the whole `signoff run` of each level
 and the project's own checks (`scripts/signoff_all.sh`): the floorplan and scan check, the
 chain walk, the scan shift simulation, flat timing of the whole hierarchy with its clock
-report across levels, the four-state reset simulation and the top's static drop
+report across levels, the four-state reset simulation, the five-tap check and the top's static drop
 (`make check-ir`, which stands in for sign-off's ir check at the top), each with a run
 that must fail.
 The Makefile also has a target for each stage of both levels.
@@ -188,6 +197,7 @@ The Makefile also has a target for each stage of both levels.
 | `model/` | the bit-exact, cycle-accurate reference model and the case generator |
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | the bench's cases, written by `model/gen_cases.py` |
+| `tests/cases_taps5/` | the five-tap check's case, written by the model at `TAPS = 5` |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | ORFS settings and the project's hooks for both levels |
 | `scripts/` | the project's own checks |
