@@ -173,8 +173,8 @@ fixed TX stages, signal and supply layers, and the starting utilization. The sca
 the cells in the keep-outs and the loop core's registers are placed only later in the
 flow, so CI reports them as not checked, and a damaged copy of the floorplan must fail
 the same check. The full check (`make check-floorplan`) needs the top's placed database
-and fails without it. On this machine CI took 22 minutes with ten cores on a clean
-clone of commit aeb3675, beside a detailed route of the top.
+and fails without it. On this machine CI took 15 minutes with eight cores on a clean
+clone of commit a54b71b, 2 of them in the five-tap check (`runs/taps5.rst`).
 
 `make signoff`, outside CI, builds both levels from the checkout to GDS and their hand-off
 views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlist and SPEF of each level, the
