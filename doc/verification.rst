@@ -245,8 +245,9 @@ model's README.
      - the same
    * - a trigger at the second word's edge not dropped
      - ``HIST_PTR`` reads 0x00d30026, not 0x006a0014
-   * - the second word issued on the edge after a second word
-     - the second word of the newest snapshot reads 0
+   * - the second word never issued
+     - the newest snapshot's second word, never written, reads 0 (the simulator
+       starts the RAM at 0)
    * - the two words of a snapshot swapped
      - slice 0 of the newest snapshot's first word reads tap 4
    * - the top bit of tap 4 lost from the second word

@@ -37,6 +37,10 @@ each). Its lines::
     PASS  fault 8 (rtl/iqc_history.sv line 64, write pointer advanced by one word a snapshot) caught: MISMATCH history: transfer 20 ( read 0x8800), expected edge 89 data 006a0014 err 0, got edge 89 data 006a002a err 0
     TAPS5 PASS
 
+Fault 4's note was wrong and is now "second word never issued": with that fault the
+flag never sets, so no second word is written, and the word read back is the RAM
+model's starting 0. The lines above are as the CI run of a54b71b printed them.
+
 Fault 1 is the issue's. With it the flag stays clear while the reset is off, so the
 RAM's write enable, once the first snapshot sets it, sets itself again at every edge,
 and the frozen bit, which waits for the write enable to drop, never sets: the first
