@@ -103,9 +103,10 @@ Open items:
 * Sign-off's bench, coverage and mutants see the RTL at `TAPS = 3` only, where the code
   that writes a history snapshot's second word is not elaborated. The five-tap check
   (`make check-taps5`, `runs/taps5.rst`) plays one run, `history`, on the RTL built at
-  `TAPS = 5` and catches all 8 one-line faults of its list in that code; one more such
-  fault (the second-word flag's reset value) changes no output (`doc/verification.rst`,
-  Five taps). No other run, gate-level simulation or layout exists at five taps.
+  `TAPS = 5` and catches all 8 one-line faults of its list (7 in that code, 1 in the
+  pointer's step of two words); one more fault in that code (the second-word flag's
+  reset value) changes no output (`doc/verification.rst`, Five taps). No other run,
+  gate-level simulation or layout exists at five taps.
 * The swaps in place put the kit's RVT cells in the layout (42 clock cells and part of
   301 swapped cells on `flowAB`), which the plan's threshold-voltage mix did not
   foresee.
