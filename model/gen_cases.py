@@ -16,7 +16,7 @@ from iqc_model import (ADDR_CAPTURE, ADDR_COMMAND, ADDR_CTRL, ADDR_FREQ_INIT,
                        ADDR_HIST_INTERVAL, ADDR_HIST_PTR, ADDR_HISTORY, ADDR_ID,
                        ADDR_STATUS, ADDR_TAP_INIT, CLK_FIRST_PS, CLK_PERIOD_PS, COEF_FIELD_W,
                        HISTORY_WORDS, ID_VALUE, LANES, MASK24, SNAPSHOT_WORDS, TAPS, apb_time,
-                       clk_time, pack_coef, signed)
+                       clk_time, signed)
 from stimulus import Builder, RandomBus, Receiver, Stream, Traffic
 
 CASES = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -1096,7 +1096,7 @@ def tap_field(taps):
 
 def transfer(b, addr):
     """Reads addr and returns the index of its record in the master's list."""
-    index = sum(1 for op in b.ops if op[0] in (1, 2))
+    index = transfer_count(b)
     b.read(addr)
     return index
 
@@ -1168,9 +1168,10 @@ def run_history_five():
     assert records[status][1] & 8, 'frozen status not set'
     assert records[pointer][1] == (seq << 16) | ptr and ptr == (2 * seq) % HISTORY_WORDS, \
         'the pointer does not advance by two a snapshot'
-    for base, number in ((ptr - 2, seq - 1), (ptr, seq - HISTORY_WORDS // 2)):
-        first_word = word_value(b, newest if base == ptr - 2 else oldest, base)
-        second_word = word_value(b, newest if base == ptr - 2 else oldest, base + 1)
+    for indices, base, number in ((newest, ptr - 2, seq - 1),
+                                  (oldest, ptr, seq - HISTORY_WORDS // 2)):
+        first_word = word_value(b, indices, base)
+        second_word = word_value(b, indices, base + 1)
         assert first_word & ((1 << 192) - 1) == loaded & ((1 << 192) - 1), 'taps 0 to 3'
         assert first_word >> 240 == number & 0xFFFF, 'sequence number'
         assert second_word == loaded >> 192, 'the second word is not tap 4 with the rest zero'
@@ -1210,7 +1211,7 @@ def run_history_five():
     pointer = transfer(b, ADDR_HIST_PTR)
     b.read(history_addr(ptr - 1, 0))
     b.finish()
-    assert len(records) == sum(1 for op in b.ops if op[0] in (1, 2))
+    assert len(records) == transfer_count(b)
     assert records[pointer][1] == (seq << 16) | ptr, 'a snapshot was taken at N = 0'
     return save('history', b), {'snapshots': b.sim.compute.hist_seq}
 
