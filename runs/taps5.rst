@@ -46,7 +46,11 @@ RAM's write enable, once the first snapshot sets it, sets itself again at every 
 and the frozen bit, which waits for the write enable to drop, never sets: the first
 ``STATUS`` read after the freeze returns 0x1 where the model gives 0x9.
 
-In the same CI run: sign-off's function groups at both levels pass (top: bench 16 of
+CI passed again, with the same eight faults caught and the case comparison passing,
+on clean clones of aa3a538 (16 min) and of 8478816 (17 min), the commit whose
+generator counts transfers with its existing helper.
+
+In the CI run of a54b71b: sign-off's function groups at both levels pass (top: bench 16 of
 16, coverage 3 of 3, mutants 2 of 2), ``model/test_model.py`` 14 passed and 0 failed
 (the new check ``test_history_five_taps`` among them), ``RESET_X PASS``.
 
