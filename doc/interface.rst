@@ -343,7 +343,10 @@ inputs registered, RAM read, data register and acknowledge.
        ends and the read completes with the word read after the reset. Either way
        the read data register holds from the acknowledge until the read completes
    * - a compute reset, while a transfer is in flight
-     - the transfer is applied again when the reset ends, commands included
+     - the transfer is applied again when the reset ends, commands included. If an
+       APB reset comes as well, the ``clk`` side applies the transfer again only while
+       it still sees the request, with the registers and command bits that the APB
+       side holds at that edge (after the APB reset, their defaults and no commands)
    * - a compute reset, while a ``COMMAND`` write waits for a busy transfer
      - the write answers with an error once the synchronized loaded flag is
        clear, and its commands do not act
